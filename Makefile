@@ -1,0 +1,30 @@
+# Cassino-ARE build
+TOP      := cassino_are
+BUILD    := build
+THREADS  ?= 8
+LANES    ?= 16
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+.PHONY: all help model bench synth floorplan place early checks test signoff clean
+
+all: place
+
+help:
+	@echo "make model      protocol models (outside CI)"
+	@echo "make bench      sign-off checks lock, design and bench"
+	@echo "make synth      synthesis at SS"
+	@echo "make floorplan  floorplan, pins and power grid"
+	@echo "make place      global and detailed placement with the slice script"
+	@echo "make early      sign-off early checks on the placed design"
+	@echo "make checks     project checks on the placed design"
+	@echo "make test       everything that CI runs"
+
+# Tool commands and stage rules
+-include tools/sim.mk
+-include tools/synth.mk
+-include tools/pnr.mk
+-include tools/unit.mk
+
+clean:
+	rm -rf $(BUILD)/*
