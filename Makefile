@@ -25,6 +25,7 @@ help:
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/unit.mk
+-include model/murphi/model.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,2 @@
+include = "signoff/cassino_are.limits.toml"
+design = "design.json"
