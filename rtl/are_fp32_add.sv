@@ -71,10 +71,9 @@ module are_fp32_add (
   logic [23:0] a_significand;
   logic [23:0] b_significand;
   logic        a_larger;
-  logic [7:0]  a_minus_b;
+  logic [8:0]  a_minus_b;
   logic [7:0]  b_minus_a;
-  logic [4:0]  shift_ab;
-  logic [4:0]  shift_ba;
+  logic [7:0]  distance;
 
   always_comb begin
     a_exponent = a[30:23];
@@ -91,12 +90,11 @@ module are_fp32_add (
     b_significand = {b_normal, b[22:0] & {23{b_normal}}};
 
     a_larger = copy | (a[30:0] >= b[30:0]);
-    a_minus_b = a_exponent - b_exponent;
-    b_minus_a = b_exponent - a_exponent;
 
-    // Shifts of 26 and more leave only sticky bits
-    shift_ab = (a_minus_b > 8'd26) ? 5'd26 : a_minus_b[4:0];
-    shift_ba = (b_minus_a > 8'd26) ? 5'd26 : b_minus_a[4:0];
+    // The exponent distance needs only the exponents, so it does not wait for the full compare.
+    a_minus_b = {1'b0, a_exponent} - {1'b0, b_exponent};
+    b_minus_a = b_exponent - a_exponent;
+    distance = a_minus_b[8] ? b_minus_a : a_minus_b[7:0];
 
     stage1_d.copy = copy;
     stage1_d.nan = ~copy & (a_nan | b_nan | (a_inf & b_inf & (a[31] ^ b[31])));
@@ -104,7 +102,7 @@ module are_fp32_add (
     stage1_d.sign = a_larger ? a[31] : b[31];
     stage1_d.subtract = ~copy & (a[31] ^ b[31]);
     stage1_d.exponent = a_larger ? a_exponent : b_exponent;
-    stage1_d.shift = a_larger ? shift_ab : shift_ba;
+    stage1_d.shift = (|distance[7:5]) ? 5'd31 : distance[4:0];
     stage1_d.larger = a_larger ? a_significand : b_significand;
     stage1_d.smaller = copy ? 24'd0 : (a_larger ? b_significand : a_significand);
   end
@@ -115,6 +113,7 @@ module are_fp32_add (
 
   // Stage 2: align the smaller significand
   // Window bits 26..3 hold the significand, 2 and 1 are guard and round, 0 is sticky.
+  // Every shift from 26 to 31 leaves only the sticky bit.
   logic [25:0] aligned;
   logic [23:0] sticky_mask;
   logic        sticky;
