@@ -47,7 +47,7 @@ module are_fp32_add (
     logic        zero;
     logic [7:0]  exponent;
     logic [4:0]  lead_zeros;
-    logic [27:0] total;
+    logic [26:0] total;
   } stage3_t;
 
   stage1_t     stage1_d;
@@ -187,7 +187,7 @@ module are_fp32_add (
     stage3_d.zero = ~lzc_valid32;
     stage3_d.exponent = stage2_q.exponent;
     stage3_d.lead_zeros = lzc_count32;
-    stage3_d.total = total;
+    stage3_d.total = total[26:0];
   end
 
   always_ff @(posedge stage_clk[2]) begin
@@ -208,7 +208,7 @@ module are_fp32_add (
 
   always_comb begin
     // The leading one is shifted out, and a carry out of the fraction bumps the exponent.
-    normalized = stage3_q.total[26:0] << stage3_q.lead_zeros;
+    normalized = stage3_q.total << stage3_q.lead_zeros;
     guard = normalized[3];
     round_sticky = |normalized[2:0];
     round_up = guard & (round_sticky | normalized[4]);
