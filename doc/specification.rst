@@ -1,0 +1,947 @@
+=========================
+Cassino-ARE specification
+=========================
+
+Cassino-ARE is the allreduce engine of one 800G port of the scale-out
+training endpoint. The endpoint carries four of them, so the block is hardened
+once and placed four times. The engine is rank R of P ranks (P a power of two
+from 2 to 64) and runs a halving-doubling allreduce on FP32 data. It holds a
+local segment of up to 64 KB (1,024 beats of 512 bits), exchanges halves of it
+with its peers through the port's transport block, and adds the received
+values into its own with 16 FP32 adders. Each cycle of core_clk (1.5 GHz) one
+512-bit beat is received, reduced and written, and one beat is sent, which is
+768 Gb/s in each direction. The host loads the segment and stores the result
+over two DMA streams and programs the engine over AHB-Lite.
+
+The ports and registers, and what is seen at them, are given in the Interface
+document. The transport and the endpoint top find their part in the
+Integration notes. The cases that the review of this plan worked through are
+listed in the Design review.
+
+
+Function
+========
+
+A collective has n = log2 P reduce-scatter rounds followed by n all-gather
+rounds. In reduce-scatter round r the engine exchanges with peer R xor 2^r.
+It sends the half of its current region that it gives up and adds the half
+that the peer sends into the half that it keeps. After n rounds the engine
+owns N/P beats of fully reduced data. All-gather replays the rounds in
+reverse. In each round the engine sends everything that it owns so far and
+writes the half that it receives without adding.
+
+Each phase moves N(1 - 1/P) beats in each direction. For P = 8 and a 64 KB
+segment that is 512 + 256 + 128 = 896 beats in reduce-scatter and as many in
+all-gather, 1,792 beats each way.
+
+Every lane is an IEEE binary32 adder with these rules, so results are
+bit-exact against the reference model:
+
+* rounding to nearest, ties to even;
+* subnormal inputs, and results below the smallest normal, are flushed to zero
+  of the same sign;
+* any NaN operand, and the sum of opposite infinities, gives the canonical
+  quiet NaN 0x7FC00000;
+* an exact zero sum is +0 unless both operands are -0.
+
+A beat holds 16 FP32 words. Word l occupies bits 32l+31 to 32l and is added
+by lane l.
+
+The number of lanes is the parameter ``LANES`` of ``cassino_are``, 16 by
+default. The value 8 is accepted: each slice then has two adders and reduces
+its 128 bits in two halves over two cycles, so a beat takes two cycles
+(384 Gb/s). The choice between them is made by the rule under `Size and the
+LANES rule`_.
+
+
+Buffer layout and remap
+=======================
+
+Addresses and rounds
+--------------------
+
+The segment has N = 2^m beats, where m is set by the segment size register and
+lies between n and 10. A beat's buffer address a has m bits, and the bits at m
+and above are zero.
+
+A round is named by a 4-bit code {phase, round}. Phase 0 is reduce-scatter
+round r and phase 1 is all-gather round g, so the codes of one collective
+increase in time order, from {0, 0} to the last code {1, n-1}. Both phases use
+the split round r', which is r in reduce-scatter and n-1-g in all-gather. A
+round splits the current region on bit k = m-1-r' and moves H = 2^k beats
+each way.
+
+The receive address of a beat with index i in a round is built as follows:
+
+* the bits above k are fixed by the rounds already done, a[m-1-j] = R[j] for
+  j < r';
+* bit k is R[r'] in reduce-scatter, because R receives the half that it keeps,
+  and the inverse of R[r'] in all-gather;
+* the bits below k are the index, a[k-1:0] = i[k-1:0].
+
+The send address is the same with bit k inverted. The peer of a round is
+R xor 2^r', and an index is in range when it is below H. The remap is only a
+concatenation of rank bits and index bits, so it costs a mux per address bit.
+
+Worked example
+--------------
+
+For P = 8, N = 1,024 and R = 5 (binary 101), n = 3 and m = 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - peer
+     - split bit k
+     - receives
+     - sends
+   * - reduce-scatter 0
+     - 4
+     - 9
+     - 512 to 1023
+     - 0 to 511
+   * - reduce-scatter 1
+     - 7
+     - 8
+     - 512 to 767
+     - 768 to 1023
+   * - reduce-scatter 2
+     - 1
+     - 7
+     - 640 to 767
+     - 512 to 639
+   * - all-gather 0
+     - 1
+     - 7
+     - 512 to 639
+     - 640 to 767
+   * - all-gather 1
+     - 7
+     - 8
+     - 768 to 1023
+     - 512 to 767
+   * - all-gather 2
+     - 4
+     - 9
+     - 0 to 511
+     - 512 to 1023
+
+After reduce-scatter the engine owns addresses 640 to 767. Note that the last
+reduce-scatter round and the first all-gather round have the same peer.
+
+Take index 37 in reduce-scatter round 1. Bit 9 is R[0] = 1, bit 8 is
+R[1] = 0 and the low 8 bits are 37, so the address is 512 + 37 = 549.
+
+Banks and slices
+----------------
+
+The sixteen 256x128 macros form four banks of four. A bank holds 256 beats,
+one beat per row across its four macros, and the row is a[9:2]. The bank is a
+fold of the address:
+
+   bank = a[1:0] xor a[3:2] xor a[5:4] xor a[7:6] xor a[9:8]
+
+The fold spreads both sequential and strided orders over the four banks. For
+address 549 (binary 10 0010 0101) the fold gives 01 xor 01 xor 10 xor 00 xor
+10 = 00, so the beat is in bank 0, row 137. Addresses 512 to 515 go to banks
+2, 3, 0 and 1, and so do addresses 512, 516, 520 and 524.
+
+Macro column c of every bank holds bits 128c+127 to 128c of the beat. Column
+c, its four macros (one per bank) and lanes 4c to 4c+3 form slice c, so no
+data bit leaves its slice between the macros and the adders.
+
+The early buffer is a separate store of 64 beats in the two 64x256 macros,
+which hold the low and the high 256 bits of a beat.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - unit
+     - module
+     - contents
+   * - receive port
+     - ``are_rx``
+     - skid and receive registers, sideband and duplicate checks, round
+       classification, receive limit
+   * - early buffer
+     - ``are_early``
+     - two 64x256 macros (64 beats), tag table, replay
+   * - round sequencer
+     - ``are_seq``
+     - phase machine, receive and send round codes, remap, peer map,
+       configuration capture
+   * - scoreboard
+     - ``are_scoreboard``
+     - one flop per beat, retired-write counter, send release
+   * - bank scheduler
+     - ``are_bank_sched``
+     - bank grant per cycle, control of the 8-entry write queue
+   * - slice logic (4)
+     - ``are_slice``
+     - per-bank address and enable registers, read mux, operand and result
+       registers, write queue data, received-data delay, the slice's adders
+   * - FP32 adder (16)
+     - ``are_fp32_add``
+     - one lane, operand register and four further stages
+   * - send port
+     - ``are_tx``
+     - 8-entry send FIFO, read issue, sideband, destination from the peer map
+   * - DMA
+     - ``are_dma``
+     - load writes in order, store reads through an 8-entry FIFO
+   * - host registers
+     - ``are_regs``
+     - AHB-Lite slave, register file, interrupt, in fabric_clk
+   * - crossings
+     - ``are_cdc``
+     - command toggles, status snapshot, readiness of each domain
+   * - wrappers
+     - ``are_sram_256x128``, ``are_sram_64x256``, ``are_clock_gate``,
+       ``are_sync``, ``are_reset_sync``
+     - kit macros, clock gate and synchronizer cells
+
+The cell and flop estimate of each unit is under `Size and the LANES rule`_.
+
+
+Memory scheduling
+=================
+
+Each bank serves one access a cycle. During reduce-scatter three streams
+compete for the four banks:
+
+* the operand read (O) of a received beat, at E2, which cannot wait because
+  the received data is already in the pipeline;
+* the result write (W) of a beat leaving the adders, at E9;
+* the send read (S), from four per-bank send pointers.
+
+The grant in each cycle and bank is, in order of priority: O, then W, then
+one entry of the write queue (the oldest whose bank is free), then S. A W
+that finds its bank taken by an O enters the 8-entry write queue. Queued
+writes go ahead of sends because a write that waits also holds back the
+round barrier. S takes one free bank whose send pointer holds a released
+beat. Load writes and store reads are single streams in their own phases,
+and all-gather has no operand read (the received value is written as it is).
+
+While the write queue holds 6 or more entries, no O is granted. E0 to E2
+hold, ``rx_tready`` falls, and the queue drains by one entry a cycle while at
+most one enters. The two entries above the threshold take the results that
+still meet an operand read granted before the hold took effect.
+
+A random arrival order should not stall the stream. The worst legal order is
+bank-sorted, in which a run of beats all map to one bank. Each beat then needs
+an O and a W on the same bank, so the receive rate halves, but no result is
+lost.
+
+A scoreboard bit is set when the beat's write retires into the SRAM, never
+when it is only queued. Note that no address is written while a pending send
+still needs its old value. In a round the receive and send regions are
+disjoint halves, a later round receives only inside the earlier round's
+receive region, and a peer sends all-gather beats of a region only after it
+has received all of our reduce-scatter sends of that region.
+
+
+Receive classification
+======================
+
+A beat is classified at E1, during reduce-scatter and all-gather only, by its
+tag, its round code and its index. The tag is compared with the current tag
+modulo 2^16: with d = (current - tag) mod 2^16, the tag is equal for d = 0,
+older for 1 <= d <= 32767 and newer otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - beat
+     - outcome
+     - counter
+   * - equal tag, receive code, index in range, bit clear, not in flight
+     - reduced (reduce-scatter) or copied (all-gather)
+     -
+   * - equal tag, receive code, bit set or address in flight
+     - dropped
+     - DUPLICATES
+   * - equal tag, earlier code
+     - dropped (that round is complete)
+     - DUPLICATES
+   * - equal tag, later code with round < n, index in range
+     - parked in the early buffer, or held at E1 while it is full
+     -
+   * - equal tag, round >= n, or index out of range
+     - dropped
+     - ERRORS
+   * - older tag
+     - dropped
+     - STALE
+   * - newer tag
+     - dropped
+     - ERRORS
+
+A beat is in flight when its address is at E2 to E9 or in the write queue.
+The check against the beats in flight matters because the scoreboard bit is
+only set ten cycles after a beat is accepted. A copied beat in all-gather uses
+the same pipeline slots and latency as a reduced one.
+
+The early buffer keeps any later round of the current collective, because a
+peer can be more than one round ahead. Ranks outside R's sub-cube progress
+without R. When the buffer holds a beat whose code equals the receive code,
+that beat is read (one cycle) and injected at E1 ahead of the receive port,
+which holds for that cycle. Replayed beats are classified like received ones.
+
+``rx_tready`` is low in idle, load and store, during a core reset, while E0 to
+E2 hold, during a replay cycle, and while a later-round beat waits at E1 for a
+free early-buffer entry.
+
+
+Receive limit
+=============
+
+The engine tells the transport which beats it accepts now, with two
+registered outputs. ``rx_limit_tag`` is the current tag (0 after reset, the
+started collective's tag from the start on, held after the collective ends).
+``rx_limit_round`` is the last code {1, n-1} while more than 6 early-buffer
+entries are free, and the receive code while 6 or fewer are free and in idle
+and load.
+
+The transport presents a beat only if its tag is older than
+``rx_limit_tag`` (the engine accepts and drops it), or if its tag is equal
+and its code is not above ``rx_limit_round``. The round limit applies only to
+the equal tag. A newer tag is held back by the transport.
+
+The margin of 6 entries covers the limit's loop. The beat that leaves 6
+entries free is classified at E1, the limit register changes on the next
+edge, and the transport may still present beats that it chose before it saw
+the new value. At most four later-round beats can then reach E1: those in the
+skid and receive registers and two on the wire. The rest of the contract
+(beats never withdrawn, peers kept apart, round order per peer, tags
+increasing by one per collective) is in the Interface document under
+Transport contract. The message model in Protocol models checks the loop with
+its delay.
+
+
+Round barrier and send release
+==============================
+
+Rounds are numbered in time order, seq = r in reduce-scatter and n + g in
+all-gather. The receive code advances when the round's retired-write count
+reaches H, and the whole scoreboard is then cleared. After the last round the
+receive side has finished.
+
+The send side has its own code. It starts at {0, 0} when reduce-scatter
+begins and advances when all H beats of its round have been issued. Rounds
+are sent in strict order, so one peer's beats always arrive in round order,
+also across the turn from reduce-scatter to all-gather, where the peer is the
+same. Within a round the order is free: each bank has a send pointer that
+moves up by row.
+
+A beat of send code s at address a is released by the difference between the
+send and receive rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seq(s) - seq(rx)
+     - release
+   * - 0 or less
+     - in full
+   * - 1
+     - when a is outside the receive region of the receive code, or its
+       scoreboard bit is set
+   * - 2 or more
+     - never
+   * - receive side finished
+     - in full
+
+The middle row lets round r+1 start as soon as its first beats are reduced,
+so the send stream does not stop at each barrier. The last row matters for
+the case that the plan first left open. Take P = 8, N = 1,024 and rank 2,
+whose round-0 peer, rank 3, is slow. Rank 2 sends its round-0 half (512 to
+1023) to rank 3 at once. If rank 3 happens to deliver addresses 0 to 255
+first, rank 2 can finish its round-1 sends (0 to 255 to rank 0) while still
+in receive round 0. Its round-2 region (384 to 511) then has scoreboard bits
+set by round-0 writes, which hold sums of ranks 2 and 3 only. Releasing them
+would send partial sums to rank 6. The rule above holds them until the
+receive side reaches round 1.
+
+A send region that is behind the receive round is released in full, so a send
+stalled by ``tx_tready`` is never stranded when the scoreboard is cleared.
+The send FIFO (8 entries) issues a read only when it has room for every read
+in flight. The engine leaves all-gather, and the store begins, only when the
+last send has been issued and the last write has retired.
+
+
+Phases and commands
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - code
+     - phase
+     - work
+   * - 0
+     - IDLE
+     - waits for a start; the limit shows the current tag
+   * - 1
+     - LOAD
+     - ``dma_ld_tready`` is high; beats 0 to N-1 are written in order
+   * - 2
+     - REDUCE_SCATTER
+     - n rounds received, reduced and sent
+   * - 3
+     - ALL_GATHER
+     - n rounds received, copied and sent
+   * - 4
+     - STORE
+     - beats 0 to N-1 read in order onto ``dma_st``, ``tlast`` on the last
+
+A start is taken only in IDLE. It copies the rank, P, N, the tag and the peer
+map into core_clk, clears the counters, the scoreboard and the early buffer,
+and enters LOAD. A start that arrives in another phase waits until the engine
+is idle. The fabric side keeps the configuration registers stable while a
+start is pending, so the sequencer samples them directly when it takes the
+start.
+
+LOAD takes exactly N beats. ``dma_ld_tlast`` must come with beat N-1 and only
+then, otherwise the load error flag is set and the collective goes on. The
+phase field shows the receive side during the exchange, and ALL_GATHER lasts
+until the last send is issued and the last write retired. At the end of STORE
+the engine returns to IDLE and DONE_COUNT increments.
+
+An abort moves the engine from any phase to IDLE at once and flushes all
+internal state. A beat already presented on ``tx`` or ``dma_st`` stays
+presented until it is taken, and nothing follows it. A start that is pending
+when the abort arrives is taken in IDLE afterwards.
+
+
+Resets and crossings
+====================
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain (``are_reset_sync``). All other flops take the synchronized reset
+synchronously, since scan flops have no asynchronous reset. The stream and
+bus outputs are gated by the synchronizer output itself, so no port accepts
+or offers a transfer in the cycle that a reset asserts. In ``test_mode`` the
+synchronizer is bypassed and the raw reset drives the domain.
+
+A fabric reset alone leaves a running collective alone. The host registers
+return to their reset values, a start that was pending is dropped, and the
+host must program the engine again. DONE_COUNT belongs to the core and is not
+cleared, and the first status snapshot after the reset only sets the
+interrupt baseline, so no done interrupt is raised for old completions.
+
+A core reset alone ends the collective. The fabric side shows the core in
+reset, refuses START and ABORT, cancels a command that was still unanswered
+and flags it as lost, and keeps its registers. The port behaviour of both
+cases is in the Interface document under Resets.
+
+Handshakes
+----------
+
+Configuration and commands cross from fabric_clk to core_clk, and the status
+word crosses back, by toggle handshakes in ``are_cdc``. The configuration
+itself is a qualified crossing: it is stable while a start is pending, and it
+is captured only while the sequencer is idle.
+
+A reset of one domain must never be taken as a request by the other. Each
+domain therefore sends the other a not-ready indication, asserted from its
+reset until the end of its own settle window after release (4 fabric_clk
+cycles on the fabric side and 8 core_clk cycles on the core side). The core
+window is longer in its own cycles because the fabric needs up to three of
+its cycles to see a core reset. The rules are:
+
+* A receiver copies an incoming toggle instead of acting on it while the other
+  side is not ready and during its own settle window. Its synchronizer is then
+  full of values sent after the reset, so a toggle that was 1 on the other
+  side does not look like a new request.
+* A sender that sees the other side not ready cancels its unanswered request.
+  On the fabric side a cancelled command sets the lost flag in STATUS, and on
+  the core side the snapshot is simply sent again.
+* A sender does not toggle while its own not-ready indication is asserted. A
+  command accepted in that window waits and is sent when the window ends.
+* A toggle passes two more receiving-clock stages than the readiness
+  indication (four against two). Both crossings are bounded by
+  ``set_max_delay -ignore_clock_latency`` of 0.667 ns. A toggle that a reset
+  changed can therefore reach the receiver's logic no earlier than the
+  indication that explains it, even if its wire is one receiving period
+  shorter and its synchronizer resolves one cycle earlier.
+
+Minimum reset length
+--------------------
+
+Each reset must be held for at least 8 ns (4 fabric_clk and 12 core_clk
+cycles) with both clocks running. The length is set by the slowest chain that
+a reset must complete while asserted, which is the other domain seeing it and
+acting on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core reset, seen by the fabric
+     - fabric reset, seen by the core
+   * - not-ready register set at the next own edge
+     - 0.67 ns
+     - 2.0 ns
+   * - crossing, bounded by the max delay
+     - 0.67 ns
+     - 0.67 ns
+   * - two synchronizer stages
+     - 4.0 ns
+     - 1.33 ns
+   * - one cycle to act (cancel, show, copy)
+     - 2.0 ns
+     - 0.67 ns
+   * - total
+     - 7.33 ns
+     - 4.67 ns
+
+Within 8 ns every pipeline in the reset domain is also cleared, because every
+valid and state flop is reset on the first edge and the datapath holds no
+state that outlives its valid. The same 8 ns give at least one edge of each
+clock in ``test_mode``, where the raw reset drives the flops. A synchronizer
+that resolves one cycle late delays the other side's view by one of its
+periods, but the not-ready indication stays asserted through the settle window
+after release, so the other side still sees it and the outcomes stay those
+listed in the Interface document.
+
+
+Pipeline and latency
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - stage
+   * - E0
+     - receive register at the notch edge, behind the skid register
+   * - E1
+     - decode, remap, bank, round, tag and duplicate checks; replay mux in
+       front
+   * - E2
+     - per-bank address and enable registers beside the macros (O grant)
+   * - E3
+     - SRAM read
+   * - E4
+     - bank read mux into the operand register; received data delayed to
+       match
+   * - E5 to E8
+     - adder stages
+   * - E9
+     - result register in the slice; the write goes straight to its bank when
+       the bank is free, else into the write queue
+   * - E10
+     - SRAM write
+
+The requirement is at most 12 cycles from the receive register to the buffer
+write, uncontended, because the transport's credit pool for the engine is
+sized to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - latency
+     - spare stages within 12
+   * - 16
+     - 10 cycles
+     - 2
+   * - 8
+     - 11 cycles
+     - 1
+
+At 8 lanes the second half of a slice's 128 bits leaves the adders one cycle
+after the first, and the macros have no write mask, so the row is written one
+cycle later. The spare stages may be spent only on distribution registers
+(the address and enables from E1 to the banks, and the received data to the
+west slices). At 8 lanes only one may be added.
+
+The send path is S grant, address register, SRAM read, slice read mux, return
+register, send FIFO and port, about 6 cycles. The engine measures its own
+latency in the LATENCY register, as the Interface document describes.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a square of side S with the northeast corner (0.35 S wide and 0.4 S
+high) removed for the port's transport block, which abuts both inner edges.
+The core area is therefore
+
+   core = S^2 - 0.35 S x 0.4 S = 0.86 S^2
+
+The area to place at 62% utilization is the standard cells after repair plus
+the macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - standard cells after repair (estimate, see below)
+     - 18,600 um2
+   * - 16 x fakeram_256x128, 16.72 x 84 um
+     - 22,472 um2
+   * - 2 x fakeram7_64x256, 33.25 x 46.8 um
+     - 3,112 um2
+   * - total
+     - 44,184 um2
+
+The standard-cell figure comes from the unit estimate: about 27,000 scan flops
+at 0.365 um2 (SDFHx1) give 9,850 um2, about 64,000 other cells at an average
+0.09 um2 give 5,760 um2, and timing and hold repair add about 20%.
+
+Then 0.86 S^2 = 44,184 / 0.62 = 71,264 um2, so S = 288 um. The notch is
+101 um wide and 115 um high, and its inner corner is at (187, 173). These
+figures are estimates. The outline is fixed at RTL freeze from the area that
+synthesis and placement measure.
+
+The die is drawn as a rectilinear polygon with six corners. If a stage fails
+on it, the bounding box is used instead with full placement and routing
+blockages over the notch, and the run record says so.
+
+Macros and slices
+-----------------
+
+The 256x128 macros have their pins on M4 along one vertical edge. M4 is
+horizontal and on-grid only, so a macro turned by 90 degrees has no pin
+access and only R0, MX, MY and R180 are used. Within a slice only R0 and MY
+are used, so bit i sits at the same height in all four macros.
+
+A slice is a block of four standing macros, two facing pairs side by side,
+each pair's pin edges facing a 12 um channel. It measures
+4 x 16.72 + 2 x 12 = 91 um by 84 um. The channels hold the registers that
+face the macro pins (address and enables, read mux and operand register,
+result register and write data). The adders sit on the slice's open side.
+
+::
+
+    y
+   288 +--------+--------------------------+
+       |        |                          |
+       | slices |  lanes of slices 0, 1    |     notch
+       | 0, 1   |                     early| rx  (transport)
+       |        |                    buffer|
+   173 |        |                          +------tx-------+
+   116 +--------+          receive hub, sequencer,         |
+       | DMA, registers,   scoreboard         send port    |
+       | crossings                                         |
+       |                   lanes of slices 2, 3            |
+    84 |             +---------------------+---------------+
+       |             |      slice 2        |    slice 3    |
+     0 +-----dma-----+---------------------+---------------+
+       0            106                   197             288  x
+
+Slices 2 and 3 stand in one row along the south edge at its east end (x 106 to
+288, y 0 to 84), with their channels opening north onto their lanes.
+Slices 0 and 1 are stacked along the west edge (x 0 to 91, y 116 to 284) with
+their lanes to the east, and the outer pair's wires reach the lanes on M6 over
+the inner pair. The receive port, the sequencer and the scoreboard sit at the
+notch's inner corner. The early-buffer macros sit beside the receive hub and
+off the lane corridors. The send port is below the notch, and the DMA, the
+host registers and the crossings fill the southwest corner, where both macro
+arms end.
+
+A slice script gives each register of the lane and buffer-facing pipelines a
+site in a column aligned with its macro pin, in bit order, so the column
+wiring never crosses itself. The project's own check holds every such
+register within 1 um of its site on the routed database.
+
+Pins
+----
+
+Signals route on M1 to M7, and M8 and M9 carry the power grid. Pins sit at
+0.192 um on each of two layers (four M4 or M5 tracks, three M6 or M7 tracks),
+with 2 um clear at every corner. The DMA pins add M3 at 0.144 um (four M3
+tracks). An edge takes horizontal layers if it is vertical and vertical
+layers if it is horizontal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - length needed
+     - length available
+   * - notch, east-facing (receive)
+     - 564
+     - M4, M6
+     - 282 x 0.192 + 4 = 58 um
+     - 0.4 S = 115 um
+   * - notch, north-facing (send)
+     - 552
+     - M5, M7
+     - 276 x 0.192 + 4 = 57 um
+     - 0.35 S = 101 um
+   * - south (DMA)
+     - 1,030
+     - M3, M5, M7
+     - 1,030 / 17.4 per um + 2 = 61 um
+     - 106 um west of slice 2
+   * - west (host, clocks, resets, test)
+     - 132
+     - M4, M6
+     - 66 x 0.192 + 4 = 17 um
+     - 116 um below slice 1
+
+The south edge takes 1/0.144 + 2/0.192 = 17.4 pins per um. Every edge fits,
+the tightest being the send edge with 44 um to spare. The total is 2,278 pins.
+The pin order is written by the floorplan step and handed to the transport
+owner, as the Integration notes describe.
+
+
+Clocks
+======
+
+Clock structure
+---------------
+
+core_clk enters on the west edge and a trunk carries it to the centre of the
+L, near (129, 130). The tree builder starts from the trunk's end and builds
+the whole tree, so gated and free branches are balanced together. The SRAM
+clock pins hang on the register tree. The port registers of the stream
+interfaces are never gated, and their skew from the mean arrival must stay
+within 5% of the period (33 ps). It is checked at the clock-tree stage.
+
+Clock gates (``are_clock_gate`` around ICGx1, test enable on ``scan_en``) gate
+the pipeline stage groups, the write-queue entries and the FIFO entries by
+their valid or load enable. fabric_clk drives only the host registers and the
+fabric half of the crossings in the southwest corner, and has its own small
+tree.
+
+Stage budget
+------------
+
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV on cells and nets and
+20 ps of setup uncertainty. Hold is closed at SS and FF with 8 ps. The logic
+budget of a register-to-register stage at 0.667 ns is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - clock period
+     - 667
+   * - setup uncertainty
+     - -20
+   * - OCV on the clock branches below the trunk (5% of about 80 ps, twice)
+     - -8
+   * - setup of the capturing flop (SDFHx1, LVT, SS)
+     - -30
+   * - left for clock-to-Q and logic, late-derated by 5%
+     - 609 / 1.05 = 580
+   * - clock-to-Q (SDFHx1, LVT, SS, 40 ps clock slew, 6 fF)
+     - -90
+   * - logic and wire per stage, at SS
+     - 490
+
+The SRAM views are typical only, so their arcs carry a 10% derate and every
+figure that rests on them is an estimate. The read stage from E3 to E4 keeps
+(609 - 1.1 x 218) / 1.05 = 351 ps after the 218 ps access, for the bank mux
+and the wire to the operand register. The stage from E2 to E3 keeps
+(667 - 20 - 8 - 1.1 x 50) / 1.05 - 90 = 466 ps after the 50 ps setup of the
+macro inputs, for the address and enable fan-out.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the port registers, and a
+port register may sit up to the skew limit from that mean. With the same
+derates, the path inside the block gets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside
+     - inside
+     - pin to register (input)
+     - register to pin (output)
+   * - receive, send
+     - 267 ps
+     - 400 ps
+     - (400 - 20 - 33 - 30) / 1.05 = 302 ps
+     - (400 - 20 - 33) / 1.05 - 90 = 240 ps
+   * - DMA
+     - 333 ps
+     - 334 ps
+     - (334 - 20 - 33 - 30) / 1.05 = 239 ps
+     - (334 - 20 - 33) / 1.05 - 90 = 178 ps
+   * - AHB-Lite (fabric_clk)
+     - 1.0 ns
+     - 1.0 ns
+     - (1000 - 20 - 100 - 30) / 1.05 = 810 ps
+     - (1000 - 20 - 100) / 1.05 - 90 = 748 ps
+
+The port registers sit at their edges, so each budget is mostly wire and one
+buffer. The receive and send budgets are the tightest, and they are the
+reason the port registers are never gated.
+
+
+Test
+====
+
+Every flop is a scan flop except the reset synchronizer stages. The
+27,000 flops form 16 chains of about 1,700, balanced within 1%. The fabric_clk
+flops sit on their own chain segment behind a lockup latch. In the ``shift``
+mode both clocks run at 10 ns with ``scan_en`` high, and the port budget is
+4.0 ns. ``test_mode`` selects the raw resets so that the tester controls them.
+``scan_out`` is driven low until the chains are stitched after synthesis.
+
+
+Power
+=====
+
+M8 and M9 carry the power mesh. An M9 strap runs over every macro column,
+with via stacks down to the macros' M4 supply stripes and to the M1 rails.
+
+Static IR drop is held to 3% of the supply on each rail, which is 21 mV at the
+typical 0.7 V. Each 256x128 macro is taken at 4 mW and each 64x256 macro at
+2 mW, all accessed every cycle, which is 68 mW of macro power. The macro arms
+are the densest regions. The south arm holds 8 macros (32 mW) in
+182 x 84 um, and the west arm 8 macros in 91 x 168 um, both 2.1 W/mm2 from
+the macros alone.
+
+Sign-off feeds the grid at bump footprints on the M9 straps. We assume a bump
+pitch of 40 um per rail unless the endpoint top owner gives another, which is
+one feed per rail for every 1,600 um2, about 45 per rail over the L. Scaling
+the reference point of the design review (2.7% at 1.6 W/mm2 with feeds 50 um
+apart) by power density and by the square of the feed pitch gives about
+2.7% x (2.1 / 1.6) x (40 / 50)^2 = 2.3% in the arms, with 0.7% left for the
+cells there. This is an estimate on typical-only SRAM power. The figure will
+come from the first ``signoff run --only power,ir`` on a routed layout
+(planned). The drop above the bumps belongs to the endpoint top, as the
+Integration notes describe.
+
+SLVT cells are limited to 28% of the cell count, and LVT is unrestricted.
+
+
+Size and the LANES rule
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, 16 lanes
+     - flops, 16 lanes
+     - cells, 8 lanes
+   * - receive port
+     - 2,500
+     - 1,100
+     - 2,500
+   * - early buffer
+     - 3,000
+     - 1,500
+     - 3,000
+   * - round sequencer (peer map included)
+     - 2,000
+     - 700
+     - 2,000
+   * - scoreboard
+     - 4,000
+     - 1,100
+     - 4,000
+   * - bank scheduler
+     - 1,500
+     - 200
+     - 1,500
+   * - slice logic (4)
+     - 12,000
+     - 6,800
+     - 12,000
+   * - FP32 adders
+     - 48,000
+     - 4,800
+     - 24,000
+   * - send port
+     - 6,500
+     - 5,000
+     - 6,500
+   * - DMA
+     - 6,500
+     - 5,100
+     - 6,500
+   * - host registers
+     - 1,000
+     - 800
+     - 1,000
+   * - crossings
+     - 300
+     - 250
+     - 300
+   * - SRAM input hold buffers (about 5 per macro input)
+     - 3,500
+     -
+     - 3,500
+   * - total
+     - 90,800
+     - 27,350
+     - 66,800
+
+The estimate is about 91,000 cells and 27,000 flops, against the owner's
+figure of 82,000. At 8 lanes the adders lose 24,000 cells (26%), and the beat
+rate halves.
+
+LANES stays at 16 while the synthesized count is at most 110,000 cells, which
+is what sign-off handles on one level on this machine. Fewer lanes are
+considered only above that. The distance from 82,000 is not the criterion. A
+4% growth of the 16-lane design (to about 94,600) would put it 12,600 from
+82,000 against 12,300 for the 8-lane design, and that rule would pick 8 lanes
+and miss the throughput floor (stream rate at least 98%). If LANES ever has
+to go to 8, the throughput goal becomes a listed miss. The first synthesis
+records the count and the decision (planned).
+
+
+Bench figures
+=============
+
+The workload run (8 ranks, 64 KB, peers played by the model, beats of each
+round in random order, no backpressure) prints three figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - definition
+   * - ``stream_rate_pct``
+     - the lower of the receive and send rates over reduce-scatter round 0,
+       each as beats moved at that port over the cycles from its first to its
+       last round-0 beat; at least 98
+   * - ``rx_write_latency_cycles``
+     - the largest receive-register-to-write latency of a beat that met no
+       bank conflict, hold or barrier; at most 12
+   * - ``allreduce_cycles``
+     - cycles from the start to the last all-gather write
+
+None of them has been measured yet.
+
+
+Protocol models
+===============
+
+The ordering rules above (the receive limit and its loop, the tag comparison,
+round order per peer, the write queue, the duplicate check and the release
+rule) are model-checked in Murphi before the sequencer RTL is written. A
+message model covers the ranks, the transport and the limit's delay, and a
+pipeline model follows one engine cycle by cycle with its tables. What they
+settle and what they leave out is recorded in Protocol models (planned).
