@@ -6,7 +6,7 @@ LANES    ?= 16
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all help model bench synth floorplan place early checks test signoff clean
+.PHONY: all help model bench mutants synth floorplan place early checks test signoff clean
 
 all: place
 
@@ -26,6 +26,19 @@ help:
 -include tools/pnr.mk
 -include tools/unit.mk
 -include model/murphi/model.mk
+
+# Sign-off groups that need only the sources
+SIGNOFF      := signoff
+SIGNOFF_JOBS ?= 8
+
+bench:
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff/mutants
+
+# Everything that CI runs, in order of cost
+test: bench unit synth place early checks
 
 clean:
 	rm -rf $(BUILD)/*
