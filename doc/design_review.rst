@@ -32,7 +32,7 @@ Protocol models. Everything in the last column is planned until it exists.
      - Queued writes go ahead of sends. No operand read is granted while the
        queue holds 6 or more of its 8 entries, and E0 to E2 hold.
      - ``test=bank_sorted`` and ``test=workload``, each checking every
-       result; pipeline model (planned)
+       result, and the pipeline model (planned)
    * - R2
      - P = 4. Rank 0 waits in round 0 for rank 1 while rank 2 streams 256
        round-1 beats. The limit reaches the transport two cycles after the
@@ -43,7 +43,7 @@ Protocol models. Everything in the last column is planned until it exists.
      - The limit drops to the receive code while 6 or fewer entries are
        free. The contract states the loop and that beats are never
        withdrawn.
-     - message model with the limit's delay; ``test=peer_ahead`` (planned)
+     - message model with the limit's delay, and ``test=peer_ahead`` (planned)
    * - R3
      - P = 4. Rank 0 in all-gather round 1 waits on a stalled link while
        ranks 2 and 3 finish, store, reload and begin the next collective.
@@ -60,7 +60,7 @@ Protocol models. Everything in the last column is planned until it exists.
        the scoreboard is cleared, and the 16 unsent beats belong to no send
        region. Rank 1 never completes.
      - high
-     - The send side has its own round code, a region behind the receive
+     - The send side keeps a separate round code, a region behind the receive
        round is released in full, and all-gather ends only when every send
        is issued and every write has retired.
      - ``test=tx_stall`` at P = 2 and P = 8 (planned)
@@ -72,7 +72,7 @@ Protocol models. Everything in the last column is planned until it exists.
      - high
      - Sends go in strict round order, so one peer's beats arrive in round
        order. The contract says so.
-     - message model; ``test=slow_last_peer`` (planned)
+     - message model and ``test=slow_last_peer`` (planned)
    * - R6
      - P = 8, round 2. Index 5 arrives twice, two cycles apart. Both copies
        see its scoreboard bit clear, since the first write lands ten cycles
@@ -83,7 +83,7 @@ Protocol models. Everything in the last column is planned until it exists.
        write queue as well as its scoreboard bit. A match is dropped and
        counted.
      - ``test=bad_beats`` (duplicates, wrong tag, wrong round, index out of
-       range); pipeline model (planned)
+       range) and the pipeline model (planned)
    * - R7
      - After one configuration the request toggle is 1 on both sides. A
        fabric reset mid-round returns it to 0, and the core takes this as a
@@ -177,7 +177,7 @@ Protocol models. Everything in the last column is planned until it exists.
      - Release by round difference: up to the receive round in full, the
        receive round plus one by the scoreboard bits of the receive region,
        later rounds not at all.
-     - ``test=slow_peer``; pipeline model (planned)
+     - ``test=slow_peer`` and the pipeline model (planned)
    * - C2
      - The tag limit had no defined comparison. Under "not greater", the
        next collective's tag 0 passes a limit of 65535 early and its beats are
@@ -190,8 +190,8 @@ Protocol models. Everything in the last column is planned until it exists.
        tags are presented and discarded, newer tags are held, and the round
        limit applies only to the equal tag. The host continues the sequence
        across aborts and resets.
-     - ``test=back_to_back`` across the wrap and after an abort; message
-       model (planned)
+     - ``test=back_to_back`` across the wrap and after an abort, and the
+       message model (planned)
    * - C3
      - After a core reset alone the core's copy of the request toggle is 0
        while the fabric's toggle is 1, and the core sees a start. After a
@@ -213,7 +213,7 @@ Protocol models. Everything in the last column is planned until it exists.
        ``set_max_delay``, and that delay is included in the minimum reset
        length of 8 ns.
      - ``test=reset_min`` (minimum-length resets in each cycle of a
-       handshake); the sign-off crossing check (planned)
+       handshake) and the sign-off crossing check (planned)
    * - C5
      - Under the rule of the count nearest 82,000, a 4% growth of the
        16-lane design (to about 94,600) is 12,600 away against 12,300 for 8

@@ -168,7 +168,7 @@ Host, clocks, resets and test (west edge)
      - in
      - 12
      - fabric_clk
-     - byte address; bits 1 and 0 are ignored
+     - byte address, of which bits 1 and 0 are ignored
    * - ``ahb_htrans``
      - in
      - 2
@@ -335,7 +335,7 @@ addresses 0 to N-1 in order, with ``dma_st_tlast`` on the last.
 Transport contract
 ==================
 
-The engine accepts beats at one beat per cycle and never refuses one for its
+The engine accepts beats at one beat per cycle and does not refuse one for its
 content, but its early buffer is finite. The transport must keep these rules:
 
 * A presented beat is never withdrawn. ``tvalid``, ``tdata`` and ``tuser``
@@ -351,12 +351,12 @@ content, but its early buffer is finite. The transport must keep these rules:
   every beat that the transport first presents after edge t+1 must lie within
   the new limit. A beat first presented at or before edge t+1 may lie within
   the old one, and the engine takes it.
-* Beats of different peers are kept apart, so a held beat of one peer never
-  blocks a beat of another.
+* Beats of different peers are kept apart, so a held beat of one peer does not
+  block a beat of another.
 * The beats of one peer are delivered in the order in which that peer sent
   them. Peers send in round order, so this keeps each peer's rounds in order.
 * The host gives each collective the tag of the previous one plus one, modulo
-  2^16, and continues the sequence across aborts and resets. A tag is never
+  2^16, and continues the sequence across aborts and resets. A tag is not
   reused while beats carrying it may still wait in the transport.
 
 ``rx_limit_tag`` is 0 after a core reset, the started collective's tag from
@@ -397,7 +397,7 @@ The register port decodes ``ahb_haddr[11:2]``. Registers are accessed as
      - CTRL
      - WO
      - 0
-     - [0] START, [1] ABORT; write 1 to act, reads 0
+     - [0] START, [1] ABORT (write 1 to act, reads 0)
    * - 0x008
      - STATUS
      - RO
@@ -459,7 +459,7 @@ The register port decodes ``ahb_haddr[11:2]``. Registers are accessed as
      - PEER_MAP
      - RW
      - 0
-     - 64 entries of 8 bits; entry k in word k/4, bits 8(k mod 4)+7 to
+     - 64 entries of 8 bits, entry k in word k/4, bits 8(k mod 4)+7 to
        8(k mod 4)
 
 Unmapped offsets read 0 and ignore writes. Unused bits read 0.
@@ -502,11 +502,11 @@ data. An ERROR response takes two cycles (``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then both high), and the refused transfer has no effect.
 These transfers get an ERROR response:
 
-* any transfer whose ``ahb_hsize`` is not a word;
-* START or ABORT while STATUS shows the core in reset;
-* START while a start is pending;
-* START while the configuration is invalid;
-* a write to CONFIG, TAG or PEER_MAP while a start is pending.
+* any transfer whose ``ahb_hsize`` is not a word
+* START or ABORT while STATUS shows the core in reset
+* START while a start is pending
+* START while the configuration is invalid
+* a write to CONFIG, TAG or PEER_MAP while a start is pending
 
 A CTRL write with both bits set is refused if either command would be.
 
@@ -576,7 +576,7 @@ because those registers belong to the fabric domain. Around the edge of the
 core reset the order is free: a START written while the fabric has not yet
 seen the reset is accepted and then cancelled, which sets command lost, and
 one written after gets an ERROR response. One of the two always happens, and
-the core never takes a start that was written before its reset.
+the core does not take a start that was written before its reset.
 
 
 Resets
@@ -595,33 +595,33 @@ any order.
      - core reset alone
      - fabric reset alone
    * - ports in reset
-     - ``rx_tready``, ``dma_ld_tready``, ``tx_tvalid``, ``dma_st_tvalid``
-       low from the cycle the reset asserts; ``rx_limit_tag`` 0 and
-       ``rx_limit_round`` {0, 0}
-     - ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` low from the cycle the
-       reset asserts; an address phase waits
+     - ``rx_tready``, ``dma_ld_tready``, ``tx_tvalid`` and ``dma_st_tvalid``
+       are low from the cycle the reset asserts. ``rx_limit_tag`` is 0 and
+       ``rx_limit_round`` is {0, 0}.
+     - ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` are low from the cycle
+       the reset asserts, and an address phase waits.
    * - running collective
-     - lost; the engine restarts in IDLE
-     - continues and completes
+     - It is lost, and the engine restarts in IDLE.
+     - It continues and completes.
    * - other domain
-     - STATUS shows the core in reset; an unanswered START or ABORT is
-       cancelled and command lost is set; the fabric registers keep their
-       values; status fields read 0
-     - a start waiting in the core is dropped; the core is otherwise
-       undisturbed
+     - STATUS shows the core in reset and its status fields read 0. An
+       unanswered START or ABORT is cancelled and command lost is set. The
+       fabric registers keep their values.
+     - A start waiting in the core is dropped. The core is otherwise
+       undisturbed.
    * - after the reset
-     - the engine is idle; counters, DONE_COUNT and the scoreboard are 0;
-       SRAM contents are undefined
-     - every register is at its reset value; the host programs the engine
-       again; status fields read 0 until the first snapshot
+     - The engine is idle, and the counters, DONE_COUNT and the scoreboard
+       are 0. SRAM contents are undefined.
+     - Every register is at its reset value, and the host programs the
+       engine again. Status fields read 0 until the first snapshot.
    * - first cycle after
-     - the stream ports stay idle, since the engine is in IDLE; STATUS shows
+     - The stream ports stay idle, since the engine is in IDLE. STATUS shows
        the core in reset for at most 8 fabric_clk cycles after
-       ``core_rst_n`` rises
-     - ``ahb_hreadyout`` rises 2 or 3 fabric_clk edges after ``fabric_rst_n``
-       rises; a transfer presented before that waits and then completes; a
-       START accepted then is passed to the core when the fabric's settle
-       window ends
+       ``core_rst_n`` rises.
+     - ``ahb_hreadyout`` rises 2 or 3 fabric_clk edges after
+       ``fabric_rst_n`` rises, and a transfer presented before that waits
+       and then completes. A START accepted then is passed to the core when
+       the fabric's settle window ends.
 
 A stream beat that the other side presented when a core reset asserted stays
 presented, as the contract requires, and is taken by the next collective (the
@@ -632,7 +632,7 @@ engine must therefore be reset or flushed together with the core.
 Latency and counters
 ====================
 
-The engine measures its own receive latency. Each beat carries its age in
+The engine measures its receive latency. Each beat carries its age in
 cycles from its capture in the receive register (E0). When its row is written
 into the SRAM, LATENCY takes the larger of its value and the age, for every
 beat that was not held at E0 to E2, did not pass through the write queue, and
@@ -646,5 +646,5 @@ the load too. For P = 8 and 64 KB the stream alone needs 1,024 load beats and
 1,792 received beats, so CYCLES is at least 2,816 plus the pipeline depth.
 
 The bench prints the figures ``stream_rate_pct``, ``rx_write_latency_cycles``
-and ``allreduce_cycles`` from its own observation of the ports, as the
+and ``allreduce_cycles`` from what it sees at the ports, as the
 specification defines them under Bench figures.

@@ -8,7 +8,7 @@ once and placed four times. The engine is rank R of P ranks (P a power of two
 from 2 to 64) and runs a halving-doubling allreduce on FP32 data. It holds a
 local segment of up to 64 KB (1,024 beats of 512 bits), exchanges halves of it
 with its peers through the port's transport block, and adds the received
-values into its own with 16 FP32 adders. Each cycle of core_clk (1.5 GHz) one
+values into its local copy with 16 FP32 adders. Each cycle of core_clk (1.5 GHz) one
 512-bit beat is received, reduced and written, and one beat is sent, which is
 768 Gb/s in each direction. The host loads the segment and stores the result
 over two DMA streams and programs the engine over AHB-Lite.
@@ -37,12 +37,12 @@ all-gather, 1,792 beats each way.
 Every lane is an IEEE binary32 adder with these rules, so results are
 bit-exact against the reference model:
 
-* rounding to nearest, ties to even;
-* subnormal inputs, and results below the smallest normal, are flushed to zero
-  of the same sign;
-* any NaN operand, and the sum of opposite infinities, gives the canonical
-  quiet NaN 0x7FC00000;
-* an exact zero sum is +0 unless both operands are -0.
+* Rounding is to nearest, ties to even.
+* Subnormal inputs, and results below the smallest normal, are flushed to zero
+  of the same sign.
+* Any NaN operand, and the sum of opposite infinities, gives the canonical
+  quiet NaN 0x7FC00000.
+* An exact zero sum is +0 unless both operands are -0.
 
 A beat holds 16 FP32 words. Word l occupies bits 32l+31 to 32l and is added
 by lane l.
@@ -73,11 +73,11 @@ each way.
 
 The receive address of a beat with index i in a round is built as follows:
 
-* the bits above k are fixed by the rounds already done, a[m-1-j] = R[j] for
-  j < r';
-* bit k is R[r'] in reduce-scatter, because R receives the half that it keeps,
-  and the inverse of R[r'] in all-gather;
-* the bits below k are the index, a[k-1:0] = i[k-1:0].
+* The bits above k are fixed by the rounds already done, a[m-1-j] = R[j] for
+  j < r'.
+* Bit k is R[r'] in reduce-scatter, because R receives the half that it keeps,
+  and the inverse of R[r'] in all-gather.
+* The bits below k are the index, a[k-1:0] = i[k-1:0].
 
 The send address is the same with bit k inverted. The peer of a round is
 R xor 2^r', and an index is in range when it is below H. The remap is only a
@@ -215,17 +215,17 @@ Memory scheduling
 Each bank serves one access a cycle. During reduce-scatter three streams
 compete for the four banks:
 
-* the operand read (O) of a received beat, at E2, which cannot wait because
-  the received data is already in the pipeline;
-* the result write (W) of a beat leaving the adders, at E9;
-* the send read (S), from four per-bank send pointers.
+* the operand read (O) of a received beat at E2, which cannot wait because
+  the received data is already in the pipeline
+* the result write (W) of a beat leaving the adders at E9
+* the send read (S), from four per-bank send pointers
 
 The grant in each cycle and bank is, in order of priority: O, then W, then
 one entry of the write queue (the oldest whose bank is free), then S. A W
 that finds its bank taken by an O enters the 8-entry write queue. Queued
 writes go ahead of sends because a write that waits also holds back the
 round barrier. S takes one free bank whose send pointer holds a released
-beat. Load writes and store reads are single streams in their own phases,
+beat. Load writes and store reads are single streams in LOAD and STORE,
 and all-gather has no operand read (the received value is written as it is).
 
 While the write queue holds 6 or more entries, no O is granted. E0 to E2
@@ -319,7 +319,7 @@ entries free is classified at E1, the limit register changes on the next
 edge, and the transport may still present beats that it chose before it saw
 the new value. At most four later-round beats can then reach E1: those in the
 skid and receive registers and two on the wire. The rest of the contract
-(beats never withdrawn, peers kept apart, round order per peer, tags
+(presented beats stay presented, peers kept apart, round order per peer, tags
 increasing by one per collective) is in the Interface document under
 Transport contract. The message model in Protocol models checks the loop with
 its delay.
@@ -333,7 +333,7 @@ all-gather. The receive code advances when the round's retired-write count
 reaches H, and the whole scoreboard is then cleared. After the last round the
 receive side has finished.
 
-The send side has its own code. It starts at {0, 0} when reduce-scatter
+The send side keeps a separate round code. It starts at {0, 0} when reduce-scatter
 begins and advances when all H beats of its round have been issued. Rounds
 are sent in strict order, so one peer's beats always arrive in round order,
 also across the turn from reduce-scatter to all-gather, where the peer is the
@@ -370,7 +370,7 @@ would send partial sums to rank 6. The rule above holds them until the
 receive side reaches round 1.
 
 A send region that is behind the receive round is released in full, so a send
-stalled by ``tx_tready`` is never stranded when the scoreboard is cleared.
+stalled by ``tx_tready`` is not stranded when the scoreboard is cleared.
 The send FIFO (8 entries) issues a read only when it has room for every read
 in flight. The engine leaves all-gather, and the store begins, only when the
 last send has been issued and the last write has retired.
@@ -388,10 +388,10 @@ Phases and commands
      - work
    * - 0
      - IDLE
-     - waits for a start; the limit shows the current tag
+     - waits for a start
    * - 1
      - LOAD
-     - ``dma_ld_tready`` is high; beats 0 to N-1 are written in order
+     - beats 0 to N-1 are taken from ``dma_ld`` and written in order
    * - 2
      - REDUCE_SCATTER
      - n rounds received, reduced and sent
@@ -454,21 +454,21 @@ word crosses back, by toggle handshakes in ``are_cdc``. The configuration
 itself is a qualified crossing: it is stable while a start is pending, and it
 is captured only while the sequencer is idle.
 
-A reset of one domain must never be taken as a request by the other. Each
+A reset of one domain must not be taken as a request by the other. Each
 domain therefore sends the other a not-ready indication, asserted from its
-reset until the end of its own settle window after release (4 fabric_clk
+reset until the end of its settle window after release (4 fabric_clk
 cycles on the fabric side and 8 core_clk cycles on the core side). The core
-window is longer in its own cycles because the fabric needs up to three of
+window is longer in core cycles because the fabric needs up to three of
 its cycles to see a core reset. The rules are:
 
 * A receiver copies an incoming toggle instead of acting on it while the other
-  side is not ready and during its own settle window. Its synchronizer is then
+  side is not ready and during the receiver's settle window. Its synchronizer is then
   full of values sent after the reset, so a toggle that was 1 on the other
   side does not look like a new request.
 * A sender that sees the other side not ready cancels its unanswered request.
   On the fabric side a cancelled command sets the lost flag in STATUS, and on
   the core side the snapshot is simply sent again.
-* A sender does not toggle while its own not-ready indication is asserted. A
+* A sender does not toggle while its not-ready indication is asserted. A
   command accepted in that window waits and is sent when the window ends.
 * A toggle passes two more receiving-clock stages than the readiness
   indication (four against two). Both crossings are bounded by
@@ -491,7 +491,7 @@ acting on it:
    * - step
      - core reset, seen by the fabric
      - fabric reset, seen by the core
-   * - not-ready register set at the next own edge
+   * - not-ready register set at the next edge of its clock
      - 0.67 ns
      - 2.0 ns
    * - crossing, bounded by the max delay
@@ -529,20 +529,20 @@ Pipeline and latency
    * - E0
      - receive register at the notch edge, behind the skid register
    * - E1
-     - decode, remap, bank, round, tag and duplicate checks; replay mux in
-       front
+     - decode, remap, bank, round, tag and duplicate checks, with the replay
+       mux in front
    * - E2
      - per-bank address and enable registers beside the macros (O grant)
    * - E3
      - SRAM read
    * - E4
-     - bank read mux into the operand register; received data delayed to
-       match
+     - bank read mux into the operand register, with the received data
+       delayed to match
    * - E5 to E8
      - adder stages
    * - E9
-     - result register in the slice; the write goes straight to its bank when
-       the bank is free, else into the write queue
+     - result register in the slice, from which the write goes straight to
+       its bank when the bank is free and into the write queue otherwise
    * - E10
      - SRAM write
 
@@ -570,7 +570,7 @@ cycle later. The spare stages may be spent only on distribution registers
 west slices). At 8 lanes only one may be added.
 
 The send path is S grant, address register, SRAM read, slice read mux, return
-register, send FIFO and port, about 6 cycles. The engine measures its own
+register, send FIFO and port, about 6 cycles. The engine measures its
 latency in the LATENCY register, as the Interface document describes.
 
 
@@ -660,7 +660,7 @@ arms end.
 
 A slice script gives each register of the lane and buffer-facing pipelines a
 site in a column aligned with its macro pin, in bit order, so the column
-wiring never crosses itself. The project's own check holds every such
+wiring does not cross itself. A project check holds every such
 register within 1 um of its site on the routed database.
 
 Pins
@@ -717,14 +717,14 @@ core_clk enters on the west edge and a trunk carries it to the centre of the
 L, near (129, 130). The tree builder starts from the trunk's end and builds
 the whole tree, so gated and free branches are balanced together. The SRAM
 clock pins hang on the register tree. The port registers of the stream
-interfaces are never gated, and their skew from the mean arrival must stay
+interfaces are not gated, and their skew from the mean arrival must stay
 within 5% of the period (33 ps). It is checked at the clock-tree stage.
 
 Clock gates (``are_clock_gate`` around ICGx1, test enable on ``scan_en``) gate
 the pipeline stage groups, the write-queue entries and the FIFO entries by
 their valid or load enable. fabric_clk drives only the host registers and the
-fabric half of the crossings in the southwest corner, and has its own small
-tree.
+fabric half of the crossings in the southwest corner, and has a small
+separate tree.
 
 Stage budget
 ------------
@@ -793,7 +793,7 @@ derates, the path inside the block gets:
 
 The port registers sit at their edges, so each budget is mostly wire and one
 buffer. The receive and send budgets are the tightest, and they are the
-reason the port registers are never gated.
+reason the port registers are not gated.
 
 
 Test
@@ -801,7 +801,7 @@ Test
 
 Every flop is a scan flop except the reset synchronizer stages. The
 27,000 flops form 16 chains of about 1,700, balanced within 1%. The fabric_clk
-flops sit on their own chain segment behind a lockup latch. In the ``shift``
+flops sit on a separate chain segment behind a lockup latch. In the ``shift``
 mode both clocks run at 10 ns with ``scan_en`` high, and the port budget is
 4.0 ns. ``test_mode`` selects the raw resets so that the tester controls them.
 ``scan_out`` is driven low until the chains are stitched after synthesis.
@@ -926,10 +926,10 @@ round in random order, no backpressure) prints three figures:
    * - ``stream_rate_pct``
      - the lower of the receive and send rates over reduce-scatter round 0,
        each as beats moved at that port over the cycles from its first to its
-       last round-0 beat; at least 98
+       last round-0 beat (at least 98)
    * - ``rx_write_latency_cycles``
      - the largest receive-register-to-write latency of a beat that met no
-       bank conflict, hold or barrier; at most 12
+       bank conflict, hold or barrier (at most 12)
    * - ``allreduce_cycles``
      - cycles from the start to the last all-gather write
 
