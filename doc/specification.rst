@@ -242,8 +242,8 @@ A scoreboard bit is set when the beat's write retires into the SRAM, never
 when it is only queued. Note that no address is written while a pending send
 still needs its old value. In a round the receive and send regions are
 disjoint halves, a later round receives only inside the earlier round's
-receive region, and a peer sends all-gather beats of a region only after it
-has received all of our reduce-scatter sends of that region.
+receive region, and a peer sends an all-gather beat only after it has
+received our reduce-scatter send of the same address.
 
 
 Receive classification
@@ -306,8 +306,8 @@ The engine tells the transport which beats it accepts now, with two
 registered outputs. ``rx_limit_tag`` is the current tag (0 after reset, the
 started collective's tag from the start on, held after the collective ends).
 ``rx_limit_round`` is the last code {1, n-1} while more than 6 early-buffer
-entries are free, and the receive code while 6 or fewer are free and in idle
-and load.
+entries are free. It is the receive code while 6 or fewer are free, and in
+IDLE and LOAD.
 
 The transport presents a beat only if its tag is older than
 ``rx_limit_tag`` (the engine accepts and drops it), or if its tag is equal
@@ -335,8 +335,8 @@ receive side has finished.
 
 The send side keeps a separate round code. It starts at {0, 0} when reduce-scatter
 begins and advances when all H beats of its round have been issued. Rounds
-are sent in strict order, so one peer's beats always arrive in round order,
-also across the turn from reduce-scatter to all-gather, where the peer is the
+are sent in strict order, so each peer receives this engine's beats in round
+order, also across the turn from reduce-scatter to all-gather, where the peer is the
 same. Within a round the order is free: each bank has a send pointer that
 moves up by row.
 
@@ -359,8 +359,8 @@ send and receive rounds:
      - in full
 
 The middle row lets round r+1 start as soon as its first beats are reduced,
-so the send stream does not stop at each barrier. The last row matters for
-the case that the plan first left open. Take P = 8, N = 1,024 and rank 2,
+so the send stream does not stop at each barrier. The third row settles a
+case that the plan first left open. Take P = 8, N = 1,024 and rank 2,
 whose round-0 peer, rank 3, is slow. Rank 2 sends its round-0 half (512 to
 1023) to rank 3 at once. If rank 3 happens to deliver addresses 0 to 255
 first, rank 2 can finish its round-1 sends (0 to 255 to rank 0) while still
@@ -612,6 +612,12 @@ Then 0.86 S^2 = 44,184 / 0.62 = 71,264 um2, so S = 288 um. The notch is
 figures are estimates. The outline is fixed at RTL freeze from the area that
 synthesis and placement measure.
 
+The derivation takes the core to be the whole outline. A margin m between die
+and core removes about 4 S m (the L has the perimeter of its bounding box),
+so with the 2.16 um margin of the floorplan, 0.86 S^2 - 8.64 S = 71,264 and
+S = 293 um. At S = 288 um the same margin raises the utilization to about
+64%.
+
 The die is drawn as a rectilinear polygon with six corners. If a stage fails
 on it, the bounding box is used instead with full placement and routing
 blockages over the notch, and the run record says so.
@@ -634,27 +640,29 @@ result register and write data). The adders sit on the slice's open side.
 
     y
    288 +--------+--------------------------+
-       |        |                          |
-       | slices |  lanes of slices 0, 1    |     notch
-       | 0, 1   |                     early| rx  (transport)
-       |        |                    buffer|
-   173 |        |                          +------tx-------+
-   116 +--------+          receive hub, sequencer,         |
-       | DMA, registers,   scoreboard         send port    |
-       | crossings                                         |
-       |                   lanes of slices 2, 3            |
+       |        |               +-------+  |
+       | slice 1|  lanes of     | early |  |rx     notch
+       |        |  slice 1      | buffer|  |rx  (transport)
+   200 +--------+               +-------+  |rx
+       |        |  lanes of                |
+       | slice 0|  slice 0                 +----tx---tx----+ 173
+       |        |          receive hub, sequencer,         |
+   116 +--------+          scoreboard         send port    |
+       | DMA, registers,                                   |
+       | crossings         lanes of slices 2 and 3         |
     84 |             +---------------------+---------------+
        |             |      slice 2        |    slice 3    |
-     0 +-----dma-----+---------------------+---------------+
+     0 +--dma--dma---+---------------------+---------------+
        0            106                   197             288  x
 
 Slices 2 and 3 stand in one row along the south edge at its east end (x 106 to
 288, y 0 to 84), with their channels opening north onto their lanes.
-Slices 0 and 1 are stacked along the west edge (x 0 to 91, y 116 to 284) with
-their lanes to the east, and the outer pair's wires reach the lanes on M6 over
-the inner pair. The receive port, the sequencer and the scoreboard sit at the
-notch's inner corner. The early-buffer macros sit beside the receive hub and
-off the lane corridors. The send port is below the notch, and the DMA, the
+Slices 0 and 1 are stacked along the west edge (x 0 to 91, y 116 to 284,
+slice 0 below) with their lanes to the east, and the outer pair's wires reach
+the lanes on M6 over the inner pair. The receive port, the sequencer and the
+scoreboard sit at the notch's inner corner. The two early-buffer macros stand
+one above the other against the north edge, their pins facing a strip of
+receive logic along the notch edge, clear of the lane corridors. The send port is below the notch, and the DMA, the
 host registers and the crossings fill the southwest corner, where both macro
 arms end.
 
@@ -693,16 +701,17 @@ layers if it is horizontal.
    * - south (DMA)
      - 1,030
      - M3, M5, M7
-     - 1,030 / 17.4 per um + 2 = 61 um
-     - 106 um west of slice 2
+     - 1,030 / 17.4 per um = 59 um
+     - 100 um (x 2 to 102), west of slice 2
    * - west (host, clocks, resets, test)
      - 132
      - M4, M6
-     - 66 x 0.192 + 4 = 17 um
-     - 116 um below slice 1
+     - 66 x 0.192 = 13 um
+     - 110 um (y 2 to 112), below slice 0
 
-The south edge takes 1/0.144 + 2/0.192 = 17.4 pins per um. Every edge fits,
-the tightest being the send edge with 44 um to spare. The total is 2,278 pins.
+The south edge takes 1/0.144 + 2/0.192 = 17.4 pins per um. The south and
+west windows already keep 2 um from the corner. Every edge fits, the tightest
+being the DMA window and the send edge with 41 and 44 um to spare. The total is 2,278 pins.
 The pin order is written by the floorplan step and handed to the transport
 owner, as the Integration notes describe.
 
