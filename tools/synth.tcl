@@ -1,0 +1,78 @@
+# gatesyn script for cassino_are at the slow corner; argv: source folder, output folder, LANES
+lassign $argv tree out lanes
+file mkdir $out/reports
+
+# Same netlist at any thread count; six keep the machine free for the layout runs
+set_thread_count 6
+
+# Cell libraries at SS, LVT first for the time unit, SRAMs last
+set platform $::env(FLOW_HOME)/platforms/asap7
+set libs {}
+foreach vt {LVT RVT SLVT} {
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend libs $platform/lib/NLDM/fakeram_256x128.lib
+lappend libs $platform/lib/NLDM/fakeram7_64x256.lib
+read_liberty {*}$libs
+
+# Barred cells
+# DFFHQx4 has Q but no scan twin; the layout flow swaps the other flops for SDFH, which has only QN.
+# Scan flops and clock gates come only from the layout flow and the RTL's own wrappers.
+# The small xp cells are barred as in the platform, for pin access.
+set_dont_use {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Wires and cell sizes for the estimate
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef
+flow_source $platform/setRC.tcl
+
+# SLVT share
+# Each SLVT cell counts this much larger than its RVT twin, which holds SLVT to the late paths.
+set_layout_estimate -figures {leak_price 0.30}
+
+# Sources, package first
+set files [lsort [glob $tree/rtl/*.sv]]
+set packages [lsearch -all -inline $files *_pkg.sv]
+set others [lsearch -all -inline -not $files *_pkg.sv]
+read_rtl -top cassino_are -parameter LANES=$lanes {*}$packages {*}$others
+
+# Registers keep their names, values and polarity for the register-by-register checks
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_clock_gating -off
+set_tie_cells -per_port
+
+read_sdc -read_dir /opt/signoff $tree/constraints/func.sdc
+
+# Clock gates of the RTL stay, also one whose enable is constant
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+
+synthesize -provable -stages $out/stages
+
+# Netlist and records
+write_netlist $out/cassino_are.v
+write_register_record $out/registers.tsv
+report_results > $out/reports/results.txt
+report_cell_usage > $out/reports/cells.txt
+report_estimate -path_count 4 > $out/reports/estimate.txt
+report_memories > $out/reports/memories.txt
+report_self_check > $out/reports/self_check.txt
+
+# Worst paths by class
+report_checks -path_count 5 -to [get_clocks core_clk] > $out/reports/paths_core.txt
+report_checks -path_count 5 -to [get_clocks fabric_clk] > $out/reports/paths_fabric.txt
+report_checks -path_count 5 -from [all_inputs] > $out/reports/paths_inputs.txt
+report_checks -path_count 5 -to [all_outputs] > $out/reports/paths_outputs.txt
+report_check_types -max_slew -max_capacitance -max_fanout > $out/reports/electrical.txt
+report_results
