@@ -43,7 +43,7 @@ Protocol models. Everything in the last column is planned until it exists.
      - The limit drops to the receive code while 6 or fewer entries are
        free. The contract states the loop and that beats are never
        withdrawn.
-     - message model with the limit's delay, and ``test=peer_ahead`` (planned)
+     - message model with the limit's delay, and ``test=early_fill`` (planned)
    * - R3
      - P = 4. Rank 0 in all-gather round 1 waits on a stalled link while
        ranks 2 and 3 finish, store, reload and begin the next collective.
@@ -63,7 +63,7 @@ Protocol models. Everything in the last column is planned until it exists.
      - The send side keeps a separate round code, a region behind the receive
        round is released in full, and all-gather ends only when every send
        is issued and every write has retired.
-     - ``test=tx_stall`` at P = 2 and P = 8 (planned)
+     - ``test=backpressure`` at P = 2 and P = 8 (planned)
    * - R5
      - P = 8, R = 5. Reduce-scatter round 2 and all-gather round 0 both go to
        rank 1. Per-bank send pointers let one bank move on to all-gather
@@ -72,7 +72,7 @@ Protocol models. Everything in the last column is planned until it exists.
      - high
      - Sends go in strict round order, so one peer's beats arrive in round
        order. The contract says so.
-     - message model and ``test=slow_last_peer`` (planned)
+     - message model and ``test=slow_peers`` (planned)
    * - R6
      - P = 8, round 2. Index 5 arrives twice, two cycles apart. Both copies
        see its scoreboard bit clear, since the first write lands ten cycles
@@ -82,8 +82,8 @@ Protocol models. Everything in the last column is planned until it exists.
      - At E1 the beat is compared with the addresses in flight and in the
        write queue as well as its scoreboard bit. A match is dropped and
        counted.
-     - ``test=bad_beats`` (duplicates, wrong tag, wrong round, index out of
-       range) and the pipeline model (planned)
+     - ``test=errors`` (duplicates, stale tags, rounds past the last,
+       indices out of range) and the pipeline model (planned)
    * - R7
      - After one configuration the request toggle is 1 on both sides. A
        fabric reset mid-round returns it to 0, and the core takes this as a
@@ -95,8 +95,7 @@ Protocol models. Everything in the last column is planned until it exists.
        receivers then copy toggles instead of acting. The configuration is
        captured only while idle. START and ABORT during a core reset get an
        ERROR response.
-     - ``test=core_reset``, ``test=fabric_reset``, ``test=reset_min``
-       (planned)
+     - ``test=resets`` and ``test=reset_sweep`` (planned)
    * - R8
      - LANES = 8. With two adders per slice and no write mask on the macros,
        a row is complete one cycle later (11 cycles), and two spare
@@ -177,7 +176,8 @@ Protocol models. Everything in the last column is planned until it exists.
      - Release by round difference: up to the receive round in full, the
        receive round plus one by the scoreboard bits of the receive region,
        later rounds not at all.
-     - ``test=slow_peer`` and the pipeline model (planned)
+     - ``test=slow_peers`` (a slow round-0 peer) and the pipeline model
+       (planned)
    * - C2
      - The tag limit had no defined comparison. Under "not greater", the
        next collective's tag 0 passes a limit of 65535 early and its beats are
@@ -201,7 +201,7 @@ Protocol models. Everything in the last column is planned until it exists.
      - A receiver copies the toggle without acting until its synchronizer
        has filled after its own reset. A sender that sees the other domain's
        reset cancels its unanswered request.
-     - ``test=core_reset``, ``test=fabric_reset`` (planned)
+     - ``test=resets``, each reset alone in mid-traffic (planned)
    * - C4
      - The reset indication and the toggle it clears cross separately. If
        the toggle's synchronizer resolves a cycle earlier, or its wire is
@@ -212,7 +212,7 @@ Protocol models. Everything in the last column is planned until it exists.
        the readiness indication, the routing of both crossings is bounded by
        ``set_max_delay``, and that delay is included in the minimum reset
        length of 8 ns.
-     - ``test=reset_min`` (minimum-length resets in each cycle of a
+     - ``test=reset_sweep`` (minimum-length resets across a start
        handshake) and the sign-off crossing check (planned)
    * - C5
      - Under the rule of the count nearest 82,000, a 4% growth of the

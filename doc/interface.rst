@@ -645,6 +645,7 @@ last all-gather write, and holds its value until the next start. It counts
 the load too. For P = 8 and 64 KB the stream alone needs 1,024 load beats and
 1,792 received beats, so CYCLES is at least 2,816 plus the pipeline depth.
 
-The bench prints the figures ``stream_rate_pct``, ``rx_write_latency_cycles``
-and ``allreduce_cycles`` from what it sees at the ports, as the
-specification defines them under Bench figures.
+The workload run of the testbench reads LATENCY for the figure
+``rx_write_latency_cycles``, and takes ``stream_rate_pct`` and
+``allreduce_cycles`` from what it sees at the ports, as the specification
+defines them under Bench figures.

@@ -937,8 +937,9 @@ round in random order, no backpressure) prints three figures:
        each as beats moved at that port over the cycles from its first to its
        last round-0 beat (at least 98)
    * - ``rx_write_latency_cycles``
-     - the largest receive-register-to-write latency of a beat that met no
-       bank conflict, hold or barrier (at most 12)
+     - the LATENCY register after the run, the largest
+       receive-register-to-write latency of a beat that was not held,
+       queued or replayed (at most 12)
    * - ``allreduce_cycles``
      - cycles from the start to the last all-gather write
 
