@@ -483,7 +483,8 @@ IRQ_STATUS.done is set when a snapshot shows DONE_COUNT changed from the
 previous snapshot. IRQ_STATUS.error is set when a snapshot shows ERRORS
 changed to a non-zero value or the load error rising. The first snapshot
 after either reset only sets the baseline. Writing 1 to a bit clears it.
-``irq`` is the registered OR of IRQ_STATUS and IRQ_ENABLE, bit by bit.
+``irq`` is registered, and high while some bit is set in both IRQ_STATUS and
+IRQ_ENABLE.
 
 DUPLICATES, STALE, ERRORS, LATENCY and CYCLES are cleared by a start and by a
 core reset. The three drop counters and CYCLES stop at their maximum.
