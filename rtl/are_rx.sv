@@ -81,6 +81,14 @@ module are_rx
     return (&age) ? age : age + AGE_W'(1);
   endfunction
 
+  // Drop counters stop at their maximum
+  function automatic logic [COUNT_W-1:0] count_add(input logic [COUNT_W-1:0] count, input logic first,
+                                                   input logic second);
+    logic [COUNT_W:0] total;
+    total = {1'b0, count} + (COUNT_W + 1)'(first) + (COUNT_W + 1)'(second);
+    return total[COUNT_W] ? '1 : total[COUNT_W-1:0];
+  endfunction
+
   // Receive and skid registers (E0)
   logic              main_valid_q;
   logic [BEAT_W-1:0] main_data_q;
@@ -334,9 +342,9 @@ module are_rx
       stale <= '0;
       errors <= '0;
     end else begin
-      duplicates <= duplicates + COUNT_W'(count_duplicate) + COUNT_W'(dup_kill);
-      stale <= stale + COUNT_W'(count_stale);
-      errors <= errors + COUNT_W'(count_error) + COUNT_W'(range_error);
+      duplicates <= count_add(duplicates, count_duplicate, dup_kill);
+      stale <= count_add(stale, count_stale, 1'b0);
+      errors <= count_add(errors, count_error, range_error);
     end
   end
 
