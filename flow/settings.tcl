@@ -1,0 +1,46 @@
+# Cassino-ARE layout settings, in microns unless named otherwise
+
+# Outline
+set die_side 288.0
+set notch_width_share 0.35
+set notch_height_share 0.40
+set core_margin 2.16
+
+# Runs
+set layout_threads 6
+set place_seed 1
+
+# Slice blocks
+set slice_channel 12.0
+set macro_halo 0.54
+set south_slices {2 3}
+set west_slices {0 1}
+set west_slice_bottom 114.48
+
+# Early buffer, stacked beside the receive strip
+set early_buffer_strip 16.2
+
+# Pins
+set pin_pitch 0.192
+set pin_pitch_m3 0.144
+set pin_length 0.384
+set pin_corner_clear 2.0
+set west_pin_window {2.0 112.0}
+set south_pin_window {2.0 102.0}
+
+# Power grid
+set rail_width 0.018
+set row_height 0.27
+set strap_width_m8 0.288
+set strap_pitch_m8 21.06
+set strap_width_m9 0.8
+set strap_pitch_m9 5.4
+set strap_offset_m9 1.35
+
+# Placement and timing
+# The outline is sized for 62% at RTL freeze; taps and placement repair add
+# up to eight points, so a placed design above 70% has outgrown it.
+set utilization_max 0.70
+set place_density 0.68
+set ocv_derate 0.05
+set max_signal_layer M7
