@@ -1,0 +1,61 @@
+# Layout through placement with laypnr, pictures with OpenROAD
+
+LAYOUT_DIR     := $(BUILD)/layout
+LAYOUT_NETLIST ?= $(BUILD)/synth/$(TOP).v
+LAYOUT_SDC     ?= constraints/func.sdc
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+LAYPNR         ?= laypnr
+LAYOUT_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
+                  NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
+
+FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl \
+                    flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
+PLACE_INPUTS     := $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_SDC) flow/settings.tcl \
+                    flow/libraries.tcl flow/place.tcl flow/slice.tcl flow/report.tcl
+PLACED_DEF       := $(LAYOUT_DIR)/3_place.def
+
+.PHONY: floorplan place picture checks
+
+# A stage runs again only when the content of one of its inputs changes, so
+# each stamp is rewritten only when the checksums differ.
+$(LAYOUT_DIR)/2_floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@md5sum $(FLOORPLAN_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_DIR)/3_place.inputs: $(PLACE_INPUTS) FORCE
+	@md5sum $(PLACE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/2_floorplan.inputs
+	$(LAYOUT_ENV) $(LAYPNR) -exit flow/floorplan.tcl > $(LAYOUT_DIR)/2_floorplan.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/2_floorplan.log; exit 1; }
+	grep -E '^(scan swap|grid):' $(LAYOUT_DIR)/2_floorplan.log
+
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.inputs
+	$(LAYOUT_ENV) $(LAYPNR) -exit flow/place.tcl > $(LAYOUT_DIR)/3_place.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/3_place.log; exit 1; }
+	grep -E '^slice:|GRT-(9010|9012|0115)' $(LAYOUT_DIR)/3_place.log || true
+	head -n 12 $(LAYOUT_DIR)/reports/3_place_summary.txt
+
+floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+
+place: $(LAYOUT_DIR)/3_place.odb
+
+# Small picture of the placed layout, kept in runs/
+runs/place.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+picture: runs/place.png
+
+# Project checks on the placed design
+checks: $(LAYOUT_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
+	  --def $(PLACED_DEF) --pin-order $(LAYOUT_DIR)/pin_order.txt
+	python3 scripts/count_cells.py --platform $(PLATFORM_DIR) --def $(PLACED_DEF) \
+	  --limits signoff/$(TOP).limits.toml
+
+.PHONY: FORCE
+FORCE:
