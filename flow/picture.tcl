@@ -17,4 +17,4 @@ foreach {control visible} {
 } {
   lappend options -display_option [list $control $visible]
 }
-save_image -width 900 {*}$options $::env(PICTURE_FILE)
+save_image -width 1200 {*}$options $::env(PICTURE_FILE)

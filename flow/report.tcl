@@ -27,7 +27,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] eq "CORE"} {
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     incr cells
     set cell_area [expr {$cell_area + $area}]
   }
