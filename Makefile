@@ -25,6 +25,8 @@ help:
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/unit.mk
+-include tools/cdc.mk
+-include tools/core.mk
 -include model/murphi/model.mk
 
 # Sign-off groups that need only the sources
@@ -38,7 +40,7 @@ mutants:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff/mutants
 
 # Everything that CI runs, in order of cost
-test: bench unit synth place early checks
+test: bench unit cdc-unit synth place early checks
 
 clean:
 	rm -rf $(BUILD)/*
