@@ -4,8 +4,9 @@
 # Registers that face the SRAMs stand in the channel of their bank pair, in
 # the row of the macro pin for their bit, so the column wiring never crosses.
 # Adder stage registers form one column per stage and lane, in bit order,
-# where global placement put the stage. Sites are held FIRM and dont_touch,
-# and written out for the check on the routed database.
+# where global placement put the stage. Sites are held FIRM and written out
+# for the check on the routed database. Each site keeps room for the widest
+# scan flop, so that timing repair can size a register up where it stands.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -72,9 +73,11 @@ proc free_site {row x width direction} {
 
 set sites {}
 set missed 0
+set widest [[[ord::get_db] findMaster SDFHx4_ASAP7_75t_R] getWidth]
+
 proc hold {inst row x direction} {
-  global taken sites missed site_step
-  set width [[$inst getMaster] getWidth]
+  global taken sites missed site_step widest
+  set width [expr {max([[$inst getMaster] getWidth], $widest)}]
   set x [expr {($x / $site_step) * $site_step}]
   set found {}
   foreach try [list $row [expr {$row + $::row_step}] [expr {$row - $::row_step}]] {
@@ -93,7 +96,6 @@ proc hold {inst row x direction} {
   $inst setOrient $orient
   $inst setLocation $left $row
   $inst setPlacementStatus FIRM
-  $inst setDoNotTouch 1
   dict lappend taken $row [list $left [expr {$left + $width}]]
   lappend sites [list [$inst getName] $left $row $orient]
 }
