@@ -1,0 +1,1573 @@
+// Self-checking testbench of cassino_are: transport, peers, DMA host and AHB-Lite host
+`timescale 1ns/1ps
+
+module cassino_are_tb;
+
+  // Case file layout, as tests/cases/make_cases.py writes it
+  localparam int CONFIG_BASE = 0;
+  localparam int LOCAL_BASE = 1024;
+  localparam int RESULT_BASE = 2048;
+  localparam int RECEIVED_BASE = 3072;
+  localparam int SENT_BASE = RECEIVED_BASE + 12 * 1024;
+  localparam int DEPTH = SENT_BASE + 12 * 1024;
+  localparam logic [31:0] CASE_MAGIC = 32'h43415345;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_CONFIG = 12'h00C;
+  localparam logic [11:0] REG_TAG = 12'h010;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h014;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h018;
+  localparam logic [11:0] REG_DONE_COUNT = 12'h01C;
+  localparam logic [11:0] REG_DUPLICATES = 12'h020;
+  localparam logic [11:0] REG_STALE = 12'h024;
+  localparam logic [11:0] REG_ERRORS = 12'h028;
+  localparam logic [11:0] REG_LATENCY = 12'h02C;
+  localparam logic [11:0] REG_CYCLES = 12'h030;
+  localparam logic [11:0] REG_PEER_MAP = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h41524501;
+
+  localparam int PHASE_IDLE = 0;
+  localparam int PHASE_LOAD = 1;
+  localparam int PHASE_STORE = 4;
+
+  localparam int MAX_COLLECTIVES = 512;
+  localparam int ROGUE = 6;
+  localparam int STALE_PEER = 7;
+
+  // Order of beats within a round, and choice between peers
+  localparam int ORDER_RANDOM = 0;
+  localparam int ORDER_BANK = 1;
+  localparam int ORDER_ASCENDING = 2;
+  localparam int PICK_LOWEST = 0;
+  localparam int PICK_RANDOM = 1;
+
+  // Ports
+  logic core_clk;
+  logic fabric_clk;
+  logic core_rst_n;
+  logic fabric_rst_n;
+
+  logic rx_tvalid;
+  logic rx_tready;
+  logic [511:0] rx_tdata;
+  logic [29:0] rx_tuser;
+  logic [15:0] rx_limit_tag;
+  logic [3:0] rx_limit_round;
+
+  logic tx_tvalid;
+  logic tx_tready;
+  logic [511:0] tx_tdata;
+  logic [29:0] tx_tuser;
+  logic [7:0] tx_tdest;
+
+  logic dma_ld_tvalid;
+  logic dma_ld_tready;
+  logic [511:0] dma_ld_tdata;
+  logic dma_ld_tlast;
+
+  logic dma_st_tvalid;
+  logic dma_st_tready;
+  logic [511:0] dma_st_tdata;
+  logic dma_st_tlast;
+
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic irq;
+
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  cassino_are dut (
+    .core_clk(core_clk),
+    .fabric_clk(fabric_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_rst_n(fabric_rst_n),
+    .rx_tvalid(rx_tvalid),
+    .rx_tready(rx_tready),
+    .rx_tdata(rx_tdata),
+    .rx_tuser(rx_tuser),
+    .rx_limit_tag(rx_limit_tag),
+    .rx_limit_round(rx_limit_round),
+    .tx_tvalid(tx_tvalid),
+    .tx_tready(tx_tready),
+    .tx_tdata(tx_tdata),
+    .tx_tuser(tx_tuser),
+    .tx_tdest(tx_tdest),
+    .dma_ld_tvalid(dma_ld_tvalid),
+    .dma_ld_tready(dma_ld_tready),
+    .dma_ld_tdata(dma_ld_tdata),
+    .dma_ld_tlast(dma_ld_tlast),
+    .dma_st_tvalid(dma_st_tvalid),
+    .dma_st_tready(dma_st_tready),
+    .dma_st_tdata(dma_st_tdata),
+    .dma_st_tlast(dma_st_tlast),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .irq(irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // One slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  // Inputs change a little after the clock edge that decided them, so no clock
+  // gate in the design can see them early.
+  localparam real DRIVE_DELAY_NS = 0.05;
+  logic rx_tvalid_next;
+  logic [511:0] rx_tdata_next;
+  logic [29:0] rx_tuser_next;
+  logic tx_tready_next;
+  logic dma_ld_tvalid_next;
+  logic [511:0] dma_ld_tdata_next;
+  logic dma_ld_tlast_next;
+  logic dma_st_tready_next;
+
+  always @(posedge core_clk) begin
+    #(DRIVE_DELAY_NS);
+    rx_tvalid = rx_tvalid_next;
+    rx_tdata = rx_tdata_next;
+    rx_tuser = rx_tuser_next;
+    tx_tready = tx_tready_next;
+    dma_ld_tvalid = dma_ld_tvalid_next;
+    dma_ld_tdata = dma_ld_tdata_next;
+    dma_ld_tlast = dma_ld_tlast_next;
+    dma_st_tready = dma_st_tready_next;
+  end
+
+  // Run state
+  string test_name;
+  int error_count = 0;
+  real watchdog_ns = 20000.0;
+  longint core_cycle = 0;
+
+  task automatic fail(input string message);
+    error_count++;
+    $display("ERROR %0t ps: %s", $time, message);
+    if (error_count >= 20) begin
+      $display("BENCH FAIL %s: too many errors", test_name);
+      $finish(0);
+    end
+  endtask
+
+  // Clocks
+  real core_period_ns = 0.667;
+  real fabric_period_ns = 2.0 * (1.0 + 50.0e-6);
+  real fabric_phase_ns = 0.29;
+
+  initial begin
+    real high_ns;
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.667;
+    end
+    high_ns = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(core_period_ns - high_ns);
+      core_clk = 1'b1;
+      #(high_ns);
+      core_clk = 1'b0;
+    end
+  end
+
+  // The fabric clock runs 50 ppm slow from a phase offset; edges are placed from
+  // an exact running sum so the 1 ps rounding never accumulates.
+  initial begin
+    real edge_ns;
+    fabric_clk = 1'b0;
+    edge_ns = fabric_phase_ns;
+    forever begin
+      #(edge_ns - $realtime);
+      fabric_clk = ~fabric_clk;
+      edge_ns = edge_ns + fabric_period_ns / 2.0;
+    end
+  end
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+
+  // Watchdog
+  initial begin
+    forever begin
+      #1000;
+      if ($realtime > watchdog_ns) begin
+        $display("ERROR %0t ps: watchdog at %0.0f ns", $time, watchdog_ns);
+        $display("BENCH FAIL %s: watchdog", test_name);
+        $finish(0);
+      end
+    end
+  end
+
+  // Cases
+  logic [511:0] case_a [0:DEPTH-1];
+  logic [511:0] case_b [0:DEPTH-1];
+  int slot_p_log2 [2];
+  int slot_n_log2 [2];
+  int slot_rank [2];
+
+  function automatic logic [511:0] case_beat(input int slot, input int address);
+    return slot == 0 ? case_a[address] : case_b[address];
+  endfunction
+
+  task automatic load_case(input int slot, input string name);
+    logic [511:0] config_beat;
+    string path;
+    path = {"tests/cases/", name, ".hex"};
+    if (slot == 0) begin
+      $readmemh(path, case_a);
+    end else begin
+      $readmemh(path, case_b);
+    end
+    config_beat = case_beat(slot, CONFIG_BASE);
+    if (config_beat[31:0] !== CASE_MAGIC) begin
+      fail($sformatf("case %s did not load", path));
+    end
+    slot_p_log2[slot] = int'(config_beat[63:32]);
+    slot_n_log2[slot] = int'(config_beat[95:64]);
+    slot_rank[slot] = int'(config_beat[127:96]);
+  endtask
+
+  // Round codes and remap
+  function automatic int code_of_sequence(input int round_sequence, input int p_log2);
+    return round_sequence < p_log2 ? round_sequence : 8 + round_sequence - p_log2;
+  endfunction
+
+  function automatic int sequence_of_code(input int code, input int p_log2);
+    return code >= 8 ? p_log2 + (code & 7) : code;
+  endfunction
+
+  function automatic int split_round(input int code, input int p_log2);
+    return code >= 8 ? p_log2 - 1 - (code & 7) : code;
+  endfunction
+
+  function automatic int half_size(input int code, input int p_log2, input int n_log2);
+    return 1 << (n_log2 - 1 - split_round(code, p_log2));
+  endfunction
+
+  function automatic int receive_address(input int rank, input int code, input int index, input int p_log2,
+                                         input int n_log2);
+    int split;
+    int k;
+    int address;
+    int keep;
+    split = split_round(code, p_log2);
+    k = n_log2 - 1 - split;
+    address = index;
+    for (int j = 0; j < split; j++) begin
+      address = address | (((rank >> j) & 1) << (n_log2 - 1 - j));
+    end
+    keep = (rank >> split) & 1;
+    if (code >= 8) begin
+      keep = keep ^ 1;
+    end
+    return address | (keep << k);
+  endfunction
+
+  function automatic int bank_of(input int address);
+    return (address ^ (address >> 2) ^ (address >> 4) ^ (address >> 6) ^ (address >> 8)) & 3;
+  endfunction
+
+  // Peer map programmed in every run
+  function automatic logic [7:0] peer_id(input int rank);
+    return 8'((rank * 53 + 17) & 255);
+  endfunction
+
+  // Collectives handed to the agents, in start order
+  int coll_count = 0;
+  int coll_slot [MAX_COLLECTIVES];
+  logic [15:0] coll_tag [MAX_COLLECTIVES];
+  longint coll_start_cycle [MAX_COLLECTIVES];
+  longint coll_first_load [MAX_COLLECTIVES];
+  longint coll_last_receive [MAX_COLLECTIVES];
+  longint coll_first_store [MAX_COLLECTIVES];
+  longint coll_store_offered [MAX_COLLECTIVES];
+  longint coll_done_cycle [MAX_COLLECTIVES];
+  bit coll_done [MAX_COLLECTIVES];
+
+  // Receive side: one queue a peer, indexed by the split round it serves
+  typedef struct packed {
+    logic [15:0] tag;
+    logic [3:0] code;
+    logic [9:0] index;
+    logic slot;
+    logic junk;
+  } item_t;
+
+  item_t peer_queue [8][$];
+  longint peer_hold_until [8];
+  int peer_hold_code [8];
+  int peer_gap [8];
+  int peer_gap_code [8];
+  longint peer_next [8];
+  int pick_policy = PICK_LOWEST;
+  bit rx_busy = 0;
+  int rx_peer = 0;
+  item_t rx_item;
+  longint rx_accepted = 0;
+  longint rx_first_round0 = -1;
+  longint rx_last_round0 = -1;
+  longint rx_count_at_first = 0;
+  longint rx_count_at_last = 0;
+  int rx_measure_coll = -1;
+  int rx_stalled_cycles = 0;
+
+  // A peer's all-gather beat for address a holds this rank's contribution, which
+  // left in the reduce-scatter send of a, so it is never offered before that send.
+  longint sent_at [2][1024];
+
+  function automatic bit caused(input item_t item);
+    int slot;
+    slot = int'(item.slot);
+    if (item.junk || item.code < 8) begin
+      return 1;
+    end
+    return sent_at[slot][receive_address(slot_rank[slot], int'(item.code), int'(item.index), slot_p_log2[slot],
+                                         slot_n_log2[slot])] < core_cycle;
+  endfunction
+
+  function automatic bit eligible(input item_t item, input logic [15:0] limit_tag, input logic [3:0] limit_round);
+    logic [15:0] age;
+    if (!caused(item)) begin
+      return 0;
+    end
+    age = limit_tag - item.tag;
+    if (item.tag == limit_tag) begin
+      return item.code <= limit_round;
+    end
+    return age >= 16'd1 && age <= 16'd32767;
+  endfunction
+
+  function automatic logic [511:0] random_beat();
+    logic [511:0] beat;
+    for (int w = 0; w < 16; w++) begin
+      beat[32*w +: 32] = $urandom;
+    end
+    return beat;
+  endfunction
+
+  function automatic logic [511:0] item_data(input item_t item);
+    int p_log2;
+    if (item.junk) begin
+      return random_beat();
+    end
+    p_log2 = slot_p_log2[item.slot];
+    return case_beat(item.slot, RECEIVED_BASE + 1024 * sequence_of_code(item.code, p_log2) + item.index);
+  endfunction
+
+  function automatic int find_collective(input logic [15:0] tag);
+    for (int k = coll_count - 1; k >= 0; k--) begin
+      if (coll_tag[k] == tag) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The limit is used one edge late, the most that the contract's loop allows
+  logic [15:0] limit_tag_seen = '0;
+  logic [3:0] limit_round_seen = '0;
+
+  always @(posedge core_clk) begin
+    logic [15:0] limit_tag;
+    logic [3:0] limit_round;
+    int chosen;
+    int best;
+    int candidates;
+    int k;
+    limit_tag = limit_tag_seen;
+    limit_round = limit_round_seen;
+    limit_tag_seen <= rx_limit_tag;
+    limit_round_seen <= rx_limit_round;
+
+    if (rx_tvalid && rx_tready) begin
+      if (!core_rst_n) begin
+        fail("rx: beat accepted while core_rst_n is low");
+      end
+      rx_accepted = rx_accepted + 1;
+      peer_next[rx_peer] = core_cycle + ((peer_gap_code[rx_peer] < 0 || peer_gap_code[rx_peer] == rx_item.code)
+                                             ? peer_gap[rx_peer] : 0);
+      k = find_collective(rx_item.tag);
+      if (k >= 0 && !rx_item.junk) begin
+        coll_last_receive[k] = core_cycle;
+      end
+      if (k == rx_measure_coll && rx_item.code == 0 && !rx_item.junk) begin
+        if (rx_first_round0 < 0) begin
+          rx_first_round0 = core_cycle;
+          rx_count_at_first = rx_accepted - 1;
+        end
+        rx_last_round0 = core_cycle;
+        rx_count_at_last = rx_accepted;
+      end
+      rx_busy = 0;
+    end else if (rx_tvalid) begin
+      rx_stalled_cycles++;
+    end
+
+    if (!rx_busy) begin
+      chosen = -1;
+      best = 0;
+      candidates = 0;
+      for (int peer = 0; peer < 8; peer++) begin
+        if (peer_queue[peer].size() > 0 && core_cycle >= peer_next[peer]
+            && (core_cycle >= peer_hold_until[peer]
+                || (peer_hold_code[peer] >= 0 && int'(peer_queue[peer][0].code) != peer_hold_code[peer]))
+            && eligible(peer_queue[peer][0], limit_tag, limit_round)) begin
+          if (pick_policy == PICK_RANDOM || peer >= ROGUE) begin
+            candidates++;
+            if ($urandom_range(candidates - 1, 0) == 0) begin
+              chosen = peer;
+            end
+          end else if (chosen < 0 || chosen >= ROGUE
+                       || int'(peer_queue[peer][0].code) < best) begin
+            chosen = peer;
+            best = int'(peer_queue[peer][0].code);
+          end
+        end
+      end
+      if (chosen >= 0) begin
+        rx_item = peer_queue[chosen].pop_front();
+        rx_peer = chosen;
+        rx_busy = 1;
+        rx_tvalid_next <= 1'b1;
+        rx_tdata_next <= item_data(rx_item);
+        rx_tuser_next <= {rx_item.tag, rx_item.code, rx_item.index};
+      end else begin
+        rx_tvalid_next <= 1'b0;
+      end
+    end
+  end
+
+  function automatic int pending_rx_items();
+    int total;
+    total = rx_busy ? 1 : 0;
+    for (int peer = 0; peer < 8; peer++) begin
+      total += peer_queue[peer].size();
+    end
+    return total;
+  endfunction
+
+  function automatic void shuffle_items(ref item_t items[$]);
+    item_t swap;
+    int j;
+    for (int i = items.size() - 1; i > 0; i--) begin
+      j = $urandom_range(i, 0);
+      swap = items[i];
+      items[i] = items[j];
+      items[j] = swap;
+    end
+  endfunction
+
+  // Queue every beat that the peers send to this rank in one collective
+  function automatic void queue_collective(input int slot, input logic [15:0] tag, input int order);
+    int p_log2;
+    int n_log2;
+    int rank;
+    int code;
+    int size;
+    item_t items[$];
+    item_t item;
+    p_log2 = slot_p_log2[slot];
+    n_log2 = slot_n_log2[slot];
+    rank = slot_rank[slot];
+    for (int split = 0; split < p_log2; split++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        code = phase == 0 ? split : 8 + (p_log2 - 1 - split);
+        size = half_size(code, p_log2, n_log2);
+        items.delete();
+        for (int index = 0; index < size; index++) begin
+          item.tag = tag;
+          item.code = 4'(code);
+          item.index = 10'(index);
+          item.slot = 1'(slot);
+          item.junk = 1'b0;
+          items.push_back(item);
+        end
+        if (order != ORDER_ASCENDING) begin
+          shuffle_items(items);
+        end
+        if (order == ORDER_BANK) begin
+          for (int b = 0; b < 4; b++) begin
+            foreach (items[i]) begin
+              if (bank_of(receive_address(rank, code, int'(items[i].index), p_log2, n_log2)) == b) begin
+                peer_queue[split].push_back(items[i]);
+              end
+            end
+          end
+        end else begin
+          foreach (items[i]) begin
+            peer_queue[split].push_back(items[i]);
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void clear_peers();
+    for (int peer = 0; peer < 8; peer++) begin
+      peer_queue[peer].delete();
+      peer_hold_until[peer] = 0;
+      peer_hold_code[peer] = -1;
+      peer_gap[peer] = 0;
+      peer_gap_code[peer] = -1;
+      peer_next[peer] = 0;
+    end
+  endfunction
+
+  // Send side
+  int tx_coll = 0;
+  int tx_sequence = 0;
+  int tx_round_count = 0;
+  bit tx_seen [1024];
+  longint tx_accepted = 0;
+  longint tx_first_round0 = -1;
+  longint tx_last_round0 = -1;
+  longint tx_count_at_first = 0;
+  longint tx_count_at_last = 0;
+  int tx_ready_pct = 100;
+  int tx_slow_peer = -1;
+  int tx_slow_pct = 100;
+  bit tx_held = 0;
+  logic [511:0] tx_held_data;
+  logic [29:0] tx_held_user;
+  logic [7:0] tx_held_dest;
+  bit tx_quiet = 0;
+
+  always @(posedge core_clk) begin
+    int slot;
+    int p_log2;
+    int n_log2;
+    int rank;
+    int code;
+    int index;
+    int expected_code;
+    int size;
+    int peer;
+    logic [15:0] tag;
+    logic [511:0] expected;
+
+    if (!core_rst_n) begin
+      if (tx_tvalid && core_cycle > 2) begin
+        fail("tx: tvalid high while core_rst_n is low");
+      end
+      tx_held = 0;
+    end else if (tx_held) begin
+      if (!tx_tvalid || tx_tdata !== tx_held_data || tx_tuser !== tx_held_user || tx_tdest !== tx_held_dest) begin
+        fail("tx: a presented beat changed or was withdrawn before it was taken");
+      end
+    end
+
+    if (tx_tvalid && tx_tready && core_rst_n) begin
+      tx_accepted = tx_accepted + 1;
+      tag = tx_tuser[29:14];
+      code = int'(tx_tuser[13:10]);
+      index = int'(tx_tuser[9:0]);
+      if (tx_quiet) begin
+        fail($sformatf("tx: beat tag %0d code %0h index %0d sent after the abort had settled", tag, code, index));
+      end else if (tx_coll >= coll_count) begin
+        fail($sformatf("tx: beat tag %0d code %0h index %0d with no collective running", tag, code, index));
+      end else begin
+        slot = coll_slot[tx_coll];
+        p_log2 = slot_p_log2[slot];
+        n_log2 = slot_n_log2[slot];
+        rank = slot_rank[slot];
+        expected_code = code_of_sequence(tx_sequence, p_log2);
+        size = half_size(expected_code, p_log2, n_log2);
+        if (tag !== coll_tag[tx_coll]) begin
+          fail($sformatf("tx: tag expected %0d seen %0d (code %0h index %0d)", coll_tag[tx_coll], tag, code, index));
+        end else if (code != expected_code) begin
+          fail($sformatf("tx: code expected %0h seen %0h (index %0d, %0d of %0d sent)", expected_code, code, index,
+                         tx_round_count, size));
+        end else if (index >= size) begin
+          fail($sformatf("tx: code %0h index %0d out of range", code, index));
+        end else if (tx_seen[index]) begin
+          fail($sformatf("tx: code %0h index %0d sent twice", code, index));
+        end else begin
+          tx_seen[index] = 1;
+          peer = rank ^ (1 << split_round(code, p_log2));
+          if (tx_tdest !== peer_id(peer)) begin
+            fail($sformatf("tx: code %0h index %0d tdest expected %02h seen %02h", code, index, peer_id(peer),
+                           tx_tdest));
+          end
+          if (code < 8) begin
+            sent_at[slot][receive_address(rank, code, index, p_log2, n_log2) ^ (1 << (n_log2 - 1 - code))]
+              = core_cycle;
+          end
+          expected = case_beat(slot, SENT_BASE + 1024 * tx_sequence + index);
+          if (tx_tdata !== expected) begin
+            fail($sformatf("tx: code %0h index %0d data expected %0128h seen %0128h", code, index, expected,
+                           tx_tdata));
+          end
+          if (tx_coll == rx_measure_coll && code == 0) begin
+            if (tx_first_round0 < 0) begin
+              tx_first_round0 = core_cycle;
+              tx_count_at_first = tx_accepted - 1;
+            end
+            tx_last_round0 = core_cycle;
+            tx_count_at_last = tx_accepted;
+          end
+          tx_round_count++;
+          if (tx_round_count == size) begin
+            tx_round_count = 0;
+            foreach (tx_seen[i]) tx_seen[i] = 0;
+            tx_sequence++;
+            if (tx_sequence == 2 * p_log2) begin
+              tx_sequence = 0;
+              tx_coll++;
+            end
+          end
+        end
+      end
+    end
+
+    tx_held = tx_tvalid && !tx_tready && core_rst_n;
+    tx_held_data = tx_tdata;
+    tx_held_user = tx_tuser;
+    tx_held_dest = tx_tdest;
+
+    if (tx_slow_peer >= 0 && tx_tvalid && tx_tdest == peer_id(tx_slow_peer)) begin
+      tx_tready_next <= $urandom_range(99, 0) < tx_slow_pct;
+    end else begin
+      tx_tready_next <= $urandom_range(99, 0) < tx_ready_pct;
+    end
+  end
+
+  // DMA load
+  int load_coll = 0;
+  int load_index = 0;
+  int load_gap_pct = 0;
+  bit load_busy = 0;
+
+  always @(posedge core_clk) begin
+    int slot;
+    int size;
+    if (dma_ld_tvalid && dma_ld_tready) begin
+      if (!core_rst_n) begin
+        fail("dma_ld: beat accepted while core_rst_n is low");
+      end
+      if (load_index == 0) begin
+        coll_first_load[load_coll] = core_cycle;
+      end
+      load_busy = 0;
+      load_index++;
+      if (load_index == (1 << slot_n_log2[coll_slot[load_coll]])) begin
+        load_index = 0;
+        load_coll++;
+      end
+    end
+    if (!load_busy) begin
+      if (load_coll < coll_count && $urandom_range(99, 0) >= load_gap_pct) begin
+        slot = coll_slot[load_coll];
+        size = 1 << slot_n_log2[slot];
+        dma_ld_tvalid_next <= 1'b1;
+        dma_ld_tdata_next <= case_beat(slot, LOCAL_BASE + load_index);
+        dma_ld_tlast_next <= load_index == size - 1;
+        load_busy = 1;
+      end else begin
+        dma_ld_tvalid_next <= 1'b0;
+        dma_ld_tlast_next <= 1'b0;
+      end
+    end
+  end
+
+  // DMA store
+  int store_coll = 0;
+  int store_index = 0;
+  int store_ready_pct = 100;
+  bit store_held = 0;
+  logic [511:0] store_held_data;
+  logic store_held_last;
+  int done_seen = 0;
+
+  always @(posedge core_clk) begin
+    int slot;
+    int size;
+    logic [511:0] expected;
+    if (!core_rst_n) begin
+      if (dma_st_tvalid && core_cycle > 2) begin
+        fail("dma_st: tvalid high while core_rst_n is low");
+      end
+      store_held = 0;
+    end else if (store_held) begin
+      if (!dma_st_tvalid || dma_st_tdata !== store_held_data || dma_st_tlast !== store_held_last) begin
+        fail("dma_st: a presented beat changed or was withdrawn before it was taken");
+      end
+    end
+
+    if (dma_st_tvalid && core_rst_n && store_coll < coll_count && coll_store_offered[store_coll] < 0) begin
+      coll_store_offered[store_coll] = core_cycle;
+    end
+    if (dma_st_tvalid && dma_st_tready && core_rst_n) begin
+      if (store_coll >= coll_count) begin
+        fail("dma_st: beat with no collective running");
+      end else begin
+        slot = coll_slot[store_coll];
+        size = 1 << slot_n_log2[slot];
+        if (store_index == 0) begin
+          coll_first_store[store_coll] = core_cycle;
+        end
+        expected = case_beat(slot, RESULT_BASE + store_index);
+        if (dma_st_tdata !== expected) begin
+          fail($sformatf("dma_st: tag %0d beat %0d data expected %0128h seen %0128h", coll_tag[store_coll],
+                         store_index, expected, dma_st_tdata));
+        end
+        if (dma_st_tlast !== (store_index == size - 1)) begin
+          fail($sformatf("dma_st: tag %0d beat %0d tlast %0b", coll_tag[store_coll], store_index, dma_st_tlast));
+        end
+        store_index++;
+        if (store_index == size) begin
+          coll_done[store_coll] = 1;
+          coll_done_cycle[store_coll] = core_cycle;
+          store_index = 0;
+          store_coll++;
+          done_seen++;
+        end
+      end
+    end
+
+    store_held = dma_st_tvalid && !dma_st_tready && core_rst_n;
+    store_held_data = dma_st_tdata;
+    store_held_last = dma_st_tlast;
+    dma_st_tready_next <= $urandom_range(99, 0) < store_ready_pct;
+  end
+
+  // Ports of the core domain while it is in reset, release cycles included
+  int core_release_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_release_edges = 0;
+    end else if (core_release_edges < 3) begin
+      core_release_edges++;
+    end
+    if (!core_rst_n || core_release_edges <= 2) begin
+      if (rx_tready !== 1'b0 && core_cycle > 2) begin
+        fail("rx_tready high in core reset");
+      end
+      if (dma_ld_tready !== 1'b0 && core_cycle > 2) begin
+        fail("dma_ld_tready high in core reset");
+      end
+    end
+  end
+
+  // Fabric ports in reset
+  int fabric_release_edges = 0;
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      fabric_release_edges = 0;
+    end else if (fabric_release_edges < 3) begin
+      fabric_release_edges++;
+    end
+    if ((!fabric_rst_n || fabric_release_edges <= 2) && $realtime > 4.0) begin
+      if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0 || irq !== 1'b0) begin
+        fail($sformatf("ahb: hreadyout %0b hresp %0b irq %0b in fabric reset", ahb_hreadyout, ahb_hresp, irq));
+      end
+    end
+  end
+
+  // Drop every collective on a core reset, as the engine does. The transport
+  // keeps its presented beat, which the next collective takes as stale.
+  int stale_carried = 0;
+
+  always @(negedge core_rst_n) begin
+    if ($realtime > 1.0) begin
+      if (rx_busy) begin
+        stale_carried++;
+      end
+      drop_collectives();
+    end
+  end
+
+  task automatic drop_collectives();
+    load_coll = coll_count;
+    load_index = 0;
+    load_busy = 0;
+    store_coll = coll_count;
+    store_index = 0;
+    tx_coll = coll_count;
+    tx_sequence = 0;
+    tx_round_count = 0;
+    foreach (tx_seen[i]) tx_seen[i] = 0;
+    for (int peer = 0; peer < 8; peer++) begin
+      peer_queue[peer].delete();
+    end
+
+    // The DMA engine is reset with the core
+    dma_ld_tvalid_next = 1'b0;
+    dma_ld_tvalid = 1'b0;
+  endtask
+
+  // AHB-Lite host
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            input logic [2:0] size, output logic [31:0] read_data, output bit error);
+    bit ready;
+
+    // Address phase
+    @(posedge fabric_clk);
+    #(DRIVE_DELAY_NS);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    do begin
+      @(negedge fabric_clk);
+      ready = ahb_hreadyout === 1'b1;
+      @(posedge fabric_clk);
+    end while (!ready);
+
+    // Data phase
+    #(DRIVE_DELAY_NS);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write ? write_data : 32'h0;
+    do begin
+      @(negedge fabric_clk);
+      ready = ahb_hreadyout === 1'b1;
+      read_data = ahb_hrdata;
+      error = ahb_hresp === 1'b1;
+      @(posedge fabric_clk);
+    end while (!ready);
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] value, output bit error);
+    logic [31:0] unused;
+    ahb_access(1'b1, address, value, 3'd2, unused, error);
+  endtask
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] value, input bit want_error);
+    bit error;
+    write_register(address, value, error);
+    if (error != want_error) begin
+      fail($sformatf("ahb: write %03h = %08h response %s, expected %s", address, value, error ? "ERROR" : "OKAY",
+                     want_error ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    ahb_access(1'b0, address, 32'h0, 3'd2, value, error);
+    if (error) begin
+      fail($sformatf("ahb: read %03h answered ERROR", address));
+    end
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] want,
+                             input string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if ((value & mask) !== (want & mask)) begin
+      fail($sformatf("ahb: %s at %03h expected %08h seen %08h (mask %08h)", what, address, want & mask,
+                     value & mask, mask));
+    end
+  endtask
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_fabric(input int cycles);
+    repeat (cycles) @(posedge fabric_clk);
+  endtask
+
+  // Wait until the fabric sees the core out of reset with no start pending
+  task automatic wait_core_ready(input int limit);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      tries++;
+    end while ((status[5] || status[3]) && tries < limit);
+    if (status[5] || status[3]) begin
+      fail($sformatf("status %08h: core still in reset or start pending", status));
+    end
+  endtask
+
+  task automatic program_collective(input int slot, input logic [15:0] tag);
+    int p_log2;
+    int words;
+    logic [31:0] word;
+    p_log2 = slot_p_log2[slot];
+    write_expect(REG_CONFIG, (32'(slot_n_log2[slot]) << 16) | (32'(p_log2) << 8) | 32'(slot_rank[slot]), 0);
+    write_expect(REG_TAG, 32'(tag), 0);
+    words = ((1 << p_log2) + 3) / 4;
+    for (int w = 0; w < words; w++) begin
+      word = {peer_id(4 * w + 3), peer_id(4 * w + 2), peer_id(4 * w + 1), peer_id(4 * w)};
+      write_expect(REG_PEER_MAP + 12'(4 * w), word, 0);
+    end
+    write_expect(REG_IRQ_ENABLE, 32'h3, 0);
+  endtask
+
+  // Hand a collective to the agents; the START write follows
+  function automatic int arm_collective(input int slot, input logic [15:0] tag, input int order);
+    int k;
+    k = coll_count;
+    coll_slot[k] = slot;
+    coll_tag[k] = tag;
+    coll_start_cycle[k] = core_cycle;
+    coll_first_load[k] = -1;
+    coll_last_receive[k] = -1;
+    coll_first_store[k] = -1;
+    coll_store_offered[k] = -1;
+    coll_done[k] = 0;
+    for (int a = 0; a < 1024; a++) begin
+      sent_at[slot][a] = 64'h7FFFFFFFFFFFFFFF;
+    end
+    queue_collective(slot, tag, order);
+    coll_count++;
+    return k;
+  endfunction
+
+  task automatic start_collective(input int slot, input logic [15:0] tag, input int order, output int k);
+    bit error;
+    k = arm_collective(slot, tag, order);
+    write_register(REG_CTRL, 32'h1, error);
+    coll_start_cycle[k] = core_cycle;
+    if (error) begin
+      fail($sformatf("ahb: START of tag %0d answered ERROR", tag));
+    end
+  endtask
+
+  task automatic wait_done(input int k, input int limit_cycles);
+    int waited;
+    waited = 0;
+    while (!coll_done[k] && waited < limit_cycles) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!coll_done[k]) begin
+      fail($sformatf("tag %0d not stored after %0d cycles: load %0d, rx pending %0d, tx round %0d count %0d, store %0d",
+                     coll_tag[k], limit_cycles,
+                     load_index, pending_rx_items(), tx_sequence, tx_round_count, store_index));
+    end
+  endtask
+
+  // Counters and figures of a finished collective
+  task automatic check_counters(input int k, input int duplicates, input int stale, input int errors,
+                                input int done_count);
+    logic [31:0] value;
+    wait_fabric(40);
+    read_expect(REG_DONE_COUNT, 32'hFFFF, 32'(done_count), "DONE_COUNT");
+    read_expect(REG_DUPLICATES, 32'hFFFF, 32'(duplicates), "DUPLICATES");
+    read_expect(REG_STALE, 32'hFFFF, 32'(stale), "STALE");
+    read_expect(REG_ERRORS, 32'hFFFF, 32'(errors), "ERRORS");
+    read_expect(REG_STATUS, 32'h7, PHASE_IDLE, "STATUS phase");
+    if (pending_rx_items() != 0) begin
+      fail($sformatf("tag %0d: %0d beats were never taken at rx", coll_tag[k], pending_rx_items()));
+    end
+    if (tx_coll <= k) begin
+      fail($sformatf("tag %0d: sends incomplete, round %0d count %0d", coll_tag[k], tx_sequence,
+                     tx_round_count));
+    end
+  endtask
+
+  task automatic check_irq_done();
+    logic [31:0] value;
+    int waited;
+    waited = 0;
+    while (irq !== 1'b1 && waited < 200) begin
+      @(posedge fabric_clk);
+      waited++;
+    end
+    read_register(REG_IRQ_STATUS, value);
+    if (irq !== 1'b1 || !value[0]) begin
+      fail($sformatf("irq %0b IRQ_STATUS %08h after a collective", irq, value));
+    end
+    write_expect(REG_IRQ_STATUS, value, 0);
+    wait_fabric(4);
+    read_register(REG_IRQ_STATUS, value);
+    if (value[1:0] != 0) begin
+      fail($sformatf("IRQ_STATUS %08h after clearing", value));
+    end
+  endtask
+
+  task automatic run_one(input string name, input int slot, input logic [15:0] tag, input int order,
+                         input int done_count);
+    int k;
+    load_case(slot, name);
+    program_collective(slot, tag);
+    start_collective(slot, tag, order, k);
+    wait_done(k, 40000);
+    check_counters(k, 0, 0, 0, done_count);
+    check_irq_done();
+    $display("collective %s tag %0d: %0d cycles from start to store", name, tag,
+             coll_done_cycle[k] - coll_start_cycle[k]);
+  endtask
+
+  // Power-on: both resets together, released apart
+  task automatic power_on(input real length_ns);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    #(length_ns);
+    #(0.13) core_rst_n = 1'b1;
+    #(1.7) fabric_rst_n = 1'b1;
+    wait_fabric(6);
+    read_expect(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID");
+    wait_core_ready(100);
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    int k;
+    logic [31:0] latency;
+    logic [31:0] cycles;
+    real rx_rate;
+    real tx_rate;
+    longint lower;
+    longint upper;
+    watchdog_ns = 20000.0;
+    load_case(0, "p8_n1024_r2");
+    program_collective(0, 16'd1);
+    rx_measure_coll = coll_count;
+    start_collective(0, 16'd1, ORDER_RANDOM, k);
+    wait_done(k, 20000);
+    check_counters(k, 0, 0, 0, 1);
+    check_irq_done();
+
+    rx_rate = 100.0 * real'(rx_count_at_last - rx_count_at_first) / real'(rx_last_round0 - rx_first_round0 + 1);
+    tx_rate = 100.0 * real'(tx_count_at_last - tx_count_at_first) / real'(tx_last_round0 - tx_first_round0 + 1);
+    $display("round 0: rx %0d beats in %0d cycles, tx %0d beats in %0d cycles",
+             rx_count_at_last - rx_count_at_first, rx_last_round0 - rx_first_round0 + 1,
+             tx_count_at_last - tx_count_at_first, tx_last_round0 - tx_first_round0 + 1);
+    $display("FIGURE stream_rate_pct %0.1f", rx_rate < tx_rate ? rx_rate : tx_rate);
+
+    read_register(REG_LATENCY, latency);
+    $display("FIGURE rx_write_latency_cycles %0d", latency[7:0]);
+    if (latency[7:0] == 0 || latency[7:0] > 12) begin
+      fail($sformatf("LATENCY %0d is outside 1 to 12", latency[7:0]));
+    end
+
+    // At the ports a collective runs from the START write to the first store
+    // beat. CYCLES, from the start capture to the last all-gather write, lies
+    // inside that and covers every beat from the first load to the last receive.
+    $display("FIGURE allreduce_cycles %0d", coll_store_offered[k] - coll_start_cycle[k]);
+    read_register(REG_CYCLES, cycles);
+    lower = coll_last_receive[k] - coll_first_load[k];
+    upper = coll_store_offered[k] - coll_start_cycle[k];
+    $display("CYCLES %0d, port bounds %0d to %0d", cycles[23:0], lower, upper);
+    if (longint'(cycles[23:0]) < lower || longint'(cycles[23:0]) > upper) begin
+      fail($sformatf("CYCLES %0d outside the port bounds %0d to %0d", cycles[23:0], lower, upper));
+    end
+  endtask
+
+  task automatic test_sizes();
+    watchdog_ns = 60000.0;
+    pick_policy = PICK_RANDOM;
+    run_one("p2_n2_r0", 0, 16'd10, ORDER_RANDOM, 1);
+    run_one("p2_n1024_r1", 1, 16'd11, ORDER_RANDOM, 2);
+    run_one("p64_n64_r37", 0, 16'd12, ORDER_RANDOM, 3);
+    run_one("p64_n1024_r45", 1, 16'd13, ORDER_RANDOM, 4);
+  endtask
+
+  task automatic test_fp_corners();
+    watchdog_ns = 10000.0;
+    pick_policy = PICK_RANDOM;
+    run_one("p2_n64_r1_corners", 0, 16'd700, ORDER_RANDOM, 1);
+    run_one("p2_n2_r0", 1, 16'd701, ORDER_ASCENDING, 2);
+  endtask
+
+  task automatic test_bank_sorted();
+    watchdog_ns = 20000.0;
+    pick_policy = PICK_LOWEST;
+    run_one("p8_n1024_r2", 0, 16'd2, ORDER_BANK, 1);
+  endtask
+
+  // A peer of a later round fills the early buffer while round 0 waits
+  task automatic test_early_fill();
+    int k;
+    logic [31:0] status;
+    watchdog_ns = 25000.0;
+    pick_policy = PICK_RANDOM;
+    load_case(0, "p8_n1024_r2");
+    program_collective(0, 16'd3);
+    peer_hold_until[0] = core_cycle + 4000;
+    start_collective(0, 16'd3, ORDER_RANDOM, k);
+    wait_core(3000);
+    read_register(REG_STATUS, status);
+    if (status[11:8] != 0) begin
+      fail($sformatf("receive code %0h while round 0 is held back", status[11:8]));
+    end
+    if (rx_limit_round !== 4'h0) begin
+      fail($sformatf("rx_limit_round %0h with the early buffer full, expected 0", rx_limit_round));
+    end
+    wait_done(k, 20000);
+    check_counters(k, 0, 0, 0, 1);
+    check_irq_done();
+  endtask
+
+  // Back-to-back collectives, one stalled peer, a start while busy, tag wrap and abort
+  task automatic test_back_to_back();
+    int k0;
+    int k1;
+    int k2;
+    int k3;
+    int k4;
+    bit error;
+    bit leftover;
+    logic [31:0] status;
+    watchdog_ns = 30000.0;
+    pick_policy = PICK_RANDOM;
+    load_case(0, "p4_n64_r1");
+    load_case(1, "p4_n64_r1_b");
+
+    // The all-gather round 1 peer stalls while the next collective queues behind it
+    program_collective(0, 16'd65534);
+    peer_hold_until[0] = core_cycle + 1500;
+    peer_hold_code[0] = 9;
+    start_collective(0, 16'd65534, ORDER_RANDOM, k0);
+    wait_fabric(20);
+    write_expect(REG_TAG, 32'd65535, 0);
+    k1 = arm_collective(1, 16'd65535, ORDER_RANDOM);
+    write_register(REG_CTRL, 32'h1, error);
+    if (error) begin
+      fail("ahb: START while busy answered ERROR");
+    end
+    read_expect(REG_STATUS, 32'h8, 32'h8, "STATUS start pending");
+    write_expect(REG_TAG, 32'd0, 1);
+    write_expect(REG_CONFIG, 32'h0, 1);
+    write_expect(REG_CTRL, 32'h1, 1);
+    wait_done(k0, 8000);
+    wait_done(k1, 8000);
+    check_counters(k1, 0, 0, 0, 2);
+    check_irq_done();
+
+    // Tag wrap to 0
+    load_case(0, "p4_n64_r1");
+    program_collective(0, 16'd0);
+    start_collective(0, 16'd0, ORDER_RANDOM, k2);
+    wait_done(k2, 8000);
+    check_counters(k2, 0, 0, 0, 3);
+    check_irq_done();
+
+    // Abort in reduce-scatter, then a fresh start
+    clear_peers();
+    program_collective(1, 16'd1);
+    peer_hold_until[1] = core_cycle + 400;
+    start_collective(1, 16'd1, ORDER_RANDOM, k3);
+    while (coll_first_load[k3] < 0 || load_coll <= k3) @(posedge core_clk);
+    wait_core(20);
+    write_expect(REG_CTRL, 32'h2, 0);
+    do begin
+      read_register(REG_STATUS, status);
+    end while (status[2:0] != PHASE_IDLE || status[4]);
+    wait_core(30);
+    for (int peer = 0; peer < 8; peer++) begin
+      peer_queue[peer].delete();
+    end
+    leftover = rx_busy;
+    tx_quiet = 1;
+    wait_core(200);
+    tx_quiet = 0;
+    if (dma_st_tvalid) begin
+      fail("dma_st: tvalid after an abort in reduce-scatter");
+    end
+    tx_coll = coll_count;
+    tx_sequence = 0;
+    tx_round_count = 0;
+    foreach (tx_seen[i]) tx_seen[i] = 0;
+    store_coll = coll_count;
+    store_index = 0;
+    load_coll = coll_count;
+    load_index = 0;
+
+    load_case(0, "p4_n64_r1");
+    program_collective(0, 16'd2);
+    start_collective(0, 16'd2, ORDER_RANDOM, k4);
+    wait_done(k4, 8000);
+    check_counters(k4, 0, leftover ? 1 : 0, 0, 4);
+    check_irq_done();
+  endtask
+
+  // Random backpressure on both outgoing streams
+  task automatic test_backpressure();
+    watchdog_ns = 60000.0;
+    pick_policy = PICK_RANDOM;
+    tx_ready_pct = 55;
+    store_ready_pct = 60;
+    load_gap_pct = 20;
+    run_one("p2_n1024_r1", 0, 16'd20, ORDER_RANDOM, 1);
+    tx_ready_pct = 70;
+    store_ready_pct = 35;
+    run_one("p8_n1024_r2", 1, 16'd21, ORDER_RANDOM, 2);
+  endtask
+
+  // A slow link on the last reduce-scatter peer, then round 0 at half rate
+  task automatic test_slow_peers();
+    watchdog_ns = 40000.0;
+    pick_policy = PICK_RANDOM;
+    load_case(0, "p8_n1024_r2");
+    peer_gap[2] = 5;
+    peer_gap_code[2] = -1;
+    tx_slow_peer = slot_rank[0] ^ 4;
+    tx_slow_pct = 20;
+    run_one("p8_n1024_r2", 0, 16'd30, ORDER_RANDOM, 1);
+
+    clear_peers();
+    tx_slow_peer = -1;
+    pick_policy = PICK_LOWEST;
+    peer_gap[0] = 1;
+    peer_gap_code[0] = 0;
+    run_one("p8_n1024_r2", 1, 16'd31, ORDER_RANDOM, 2);
+  endtask
+
+  // Duplicates, stale tags, rounds past the last and indices out of range
+  task automatic test_errors();
+    int k;
+    int duplicates;
+    int stale;
+    int errors;
+    item_t item;
+    item_t copy;
+    logic [31:0] value;
+    bit error;
+    logic [31:0] unused;
+    watchdog_ns = 30000.0;
+    pick_policy = PICK_RANDOM;
+    load_case(0, "p8_n1024_r2");
+    program_collective(0, 16'd500);
+
+    // AHB errors and unmapped offsets
+    ahb_access(1'b1, REG_TAG, 32'd9, 3'd1, unused, error);
+    if (!error) fail("ahb: halfword write answered OKAY");
+    ahb_access(1'b0, REG_ID, 32'd0, 3'd0, unused, error);
+    if (!error) fail("ahb: byte read answered OKAY");
+    read_expect(REG_TAG, 32'hFFFF, 32'd500, "TAG after a refused halfword write");
+    read_expect(12'h0F0, 32'hFFFFFFFF, 32'h0, "unmapped offset");
+    write_expect(REG_CONFIG, (32'd10 << 16) | (32'd0 << 8) | 32'd0, 0);
+    write_expect(REG_CTRL, 32'h1, 1);
+    write_expect(REG_CONFIG, (32'd2 << 16) | (32'd3 << 8) | 32'd0, 0);
+    write_expect(REG_CTRL, 32'h1, 1);
+    write_expect(REG_CONFIG, (32'd10 << 16) | (32'd3 << 8) | 32'd8, 0);
+    write_expect(REG_CTRL, 32'h1, 1);
+    program_collective(0, 16'd500);
+
+    k = arm_collective(0, 16'd500, ORDER_RANDOM);
+    duplicates = 0;
+    stale = 0;
+    errors = 0;
+
+    // Duplicates of the same data, next to the original and far behind it
+    for (int peer = 0; peer < 3; peer++) begin
+      int section;
+      section = half_size(peer, 3, 10);
+      for (int i = 0; i < 6; i++) begin
+        int position;
+        int target;
+        position = $urandom_range(section - 2, 0);
+        copy = peer_queue[peer][position];
+        target = position + 1 + (i % 2) * $urandom_range(section, 1);
+        peer_queue[peer].insert(target < section ? target : section, copy);
+        section++;
+        duplicates++;
+      end
+    end
+
+    // Stale tags and bad beats from a separate peer
+    for (int i = 0; i < 12; i++) begin
+      item.slot = 0;
+      item.junk = 1;
+      item.code = 4'($urandom_range(10, 0));
+      item.index = 10'($urandom_range(1023, 0));
+      case (i % 4)
+        0: begin
+          item.tag = 16'd500 - 16'($urandom_range(32767, 1));
+          peer_queue[STALE_PEER].push_back(item);
+          stale++;
+        end
+        1: begin
+          item.tag = 16'd499;
+          peer_queue[STALE_PEER].push_back(item);
+          stale++;
+        end
+        2: begin
+          item.tag = 16'd500;
+          item.code = 4'($urandom_range(7, 3));
+          peer_queue[ROGUE].push_back(item);
+          errors++;
+        end
+        default: begin
+          item.tag = 16'd500;
+          item.code = 4'(code_of_sequence(5, 3));
+          item.index = 10'(half_size(int'(item.code), 3, 10) + $urandom_range(1023 - half_size(int'(item.code), 3, 10), 0));
+          peer_queue[ROGUE].push_back(item);
+          errors++;
+        end
+      endcase
+    end
+    peer_gap[ROGUE] = 40;
+    peer_gap[STALE_PEER] = 40;
+
+    write_register(REG_CTRL, 32'h1, error);
+    coll_start_cycle[k] = core_cycle;
+    if (error) fail("ahb: START answered ERROR");
+    wait_done(k, 20000);
+    check_counters(k, duplicates, stale, errors, 1);
+    read_register(REG_IRQ_STATUS, value);
+    if (value[1:0] != 2'b11 || irq !== 1'b1) begin
+      fail($sformatf("IRQ_STATUS %08h irq %0b after error beats, expected done and error", value, irq));
+    end
+    write_expect(REG_IRQ_STATUS, 32'h3, 0);
+  endtask
+
+  // Each reset alone in mid-traffic, with an access in the first cycle after it
+  task automatic test_resets();
+    int k;
+    int reads;
+    int carried;
+    logic [31:0] value;
+    bit error;
+    watchdog_ns = 40000.0;
+    pick_policy = PICK_RANDOM;
+    load_case(0, "p8_n1024_r2");
+    load_case(1, "p4_n64_r1");
+
+    // Fabric reset in reduce-scatter: the collective goes on. A write waits
+    // out the synchronizer and then completes.
+    program_collective(0, 16'd40);
+    start_collective(0, 16'd40, ORDER_RANDOM, k);
+    while (coll_last_receive[k] < 0) @(posedge core_clk);
+    wait_core(300);
+    #(0.41) fabric_rst_n = 1'b0;
+    #(13.0) fabric_rst_n = 1'b1;
+    write_expect(REG_CONFIG, (32'd6 << 16) | (32'd2 << 8) | 32'd1, 0);
+    read_expect(REG_CONFIG, 32'h000F071F, (32'd6 << 16) | (32'd2 << 8) | 32'd1, "CONFIG after a fabric reset");
+    read_expect(REG_TAG, 32'hFFFF, 32'h0, "TAG after a fabric reset");
+    read_expect(REG_IRQ_ENABLE, 32'h3, 32'h0, "IRQ_ENABLE after a fabric reset");
+    wait_done(k, 20000);
+    wait_fabric(40);
+    read_expect(REG_DONE_COUNT, 32'hFFFF, 32'd1, "DONE_COUNT after a fabric reset");
+    read_register(REG_IRQ_STATUS, value);
+    if (value[1:0] != 2'b01 || irq !== 1'b0) begin
+      fail($sformatf("IRQ_STATUS %08h irq %0b for a collective that ended after a fabric reset", value, irq));
+    end
+    write_expect(REG_IRQ_STATUS, 32'h3, 0);
+
+    // Core reset in reduce-scatter: the collective is lost. The next one is
+    // armed inside the reset, so its first load beat is offered in the first
+    // cycle after it, next to the transport's beat that stayed presented.
+    program_collective(0, 16'd41);
+    start_collective(0, 16'd41, ORDER_RANDOM, k);
+    while (coll_last_receive[k] < 0) @(posedge core_clk);
+    program_collective(1, 16'd42);
+    wait_core(100);
+    carried = stale_carried;
+    #(0.21) core_rst_n = 1'b0;
+    #(1.0);
+    k = arm_collective(1, 16'd42, ORDER_RANDOM);
+    if (stale_carried == carried) begin
+      item_t item;
+      item.tag = 16'hFFFF;
+      item.code = 4'h0;
+      item.index = 10'd0;
+      item.slot = 1'b1;
+      item.junk = 1'b1;
+      peer_queue[STALE_PEER].push_front(item);
+    end
+    carried = 1;
+    #(11.0) core_rst_n = 1'b1;
+    @(negedge core_clk);
+    if (rx_tvalid !== 1'b1 || dma_ld_tvalid !== 1'b1) begin
+      fail("bench: rx and dma_ld not both offered in the first cycle after the core reset");
+    end
+    if (rx_tready !== 1'b0 || dma_ld_tready !== 1'b0) begin
+      fail("rx_tready or dma_ld_tready high in the first cycle after a core reset");
+    end
+
+    // START in the first fabric cycle after the reset: accepted and passed on,
+    // or refused while STATUS still shows the core in reset
+    write_register(REG_CTRL, 32'h1, error);
+    $display("START in the first fabric cycle after the core reset: %s", error ? "ERROR" : "OKAY");
+    reads = 0;
+    do begin
+      read_register(REG_STATUS, value);
+      reads++;
+    end while (value[5] && reads < 20);
+    if (reads > 5) begin
+      fail($sformatf("STATUS showed the core in reset for %0d reads after the reset ended", reads));
+    end
+    if (error) begin
+      write_expect(REG_CTRL, 32'h1, 0);
+    end
+    coll_start_cycle[k] = core_cycle;
+    wait_done(k, 10000);
+    check_counters(k, 0, carried, 0, 1);
+    check_irq_done();
+  endtask
+
+  // Both resets at the minimum length, alone and together, across a start handshake
+  task automatic test_reset_sweep();
+    int k;
+    int done_expected;
+    int spurious;
+    logic [15:0] tag;
+    logic [31:0] value;
+    bit error;
+    bit offered;
+    watchdog_ns = 200000.0;
+    pick_policy = PICK_RANDOM;
+    load_case(0, "p2_n2_r0");
+    load_case(1, "p2_n2_r0");
+    done_expected = 0;
+    tag = 16'd1;
+    program_collective(0, tag);
+    for (int offset = 0; offset < 36; offset++) begin
+      for (int which = 0; which < 3; which++) begin
+        // which: 0 core reset, 1 fabric reset, 2 both
+        k = arm_collective(0, tag, ORDER_RANDOM);
+        write_register(REG_CTRL, 32'h1, error);
+        if (error) fail($sformatf("sweep %0d/%0d: START answered ERROR", offset, which));
+        offered = 0;
+        for (int cycle = 0; cycle < offset; cycle++) begin
+          @(negedge core_clk);
+          offered |= dma_ld_tready === 1'b1;
+        end
+        #(0.05 + 0.01 * real'($urandom_range(50, 0)));
+        offered |= dma_ld_tready === 1'b1;
+        if (which != 1) core_rst_n = 1'b0;
+        if (which != 0) fabric_rst_n = 1'b0;
+        #(8.0);
+        core_rst_n = 1'b1;
+        fabric_rst_n = 1'b1;
+
+        // No start survives a core reset. After a fabric reset alone a start
+        // either ran whole or never began.
+        spurious = 0;
+        for (int cycle = 0; cycle < 150; cycle++) begin
+          @(negedge core_clk);
+          if (which != 1 && dma_ld_tready === 1'b1) spurious++;
+        end
+        if (spurious > 0) begin
+          fail($sformatf("sweep %0d/%0d: LOAD after a core reset with no new start", offset, which));
+        end
+        if (which == 1 && coll_first_load[k] >= 0) begin
+          wait_done(k, 2000);
+          done_expected++;
+        end else begin
+          if (which == 1 && dma_ld_tready === 1'b1) begin
+            fail($sformatf("sweep %0d/%0d: LOAD began late after a fabric reset", offset, which));
+          end
+          drop_collectives();
+        end
+        if (which != 1) done_expected = 0;
+        tag = tag + 1;
+        wait_core_ready(200);
+        if (which == 0) begin
+          // A START that the core had not taken is cancelled and flagged
+          read_register(REG_STATUS, value);
+          if (!offered && !value[7]) begin
+            fail($sformatf("sweep %0d/%0d: START neither taken nor flagged lost, STATUS %08h", offset, which,
+                           value));
+          end
+        end else begin
+          read_expect(REG_CONFIG, 32'hFFFFFFFF, 32'h0, "CONFIG after a fabric reset");
+        end
+        program_collective(0, tag);
+        read_expect(REG_STATUS, 32'h7, PHASE_IDLE, "STATUS phase after a reset");
+
+        // A whole collective after every reset
+        start_collective(1, tag, ORDER_RANDOM, k);
+        wait_done(k, 3000);
+        done_expected++;
+        tag = tag + 1;
+        program_collective(0, tag);
+        read_expect(REG_STATUS, 32'h80, 32'h0, "STATUS command lost after a START");
+        read_expect(REG_DONE_COUNT, 32'hFFFF, 32'(done_expected), "DONE_COUNT after a reset");
+        if (error_count > 0) begin
+          $display("sweep stopped at offset %0d, reset %0d", offset, which);
+          return;
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    rx_tvalid = 1'b0;
+    rx_tdata = '0;
+    rx_tuser = '0;
+    tx_tready = 1'b0;
+    dma_ld_tvalid = 1'b0;
+    dma_ld_tdata = '0;
+    dma_ld_tlast = 1'b0;
+    dma_st_tready = 1'b0;
+    rx_tvalid_next = 1'b0;
+    rx_tdata_next = '0;
+    rx_tuser_next = '0;
+    tx_tready_next = 1'b0;
+    dma_ld_tvalid_next = 1'b0;
+    dma_ld_tdata_next = '0;
+    dma_ld_tlast_next = 1'b0;
+    dma_st_tready_next = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    rx_item = '0;
+    clear_peers();
+    foreach (tx_seen[i]) tx_seen[i] = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+
+    power_on(test_name == "reset_sweep" ? 8.0 : 20.0);
+    case (test_name)
+      "workload": test_workload();
+      "sizes": test_sizes();
+      "fp_corners": test_fp_corners();
+      "bank_sorted": test_bank_sorted();
+      "early_fill": test_early_fill();
+      "back_to_back": test_back_to_back();
+      "backpressure": test_backpressure();
+      "slow_peers": test_slow_peers();
+      "errors": test_errors();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    wait_core(20);
+    if (error_count == 0) begin
+      $display("%s: %0d core cycles, %0d beats received, %0d sent", test_name, core_cycle, rx_accepted, tx_accepted);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    end
+    $finish(0);
+  end
+
+endmodule
