@@ -324,6 +324,7 @@ module cassino_are_tb;
   int peer_hold_code [8];
   int peer_gap [8];
   int peer_gap_code [8];
+  int peer_order [8];
   longint peer_next [8];
   int pick_policy = PICK_LOWEST;
   bit rx_busy = 0;
@@ -490,6 +491,7 @@ module cassino_are_tb;
     int rank;
     int code;
     int size;
+    int split_order;
     item_t items[$];
     item_t item;
     p_log2 = slot_p_log2[slot];
@@ -508,10 +510,11 @@ module cassino_are_tb;
           item.junk = 1'b0;
           items.push_back(item);
         end
-        if (order != ORDER_ASCENDING) begin
+        split_order = peer_order[split] >= 0 ? peer_order[split] : order;
+        if (split_order != ORDER_ASCENDING) begin
           shuffle_items(items);
         end
-        if (order == ORDER_BANK) begin
+        if (split_order == ORDER_BANK) begin
           for (int b = 0; b < 4; b++) begin
             foreach (items[i]) begin
               if (bank_of(receive_address(rank, code, int'(items[i].index), p_log2, n_log2)) == b) begin
@@ -535,6 +538,7 @@ module cassino_are_tb;
       peer_hold_code[peer] = -1;
       peer_gap[peer] = 0;
       peer_gap_code[peer] = -1;
+      peer_order[peer] = -1;
       peer_next[peer] = 0;
     end
   endfunction
@@ -1120,6 +1124,17 @@ module cassino_are_tb;
     wait_done(k, 20000);
     check_counters(k, 0, 0, 0, 1);
     check_irq_done();
+
+    // Rank 0 of 4 waits for rank 1's round 0 while rank 2 streams 256 round-1 beats
+    clear_peers();
+    load_case(1, "p4_n1024_r0");
+    program_collective(1, 16'd4);
+    peer_hold_until[0] = core_cycle + 3500;
+    peer_hold_code[0] = 0;
+    start_collective(1, 16'd4, ORDER_RANDOM, k);
+    wait_done(k, 20000);
+    check_counters(k, 0, 0, 0, 2);
+    check_irq_done();
   endtask
 
   // Back-to-back collectives, one stalled peer, a start while busy, tag wrap and abort
@@ -1218,23 +1233,41 @@ module cassino_are_tb;
     run_one("p8_n1024_r2", 1, 16'd21, ORDER_RANDOM, 2);
   endtask
 
-  // A slow link on the last reduce-scatter peer, then round 0 at half rate
+  // A slow link on the last reduce-scatter peer, which is also the first all-gather peer
   task automatic test_slow_peers();
-    watchdog_ns = 40000.0;
+    watchdog_ns = 25000.0;
     pick_policy = PICK_RANDOM;
     load_case(0, "p8_n1024_r2");
     peer_gap[2] = 5;
-    peer_gap_code[2] = -1;
     tx_slow_peer = slot_rank[0] ^ 4;
     tx_slow_pct = 20;
     run_one("p8_n1024_r2", 0, 16'd30, ORDER_RANDOM, 1);
+  endtask
 
-    clear_peers();
-    tx_slow_peer = -1;
+  // Rank 3 sends round 0 at half rate in ascending order, with a duplicate on
+  // the way, so the send side could run two rounds ahead of the receive side.
+  // Every sent beat is checked against the reference, so a round-2 beat that
+  // left with only ranks 2 and 3 summed would fail.
+  task automatic test_send_ahead();
+    int k;
+    item_t copy;
+    watchdog_ns = 25000.0;
     pick_policy = PICK_LOWEST;
+    load_case(0, "p8_n1024_r2");
+    program_collective(0, 16'd32);
     peer_gap[0] = 1;
     peer_gap_code[0] = 0;
-    run_one("p8_n1024_r2", 1, 16'd31, ORDER_RANDOM, 2);
+    peer_order[0] = ORDER_ASCENDING;
+    k = arm_collective(0, 16'd32, ORDER_RANDOM);
+    copy = peer_queue[0][0];
+    peer_queue[0].insert(2, copy);
+    copy = peer_queue[0][5];
+    peer_queue[0].insert(300, copy);
+    write_expect(REG_CTRL, 32'h1, 0);
+    coll_start_cycle[k] = core_cycle;
+    wait_done(k, 20000);
+    check_counters(k, 2, 0, 0, 1);
+    check_irq_done();
   endtask
 
   // Duplicates, stale tags, rounds past the last and indices out of range
@@ -1554,6 +1587,7 @@ module cassino_are_tb;
       "back_to_back": test_back_to_back();
       "backpressure": test_backpressure();
       "slow_peers": test_slow_peers();
+      "send_ahead": test_send_ahead();
       "errors": test_errors();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();

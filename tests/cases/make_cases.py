@@ -25,6 +25,7 @@ CASES = {
     "p2_n2_r0": dict(p=2, n=2, rank=0, seed=3),
     "p64_n64_r37": dict(p=64, n=64, rank=37, seed=4),
     "p64_n1024_r45": dict(p=64, n=1024, rank=45, seed=5),
+    "p4_n1024_r0": dict(p=4, n=1024, rank=0, seed=9),
     "p4_n64_r1": dict(p=4, n=64, rank=1, seed=6),
     "p4_n64_r1_b": dict(p=4, n=64, rank=1, seed=7),
     "p2_n64_r1_corners": dict(p=2, n=64, rank=1, seed=8, corners=True),
