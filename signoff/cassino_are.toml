@@ -17,9 +17,11 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
