@@ -1,0 +1,40 @@
+# Top-level testbench outside sign-off: every run in Verilator, or chosen runs in Poppy
+BENCH_BUILD   := $(BUILD)/bench
+BENCH_THREADS ?= 4
+BENCH_TOP     := cassino_are_tb
+BENCH_FILES   := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(RTL_FILES)) \
+                 $(wildcard sim/*.sv) tb/$(BENCH_TOP).sv
+BENCH_PERIOD  := +period_ns=0.667
+BENCH_TESTS   ?= workload fp_corners
+
+.PHONY: bench-cases bench-verilator bench-poppy
+
+# Stale cases fail: the committed files must be what the generator writes from the current model
+bench-cases:
+	@mkdir -p $(BENCH_BUILD)/cases
+	python3 tests/cases/make_cases.py --out $(BENCH_BUILD)/cases
+	@for f in $(BENCH_BUILD)/cases/*.hex; do cmp $$f tests/cases/$$(basename $$f) || exit 1; done
+
+# Each run is one plusargs entry of design.json, as sign-off runs them
+bench-verilator:
+	@mkdir -p $(BENCH_BUILD)
+	rm -rf $(BENCH_BUILD)/verilator
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal --top-module $(BENCH_TOP) \
+	  -Mdir $(BENCH_BUILD)/verilator $(BENCH_FILES) > $(BENCH_BUILD)/verilator.log 2>&1
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	while read args; do \
+	  name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
+	  $(BENCH_BUILD)/verilator/V$(BENCH_TOP) $$args $(BENCH_PERIOD) > $(BENCH_BUILD)/$$name.log 2>&1; \
+	  printf '%-60s %s\n' "$$name" "$$(grep -h 'BENCH' $(BENCH_BUILD)/$$name.log | tail -1)"; \
+	done | tee $(BENCH_BUILD)/summary.txt
+	@! grep -q -v 'BENCH PASS' $(BENCH_BUILD)/summary.txt
+
+# Four-state runs, from X in every flop until the resets act
+bench-poppy:
+	@mkdir -p $(BENCH_BUILD)
+	@for test in $(BENCH_TESTS); do \
+	  poppy sim --threads $(BENCH_THREADS) --timescale 1ns/1ps --top $(BENCH_TOP) $(BENCH_FILES) \
+	    +test=$$test $(BENCH_PERIOD) > $(BENCH_BUILD)/poppy_$$test.log 2>&1; \
+	  printf '%-20s %s\n' "$$test" "$$(grep -h 'BENCH' $(BENCH_BUILD)/poppy_$$test.log | tail -1)"; \
+	  grep -q 'BENCH PASS' $(BENCH_BUILD)/poppy_$$test.log || exit 1; \
+	done
