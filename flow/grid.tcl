@@ -1,4 +1,4 @@
-# Power grid: M1 rails, M9 and M8 mesh, via stacks to the rails and to the SRAMs' M4 stripes
+# Power grid: M1 rails, M9 and M8 mesh, via stacks to the rails, M5 straps on the SRAMs
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -13,9 +13,19 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width_m9 -pitch $strap_pitch_m
 # The default via arrays break the cut spacing above M6, so every stack gets a cut pitch
 add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114 -max_columns 2
 
-# SRAMs join the M9 straps that cross them
-define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x256} -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
+# SRAMs
+# A stack from M9 to every M4 stripe of a macro would cut a third of the M6
+# tracks over it, and the west slices' outer pairs reach their lanes on M6
+# across the inner pairs. The stripes are joined by M5 straps instead, which
+# meet narrow M8 straps, which meet the M9 straps above.
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x256}
+add_pdn_stripe -grid sram -layer M5 -width $macro_strap_width_m5 -pitch $macro_strap_pitch_m5 \
+  -offset [expr {$macro_strap_pitch_m5 / 4}]
+add_pdn_stripe -grid sram -layer M8 -width $strap_width_m8 -pitch $strap_pitch_m8 \
+  -offset [expr {$strap_pitch_m8 / 4}]
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 

@@ -36,6 +36,8 @@ set strap_pitch_m8 21.06
 set strap_width_m9 0.8
 set strap_pitch_m9 5.4
 set strap_offset_m9 1.35
+set macro_strap_width_m5 0.12
+set macro_strap_pitch_m5 8.0
 
 # Placement and timing
 # The outline is sized for 62% at RTL freeze; taps and placement repair add
