@@ -50,7 +50,6 @@ module are_rx
 
   // E1 beat
   input  logic              hold,
-  output logic              e1_valid,
   output logic              e1_advance,
   output logic              e1_copy,
   output logic              e1_load,
@@ -70,7 +69,7 @@ module are_rx
   output logic [COUNT_W-1:0] errors
 );
 
-  // At 8 lanes a beat holds the adders for two cycles
+  // At 8 lanes a beat holds the adders for two cycles, so the port takes one every other cycle
   localparam bit PACED = (LANES == 8);
 
   localparam logic [1:0] SELECT_PORT = 2'd0;
@@ -117,7 +116,7 @@ module are_rx
     end else begin
       main_valid_q <= main_free ? (skid_valid_q || accept) : 1'b1;
       skid_valid_q <= skid_valid_next;
-      ready_q <= rx_enable && !skid_valid_next;
+      ready_q <= rx_enable && !skid_valid_next && !(PACED && accept);
     end
   end
 
@@ -174,7 +173,8 @@ module are_rx
   logic                e1_free;
   logic                e1_hold;
 
-  assign e1_advance = e1_valid_q && !hold && !advanced && !pace_q && !flush;
+  // Only a reduce beat waits on the write queue: a copy beat makes no operand read
+  assign e1_advance = e1_valid_q && !(hold && !e1_copy_q) && !advanced && !pace_q && !flush;
   assign e1_free = !e1_valid_q || e1_advance;
   assign e1_hold = e1_valid_q && !e1_advance;
 
@@ -283,7 +283,6 @@ module are_rx
     end
   end
 
-  assign e1_valid = e1_valid_q;
   assign e1_copy = e1_copy_q;
   assign e1_load = e1_load_q;
   assign e1_replayed = e1_replayed_q;

@@ -152,7 +152,6 @@ module cassino_are
   // Round sequencer
   logic                flush;
   logic                clear_counters;
-  phase_t              phase;
   logic                rx_enable;
   logic                limit_current;
   logic                load_active;
@@ -180,11 +179,13 @@ module cassino_are
   logic [COUNT_W-1:0]  duplicates;
   logic [COUNT_W-1:0]  stale;
   logic [COUNT_W-1:0]  errors;
-  logic [AGE_W-1:0]    latency;
+  logic                latency_valid;
+  logic [AGE_W-1:0]    latency_value;
 
   are_seq u_seq (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .start_req     (start_req),
     .start_take    (start_take),
     .abort_req     (abort_req),
@@ -195,7 +196,6 @@ module cassino_are
     .cfg_peer_map  (cfg_peer_map),
     .flush         (flush),
     .clear_counters(clear_counters),
-    .phase         (phase),
     .rx_enable     (rx_enable),
     .limit_current (limit_current),
     .load_active   (load_active),
@@ -223,7 +223,8 @@ module cassino_are
     .duplicates    (duplicates),
     .stale         (stale),
     .errors        (errors),
-    .latency       (latency),
+    .latency_valid (latency_valid),
+    .latency_value (latency_value),
     .status        (status_core)
   );
 
@@ -243,7 +244,6 @@ module cassino_are
   logic [CODE_W-1:0]   park_code;
   logic [INDEX_W-1:0]  park_index;
   logic                hold;
-  logic                e1_valid;
   logic                e1_advance;
   logic                e1_copy;
   logic                e1_load;
@@ -290,7 +290,6 @@ module cassino_are
     .park_code     (park_code),
     .park_index    (park_index),
     .hold          (hold),
-    .e1_valid      (e1_valid),
     .e1_advance    (e1_advance),
     .e1_copy       (e1_copy),
     .e1_load       (e1_load),
@@ -383,7 +382,6 @@ module cassino_are
     .tx_code            (tx_code),
     .tx_region          (tx_region),
     .tx_dest            (tx_dest),
-    .e1_valid           (e1_valid),
     .e1_advance         (e1_advance),
     .e1_copy            (e1_copy),
     .e1_load            (e1_load),
@@ -406,7 +404,8 @@ module cassino_are
     .store_push_valid   (store_push_valid),
     .store_push_last    (store_push_last),
     .store_credit_return(store_credit_return),
-    .latency            (latency)
+    .latency_valid      (latency_valid),
+    .latency_value      (latency_value)
   );
 
   // Slices
