@@ -115,32 +115,31 @@ module core_smoke_tb;
     end
   endtask
 
-  // Host bus
+  // Host bus, driven on falling edges so nothing changes near a rising edge
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] value,
+                            output logic [31:0] read_value);
+    @(negedge fabric_clk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    while (ahb_hreadyout !== 1'b1) @(negedge fabric_clk);
+    @(negedge fabric_clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = value;
+    while (ahb_hreadyout !== 1'b1) @(negedge fabric_clk);
+    read_value = ahb_hrdata;
+    check(ahb_hresp === 1'b0, $sformatf("access to %03h answered ERROR", address));
+  endtask
+
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] value);
-    @(posedge fabric_clk);
-    ahb_hsel <= 1'b1;
-    ahb_htrans <= 2'b10;
-    ahb_haddr <= address;
-    ahb_hwrite <= 1'b1;
-    do @(posedge fabric_clk); while (ahb_hreadyout !== 1'b1);
-    ahb_hsel <= 1'b0;
-    ahb_htrans <= 2'b00;
-    ahb_hwdata <= value;
-    do @(posedge fabric_clk); while (ahb_hreadyout !== 1'b1);
-    check(ahb_hresp === 1'b0, $sformatf("write %03h answered ERROR", address));
+    logic [31:0] unused;
+    ahb_access(1'b1, address, value, unused);
   endtask
 
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] value);
-    @(posedge fabric_clk);
-    ahb_hsel <= 1'b1;
-    ahb_htrans <= 2'b10;
-    ahb_haddr <= address;
-    ahb_hwrite <= 1'b0;
-    do @(posedge fabric_clk); while (ahb_hreadyout !== 1'b1);
-    ahb_hsel <= 1'b0;
-    ahb_htrans <= 2'b00;
-    do @(posedge fabric_clk); while (ahb_hreadyout !== 1'b1);
-    value = ahb_hrdata;
+    ahb_access(1'b0, address, 32'h0, value);
   endtask
 
   // Allreduce model
@@ -148,10 +147,30 @@ module core_smoke_tb;
     return (r * 7 + address * 3 + word * 5) % 61 - 30;
   endfunction
 
+  // FP32 of a small integer, exact
+  function automatic logic [31:0] float_of(input int value);
+    int magnitude;
+    int top;
+    logic [31:0] bits;
+    if (value == 0) begin
+      return 32'h0;
+    end
+    magnitude = value < 0 ? -value : value;
+    top = 0;
+    for (int i = 0; i < 24; i++) begin
+      if ((magnitude >> i) != 0) begin
+        top = i;
+      end
+    end
+    bits[31] = value < 0;
+    bits[30:23] = 8'(127 + top);
+    bits[22:0] = 23'((magnitude << (23 - top)) & 32'h7FFFFF);
+    return bits;
+  endfunction
+
   function automatic logic [511:0] sum_beat(input int address, input int rank_mask, input int rank_match);
     logic [511:0] beat;
     int total;
-    shortreal value;
     for (int word = 0; word < 16; word++) begin
       total = 0;
       for (int r = 0; r < (1 << p_log2); r++) begin
@@ -159,8 +178,7 @@ module core_smoke_tb;
           total += local_value(r, address, word);
         end
       end
-      value = shortreal'(total);
-      beat[32*word +: 32] = $shortrealtobits(value);
+      beat[32*word +: 32] = float_of(total);
     end
     return beat;
   endfunction
@@ -231,32 +249,37 @@ module core_smoke_tb;
       peer = rank ^ (1 << split_of(code));
       foreach (indices[i]) begin
         while (!(rx_limit_tag == tag && code <= int'(rx_limit_round))) begin
-          @(posedge core_clk);
+          @(negedge core_clk);
         end
-        rx_tvalid <= 1'b1;
-        rx_tuser <= {tag, 4'(code), 10'(indices[i])};
-        rx_tdata <= partial(peer, code, address_of(code, indices[i], 1'b0));
-        do @(posedge core_clk); while (!(rx_tvalid && rx_tready));
-        rx_tvalid <= 1'b0;
+        rx_tvalid = 1'b1;
+        rx_tuser = {tag, 4'(code), 10'(indices[i])};
+        rx_tdata = partial(peer, code, address_of(code, indices[i], 1'b0));
+        while (!rx_tready) @(negedge core_clk);
+        @(negedge core_clk);
+        rx_tvalid = 1'b0;
         if ($urandom_range(3, 0) == 0) begin
-          @(posedge core_clk);
+          @(negedge core_clk);
         end
       end
     end
   endtask
 
   task automatic drive_load();
+    @(negedge core_clk);
     for (int a = 0; a < (1 << n_log2); a++) begin
-      dma_ld_tvalid <= 1'b1;
-      dma_ld_tlast <= (a == (1 << n_log2) - 1);
+      dma_ld_tvalid = 1'b1;
+      dma_ld_tlast = (a == (1 << n_log2) - 1);
       for (int word = 0; word < 16; word++) begin
-        dma_ld_tdata[32*word +: 32] <= $shortrealtobits(shortreal'(local_value(rank, a, word)));
+        dma_ld_tdata[32*word +: 32] = float_of(local_value(rank, a, word));
       end
-      do @(posedge core_clk); while (!(dma_ld_tvalid && dma_ld_tready));
+      while (!dma_ld_tready) @(negedge core_clk);
+      @(negedge core_clk);
     end
-    dma_ld_tvalid <= 1'b0;
-    dma_ld_tlast <= 1'b0;
+    dma_ld_tvalid = 1'b0;
+    dma_ld_tlast = 1'b0;
   endtask
+
+  // Checkers sample on the falling edge, where the handshake of the next rising edge is settled
 
   // Send checker: strict round order, every index once per round
   int tx_seq = 0;
@@ -264,7 +287,7 @@ module core_smoke_tb;
   bit tx_seen [1024];
   logic [15:0] run_tag;
 
-  always @(posedge core_clk) begin
+  always @(negedge core_clk) begin
     int code;
     int index;
     int half;
@@ -291,7 +314,7 @@ module core_smoke_tb;
   // Store checker
   int store_count = 0;
 
-  always @(posedge core_clk) begin
+  always @(negedge core_clk) begin
     if (dma_st_tvalid && dma_st_tready) begin
       check(dma_st_tdata === sum_beat(store_count, 0, 0), $sformatf("stored beat %0d", store_count));
       check(dma_st_tlast == (store_count == (1 << n_log2) - 1), $sformatf("tlast at beat %0d", store_count));
@@ -299,7 +322,6 @@ module core_smoke_tb;
     end
   end
 
-  // Latency of every write that did not wait, for the report
   initial begin
     logic [31:0] value;
     if (!$value$plusargs("p_log2=%d", p_log2)) p_log2 = 1;
