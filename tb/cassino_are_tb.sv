@@ -170,7 +170,7 @@ module cassino_are_tb;
 
   task automatic fail(input string message);
     error_count++;
-    $display("ERROR %0t ps: %s", $time, message);
+    $display("ERROR %0.3f ns: %s", $realtime, message);
     if (error_count >= 20) begin
       $display("BENCH FAIL %s: too many errors", test_name);
       $finish(0);
@@ -217,7 +217,7 @@ module cassino_are_tb;
     forever begin
       #1000;
       if ($realtime > watchdog_ns) begin
-        $display("ERROR %0t ps: watchdog at %0.0f ns", $time, watchdog_ns);
+        $display("ERROR %0.3f ns: watchdog at %0.0f ns", $realtime, watchdog_ns);
         $display("BENCH FAIL %s: watchdog", test_name);
         $finish(0);
       end
@@ -407,8 +407,8 @@ module cassino_are_tb;
     limit_round_seen <= rx_limit_round;
 
     if (rx_tvalid && rx_tready) begin
-      if (!core_rst_n) begin
-        fail("rx: beat accepted while core_rst_n is low");
+      if (core_reset_seen) begin
+        fail("rx: beat accepted in core reset");
       end
       rx_accepted = rx_accepted + 1;
       peer_next[rx_peer] = core_cycle + ((peer_gap_code[rx_peer] < 0 || peer_gap_code[rx_peer] == rx_item.code)
@@ -576,9 +576,6 @@ module cassino_are_tb;
     logic [511:0] expected;
 
     if (!core_rst_n) begin
-      if (tx_tvalid && core_cycle > 2) begin
-        fail("tx: tvalid high while core_rst_n is low");
-      end
       tx_held = 0;
     end else if (tx_held) begin
       if (!tx_tvalid || tx_tdata !== tx_held_data || tx_tuser !== tx_held_user || tx_tdest !== tx_held_dest) begin
@@ -671,8 +668,8 @@ module cassino_are_tb;
     int slot;
     int size;
     if (dma_ld_tvalid && dma_ld_tready) begin
-      if (!core_rst_n) begin
-        fail("dma_ld: beat accepted while core_rst_n is low");
+      if (core_reset_seen) begin
+        fail("dma_ld: beat accepted in core reset");
       end
       if (load_index == 0) begin
         coll_first_load[load_coll] = core_cycle;
@@ -713,9 +710,6 @@ module cassino_are_tb;
     int size;
     logic [511:0] expected;
     if (!core_rst_n) begin
-      if (dma_st_tvalid && core_cycle > 2) begin
-        fail("dma_st: tvalid high while core_rst_n is low");
-      end
       store_held = 0;
     end else if (store_held) begin
       if (!dma_st_tvalid || dma_st_tdata !== store_held_data || dma_st_tlast !== store_held_last) begin
@@ -760,8 +754,16 @@ module cassino_are_tb;
     dma_st_tready_next <= $urandom_range(99, 0) < store_ready_pct;
   end
 
-  // Ports of the core domain while it is in reset, release cycles included
+  // Ports in reset, release cycles included. They are judged at the falling
+  // edge, so a reset that lands on a rising edge has had time to act.
   int core_release_edges = 0;
+  int fabric_release_edges = 0;
+  bit core_reset_seen = 0;
+  real core_reset_ns = 0.0;
+  real fabric_reset_ns = 0.0;
+
+  always @(negedge core_rst_n) core_reset_ns = $realtime;
+  always @(negedge fabric_rst_n) fabric_reset_ns = $realtime;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -769,18 +771,17 @@ module cassino_are_tb;
     end else if (core_release_edges < 3) begin
       core_release_edges++;
     end
-    if (!core_rst_n || core_release_edges <= 2) begin
-      if (rx_tready !== 1'b0 && core_cycle > 2) begin
-        fail("rx_tready high in core reset");
-      end
-      if (dma_ld_tready !== 1'b0 && core_cycle > 2) begin
-        fail("dma_ld_tready high in core reset");
+  end
+
+  always @(negedge core_clk) begin
+    core_reset_seen = !core_rst_n;
+    if ((!core_rst_n || core_release_edges < 2) && core_cycle > 2 && $realtime > core_reset_ns) begin
+      if (rx_tready !== 1'b0 || dma_ld_tready !== 1'b0 || tx_tvalid !== 1'b0 || dma_st_tvalid !== 1'b0) begin
+        fail($sformatf("rx_tready %0b dma_ld_tready %0b tx_tvalid %0b dma_st_tvalid %0b in core reset at %0.3f ns",
+                       rx_tready, dma_ld_tready, tx_tvalid, dma_st_tvalid, $realtime));
       end
     end
   end
-
-  // Fabric ports in reset
-  int fabric_release_edges = 0;
 
   always @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
@@ -788,9 +789,13 @@ module cassino_are_tb;
     end else if (fabric_release_edges < 3) begin
       fabric_release_edges++;
     end
-    if ((!fabric_rst_n || fabric_release_edges <= 2) && $realtime > 4.0) begin
+  end
+
+  always @(negedge fabric_clk) begin
+    if ((!fabric_rst_n || fabric_release_edges < 2) && $realtime > 4.0 && $realtime > fabric_reset_ns) begin
       if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0 || irq !== 1'b0) begin
-        fail($sformatf("ahb: hreadyout %0b hresp %0b irq %0b in fabric reset", ahb_hreadyout, ahb_hresp, irq));
+        fail($sformatf("ahb: hreadyout %0b hresp %0b irq %0b in fabric reset at %0.3f ns", ahb_hreadyout, ahb_hresp,
+                       irq, $realtime));
       end
     end
   end
@@ -1463,6 +1468,7 @@ module cassino_are_tb;
     logic [31:0] value;
     bit error;
     bit offered;
+    real reset_ns;
     watchdog_ns = 200000.0;
     pick_policy = PICK_RANDOM;
     load_case(0, "p2_n2_r0");
@@ -1483,6 +1489,7 @@ module cassino_are_tb;
         end
         #(0.05 + 0.01 * real'($urandom_range(50, 0)));
         offered |= dma_ld_tready === 1'b1;
+        reset_ns = $realtime;
         if (which != 1) core_rst_n = 1'b0;
         if (which != 0) fabric_rst_n = 1'b0;
         #(8.0);
@@ -1533,7 +1540,8 @@ module cassino_are_tb;
         read_expect(REG_STATUS, 32'h80, 32'h0, "STATUS command lost after a START");
         read_expect(REG_DONE_COUNT, 32'hFFFF, 32'(done_expected), "DONE_COUNT after a reset");
         if (error_count > 0) begin
-          $display("sweep stopped at offset %0d, reset %0d", offset, which);
+          $display("sweep stopped at offset %0d, %s reset asserted at %0.3f ns", offset,
+                   which == 0 ? "core" : which == 1 ? "fabric" : "both", reset_ns);
           return;
         end
       end
