@@ -78,7 +78,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/func.sdc",
       "constraints/shift.sdc"
