@@ -662,6 +662,7 @@ module cassino_are_tb;
   int load_coll = 0;
   int load_index = 0;
   int load_gap_pct = 0;
+  int load_wrong_last = -1;
   bit load_busy = 0;
 
   always @(posedge core_clk) begin
@@ -687,7 +688,7 @@ module cassino_are_tb;
         size = 1 << slot_n_log2[slot];
         dma_ld_tvalid_next <= 1'b1;
         dma_ld_tdata_next <= case_beat(slot, LOCAL_BASE + load_index);
-        dma_ld_tlast_next <= load_index == size - 1;
+        dma_ld_tlast_next <= load_wrong_last >= 0 ? load_index == load_wrong_last : load_index == size - 1;
         load_busy = 1;
       end else begin
         dma_ld_tvalid_next <= 1'b0;
@@ -779,6 +780,10 @@ module cassino_are_tb;
       if (rx_tready !== 1'b0 || dma_ld_tready !== 1'b0 || tx_tvalid !== 1'b0 || dma_st_tvalid !== 1'b0) begin
         fail($sformatf("rx_tready %0b dma_ld_tready %0b tx_tvalid %0b dma_st_tvalid %0b in core reset at %0.3f ns",
                        rx_tready, dma_ld_tready, tx_tvalid, dma_st_tvalid, $realtime));
+      end
+      if (!core_rst_n && core_release_edges == 0 && (rx_limit_tag !== 16'h0 || rx_limit_round !== 4'h0)) begin
+        fail($sformatf("rx_limit_tag %0h rx_limit_round %0h in core reset at %0.3f ns", rx_limit_tag, rx_limit_round,
+                       $realtime));
       end
     end
   end
@@ -1370,6 +1375,22 @@ module cassino_are_tb;
     read_register(REG_IRQ_STATUS, value);
     if (value[1:0] != 2'b11 || irq !== 1'b1) begin
       fail($sformatf("IRQ_STATUS %08h irq %0b after error beats, expected done and error", value, irq));
+    end
+    write_expect(REG_IRQ_STATUS, 32'h3, 0);
+
+    // A load whose tlast comes on beat 5 and not on the last: the flag and the
+    // error interrupt rise, and the collective still completes
+    load_case(1, "p4_n64_r1");
+    program_collective(1, 16'd501);
+    load_wrong_last = 5;
+    start_collective(1, 16'd501, ORDER_RANDOM, k);
+    wait_done(k, 8000);
+    load_wrong_last = -1;
+    check_counters(k, 0, 0, 0, 2);
+    read_expect(REG_STATUS, 32'h40, 32'h40, "STATUS load error");
+    read_register(REG_IRQ_STATUS, value);
+    if (value[1:0] != 2'b11 || irq !== 1'b1) begin
+      fail($sformatf("IRQ_STATUS %08h irq %0b after a load error, expected done and error", value, irq));
     end
     write_expect(REG_IRQ_STATUS, 32'h3, 0);
   endtask
