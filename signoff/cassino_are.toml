@@ -28,3 +28,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches 16 chains between scan_in and scan_out, all enabled by scan_en; test_mode bypasses the reset synchronizers for the tester"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, where the tester drives both resets as timed inputs"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain (are_reset_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.fabric_not_ready_q", "u_cdc.request_toggle_q", "u_cdc.snapshot_ack_q"]
+reason = "fabric readiness through two stages, start, abort and snapshot acknowledge toggles through four stages of core_clk (are_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.core_not_ready_q", "u_cdc.request_ack_q", "u_cdc.snapshot_toggle_q"]
+reason = "core readiness through two stages, command acknowledge and snapshot toggles through four stages of fabric_clk (are_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.status_hold_q"]
+reason = "the status word is held from before its snapshot toggle moves until the fabric acknowledges it, and the fabric loads it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rank_q", "u_regs.p_log2_q", "u_regs.n_log2_q", "u_regs.tag_q", "u_regs.peer_map_q"]
+reason = "the configuration cannot be written while a start is pending, and the sequencer captures it only on start_take, which follows the synchronized start toggle"
