@@ -34,8 +34,9 @@ read_lef $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef
 flow_source $platform/setRC.tcl
 
 # SLVT share
-# Each SLVT cell counts this much larger than its RVT twin, which holds SLVT to the late paths.
-set_layout_estimate -figures {leak_price 0.30}
+# Each SLVT cell counts 4% larger than its twin, which keeps SLVT to the late paths (about a tenth
+# of the cells on the first full netlist). A higher price cost up to 90 ps of estimated slack.
+set_layout_estimate -figures {leak_price 0.04}
 
 # Sources, package first
 set files [lsort [glob $tree/rtl/*.sv]]
