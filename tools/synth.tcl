@@ -34,8 +34,8 @@ read_lef $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef
 flow_source $platform/setRC.tcl
 
 # SLVT share
-# Each SLVT cell counts 4% larger than its twin, which keeps SLVT to the late paths (about a tenth
-# of the cells on the first full netlist). A higher price cost up to 90 ps of estimated slack.
+# Each SLVT cell counts 4% larger than its twin, which keeps SLVT to the late paths (5% of the
+# cells on the first full netlist). A price of 0.3 cost up to 90 ps of estimated slack.
 set_layout_estimate -figures {leak_price 0.04}
 
 # Sources, package first
