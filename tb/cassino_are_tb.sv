@@ -166,6 +166,7 @@ module cassino_are_tb;
   string test_name;
   int error_count = 0;
   real watchdog_ns = 20000.0;
+  real watchdog_scale = 1.0;
   longint core_cycle = 0;
 
   task automatic fail(input string message);
@@ -216,7 +217,7 @@ module cassino_are_tb;
   initial begin
     forever begin
       #1000;
-      if ($realtime > watchdog_ns) begin
+      if ($realtime > watchdog_ns * watchdog_scale) begin
         $display("ERROR %0.3f ns: watchdog at %0.0f ns", $realtime, watchdog_ns);
         $display("BENCH FAIL %s: watchdog", test_name);
         $finish(0);
@@ -293,9 +294,12 @@ module cassino_are_tb;
     return (address ^ (address >> 2) ^ (address >> 4) ^ (address >> 6) ^ (address >> 8)) & 3;
   endfunction
 
-  // Peer map programmed in every run
-  function automatic logic [7:0] peer_id(input int rank);
-    return 8'((rank * 53 + 17) & 255);
+  // Peer map, a new one for every programming, with no zero entry
+  int map_seed = 0;
+  bit map_check = 1;
+
+  function automatic logic [7:0] peer_id(input int rank, input int seed);
+    return 8'((rank * 53 + seed * 29 + 17) % 255 + 1);
   endfunction
 
   // Collectives handed to the agents, in start order
@@ -308,6 +312,7 @@ module cassino_are_tb;
   longint coll_first_store [MAX_COLLECTIVES];
   longint coll_store_offered [MAX_COLLECTIVES];
   longint coll_done_cycle [MAX_COLLECTIVES];
+  int coll_map [MAX_COLLECTIVES];
   bit coll_done [MAX_COLLECTIVES];
 
   // Receive side: one queue a peer, indexed by the split round it serves
@@ -611,9 +616,9 @@ module cassino_are_tb;
         end else begin
           tx_seen[index] = 1;
           peer = rank ^ (1 << split_round(code, p_log2));
-          if (tx_tdest !== peer_id(peer)) begin
-            fail($sformatf("tx: code %0h index %0d tdest expected %02h seen %02h", code, index, peer_id(peer),
-                           tx_tdest));
+          if (tx_tdest !== peer_id(peer, coll_map[tx_coll])) begin
+            fail($sformatf("tx: code %0h index %0d tdest expected %02h seen %02h", code, index,
+                           peer_id(peer, coll_map[tx_coll]), tx_tdest));
           end
           if (code < 8) begin
             sent_at[slot][receive_address(rank, code, index, p_log2, n_log2) ^ (1 << (n_log2 - 1 - code))]
@@ -651,7 +656,7 @@ module cassino_are_tb;
     tx_held_user = tx_tuser;
     tx_held_dest = tx_tdest;
 
-    if (tx_slow_peer >= 0 && tx_tvalid && tx_tdest == peer_id(tx_slow_peer)) begin
+    if (tx_slow_peer >= 0 && tx_tvalid && tx_tdest == peer_id(tx_slow_peer, map_seed)) begin
       tx_tready_next <= $urandom_range(99, 0) < tx_slow_pct;
     end else begin
       tx_tready_next <= $urandom_range(99, 0) < tx_ready_pct;
@@ -659,6 +664,8 @@ module cassino_are_tb;
   end
 
   // DMA load
+  int limit_later = 0;
+  int limit_last_code = 0;
   int load_coll = 0;
   int load_index = 0;
   int load_gap_pct = 0;
@@ -674,6 +681,8 @@ module cassino_are_tb;
       end
       if (load_index == 0) begin
         coll_first_load[load_coll] = core_cycle;
+        limit_later = 0;
+        limit_last_code = 8 + slot_p_log2[coll_slot[load_coll]] - 1;
       end
       load_busy = 0;
       load_index++;
@@ -693,6 +702,39 @@ module cassino_are_tb;
       end else begin
         dma_ld_tvalid_next <= 1'b0;
         dma_ld_tlast_next <= 1'b0;
+      end
+    end
+  end
+
+  // Receive limit. A load beat taken at an edge shows LOAD, where the limit is the
+  // receive code {0, 0}. A cycle with rx_tready high shows the exchange, where the limit
+  // is the last code while more than 6 early-buffer entries are free. Every beat taken
+  // with a nonzero code may have been parked, so up to 57 of them leave 7 free.
+  int limit_expected = -1;
+  longint limit_checked = 0;
+
+  always @(posedge core_clk) begin
+    int expected;
+    expected = -1;
+    if (dma_ld_tvalid && dma_ld_tready && core_rst_n) begin
+      expected = 0;
+    end else if (rx_tready === 1'b1 && core_rst_n) begin
+      if (rx_tvalid && rx_tuser[13:10] != 4'h0) begin
+        limit_later++;
+      end
+      if (limit_later <= 57) begin
+        expected = limit_last_code;
+      end
+    end
+    limit_expected = expected;
+  end
+
+  always @(negedge core_clk) begin
+    if (limit_expected >= 0 && core_rst_n) begin
+      limit_checked++;
+      if (rx_limit_round !== 4'(limit_expected)) begin
+        fail($sformatf("rx_limit_round %0h, expected %0h (%0d beats of later codes taken)", rx_limit_round,
+                       limit_expected, limit_later));
       end
     end
   end
@@ -931,10 +973,18 @@ module cassino_are_tb;
     p_log2 = slot_p_log2[slot];
     write_expect(REG_CONFIG, (32'(slot_n_log2[slot]) << 16) | (32'(p_log2) << 8) | 32'(slot_rank[slot]), 0);
     write_expect(REG_TAG, 32'(tag), 0);
-    words = ((1 << p_log2) + 3) / 4;
+    map_seed++;
+    words = map_check ? 16 : ((1 << p_log2) + 3) / 4;
     for (int w = 0; w < words; w++) begin
-      word = {peer_id(4 * w + 3), peer_id(4 * w + 2), peer_id(4 * w + 1), peer_id(4 * w)};
+      word = {peer_id(4 * w + 3, map_seed), peer_id(4 * w + 2, map_seed), peer_id(4 * w + 1, map_seed),
+              peer_id(4 * w, map_seed)};
       write_expect(REG_PEER_MAP + 12'(4 * w), word, 0);
+
+      // Read twice, so a read's own data phase cannot have disturbed the word
+      if (map_check) begin
+        read_expect(REG_PEER_MAP + 12'(4 * w), 32'hFFFFFFFF, word, "PEER_MAP");
+        read_expect(REG_PEER_MAP + 12'(4 * w), 32'hFFFFFFFF, word, "PEER_MAP");
+      end
     end
     write_expect(REG_IRQ_ENABLE, 32'h3, 0);
   endtask
@@ -951,6 +1001,7 @@ module cassino_are_tb;
     coll_first_store[k] = -1;
     coll_store_offered[k] = -1;
     coll_done[k] = 0;
+    coll_map[k] = map_seed;
     for (int a = 0; a < 1024; a++) begin
       sent_at[slot][a] = 64'h7FFFFFFFFFFFFFFF;
     end
@@ -1074,8 +1125,9 @@ module cassino_are_tb;
 
     read_register(REG_LATENCY, latency);
     $display("FIGURE rx_write_latency_cycles %0d", latency[7:0]);
-    if (latency[7:0] == 0 || latency[7:0] > 12) begin
-      fail($sformatf("LATENCY %0d is outside 1 to 12", latency[7:0]));
+    // The receive register is E0 and the write E10, so no beat takes fewer than 10 cycles
+    if (latency[7:0] < 10 || latency[7:0] > 12) begin
+      fail($sformatf("LATENCY %0d is outside 10 to 12", latency[7:0]));
     end
 
     // At the ports a collective runs from the START write to the first store
@@ -1103,7 +1155,7 @@ module cassino_are_tb;
   task automatic test_fp_corners();
     watchdog_ns = 10000.0;
     pick_policy = PICK_RANDOM;
-    run_one("p2_n64_r1_corners", 0, 16'd700, ORDER_RANDOM, 1);
+    run_one("p2_n256_r1_corners", 0, 16'd700, ORDER_RANDOM, 1);
     run_one("p2_n2_r0", 1, 16'd701, ORDER_ASCENDING, 2);
   endtask
 
@@ -1332,6 +1384,18 @@ module cassino_are_tb;
       end
     end
 
+    // Indices out of range in round 0, inside the round-0 peer's own stream so that
+    // they come while round 0 is the receive code
+    for (int i = 0; i < 3; i++) begin
+      item.tag = 16'd500;
+      item.code = 4'h0;
+      item.index = 10'(512 + $urandom_range(511, 0));
+      item.slot = 1'b0;
+      item.junk = 1'b1;
+      peer_queue[0].insert(40 + 150 * i, item);
+      errors++;
+    end
+
     // Stale tags and bad beats from a separate peer
     for (int i = 0; i < 12; i++) begin
       item.slot = 0;
@@ -1478,6 +1542,28 @@ module cassino_are_tb;
     wait_done(k, 10000);
     check_counters(k, 0, carried, 0, 1);
     check_irq_done();
+
+    // A long core reset: START and ABORT are refused, the fabric registers still take writes
+    core_rst_n = 1'b0;
+    reads = 0;
+    do begin
+      read_register(REG_STATUS, value);
+      reads++;
+    end while (!value[5] && reads < 20);
+    if (!value[5]) begin
+      fail($sformatf("STATUS %08h does not show the core in reset", value));
+    end
+    write_expect(REG_CTRL, 32'h2, 1);
+    write_expect(REG_CTRL, 32'h1, 1);
+    write_expect(REG_CTRL, 32'h3, 1);
+    write_expect(REG_TAG, 32'd43, 0);
+    write_expect(REG_PEER_MAP + 12'h3C, 32'h5A5AA5A5, 0);
+    read_expect(REG_TAG, 32'hFFFF, 32'd43, "TAG written in core reset");
+    read_expect(REG_PEER_MAP + 12'h3C, 32'hFFFFFFFF, 32'h5A5AA5A5, "PEER_MAP written in core reset");
+    read_expect(REG_STATUS, 32'hBF, 32'h20, "STATUS in core reset after refused commands");
+    core_rst_n = 1'b1;
+    wait_core_ready(100);
+    read_expect(REG_STATUS, 32'hFF, 32'h00, "STATUS after the long core reset");
   endtask
 
   // Both resets at the minimum length, alone and together, across a start handshake
@@ -1494,6 +1580,7 @@ module cassino_are_tb;
     pick_policy = PICK_RANDOM;
     load_case(0, "p2_n2_r0");
     load_case(1, "p2_n2_r0");
+    map_check = 0;
     done_expected = 0;
     tag = 16'd1;
     program_collective(0, tag);
@@ -1602,6 +1689,9 @@ module cassino_are_tb;
     rx_item = '0;
     clear_peers();
     foreach (tx_seen[i]) tx_seen[i] = 0;
+    if (!$value$plusargs("watchdog_scale=%f", watchdog_scale)) begin
+      watchdog_scale = 1.0;
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -1625,7 +1715,8 @@ module cassino_are_tb;
 
     wait_core(20);
     if (error_count == 0) begin
-      $display("%s: %0d core cycles, %0d beats received, %0d sent", test_name, core_cycle, rx_accepted, tx_accepted);
+      $display("%s: %0d core cycles, %0d beats received, %0d sent, receive limit checked in %0d cycles", test_name,
+               core_cycle, rx_accepted, tx_accepted, limit_checked);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %s: %0d errors", test_name, error_count);

@@ -28,7 +28,7 @@ CASES = {
     "p4_n1024_r0": dict(p=4, n=1024, rank=0, seed=9),
     "p4_n64_r1": dict(p=4, n=64, rank=1, seed=6),
     "p4_n64_r1_b": dict(p=4, n=64, rank=1, seed=7),
-    "p2_n64_r1_corners": dict(p=2, n=64, rank=1, seed=8, corners=True),
+    "p2_n256_r1_corners": dict(p=2, n=256, rank=1, seed=8, corners=True),
 }
 
 
@@ -79,12 +79,60 @@ def corner_pairs(generator, count):
     return pairs
 
 
+def word(sign, exponent, fraction):
+    return (sign << 31) | (exponent << 23) | fraction
+
+
+def lane_pairs(generator):
+    """Operand pairs that every lane must see in reduce-scatter: (received, local)."""
+    pairs = []
+    for sign in (0, 1):
+        other = sign ^ 1
+        exponent = generator.randrange(100, 150)
+
+        # Cancellation at every depth: equal exponents 2^d ulps apart give 24 - d leading zeros
+        for d in range(23):
+            base = generator.randrange((1 << 23) - (1 << d))
+            pairs.append((word(sign, exponent, base + (1 << d)), word(other, exponent, base)))
+        pairs.append((word(sign, exponent, 0), word(other, exponent - 1, (1 << 23) - 1)))
+        pairs.append((word(sign, exponent, 0), word(other, exponent - 1, (1 << 23) - 2)))
+        pairs.append((word(sign, exponent, 1 << 22), word(other, exponent - 2, generator.randrange(1 << 23))))
+        pairs.append((word(sign, exponent, 1 << 22), word(sign, exponent, 1 << 22)))
+
+        # Infinity against large finite values of the other sign, whose difference stays finite
+        for big in (254, 250, 240, 231):
+            pairs.append((word(sign, 255, 0), word(other, big, generator.randrange(1 << 23))))
+        pairs.append((word(sign, 255, 0), word(sign, 254, generator.randrange(1 << 23))))
+        pairs.append((word(sign, 255, 0), word(sign, 255, 0)))
+        pairs.append((word(sign, 255, 0), word(other, 255, 0)))
+        pairs.append((word(sign, 255, 1 << 22), word(other, 255, 0)))
+        pairs.append((word(sign, 255, generator.randrange(1, 1 << 22)), word(sign, exponent, 0)))
+        pairs.append((word(other, exponent, 5), word(sign, 255, 1 << 22 | 7)))
+
+        # Exact zeros, flushed subnormals and overflow
+        value = word(sign, exponent, generator.randrange(1 << 23))
+        pairs.append((value, value ^ 0x80000000))
+        pairs.append((word(sign, 0, 0), word(sign, 0, 0)))
+        pairs.append((word(sign, 0, generator.randrange(1, 1 << 23)), word(other, 1, generator.randrange(1 << 23))))
+        pairs.append((word(sign, 254, generator.randrange(1 << 23)), word(sign, 254, generator.randrange(1 << 23))))
+    return pairs
+
+
 def segments_for(p, n, seed, corners=False):
     if not corners:
         return allreduce.random_segments(p, n, seed)
     assert p == 2
     generator = random.Random(seed)
     pairs = corner_pairs(generator, n * allreduce.LANES)
+
+    # Rank 1 reduces the upper half. Its first beats give lane l the pair list rotated by l,
+    # so every lane meets every pair.
+    special = lane_pairs(generator)
+    assert len(special) <= n // 2
+    for beat in range(len(special)):
+        for lane in range(allreduce.LANES):
+            pairs[(n // 2 + beat) * allreduce.LANES + lane] = special[(beat + lane) % len(special)]
+
     segments = [[], []]
     for beat in range(n):
         chunk = pairs[beat * allreduce.LANES:(beat + 1) * allreduce.LANES]
