@@ -7,7 +7,7 @@ BENCH_FILES   := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(RTL_FI
 BENCH_PERIOD  := +period_ns=0.667
 BENCH_TESTS   ?= workload fp_corners
 
-.PHONY: bench-cases bench-verilator bench-poppy
+.PHONY: bench-cases bench-verilator bench-poppy lanes8
 
 # Stale cases fail: the committed files must be what the generator writes from the current model
 bench-cases:
@@ -38,3 +38,11 @@ bench-poppy:
 	  printf '%-20s %s\n' "$$test" "$$(grep -h 'BENCH' $(BENCH_BUILD)/poppy_$$test.log | tail -1)"; \
 	  grep -q 'BENCH PASS' $(BENCH_BUILD)/poppy_$$test.log || exit 1; \
 	done
+
+# The testbench's workload, FP corners and sizes on the design built with LANES = 8, and the
+# LATENCY register against the specification's 8-lane value
+LANES8_BUILD ?= $(BUILD)/lanes8
+LANES8_JOBS  ?= 4
+
+lanes8:
+	python3 tests/lanes8/lanes8.py --build $(LANES8_BUILD) --jobs $(LANES8_JOBS)
