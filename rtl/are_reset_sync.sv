@@ -16,7 +16,23 @@ module are_reset_sync (
     end
   end
 
-  // In test mode the raw reset goes straight through, so scan controls it.
-  assign rst_n = test_mode ? async_rst_n : sync_q[1];
+  // Test-mode bypass from kit cells
+  // In test mode the raw reset goes straight through, so scan controls it. The select is built
+  // from instantiated cells because a synthesized mux keeps a redundant term that lets the raw
+  // reset reach every flop and port in functional mode, past the case analysis on test_mode.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_mode_invert (
+    .A(test_mode),
+    .Y(functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(async_rst_n),
+    .B1(functional),
+    .B2(sync_q[1]),
+    .Y (rst_n)
+  );
 
 endmodule
