@@ -3,7 +3,7 @@ BUILD       ?= build
 CDC_BUILD   := $(BUILD)/cdc
 CDC_THREADS ?= 2
 CDC_TOP     := are_cdc_tb
-CDC_FILES   := rtl/are_sync.sv rtl/are_reset_sync.sv rtl/are_regs.sv rtl/are_cdc.sv tests/unit/are_cdc_tb.sv
+CDC_FILES   := sim/INVx1_ASAP7_75t_R.sv sim/AO22x1_ASAP7_75t_R.sv rtl/are_sync.sv rtl/are_reset_sync.sv rtl/are_regs.sv rtl/are_cdc.sv tests/unit/are_cdc_tb.sv
 CDC_SEEDS   ?= 1 2 3
 
 .PHONY: cdc-unit cdc-unit-poppy cdc-unit-verilator
