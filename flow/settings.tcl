@@ -44,5 +44,6 @@ set macro_strap_pitch_m5 8.0
 # up to eight points, so a placed design above 70% has outgrown it.
 set utilization_max 0.70
 set place_density 0.68
+set setup_margin 0
 set ocv_derate 0.05
 set max_signal_layer M7
