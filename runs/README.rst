@@ -1,0 +1,31 @@
+Layout runs
+===========
+
+Each run is recorded by the stage it reached and the figures of its placement
+report at SS, 5% OCV and ideal clocks. From ``place-02`` on, timing is read as
+sign-off reads it, which is a few percent slower than the plain tables of
+``place-01``. Hold is repaired later, at the clock tree. Overflow counts gcell edges
+over the raw capacity in the global route of the report. There is no routing yet,
+so the DRC column gives the placement check's violations. Runs marked trial were
+made on scripts that were changed before they were committed.
+
+=========  =======  =========  ========  ==========  ========  ========  =====  =========  =====  =======
+Run        Commit   Stage      WNS (ps)  TNS (ps)    Hold      Overflow  DRC    Area um2   Util.  Cells
+=========  =======  =========  ========  ==========  ========  ========  =====  =========  =====  =======
+place-01   ad455ae  placement  -601      -148,318    +13.6     0         0      17,111     62.0%  101,011
+place-02   trial    placement  -644      -349,602    n/a       n/a       0      17,554     62.6%  104,604
+place-03   trial    placement  -637      -241,822    +0.3      0         0      17,728     62.9%  104,444
+place-04   trial    placement  -646      -432,498    -8.1      112       0      17,531     62.6%  104,308
+place-05   d24c4b2  placement  -642      -226,600    +1.9      92        0      17,691     62.8%  104,371
+place-06   235c57f  placement  -646      -411,035    +1.0      399       0      17,439     62.5%  103,485
+=========  =======  =========  ========  ==========  ========  ========  =====  =========  =====  =======
+
+Records:
+
+* ``place_01_first_netlist.rst``: the first placement of the synthesized netlist.
+* ``place_02_setup_repair.rst``: setup repair, and why it stopped early.
+* ``place_03_port_strips.rst``: port registers fenced beside their pins.
+
+Cells are counted by the placement summary, except for ``place-06``, whose figure is
+that of the cell-count check (its summary counts 103,027). ``place.png`` shows
+``place-06``.
