@@ -28,6 +28,7 @@ module are_bank_sched
   input  logic                        e1_load,
   input  logic                        e1_replayed,
   input  logic [ADDR_W-1:0]           e1_addr,
+  input  logic [BANKS-1:0]            e1_bank,
   input  logic [AGE_W-1:0]            e1_age,
   input  logic                        lookup_hit,
   output logic                        hold,
@@ -69,6 +70,7 @@ module are_bank_sched
     logic              valid;
     logic              kill;
     logic              sample;
+    logic [BANKS-1:0]  bank;
     logic [ADDR_W-1:0] addr;
     logic [AGE_W-1:0]  age;
   } beat_t;
@@ -128,10 +130,10 @@ module are_bank_sched
   logic             write_direct;
   logic [BANKS-1:0] busy;
 
-  assign operand = (e1_advance && !e1_copy) ? bank_onehot(e1_addr) : '0;
+  assign operand = (e1_advance && !e1_copy) ? e1_bank : '0;
   assign write_beat = stage_q[STAGES-1];
   assign write_valid = write_beat.valid && !write_beat.kill;
-  assign write_bank = write_valid ? bank_onehot(write_beat.addr) : '0;
+  assign write_bank = write_valid ? write_beat.bank : '0;
   assign write_queued = |(write_bank & operand);
   assign write_direct = write_valid && !write_queued;
   assign busy = operand | write_bank;
@@ -296,6 +298,7 @@ module are_bank_sched
       stage_q[0].valid <= e1_advance;
       stage_q[0].kill <= dup_kill;
       stage_q[0].sample <= !e1_load && !e1_replayed && (e1_age == AGE_W'(1));
+      stage_q[0].bank <= e1_bank;
       stage_q[0].addr <= e1_addr;
       stage_q[0].age <= e1_age;
       for (int s = 1; s < STAGES; s++) begin

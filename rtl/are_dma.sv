@@ -41,29 +41,39 @@ module are_dma
   // At 8 lanes a beat holds the adders for two cycles, so loads come every other cycle
   localparam bit PACED = (LANES == 8);
 
-  // Load port register, never gated
+  // Load port register, never gated. The count compares come from registers, so the port's
+  // valid only selects between them.
   logic              load_ready_q;
   logic              load_accept;
   logic [ADDR_W:0]   load_count_q;
   logic [ADDR_W:0]   load_size;
-  logic [ADDR_W:0]   load_count_next;
+  logic              load_final_q;
+  logic              load_done_q;
   logic              load_last;
 
   assign dma_ld_tready = load_ready_q && rst_n;
   assign load_accept = dma_ld_tvalid && dma_ld_tready;
   assign load_size = (ADDR_W + 1)'(1) << n_log2;
-  assign load_count_next = load_count_q + {{ADDR_W{1'b0}}, load_accept};
-  assign load_last = (load_count_q == load_size - (ADDR_W + 1)'(1));
+  assign load_last = load_final_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       load_ready_q <= 1'b0;
       load_count_q <= '0;
+      load_final_q <= 1'b0;
+      load_done_q <= 1'b0;
       load_valid <= 1'b0;
       load_error <= 1'b0;
     end else begin
-      load_ready_q <= load_active && (load_count_next < load_size) && !(PACED && load_accept);
-      load_count_q <= load_count_next;
+      load_ready_q <= load_active && !load_done_q && !(load_accept && (load_final_q || PACED));
+      if (load_accept) begin
+        load_count_q <= load_count_q + (ADDR_W + 1)'(1);
+        load_final_q <= (load_count_q + (ADDR_W + 1)'(2) == load_size);
+        load_done_q <= load_final_q;
+      end else begin
+        load_final_q <= (load_count_q + (ADDR_W + 1)'(1) == load_size);
+        load_done_q <= (load_count_q >= load_size);
+      end
       load_valid <= load_accept;
       load_error <= load_accept && (dma_ld_tlast != load_last);
     end
@@ -88,7 +98,11 @@ module are_dma
   logic                  port_last_q;
   logic                  port_load;
 
+  logic [3:0]            count_pushed;
+
+  // The port's ready only selects between two counts prepared from registers
   assign push = push_valid && !flush;
+  assign count_pushed = count_q + {3'd0, push};
   assign port_load = !port_valid_q || dma_st_tready;
   assign pop = port_load && (count_q != 4'd0) && !flush;
 
@@ -104,7 +118,7 @@ module are_dma
       if (pop) begin
         read_pointer_q <= {read_pointer_q[FIFO_DEPTH-2:0], read_pointer_q[FIFO_DEPTH-1]};
       end
-      count_q <= count_q + {3'd0, push} - {3'd0, pop};
+      count_q <= pop ? count_pushed - 4'd1 : count_pushed;
     end
   end
 
@@ -159,8 +173,9 @@ module are_dma
     end
   end
 
+  // An empty FIFO loads a stale head with the valid low, which keeps the enable to one gate
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (port_load) begin
       port_data_q <= head[ENTRY_W-1:1];
     end
   end

@@ -1,7 +1,7 @@
 // Early buffer: 64 beats of later rounds in two 64x256 macros, with a tag table of their codes and
-// indices. A park takes the first free entry and writes the beat from the receive register; its
-// index is checked against its own round's half size a cycle later and an out-of-range beat is
-// released again as an error. When an entry's code reaches the receive code it is read and held
+// indices. A park takes the first free entry and writes the beat from the receive register. The
+// table entry is written a cycle later from registers, after the index has been checked against
+// its own round's half size, so an out-of-range beat never becomes valid and counts as an error. When an entry's code reaches the receive code it is read and held
 // in the replay register until the receive decoder takes it. A park has the macros first.
 module are_early
   import are_pkg::*;
@@ -42,18 +42,6 @@ module are_early
   logic                    free_low_q;
   logic                    free_seven_q;
 
-  // First free entry
-  logic [ENTRY_W-1:0]      park_entry;
-
-  always_comb begin
-    park_entry = '0;
-    for (int e = EARLY_DEPTH - 1; e >= 0; e--) begin
-      if (!valid_q[e]) begin
-        park_entry = ENTRY_W'(e);
-      end
-    end
-  end
-
   // Range check of the beat parked in the last cycle, by its own round
   logic                    check_valid_q;
   logic [ENTRY_W-1:0]      check_entry_q;
@@ -68,6 +56,22 @@ module are_early
   assign check_k = n_log2 - 4'd1 - {1'b0, check_split};
   assign check_high = check_index_q >> check_k;
   assign check_fail = check_valid_q && (check_high != '0);
+
+  // First free entry, leaving out the one whose table write is still pending
+  logic [ENTRY_W-1:0]      park_entry;
+  logic [EARLY_DEPTH-1:0]  taken;
+
+  always_comb begin
+    for (int e = 0; e < EARLY_DEPTH; e++) begin
+      taken[e] = valid_q[e] || (check_valid_q && check_entry_q == ENTRY_W'(e));
+    end
+    park_entry = '0;
+    for (int e = EARLY_DEPTH - 1; e >= 0; e--) begin
+      if (!taken[e]) begin
+        park_entry = ENTRY_W'(e);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -87,11 +91,13 @@ module are_early
     end
   end
 
-  // Replay pick: the first entry of the receive code or earlier, not the one still being checked.
-  // An entry left behind by a finished round goes back through the decoder and is dropped there.
+  // Replay pick: the first entry of the receive code or earlier. An entry left behind by a
+  // finished round goes back through the decoder and is dropped there. The comparison is
+  // registered, so a new entry or a new receive code counts a cycle later.
+  logic [EARLY_DEPTH-1:0]  match_q;
   logic [EARLY_DEPTH-1:0]  match;
+  logic [EARLY_DEPTH-1:0]  match_pick;
   logic                    match_any;
-  logic [ENTRY_W-1:0]      match_entry;
   logic                    read_issue;
   logic                    read_q;
   logic                    data_q;
@@ -99,15 +105,25 @@ module are_early
   logic [INDEX_W-1:0]      read_index_q;
   logic [CODE_W-1:0]       data_code_q;
   logic [INDEX_W-1:0]      data_index_q;
+  logic [ENTRY_W-1:0]      match_entry;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < EARLY_DEPTH; e++) begin
+      if (check_valid_q && check_entry_q == ENTRY_W'(e)) begin
+        match_q[e] <= rx_finished || check_code_q <= rx_code;
+      end else begin
+        match_q[e] <= rx_finished || code_q[e] <= rx_code;
+      end
+    end
+  end
 
   always_comb begin
-    for (int e = 0; e < EARLY_DEPTH; e++) begin
-      match[e] = valid_q[e] && (rx_finished || code_q[e] <= rx_code)
-                 && !(check_valid_q && check_entry_q == ENTRY_W'(e));
-    end
+    match = match_q & valid_q;
+    match_pick = '0;
     match_entry = '0;
     for (int e = EARLY_DEPTH - 1; e >= 0; e--) begin
       if (match[e]) begin
+        match_pick = EARLY_DEPTH'(1) << e;
         match_entry = ENTRY_W'(e);
       end
     end
@@ -131,9 +147,9 @@ module are_early
       free_low_q <= (free_q - (ENTRY_W + 1)'(park_valid) <= (ENTRY_W + 1)'(EARLY_LOW));
       free_seven_q <= (free_q - (ENTRY_W + 1)'(park_valid) == (ENTRY_W + 1)'(EARLY_LOW + 1));
       for (int e = 0; e < EARLY_DEPTH; e++) begin
-        if (park_valid && park_entry == ENTRY_W'(e)) begin
+        if (check_valid_q && !check_fail && check_entry_q == ENTRY_W'(e)) begin
           valid_q[e] <= 1'b1;
-        end else if ((read_issue && match_entry == ENTRY_W'(e)) || (check_fail && check_entry_q == ENTRY_W'(e))) begin
+        end else if (read_issue && match_pick[e]) begin
           valid_q[e] <= 1'b0;
         end
       end
@@ -148,16 +164,30 @@ module are_early
   end
 
   always_ff @(posedge clk) begin
-    if (park_valid) begin
-      code_q[park_entry] <= park_code;
-      index_q[park_entry] <= park_index;
+    if (check_valid_q) begin
+      code_q[check_entry_q] <= check_code_q;
+      index_q[check_entry_q] <= check_index_q;
+    end
+  end
+
+  logic [CODE_W-1:0]  pick_code;
+  logic [INDEX_W-1:0] pick_index;
+
+  always_comb begin
+    pick_code = '0;
+    pick_index = '0;
+    for (int e = 0; e < EARLY_DEPTH; e++) begin
+      if (match_pick[e]) begin
+        pick_code = pick_code | code_q[e];
+        pick_index = pick_index | index_q[e];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
-      read_code_q <= code_q[match_entry];
-      read_index_q <= index_q[match_entry];
+      read_code_q <= pick_code;
+      read_index_q <= pick_index;
     end
     if (read_q) begin
       data_code_q <= read_code_q;

@@ -1,8 +1,8 @@
-// Receive port: skid and receive registers (E0), classification and remap into E1, drop counters
-// and the receive limit. One decoder classifies a beat on its way into E1: from the receive
-// register, from the early buffer's replay register, or E1's own beat again in the cycle after a
-// round advance, because its address was built for the old round. Beats of the receive code go to
-// E1, later rounds to the early buffer, and the rest are dropped and counted a cycle later.
+// Receive port: receive and skid registers (E0), classification and remap into E1, drop counters
+// and the receive limit. One decoder classifies a beat on its way into E1, from the receive side
+// or from the early buffer's replay register. Beats of the receive code go to E1, later rounds to
+// the early buffer, and the rest are dropped and counted a cycle later. A beat still at E1 when its
+// round ends was classified under the finished round, so it can only be a duplicate and is dropped.
 module are_rx
   import are_pkg::*;
 #(
@@ -55,6 +55,7 @@ module are_rx
   output logic              e1_load,
   output logic              e1_replayed,
   output logic [ADDR_W-1:0] e1_addr,
+  output logic [BANKS-1:0]  e1_bank,
   output logic [AGE_W-1:0]  e1_age,
   input  logic              dup_kill,
 
@@ -82,92 +83,103 @@ module are_rx
 
   // Drop counters stop at their maximum
   function automatic logic [COUNT_W-1:0] count_add(input logic [COUNT_W-1:0] count, input logic first,
-                                                   input logic second);
+                                                   input logic second, input logic third);
     logic [COUNT_W:0] total;
-    total = {1'b0, count} + (COUNT_W + 1)'(first) + (COUNT_W + 1)'(second);
+    total = {1'b0, count} + (COUNT_W + 1)'(first) + (COUNT_W + 1)'(second) + (COUNT_W + 1)'(third);
     return total[COUNT_W] ? '1 : total[COUNT_W-1:0];
   endfunction
 
-  // Receive and skid registers (E0)
-  logic              main_valid_q;
-  logic [BEAT_W-1:0] main_data_q;
-  logic [USER_W-1:0] main_user_q;
-  logic [AGE_W-1:0]  main_age_q;
-  logic              skid_valid_q;
-  logic [BEAT_W-1:0] skid_data_q;
-  logic [USER_W-1:0] skid_user_q;
-  logic [AGE_W-1:0]  skid_age_q;
+  // Receive register (E0): it takes the port in every cycle, so the inputs go straight into flops.
+  // A beat that the decoder does not take at once goes into a two-entry skid queue, whose data
+  // never moves; only its pointers follow the decoder.
+  logic              port_valid_q;
+  logic [BEAT_W-1:0] port_data_q;
+  logic [USER_W-1:0] port_user_q;
   logic              ready_q;
   logic              accept;
-  logic              main_take;
-  logic              main_free;
-  logic              skid_valid_next;
 
   assign rx_tready = ready_q && rst_n;
   assign accept = rx_tvalid && rx_tready;
-  assign main_free = !main_valid_q || main_take;
-  assign skid_valid_next = main_free ? 1'b0 : (skid_valid_q || accept);
+
+  always_ff @(posedge clk) begin
+    port_data_q <= rx_tdata;
+    port_user_q <= rx_tuser;
+  end
+
+  logic [1:0]        skid_write_q;
+  logic [1:0]        skid_read_q;
+  logic [1:0]        skid_count_q;
+  logic [BEAT_W-1:0] skid_data_q [2];
+  logic [USER_W-1:0] skid_user_q [2];
+  logic [AGE_W-1:0]  skid_age_q [2];
+  logic              bypass;
+  logic              head_valid;
+  logic [BEAT_W-1:0] head_data;
+  logic [USER_W-1:0] head_user;
+  logic [AGE_W-1:0]  head_age;
+  logic              head_take;
+  logic [1:0]        skid_count_next;
+  logic              port_kept;
+
+  // The head of the receive side is the receive register while the queue is empty
+  assign bypass = (skid_count_q == 2'd0);
+  assign head_valid = bypass ? port_valid_q : 1'b1;
+  assign head_data = bypass ? port_data_q : (skid_read_q[1] ? skid_data_q[1] : skid_data_q[0]);
+  assign head_user = bypass ? port_user_q : (skid_read_q[1] ? skid_user_q[1] : skid_user_q[0]);
+  assign head_age = bypass ? '0 : (skid_read_q[1] ? skid_age_q[1] : skid_age_q[0]);
+  assign port_kept = port_valid_q && !(bypass && head_take);
+  assign skid_count_next = skid_count_q + {1'b0, port_kept} - {1'b0, head_take && !bypass};
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      main_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
+      port_valid_q <= 1'b0;
       ready_q <= 1'b0;
+      skid_write_q <= 2'b01;
+      skid_read_q <= 2'b01;
+      skid_count_q <= '0;
     end else begin
-      main_valid_q <= main_free ? (skid_valid_q || accept) : 1'b1;
-      skid_valid_q <= skid_valid_next;
-      ready_q <= rx_enable && !skid_valid_next && !(PACED && accept);
+      port_valid_q <= accept;
+      ready_q <= rx_enable && ({1'b0, skid_count_next} + {2'b0, accept} <= 3'd1) && !(PACED && accept);
+      skid_count_q <= skid_count_next;
+      if (port_kept) begin
+        skid_write_q <= {skid_write_q[0], skid_write_q[1]};
+      end
+      if (head_take && !bypass) begin
+        skid_read_q <= {skid_read_q[0], skid_read_q[1]};
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      main_age_q <= '0;
-      skid_age_q <= '0;
-    end else begin
-      if (main_free) begin
-        main_age_q <= skid_valid_q ? age_step(skid_age_q) : '0;
+  // Every beat in the receive register is copied into the entry under the write pointer; one taken
+  // at once leaves the pointer where it is, so the copy is never used.
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    always_ff @(posedge clk) begin
+      if (port_valid_q && skid_write_q[e]) begin
+        skid_data_q[e] <= port_data_q;
+        skid_user_q[e] <= port_user_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        skid_age_q[e] <= '0;
+      end else if (port_valid_q && skid_write_q[e]) begin
+        skid_age_q[e] <= AGE_W'(1);
       end else begin
-        main_age_q <= age_step(main_age_q);
-      end
-      if (main_free || !skid_valid_q) begin
-        skid_age_q <= '0;
-      end else begin
-        skid_age_q <= age_step(skid_age_q);
+        skid_age_q[e] <= age_step(skid_age_q[e]);
       end
     end
   end
 
-  // Port registers are never gated, so these are plain enables
-  always_ff @(posedge clk) begin
-    if (main_free) begin
-      if (skid_valid_q) begin
-        main_data_q <= skid_data_q;
-        main_user_q <= skid_user_q;
-      end else if (accept) begin
-        main_data_q <= rx_tdata;
-        main_user_q <= rx_tuser;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!main_free && accept) begin
-      skid_data_q <= rx_tdata;
-      skid_user_q <= rx_tuser;
-    end
-  end
-
-  assign rx_data = main_data_q;
+  assign rx_data = head_data;
 
   // E1 registers
   logic                e1_valid_q;
   logic                e1_copy_q;
   logic                e1_load_q;
   logic                e1_replayed_q;
-  logic [CODE_W-1:0]   e1_code_q;
-  logic [INDEX_W-1:0]  e1_index_q;
   logic [ADDR_W-1:0]   e1_addr_q;
+  logic [BANKS-1:0]    e1_bank_q;
   logic [AGE_W-1:0]    e1_age_q;
   logic                pace_q;
   logic                e1_free;
@@ -175,11 +187,10 @@ module are_rx
 
   // Only a reduce beat waits on the write queue: a copy beat makes no operand read
   assign e1_advance = e1_valid_q && !(hold && !e1_copy_q) && !advanced && !pace_q && !flush;
-  assign e1_free = !e1_valid_q || e1_advance;
-  assign e1_hold = e1_valid_q && !e1_advance;
+  assign e1_free = !e1_valid_q || e1_advance || advanced;
+  assign e1_hold = e1_valid_q && !e1_advance && !advanced;
 
-  // Decoder source: E1 again after a round advance, else a replay, else the receive register
-  logic                select_recirculate;
+  // Decoder source: a replay when E1 can take it, else the receive side
   logic                select_replay;
   logic                select_port;
   logic                decode_valid;
@@ -187,35 +198,26 @@ module are_rx
   logic [CODE_W-1:0]   decode_code;
   logic [INDEX_W-1:0]  decode_index;
   logic [AGE_W-1:0]    decode_age;
-  logic                decode_replayed;
+  logic                stale_e1;
 
-  assign select_recirculate = advanced && e1_valid_q;
-  assign select_replay = !select_recirculate && replay_valid && e1_free;
-  assign select_port = !select_recirculate && !select_replay;
+  assign select_replay = replay_valid && e1_free;
+  assign select_port = !select_replay;
   assign replay_take = select_replay && !flush;
+  assign stale_e1 = advanced && e1_valid_q;
 
   always_comb begin
-    if (select_recirculate) begin
-      decode_valid = 1'b1;
-      decode_tag = tag;
-      decode_code = e1_code_q;
-      decode_index = e1_index_q;
-      decode_age = age_step(e1_age_q);
-      decode_replayed = e1_replayed_q;
-    end else if (select_replay) begin
+    if (select_replay) begin
       decode_valid = 1'b1;
       decode_tag = tag;
       decode_code = replay_code;
       decode_index = replay_index;
       decode_age = '0;
-      decode_replayed = 1'b1;
     end else begin
-      decode_valid = main_valid_q;
-      decode_tag = main_user_q[USER_W-1:CODE_W+INDEX_W];
-      decode_code = main_user_q[CODE_W+INDEX_W-1:INDEX_W];
-      decode_index = main_user_q[INDEX_W-1:0];
-      decode_age = age_step(main_age_q);
-      decode_replayed = 1'b0;
+      decode_valid = head_valid;
+      decode_tag = head_user[USER_W-1:CODE_W+INDEX_W];
+      decode_code = head_user[CODE_W+INDEX_W-1:INDEX_W];
+      decode_index = head_user[INDEX_W-1:0];
+      decode_age = age_step(head_age);
     end
   end
 
@@ -241,9 +243,9 @@ module are_rx
   assign decode_addr = rx_region.base | (decode_index & rx_region.index_mask);
 
   // The receive register moves on when its beat is dropped, parked or taken into E1
-  assign main_take = main_valid_q && select_port && (drop || (park && !early_full) || (pipe && e1_free));
+  assign head_take = head_valid && select_port && (drop || (park && !early_full) || (pipe && e1_free));
 
-  assign park_valid = main_valid_q && select_port && park && !early_full && !flush;
+  assign park_valid = head_valid && select_port && park && !early_full && !flush;
   assign park_code = decode_code;
   assign park_index = decode_index;
 
@@ -255,7 +257,7 @@ module are_rx
       pace_q <= PACED && e1_advance;
       if (load_valid) begin
         e1_valid_q <= 1'b1;
-      end else if (select_recirculate || e1_free) begin
+      end else if (e1_free) begin
         e1_valid_q <= pipe;
       end
     end
@@ -266,17 +268,15 @@ module are_rx
       e1_copy_q <= 1'b1;
       e1_load_q <= 1'b1;
       e1_replayed_q <= 1'b0;
-      e1_code_q <= '0;
-      e1_index_q <= '0;
       e1_addr_q <= load_addr;
+      e1_bank_q <= BANKS'(1) << bank_of(load_addr);
       e1_age_q <= '0;
-    end else if (select_recirculate || (e1_free && pipe)) begin
+    end else if (e1_free && pipe) begin
       e1_copy_q <= decode_code[CODE_W-1];
       e1_load_q <= 1'b0;
-      e1_replayed_q <= decode_replayed;
-      e1_code_q <= decode_code;
-      e1_index_q <= decode_index;
+      e1_replayed_q <= select_replay;
       e1_addr_q <= decode_addr;
+      e1_bank_q <= BANKS'(1) << bank_of(decode_addr);
       e1_age_q <= decode_age;
     end else if (e1_hold) begin
       e1_age_q <= age_step(e1_age_q);
@@ -287,10 +287,11 @@ module are_rx
   assign e1_load = e1_load_q;
   assign e1_replayed = e1_replayed_q;
   assign e1_addr = e1_addr_q;
+  assign e1_bank = e1_bank_q;
   assign e1_age = e1_age_q;
 
   // Received data into the slices' E1 register
-  assign q1_enable = !e1_hold && (main_valid_q || replay_valid || load_valid);
+  assign q1_enable = !e1_hold && (head_valid || replay_valid || load_valid);
 
   always_comb begin
     if (load_valid) begin
@@ -335,15 +336,41 @@ module are_rx
   assign count_stale = drop_valid_q && !drop_tag_equal_q && drop_older;
   assign count_error = drop_valid_q && (drop_tag_equal_q ? drop_bad_q : !drop_older);
 
+  // Each event is registered once more before the adders, so the duplicate check's cone ends here
+  logic count_duplicate_q;
+  logic count_stale_q;
+  logic count_error_q;
+  logic dup_kill_q;
+  logic range_error_q;
+  logic stale_e1_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_counters) begin
+      count_duplicate_q <= 1'b0;
+      count_stale_q <= 1'b0;
+      count_error_q <= 1'b0;
+      dup_kill_q <= 1'b0;
+      range_error_q <= 1'b0;
+      stale_e1_q <= 1'b0;
+    end else begin
+      count_duplicate_q <= count_duplicate;
+      count_stale_q <= count_stale;
+      count_error_q <= count_error;
+      dup_kill_q <= dup_kill;
+      range_error_q <= range_error;
+      stale_e1_q <= stale_e1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear_counters) begin
       duplicates <= '0;
       stale <= '0;
       errors <= '0;
     end else begin
-      duplicates <= count_add(duplicates, count_duplicate, dup_kill);
-      stale <= count_add(stale, count_stale, 1'b0);
-      errors <= count_add(errors, count_error, range_error);
+      duplicates <= count_add(duplicates, count_duplicate_q, dup_kill_q, stale_e1_q);
+      stale <= count_add(stale, count_stale_q, 1'b0, 1'b0);
+      errors <= count_add(errors, count_error_q, range_error_q, 1'b0);
     end
   end
 

@@ -14,6 +14,7 @@ module are_scoreboard
   input  logic [1:0]                  retire_valid,
   input  logic [1:0][ADDR_W-1:0]      retire_addr,
   input  logic [ADDR_W:0]             write_target,
+  input  logic [ADDR_W:0]             next_target,
   output logic                        round_done,
 
   // Duplicate check of the beat at E1
@@ -35,20 +36,42 @@ module are_scoreboard
 
   localparam int ROWS = 1 << ROW_W;
 
-  // Bits by bank and row
+  // Bits by bank and row, and the writes a round still needs. The round ends on the retire that
+  // takes the count to zero; the flags for one and two writes left are kept in registers so the
+  // clear of all bits starts from two gates.
   logic [BANKS-1:0][ROWS-1:0] board_q;
-  logic [ADDR_W:0]            count_q;
-  logic [ADDR_W:0]            count_next;
+  logic [ADDR_W:0]            remaining_q;
+  logic [ADDR_W:0]            remaining_next;
+  logic [ADDR_W:0]            remaining_load;
+  logic                       one_left_q;
+  logic                       two_left_q;
+  logic                       start_q;
+  logic                       both;
 
-  assign count_next = count_q + (ADDR_W + 1)'(retire_valid[0]) + (ADDR_W + 1)'(retire_valid[1]);
-  assign round_done = (|retire_valid) && (count_next >= write_target);
+  assign both = &retire_valid;
+  assign round_done = both ? two_left_q : ((|retire_valid) && one_left_q);
+  assign remaining_load = start_q ? write_target : next_target;
+  assign remaining_next = (start_q || round_done) ? remaining_load
+                          : remaining_q - (ADDR_W + 1)'(retire_valid[0]) - (ADDR_W + 1)'(retire_valid[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      start_q <= 1'b1;
+      remaining_q <= '0;
+      one_left_q <= 1'b0;
+      two_left_q <= 1'b0;
+    end else begin
+      start_q <= 1'b0;
+      remaining_q <= remaining_next;
+      one_left_q <= (remaining_next <= (ADDR_W + 1)'(1));
+      two_left_q <= (remaining_next <= (ADDR_W + 1)'(2));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush || round_done) begin
       board_q <= '0;
-      count_q <= '0;
     end else begin
-      count_q <= count_next;
       for (int port = 0; port < 2; port++) begin
         if (retire_valid[port]) begin
           board_q[bank_of(retire_addr[port])][retire_addr[port][ADDR_W-1:2]] <= 1'b1;
@@ -73,7 +96,7 @@ module are_scoreboard
   assign tx_round_done = (|send_grant) && (issued_q == tx_region.half - (ADDR_W + 1)'(1));
   assign pointer_load = (send_active && !send_active_q) || tx_round_done;
   assign load_region = tx_round_done ? tx_next_region : tx_region;
-  assign load_row_start = load_region.base[ADDR_W-1:2];
+  assign load_row_start = tx_round_done ? tx_next_region.base[ADDR_W-1:2] : tx_region.base[ADDR_W-1:2];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -91,14 +114,17 @@ module are_scoreboard
 
   always_ff @(posedge clk) begin
     if (pointer_load) begin
-      row_end_q <= load_row_start | load_region.index_mask[ADDR_W-1:2];
+      row_end_q <= (load_region.base[ADDR_W-1:2] | load_region.index_mask[ADDR_W-1:2]);
     end
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_pointer
     logic [ROW_W-1:0]  lookup_row;
     logic [ADDR_W-1:0] lookup_address;
-    logic [ADDR_W-1:0] start_address;
+    logic [ADDR_W-1:0] first_address;
+    logic [ADDR_W-1:0] next_address;
+    logic              first_valid;
+    logic              next_valid;
     logic              in_receive_region;
     logic              released;
 
@@ -107,7 +133,11 @@ module are_scoreboard
     assign lookup_address = address_of(lookup_row, 2'(b));
     assign in_receive_region = (((lookup_address ^ rx_region.base) & ~rx_region.index_mask) == '0);
     assign released = release_all || (release_next && (!in_receive_region || board_q[b][lookup_row]));
-    assign start_address = address_of(load_row_start, 2'(b));
+    // Head of this bank for the first send round and for the next, both ready before the grant
+    assign first_address = address_of(tx_region.base[ADDR_W-1:2], 2'(b));
+    assign next_address = address_of(tx_next_region.base[ADDR_W-1:2], 2'(b));
+    assign first_valid = (((first_address ^ tx_region.base) & ~tx_region.index_mask) == '0);
+    assign next_valid = (((next_address ^ tx_next_region.base) & ~tx_next_region.index_mask) == '0);
 
     always_ff @(posedge clk) begin
       if (!rst_n || flush) begin
@@ -116,7 +146,7 @@ module are_scoreboard
         head_ready_q[b] <= 1'b0;
       end else if (pointer_load) begin
         pointer_q[b] <= load_row_start;
-        head_valid_q[b] <= (((start_address ^ load_region.base) & ~load_region.index_mask) == '0);
+        head_valid_q[b] <= tx_round_done ? next_valid : first_valid;
         head_ready_q[b] <= 1'b0;
       end else if (send_grant[b]) begin
         pointer_q[b] <= pointer_q[b] + ROW_W'(1);

@@ -38,6 +38,7 @@ module are_seq
   output region_t                 rx_region,
   output logic                    advanced,
   output logic [ADDR_W:0]         write_target,
+  output logic [ADDR_W:0]         next_target,
   output logic [CODE_W-1:0]       tx_code,
   output region_t                 tx_region,
   output region_t                 tx_next_region,
@@ -223,6 +224,7 @@ module are_seq
   assign rx_region = rx_region_q;
   assign advanced = advanced_q;
   assign write_target = load_active ? ((ADDR_W + 1)'(1) << n_log2_q) : rx_region_q.half;
+  assign next_target = load_active ? rx_region_q.half : rx_next_region_q.half;
   assign tx_code = tx_code_q;
   assign tx_region = tx_region_q;
   assign tx_next_region = tx_next_region_q;

@@ -34,7 +34,11 @@ module are_tx
   logic                  port_valid_q;
   logic                  port_load;
 
+  logic [3:0]            count_pushed;
+
+  // The port's ready only selects between two counts prepared from registers
   assign push = push_valid && !flush;
+  assign count_pushed = count_q + {3'd0, push};
   assign port_load = !port_valid_q || tx_tready;
   assign pop = port_load && (count_q != 4'd0) && !flush;
 
@@ -50,7 +54,7 @@ module are_tx
       if (pop) begin
         read_pointer_q <= {read_pointer_q[FIFO_DEPTH-2:0], read_pointer_q[FIFO_DEPTH-1]};
       end
-      count_q <= count_q + {3'd0, push} - {3'd0, pop};
+      count_q <= pop ? count_pushed - 4'd1 : count_pushed;
     end
   end
 
@@ -104,8 +108,9 @@ module are_tx
     end
   end
 
+  // An empty FIFO loads a stale head with the valid low, which keeps the enable to one gate
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (port_load) begin
       port_data_q <= head[ENTRY_W-1:USER_W+DEST_W];
       port_user_q <= head[USER_W+DEST_W-1:DEST_W];
       port_dest_q <= head[DEST_W-1:0];

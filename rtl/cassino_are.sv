@@ -166,6 +166,7 @@ module cassino_are
   region_t             rx_region;
   logic                advanced;
   logic [ADDR_W:0]     write_target;
+  logic [ADDR_W:0]     next_target;
   logic [CODE_W-1:0]   tx_code;
   region_t             tx_region;
   region_t             tx_next_region;
@@ -210,6 +211,7 @@ module cassino_are
     .rx_region     (rx_region),
     .advanced      (advanced),
     .write_target  (write_target),
+    .next_target   (next_target),
     .tx_code       (tx_code),
     .tx_region     (tx_region),
     .tx_next_region(tx_next_region),
@@ -249,6 +251,7 @@ module cassino_are
   logic                e1_load;
   logic                e1_replayed;
   logic [ADDR_W-1:0]   e1_addr;
+  logic [BANKS-1:0]    e1_bank;
   logic [AGE_W-1:0]    e1_age;
   logic                dup_kill;
   logic [BEAT_W-1:0]   rx_data;
@@ -295,6 +298,7 @@ module cassino_are
     .e1_load       (e1_load),
     .e1_replayed   (e1_replayed),
     .e1_addr       (e1_addr),
+    .e1_bank       (e1_bank),
     .e1_age        (e1_age),
     .dup_kill      (dup_kill),
     .rx_data       (rx_data),
@@ -344,6 +348,7 @@ module cassino_are
     .retire_valid  (retire_valid),
     .retire_addr   (retire_addr),
     .write_target  (write_target),
+    .next_target   (next_target),
     .round_done    (round_done),
     .lookup_addr   (e1_addr),
     .lookup_hit    (lookup_hit),
@@ -387,6 +392,7 @@ module cassino_are
     .e1_load            (e1_load),
     .e1_replayed        (e1_replayed),
     .e1_addr            (e1_addr),
+    .e1_bank            (e1_bank),
     .e1_age             (e1_age),
     .lookup_hit         (lookup_hit),
     .hold               (hold),
