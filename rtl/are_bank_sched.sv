@@ -138,31 +138,60 @@ module are_bank_sched
   assign write_direct = write_valid && !write_queued;
   assign busy = operand | write_bank;
 
-  // Oldest queued write whose bank is free
-  logic [WQ_DEPTH-1:0] eligible;
-  logic [WQ_DEPTH-1:0] queue_pick;
-  logic [BANKS-1:0]    queue_bank;
-  logic [ROW_W-1:0]    queue_row;
-  logic [ADDR_W-1:0]   queue_addr;
-  logic                queue_retire;
+  // Oldest queued write whose bank is free. The oldest entry of each bank and their age order come
+  // from registers, so after the operand and result grants only a choice among four banks is left.
+  logic [BANKS-1:0][WQ_DEPTH-1:0] bank_oldest;
+  logic [BANKS-1:0]               bank_waiting;
+  logic [BANKS-1:0][BANKS-1:0]    bank_older;
+  logic [BANKS-1:0]               bank_ready;
+  logic [WQ_DEPTH-1:0]            queue_pick;
+  logic [BANKS-1:0]               queue_bank;
+  logic [ROW_W-1:0]               queue_row;
+  logic [ADDR_W-1:0]              queue_addr;
+  logic                           queue_retire;
 
   always_comb begin
-    for (int e = 0; e < WQ_DEPTH; e++) begin
-      eligible[e] = queue_valid_q[e] && !(|(queue_bank_q[e] & busy));
+    for (int b = 0; b < BANKS; b++) begin
+      for (int e = 0; e < WQ_DEPTH; e++) begin
+        bank_oldest[b][e] = queue_valid_q[e] && queue_bank_q[e][b];
+        for (int j = 0; j < WQ_DEPTH; j++) begin
+          if (queue_valid_q[j] && queue_bank_q[j][b] && queue_older_q[j][e]) begin
+            bank_oldest[b][e] = 1'b0;
+          end
+        end
+      end
+      bank_waiting[b] = |bank_oldest[b];
     end
-    for (int e = 0; e < WQ_DEPTH; e++) begin
-      queue_pick[e] = eligible[e];
-      for (int j = 0; j < WQ_DEPTH; j++) begin
-        if (eligible[j] && queue_older_q[j][e]) begin
-          queue_pick[e] = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int c = 0; c < BANKS; c++) begin
+        bank_older[b][c] = 1'b0;
+        for (int i = 0; i < WQ_DEPTH; i++) begin
+          for (int j = 0; j < WQ_DEPTH; j++) begin
+            if (bank_oldest[b][i] && bank_oldest[c][j] && queue_older_q[i][j]) begin
+              bank_older[b][c] = 1'b1;
+            end
+          end
         end
       end
     end
-    queue_bank = '0;
+    bank_ready = bank_waiting & ~busy;
+    queue_bank = bank_ready;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int c = 0; c < BANKS; c++) begin
+        if (bank_ready[c] && bank_older[c][b]) begin
+          queue_bank[b] = 1'b0;
+        end
+      end
+    end
+    queue_pick = '0;
     queue_addr = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (queue_bank[b]) begin
+        queue_pick = queue_pick | bank_oldest[b];
+      end
+    end
     for (int e = 0; e < WQ_DEPTH; e++) begin
       if (queue_pick[e]) begin
-        queue_bank = queue_bank | queue_bank_q[e];
         queue_addr = queue_addr | queue_addr_q[e];
       end
     end

@@ -79,10 +79,14 @@ module are_dma
     end
   end
 
+  // E1 takes a load beat in the next cycle, so the data register can take the port every cycle
+  always_ff @(posedge clk) begin
+    load_data <= dma_ld_tdata;
+  end
+
   always_ff @(posedge clk) begin
     if (load_accept) begin
       load_addr <= load_count_q[ADDR_W-1:0];
-      load_data <= dma_ld_tdata;
     end
   end
 
