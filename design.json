@@ -8,6 +8,7 @@
     "rtl/are_dma.sv",
     "rtl/are_early.sv",
     "rtl/are_fp32_add.sv",
+    "rtl/are_port_reset.sv",
     "rtl/are_regs.sv",
     "rtl/are_reset_sync.sv",
     "rtl/are_rx.sv",

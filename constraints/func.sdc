@@ -78,13 +78,15 @@ set_output_delay {*}$core -min 0 $test_out
 # Resets
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
-# core_rst_n is asserted asynchronously and reaches only its own two-stage synchronizer while test_mode is 0.
-# Bound the wire to it and drop the removal check, which the synchronizer makes harmless.
-set_max_delay -ignore_clock_latency 500 -from [get_ports core_rst_n]
+# core_rst_n is asserted asynchronously. While test_mode is 0 it clears only its two-stage synchronizer and
+# the four port copies beside the stream pins. Bound the wire to those and drop the removal check, which the
+# synchronizer makes harmless.
+set_max_delay -ignore_clock_latency 500 -from [get_ports core_rst_n] \
+    -to [get_pins -hierarchical {u_core_reset*sync_q*/RESETN g_port_reset*copy_q*/RESETN}]
 set_false_path -hold -from [get_ports core_rst_n]
-# fabric_rst_n is asserted asynchronously and reaches only its own two-stage synchronizer while test_mode is 0.
+# fabric_rst_n is asserted asynchronously and clears only its own two-stage synchronizer while test_mode is 0.
 # Bound the wire to it and drop the removal check, which the synchronizer makes harmless.
-set_max_delay -ignore_clock_latency 500 -from [get_ports fabric_rst_n]
+set_max_delay -ignore_clock_latency 500 -from [get_ports fabric_rst_n] -to [get_pins -hierarchical {u_fabric_reset*sync_q*/RESETN}]
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # Crossings between core_clk and fabric_clk

@@ -16,13 +16,15 @@ set strip_min_depth 3.0
 # name, port patterns, register patterns (after the instance name loses its escapes and '$' suffix)
 set strips {
   rx     {rx_*}
-         {^u_rx[.](main|skid)_(data|user|valid)_q([[]|$) ^u_rx[.]ready_q$ ^u_rx[.]rx_limit_(tag|round)[[]}
+         {^u_rx[.](main|skid)_(data|user|valid)_q([[]|$) ^u_rx[.]ready_q$ ^u_rx[.]rx_limit_(tag|round)[[]
+          ^g_port_reset[[]0[]][.]}
   tx     {tx_*}
-         {^u_tx[.]port_(data|user|dest|valid)_q([[]|$)}
+         {^u_tx[.]port_(data|user|dest|valid)_q([[]|$) ^g_port_reset[[]1[]][.]}
   load   {dma_ld_*}
-         {^u_dma[.]load_(data|valid|ready_q|error)([[]|$) ^u_dma[.]load_count_q[[]}
+         {^u_dma[.]load_(data|valid|ready_q|error)([[]|$) ^u_dma[.]load_count_q[[]
+          ^g_port_reset[[]2[]][.]}
   store  {dma_st_*}
-         {^u_dma[.]port_(data|valid|last)_q([[]|$)}
+         {^u_dma[.]port_(data|valid|last)_q([[]|$) ^g_port_reset[[]3[]][.]}
   ahb    {ahb_* irq}
          {^u_regs[.](hrdata|hreadyout|hresp|irq)_q([[]|$)}
 }

@@ -9,6 +9,8 @@ module are_dma
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              load_rst_n,
+  input  logic              store_rst_n,
   input  logic              scan_en,
   input  logic              flush,
 
@@ -51,7 +53,7 @@ module are_dma
   logic              load_done_q;
   logic              load_last;
 
-  assign dma_ld_tready = load_ready_q && rst_n;
+  assign dma_ld_tready = load_ready_q && load_rst_n;
   assign load_accept = dma_ld_tvalid && dma_ld_tready;
   assign load_size = (ADDR_W + 1)'(1) << n_log2;
   assign load_last = load_final_q;
@@ -184,7 +186,7 @@ module are_dma
     end
   end
 
-  assign dma_st_tvalid = port_valid_q && rst_n;
+  assign dma_st_tvalid = port_valid_q && store_rst_n;
   assign dma_st_tdata = port_data_q;
   assign dma_st_tlast = port_last_q;
 

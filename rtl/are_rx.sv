@@ -10,6 +10,7 @@ module are_rx
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              flush,
   input  logic              clear_counters,
 
@@ -98,7 +99,7 @@ module are_rx
   logic              ready_q;
   logic              accept;
 
-  assign rx_tready = ready_q && rst_n;
+  assign rx_tready = ready_q && port_rst_n;
   assign accept = rx_tvalid && rx_tready;
 
   always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@ module are_tx
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              port_rst_n,
   input  logic              scan_en,
   input  logic              flush,
 
@@ -118,7 +119,7 @@ module are_tx
   end
 
   // The synchronized reset gates the valid, so nothing is offered in the cycle a reset asserts
-  assign tx_tvalid = port_valid_q && rst_n;
+  assign tx_tvalid = port_valid_q && port_rst_n;
   assign tx_tdata = port_data_q;
   assign tx_tuser = port_user_q;
   assign tx_tdest = port_dest_q;

@@ -73,6 +73,22 @@ module cassino_are
     .rst_n      (fabric_rst_sync_n)
   );
 
+  // Port resets
+  // Each stream port is closed by its own copy of the core reset, placed beside its pins.
+  localparam int PORTS = 4;
+
+  logic [PORTS-1:0] port_rst_n;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port_reset
+    are_port_reset u_port_reset (
+      .clk        (core_clk),
+      .async_rst_n(core_rst_n),
+      .test_mode  (test_mode),
+      .rst_n      (core_rst_sync_n),
+      .port_rst_n (port_rst_n[p])
+    );
+  end
+
   // Host registers and crossings
   logic [RANK_W-1:0]       cfg_rank;
   logic [2:0]              cfg_p_log2;
@@ -263,6 +279,7 @@ module cassino_are
   ) u_rx (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .port_rst_n    (port_rst_n[0]),
     .flush         (flush),
     .clear_counters(clear_counters),
     .rx_tvalid     (rx_tvalid),
@@ -492,6 +509,7 @@ module cassino_are
   are_tx u_tx (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .port_rst_n   (port_rst_n[1]),
     .scan_en      (scan_en),
     .flush        (flush),
     .push_valid   (tx_push_valid),
@@ -512,6 +530,8 @@ module cassino_are
   ) u_dma (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .load_rst_n   (port_rst_n[2]),
+    .store_rst_n  (port_rst_n[3]),
     .scan_en      (scan_en),
     .flush        (flush),
     .load_active  (load_active),
