@@ -227,7 +227,9 @@ def main():
            f"{len(scan_flops)} scan flops, {len(missing)} on no chain {missing[:3]}, {repeated} on two")
     plain = sorted(name for name, (master, _) in netlist.instances.items()
                    if re.match(r"DFF[HL]Q", master))
-    report("plain flops", not plain, f"{len(plain)} flops without scan {plain[:3]}")
+    cleared = sum(master.startswith("DFFASR") for master, _ in netlist.instances.values())
+    report("plain flops", not plain, f"{len(plain)} flops without scan {plain[:3]}, "
+           f"{cleared} with an asynchronous clear kept off the chains")
 
     # Scan enables
     enables = [(name, "SE") for name in scan_flops] + \
