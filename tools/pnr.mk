@@ -61,6 +61,7 @@ checks: $(LAYOUT_DIR)/3_place.odb
 	  --def $(PLACED_DEF) --pin-order $(LAYOUT_DIR)/pin_order.txt
 	python3 scripts/count_cells.py --platform $(PLATFORM_DIR) --def $(PLACED_DEF) \
 	  --limits signoff/$(TOP).limits.toml
+	python3 scripts/check_slice.py --sites $(LAYOUT_DIR)/slice_sites.txt --def $(PLACED_DEF)
 
 .PHONY: FORCE
 FORCE:
