@@ -18,7 +18,9 @@ set west_slices {0 1}
 set west_slice_bottom 114.48
 
 # Early buffer, stacked beside the receive strip
-set early_buffer_strip 16.2
+# The receive port registers fill a strip about 21.5 um deep along their pins, so the
+# macros stand 24 um off the notch edge to keep that strip clear of them.
+set early_buffer_strip 24.0
 
 # Pins
 set pin_pitch 0.192
