@@ -18,6 +18,9 @@ place-03   trial    placement  -637      -241,822    +0.3      0         0      
 place-04   trial    placement  -646      -432,498    -8.1      112       0      17,531     62.6%  104,308
 place-05   d24c4b2  placement  -642      -226,600    +1.9      92        0      17,691     62.8%  104,371
 place-06   235c57f  placement  -646      -411,035    +1.0      399       0      17,439     62.5%  103,485
+place-07   a7ec66e  placement  -194      -93,673     -17.0     0         0      17,809     63.0%  101,960
+place-08   beb0a68  placement  -152      -53,888     -6.7      0         0      17,782     63.0%  101,349
+place-09   75e8375  placement  -80       -17,698     -4.9      0         0      17,950     63.2%  102,386
 =========  =======  =========  ========  ==========  ========  ========  =====  =========  =====  =======
 
 Records:
@@ -25,7 +28,8 @@ Records:
 * ``place_01_first_netlist.rst``: the first placement of the synthesized netlist.
 * ``place_02_setup_repair.rst``: setup repair, and why it stopped early.
 * ``place_03_port_strips.rst``: port registers fenced beside their pins.
+* ``place_04_port_resets_and_notch.rst``: port reset copies, the raw-reset bound, and the receive strip clear of the early buffer.
 
 Cells are counted by the placement summary, except for ``place-06``, whose figure is
 that of the cell-count check (its summary counts 103,027). ``place.png`` shows
-``place-06``.
+``place-09``.
