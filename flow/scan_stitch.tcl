@@ -118,12 +118,15 @@ proc scan_serpentine {points entry exit} {
   return $best
 }
 
+proc scan_first_stage {inst} {
+  regexp {\.sync_q\[0\](\[\d+\])?\$} [string map {\\ ""} [$inst getName]]
+}
+
 # A synchronizer's first stage never ends a chain: the last flop that is not
 # one is moved to the end instead
 proc scan_clear_end {order} {
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    set name [string map {\\ ""} [[lindex $order $index 2] getName]]
-    if {![regexp {\.sync_q\[0\](\[\d+\])?\$} $name]} {
+    if {![scan_first_stage [lindex $order $index 2]]} {
       return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
     }
   }
@@ -169,20 +172,61 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Chain ends. scan_in and scan_out are timed at core_clk in the functional
+# mode with half the period outside, so every chain starts on a core flop next
+# to the scan pins and, but for the fabric one, ends on another. The long hops
+# between the pins and a far region are then flop to flop, with a whole period.
+set fabric_chain [expr {$chain_count - 1}]
+set tail_count [expr {[llength $fabric_flops] > 0 ? $chain_count - 1 : $chain_count}]
+set pins_x 0.0
+set pins_y 0.0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach port {scan_in scan_out} {
+    lassign [scan_pin_point $block "$port\[$chain\]" $dbu] x y
+    set pins_x [expr {$pins_x + $x / $chain_count / 2}]
+    set pins_y [expr {$pins_y + $y / $chain_count / 2}]
+  }
+}
+set by_distance {}
+foreach point $core_flops {
+  lappend by_distance [list [scan_distance $point [list $pins_x $pins_y]] $point]
+}
+set heads {}
+set tails {}
+set taken [dict create]
+foreach item [lsort -real -index 0 $by_distance] {
+  set point [lindex $item 1]
+  if {[llength $tails] < $tail_count && ![scan_first_stage [lindex $point 2]]} {
+    lappend tails $point
+  } elseif {[llength $heads] < $chain_count} {
+    lappend heads $point
+  } else {
+    break
+  }
+  dict set taken [lindex $point 2] 1
+}
+set region_flops {}
+foreach point $core_flops {
+  if {![dict exists $taken [lindex $point 2]]} {
+    lappend region_flops $point
+  }
+}
+
 # Chain lengths. The fabric_clk flops take the tail of the last chain, so its
 # core part is shorter by as many.
 set flop_count [expr {[llength $core_flops] + [llength $fabric_flops]}]
 set shortest [expr {$flop_count / $chain_count}]
 set longer [expr {$flop_count % $chain_count}]
-set fabric_chain [expr {$chain_count - 1}]
 if {[llength $fabric_flops] >= $shortest} {
   error "scan stitch: [llength $fabric_flops] fabric flops do not fit one chain of $shortest"
 }
 set slots {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$shortest + ($chain < $longer)}]
-  if {$chain == $fabric_chain} {
-    incr length -[llength $fabric_flops]
+  if {$chain < $tail_count} {
+    incr length -2
+  } else {
+    incr length -[expr {[llength $fabric_flops] + 1}]
   }
   lappend slots [list $chain $length]
 }
@@ -196,7 +240,7 @@ foreach point $fabric_flops {
 }
 set fabric_count [expr {max([llength $fabric_flops], 1)}]
 set fabric_point [list [expr {$fabric_x / $fabric_count}] [expr {$fabric_y / $fabric_count}]]
-set regions [scan_split $core_flops $slots $fabric_chain $fabric_point]
+set regions [scan_split $region_flops $slots $fabric_chain $fabric_point]
 
 # The old tie cells on scan_out go, with their nets
 set old_nets {}
@@ -238,12 +282,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in [scan_pin_point $block "scan_in\[$chain\]" $dbu]
   set scan_out [scan_pin_point $block "scan_out\[$chain\]" $dbu]
   set region [dict get $regions $chain]
-  if {$chain == $fabric_chain && [llength $fabric_flops] > 0} {
-    set order [scan_serpentine $region $scan_in $fabric_point]
-    set tail [scan_clear_end [scan_serpentine $fabric_flops [lrange [lindex $order end] 0 1] $scan_out]]
+  set head [lindex $heads $chain]
+  if {$chain < $tail_count} {
+    set tail [list [lindex $tails $chain]]
+    set order [concat [list $head] [scan_serpentine $region $head [lindex $tail 0]]]
   } else {
-    set order [scan_clear_end [scan_serpentine $region $scan_in $scan_out]]
-    set tail {}
+    set order [concat [list $head] [scan_serpentine $region $head $fabric_point]]
+    set tail [scan_clear_end [scan_serpentine $fabric_flops [lrange [lindex $order end] 0 1] $scan_out]]
   }
 
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
