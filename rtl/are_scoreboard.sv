@@ -1,8 +1,9 @@
 // Scoreboard: one bit per beat, set when the beat's write retires into its bank, with the count of
 // retired writes that ends a round, and the four per-bank send pointers with their release check.
-// A pointer moves up by row through the send region and stops at its first unsent beat. Its head
-// is checked against the release rule each cycle until it is released; a released head looks up
-// the next row instead, so a pointer can be granted in back-to-back cycles.
+// A pointer moves up by row through the send region and stops at its first unsent beat. Each bank
+// keeps a lookup row (its head, or the row after a released head) and the scoreboard bit of that
+// row in a register, fetched a cycle ahead, so the release check starts from flops and the grant
+// only picks between values that are already prepared.
 module are_scoreboard
   import are_pkg::*;
 (
@@ -80,80 +81,163 @@ module are_scoreboard
     end
   end
 
+  // A bit as it will read in the next cycle: this cycle's retires are compared rather than decoded
+  function automatic logic bit_ahead(input logic stored, input logic [ROW_W-1:0] row, input logic [1:0] bank,
+                                     input logic [1:0] valid, input logic [1:0][ADDR_W-1:0] address,
+                                     input logic clear);
+    logic hit;
+    hit = 1'b0;
+    for (int port = 0; port < 2; port++) begin
+      if (valid[port] && bank_of(address[port]) == bank && address[port][ADDR_W-1:2] == row) begin
+        hit = 1'b1;
+      end
+    end
+    return !clear && (stored || hit);
+  endfunction
+
   assign lookup_hit = board_q[bank_of(lookup_addr)][lookup_addr[ADDR_W-1:2]];
 
-  // Send pointers, loaded at the start of reduce-scatter and at each send round advance
-  logic                        send_active_q;
-  logic                        pointer_load;
-  region_t                     load_region;
-  logic [ROW_W-1:0]            row_end_q;
-  logic [ROW_W-1:0]            load_row_start;
-  logic [BANKS-1:0][ROW_W-1:0] pointer_q;
-  logic [BANKS-1:0]            head_valid_q;
-  logic [BANKS-1:0]            head_ready_q;
-  logic [ADDR_W:0]             issued_q;
+  // Round loads
+  // The pointers load a cycle after the last send of a round, when every head of that round is
+  // spent and no grant can come. The first load follows the start of the send side by a cycle too.
+  // Either load judges the first row of each bank at once, so the first grant of a round comes in
+  // the same cycle as if the load had been made beside the grant.
+  logic             send_active_q;
+  logic             first_load_q;
+  logic             round_load_q;
+  logic             load;
+  region_t          load_region;
+  logic [ROW_W-1:0] load_row_ahead;
+  logic [ROW_W-1:0] load_row_q;
+  logic [ROW_W-1:0] load_plus_q;
+  logic [ROW_W-1:0] row_end_q;
+  logic [ADDR_W:0]  sends_left_q;
+  logic             last_send_q;
+  logic             granted;
 
-  assign tx_round_done = (|send_grant) && (issued_q == tx_region.half - (ADDR_W + 1)'(1));
-  assign pointer_load = (send_active && !send_active_q) || tx_round_done;
-  assign load_region = tx_round_done ? tx_next_region : tx_region;
-  assign load_row_start = tx_round_done ? tx_next_region.base[ADDR_W-1:2] : tx_region.base[ADDR_W-1:2];
+  assign load = first_load_q || round_load_q;
+  assign load_region = first_load_q ? tx_region : tx_next_region;
+  assign granted = |send_grant;
+  assign tx_round_done = granted && last_send_q;
+
+  // Row of the next load, a cycle ahead: the send side's first region before it starts, then the
+  // region of the send round after the current one
+  assign load_row_ahead = send_active_q ? tx_next_region.base[ADDR_W-1:2] : tx_region.base[ADDR_W-1:2];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       send_active_q <= 1'b0;
-      issued_q <= '0;
+      first_load_q <= 1'b0;
+      round_load_q <= 1'b0;
+      sends_left_q <= '0;
+      last_send_q <= 1'b0;
     end else begin
       send_active_q <= send_active;
-      if (pointer_load) begin
-        issued_q <= '0;
-      end else if (|send_grant) begin
-        issued_q <= issued_q + (ADDR_W + 1)'(1);
+      first_load_q <= send_active && !send_active_q;
+      round_load_q <= tx_round_done;
+      if (load) begin
+        sends_left_q <= load_region.half;
+        last_send_q <= (load_region.half == (ADDR_W + 1)'(1));
+      end else if (granted) begin
+        sends_left_q <= sends_left_q - (ADDR_W + 1)'(1);
+        last_send_q <= (sends_left_q == (ADDR_W + 1)'(2));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pointer_load) begin
+    load_row_q <= load_row_ahead;
+    load_plus_q <= load_row_ahead + ROW_W'(1);
+    if (load) begin
       row_end_q <= (load_region.base[ADDR_W-1:2] | load_region.index_mask[ADDR_W-1:2]);
     end
   end
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_pointer
-    logic [ROW_W-1:0]  lookup_row;
-    logic [ADDR_W-1:0] lookup_address;
-    logic [ADDR_W-1:0] first_address;
-    logic [ADDR_W-1:0] next_address;
-    logic              first_valid;
-    logic              next_valid;
-    logic              in_receive_region;
-    logic              released;
+  // Send pointers
+  logic [BANKS-1:0][ROW_W-1:0] pointer_q;
+  logic [BANKS-1:0]            head_valid_q;
+  logic [BANKS-1:0]            head_ready_q;
 
-    // A released head looks one row ahead
-    assign lookup_row = head_ready_q[b] ? pointer_q[b] + ROW_W'(1) : pointer_q[b];
-    assign lookup_address = address_of(lookup_row, 2'(b));
-    assign in_receive_region = (((lookup_address ^ rx_region.base) & ~rx_region.index_mask) == '0);
-    assign released = release_all || (release_next && (!in_receive_region || board_q[b][lookup_row]));
-    // Head of this bank for the first send round and for the next, both ready before the grant
-    assign first_address = address_of(tx_region.base[ADDR_W-1:2], 2'(b));
-    assign next_address = address_of(tx_next_region.base[ADDR_W-1:2], 2'(b));
-    assign first_valid = (((first_address ^ tx_region.base) & ~tx_region.index_mask) == '0);
-    assign next_valid = (((next_address ^ tx_next_region.base) & ~tx_next_region.index_mask) == '0);
+  for (genvar b = 0; b < BANKS; b++) begin : g_pointer
+    logic [ADDR_W-1:0] look_addr_q;
+    logic [ROW_W-1:0]  look_plus_q;
+    logic              look_bit_q;
+    logic              load_bit_q;
+    logic              at_end;
+    logic [ADDR_W-1:0] load_addr;
+    logic [ADDR_W-1:0] load_plus_addr;
+    logic              load_valid;
+    logic              in_receive;
+    logic              load_in_receive;
+    logic              released;
+    logic              load_released;
+    logic              advance;
+    logic [ROW_W-1:0]  fetch_row;
+    logic              fetch_bit;
+    logic              look_bit_kept;
+    logic              load_bit_kept;
+
+    assign at_end = (pointer_q[b] == row_end_q);
+    assign load_addr = address_of(load_row_q, 2'(b));
+    assign load_plus_addr = address_of(load_plus_q, 2'(b));
+    assign load_valid = (((load_addr ^ load_region.base) & ~load_region.index_mask) == '0);
+
+    // Release check of the lookup row, and of the first row in a load cycle
+    assign in_receive = (((look_addr_q ^ rx_region.base) & ~rx_region.index_mask) == '0);
+    assign load_in_receive = (((load_addr ^ rx_region.base) & ~rx_region.index_mask) == '0);
+    assign released = release_all || (release_next && (!in_receive || look_bit_q));
+    assign load_released = release_all || (release_next && (!load_in_receive || load_bit_q));
+
+    // The lookup row moves on when its row is released and it is the head, or the head is sent
+    assign advance = released && (send_grant[b] || !head_ready_q[b]);
+
+    // Scoreboard bits a cycle ahead: the row after the lookup row, the first row of the next
+    // load, and the lookup row itself
+    assign fetch_row = load ? load_plus_q : look_plus_q;
+    assign fetch_bit = bit_ahead(board_q[b][fetch_row], fetch_row, 2'(b), retire_valid, retire_addr, round_done);
+    assign look_bit_kept = bit_ahead(look_bit_q, look_addr_q[ADDR_W-1:2], 2'(b), retire_valid, retire_addr,
+                                     round_done);
+    assign load_bit_kept = bit_ahead(load_bit_q, load_row_q, 2'(b), retire_valid, retire_addr, round_done);
+
+    always_ff @(posedge clk) begin
+      load_bit_q <= bit_ahead(board_q[b][load_row_ahead], load_row_ahead, 2'(b), retire_valid, retire_addr,
+                              round_done);
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n || flush) begin
         pointer_q[b] <= '0;
         head_valid_q[b] <= 1'b0;
         head_ready_q[b] <= 1'b0;
-      end else if (pointer_load) begin
-        pointer_q[b] <= load_row_start;
-        head_valid_q[b] <= tx_round_done ? next_valid : first_valid;
-        head_ready_q[b] <= 1'b0;
-      end else if (send_grant[b]) begin
-        pointer_q[b] <= pointer_q[b] + ROW_W'(1);
-        head_valid_q[b] <= (pointer_q[b] != row_end_q);
-        head_ready_q[b] <= released;
-      end else if (!head_ready_q[b]) begin
-        head_ready_q[b] <= released;
+        look_addr_q <= '0;
+        look_plus_q <= ROW_W'(1);
+        look_bit_q <= 1'b0;
+      end else if (load) begin
+        pointer_q[b] <= load_row_q;
+        head_valid_q[b] <= load_valid;
+        head_ready_q[b] <= load_released;
+        if (load_released) begin
+          look_addr_q <= load_plus_addr;
+          look_plus_q <= load_plus_q + ROW_W'(1);
+          look_bit_q <= fetch_bit;
+        end else begin
+          look_addr_q <= load_addr;
+          look_plus_q <= load_plus_q;
+          look_bit_q <= load_bit_kept;
+        end
+      end else begin
+        if (send_grant[b]) begin
+          pointer_q[b] <= look_addr_q[ADDR_W-1:2];
+          head_valid_q[b] <= !at_end;
+        end
+        head_ready_q[b] <= released || (head_ready_q[b] && !send_grant[b]);
+        if (advance) begin
+          look_addr_q <= address_of(look_plus_q, 2'(b));
+          look_plus_q <= look_plus_q + ROW_W'(1);
+          look_bit_q <= fetch_bit;
+        end else begin
+          look_bit_q <= look_bit_kept;
+        end
       end
     end
   end
