@@ -1,9 +1,10 @@
 // Round sequencer: phase machine, configuration capture, receive and send round codes with their
 // regions, and the status word. A start is taken in the first IDLE cycle that sees it, and the
 // whole configuration with the peer map is copied in that cycle, because the crossing only
-// guarantees it while the request is fresh. The receive code advances when the scoreboard's retired-write count reaches the half
-// size, the send code when all beats of its round are issued; each loads a region that was
-// computed a cycle or more ahead, so no address is built from a half-updated code.
+// guarantees it while the request is fresh. The receive code advances when the scoreboard's
+// retired-write count reaches the half size, the send code when all beats of its round are issued.
+// Everything that follows a send round advance is prepared a cycle ahead and only selected by it,
+// and the release flags are registers computed from the next round numbers.
 module are_seq
   import are_pkg::*;
 (
@@ -110,17 +111,74 @@ module are_seq
   region_t     tx_next_region_q;
   logic [CODE_W-1:0] rx_code_q;
   logic [CODE_W-1:0] tx_code_q;
+  logic [CODE_W-1:0] tx_code_next;
+  logic [2:0]        tx_split_next;
+  logic              tx_last;
+  logic              tx_advance_q;
 
   assign rounds = {p_log2_q, 1'b0};
   assign rx_seq_next = rx_seq_q + 4'd1;
   assign tx_seq_next = tx_seq_q + 4'd1;
-  assign rx_advance = round_done && !rx_finished_q
-                      && (phase_q == PHASE_REDUCE_SCATTER || phase_q == PHASE_ALL_GATHER);
-  assign tx_advance = tx_round_done && !tx_finished_q;
+  assign rx_advance = round_done && !rx_finished_q && rx_enable_q;
+  // A send round ends only on a send grant, which needs send_active, so never after the last round
+  assign tx_advance = tx_round_done;
+
+  // Receive regions of every round, prepared in two register steps after a start, long before
+  // LOAD ends. The send region of a round is its receive region with bit k inverted.
+  localparam int SEQS = 12;
+
+  logic [ADDR_W-1:0] rank_bits_q;
+  logic [3:0]        split_k_q [SEQS];
+  logic              split_keep_q [SEQS];
+  region_t           region_q [SEQS];
 
   always_ff @(posedge clk) begin
-    rx_next_region_q <= region_of(rx_seq_next, rank_q, p_log2_q, n_log2_q, 1'b0);
-    tx_next_region_q <= region_of(tx_seq_next, rank_q, p_log2_q, n_log2_q, 1'b1);
+    for (int i = 0; i < ADDR_W; i++) begin
+      rank_bits_q[i] <= 1'b0;
+      for (int j = 0; j < RANK_W; j++) begin
+        if (i + j + 1 == int'(n_log2_q)) begin
+          rank_bits_q[i] <= rank_q[j];
+        end
+      end
+    end
+    for (int seq = 0; seq < SEQS; seq++) begin
+      logic       gather;
+      logic [2:0] split;
+      gather = (seq >= int'(p_log2_q));
+      split = gather ? 3'(2 * int'(p_log2_q) - 1 - seq) : 3'(seq);
+      split_k_q[seq] <= n_log2_q - 4'd1 - {1'b0, split};
+      split_keep_q[seq] <= rank_q[split] ^ gather;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int seq = 0; seq < SEQS; seq++) begin
+      logic [ADDR_W:0] half;
+      half = (ADDR_W + 1)'(1) << split_k_q[seq];
+      region_q[seq].half <= half;
+      region_q[seq].index_mask <= half[ADDR_W-1:0] - ADDR_W'(1);
+      region_q[seq].base <= (rank_bits_q & ~((half[ADDR_W-1:0] << 1) - ADDR_W'(1)))
+                            | (split_keep_q[seq] ? half[ADDR_W-1:0] : '0);
+    end
+  end
+
+  function automatic region_t region_at(input logic [3:0] round_seq, input logic send);
+    region_t region;
+    region = '0;
+    for (int seq = 0; seq < SEQS; seq++) begin
+      if (round_seq == 4'(seq)) begin
+        region = region_q[seq];
+      end
+    end
+    if (send) begin
+      region.base = region.base ^ region.half[ADDR_W-1:0];
+    end
+    return region;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    rx_next_region_q <= region_at(rx_seq_next, 1'b0);
+    tx_next_region_q <= region_at(tx_seq_next, 1'b1);
   end
 
   always_ff @(posedge clk) begin
@@ -130,7 +188,7 @@ module are_seq
       rx_finished_q <= 1'b0;
       advanced_q <= 1'b0;
     end else begin
-      advanced_q <= rx_advance || (phase_q == PHASE_LOAD && round_done);
+      advanced_q <= rx_advance || (load_active_q && round_done);
       if (rx_advance) begin
         rx_seq_q <= rx_seq_next;
         if (rx_seq_next == rounds) begin
@@ -144,18 +202,24 @@ module are_seq
 
   // In LOAD the first regions are built from the captured configuration
   always_ff @(posedge clk) begin
-    if (phase_q == PHASE_LOAD) begin
-      rx_region_q <= region_of(4'd0, rank_q, p_log2_q, n_log2_q, 1'b0);
-      tx_region_q <= region_of(4'd0, rank_q, p_log2_q, n_log2_q, 1'b1);
+    if (load_active_q) begin
+      rx_region_q <= region_at(4'd0, 1'b0);
+      tx_region_q <= region_at(4'd0, 1'b1);
     end else begin
       if (rx_advance) begin
         rx_region_q <= rx_next_region_q;
       end
-      if (tx_advance) begin
+      // A cycle after the advance, when no grant can come yet
+      if (tx_advance_q) begin
         tx_region_q <= tx_next_region_q;
       end
     end
   end
+
+  // Send code, split and finish flag, selected by the advance from values prepared beside it
+  assign tx_code_next = code_of(tx_seq_next, p_log2_q);
+  assign tx_split_next = (tx_seq_next < {1'b0, p_log2_q}) ? tx_seq_next[2:0] : 3'(rounds - 4'd1 - tx_seq_next);
+  assign tx_last = (tx_seq_next == rounds);
 
   always_ff @(posedge clk) begin
     if (!rst_n || start_take) begin
@@ -163,58 +227,94 @@ module are_seq
       tx_code_q <= '0;
       tx_split_q <= '0;
       tx_finished_q <= 1'b0;
-    end else if (tx_advance) begin
-      tx_seq_q <= tx_seq_next;
-      if (tx_seq_next == rounds) begin
-        tx_finished_q <= 1'b1;
-      end else begin
-        tx_code_q <= code_of(tx_seq_next, p_log2_q);
-        tx_split_q <= (tx_seq_next < {1'b0, p_log2_q}) ? tx_seq_next[2:0]
-                                                         : 3'(rounds - 4'd1 - tx_seq_next);
+      tx_advance_q <= 1'b0;
+    end else begin
+      tx_advance_q <= tx_advance;
+      if (tx_advance) begin
+        tx_seq_q <= tx_seq_next;
+        if (tx_last) begin
+          tx_finished_q <= 1'b1;
+        end else begin
+          tx_code_q <= tx_code_next;
+          tx_split_q <= tx_split_next;
+        end
       end
     end
   end
 
-  // Phase machine
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort_req) begin
-      phase_q <= PHASE_IDLE;
+  // Phase machine. The phase decodes that other units use are registers, loaded from the next
+  // phase, because they fan out to many places.
+  phase_t phase_next;
+  logic   tx_finished_next;
+  logic   rx_enable_q;
+  logic   limit_current_q;
+  logic   load_active_q;
+  logic   store_active_q;
+  logic   send_active_q;
+
+  always_comb begin
+    phase_next = phase_q;
+    if (abort_req) begin
+      phase_next = PHASE_IDLE;
     end else if (start_take) begin
-      phase_q <= PHASE_LOAD;
+      phase_next = PHASE_LOAD;
     end else begin
       case (phase_q)
+        PHASE_IDLE: begin
+        end
         PHASE_LOAD: begin
           if (round_done) begin
-            phase_q <= PHASE_REDUCE_SCATTER;
+            phase_next = PHASE_REDUCE_SCATTER;
           end
         end
         PHASE_REDUCE_SCATTER: begin
           if (rx_advance && rx_seq_next >= {1'b0, p_log2_q}) begin
-            phase_q <= PHASE_ALL_GATHER;
+            phase_next = PHASE_ALL_GATHER;
           end
         end
         PHASE_ALL_GATHER: begin
           if (rx_finished_q && tx_finished_q) begin
-            phase_q <= PHASE_STORE;
+            phase_next = PHASE_STORE;
           end
         end
         PHASE_STORE: begin
           if (store_done) begin
-            phase_q <= PHASE_IDLE;
+            phase_next = PHASE_IDLE;
           end
         end
         default: begin
-          phase_q <= PHASE_IDLE;
+          phase_next = PHASE_IDLE;
         end
       endcase
     end
   end
 
-  assign rx_enable = (phase_q == PHASE_REDUCE_SCATTER) || (phase_q == PHASE_ALL_GATHER);
-  assign limit_current = (phase_q == PHASE_IDLE) || (phase_q == PHASE_LOAD);
-  assign load_active = (phase_q == PHASE_LOAD);
-  assign store_active = (phase_q == PHASE_STORE);
-  assign send_active = rx_enable && !tx_finished_q;
+  assign tx_finished_next = !start_take && (tx_finished_q || (tx_advance && tx_last));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase_q <= PHASE_IDLE;
+      rx_enable_q <= 1'b0;
+      limit_current_q <= 1'b1;
+      load_active_q <= 1'b0;
+      store_active_q <= 1'b0;
+      send_active_q <= 1'b0;
+    end else begin
+      phase_q <= phase_next;
+      rx_enable_q <= (phase_next == PHASE_REDUCE_SCATTER) || (phase_next == PHASE_ALL_GATHER);
+      limit_current_q <= (phase_next == PHASE_IDLE) || (phase_next == PHASE_LOAD);
+      load_active_q <= (phase_next == PHASE_LOAD);
+      store_active_q <= (phase_next == PHASE_STORE);
+      send_active_q <= ((phase_next == PHASE_REDUCE_SCATTER) || (phase_next == PHASE_ALL_GATHER))
+                       && !tx_finished_next;
+    end
+  end
+
+  assign rx_enable = rx_enable_q;
+  assign limit_current = limit_current_q;
+  assign load_active = load_active_q;
+  assign store_active = store_active_q;
+  assign send_active = send_active_q;
   assign tag = tag_q;
   assign p_log2 = p_log2_q;
   assign n_log2 = n_log2_q;
@@ -228,14 +328,48 @@ module are_seq
   assign tx_code = tx_code_q;
   assign tx_region = tx_region_q;
   assign tx_next_region = tx_next_region_q;
+
+  // Destination, registered a cycle after the split, when no grant of the new round can come yet
   logic [RANK_W-1:0] tx_peer;
+  logic [DEST_W-1:0] tx_dest_q;
 
   assign tx_peer = rank_q ^ RANK_W'(1 << tx_split_q);
-  assign tx_dest = peer_map_q[DEST_W*tx_peer +: DEST_W];
 
-  // Release by round difference
-  assign release_all = rx_finished_q || (tx_seq_q <= rx_seq_q);
-  assign release_next = (tx_seq_q == rx_seq_next);
+  always_ff @(posedge clk) begin
+    tx_dest_q <= peer_map_q[DEST_W*tx_peer +: DEST_W];
+  end
+
+  assign tx_dest = tx_dest_q;
+
+  // Release by round difference, registered from the round numbers of the next cycle
+  logic [3:0] rx_seq_after;
+  logic       rx_finished_after;
+  logic       release_all_q;
+  logic       release_next_q;
+  logic       all_hold;
+  logic       all_step;
+  logic       next_hold;
+  logic       next_step;
+
+  assign rx_seq_after = rx_advance ? rx_seq_next : rx_seq_q;
+  assign rx_finished_after = rx_finished_q || (rx_advance && rx_seq_next == rounds);
+  assign all_hold = rx_finished_after || (tx_seq_q <= rx_seq_after);
+  assign all_step = rx_finished_after || (tx_seq_next <= rx_seq_after);
+  assign next_hold = (tx_seq_q == rx_seq_after + 4'd1);
+  assign next_step = (tx_seq_next == rx_seq_after + 4'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_take) begin
+      release_all_q <= 1'b1;
+      release_next_q <= 1'b0;
+    end else begin
+      release_all_q <= tx_advance ? all_step : all_hold;
+      release_next_q <= tx_advance ? next_step : next_hold;
+    end
+  end
+
+  assign release_all = release_all_q;
+  assign release_next = release_next_q;
 
   // Counters and measurements
   logic [COUNT_W-1:0]  done_count_q;
