@@ -41,6 +41,8 @@ module cassino_are_tb;
   localparam int ORDER_RANDOM = 0;
   localparam int ORDER_BANK = 1;
   localparam int ORDER_ASCENDING = 2;
+  localparam int ORDER_BANK_RUNS = 3;
+  localparam int BANK_RUN = 12;
   localparam int PICK_LOWEST = 0;
   localparam int PICK_RANDOM = 1;
 
@@ -527,6 +529,20 @@ module cassino_are_tb;
               end
             end
           end
+        end else if (split_order == ORDER_BANK_RUNS) begin
+          // Short runs on one bank after another, so the write queue holds several banks at once
+          item_t by_bank[4][$];
+          int b;
+          foreach (items[i]) begin
+            by_bank[bank_of(receive_address(rank, code, int'(items[i].index), p_log2, n_log2))].push_back(items[i]);
+          end
+          b = 0;
+          while (by_bank[0].size() + by_bank[1].size() + by_bank[2].size() + by_bank[3].size() > 0) begin
+            for (int n = 0; n < BANK_RUN && by_bank[b].size() > 0; n++) begin
+              peer_queue[split].push_back(by_bank[b].pop_front());
+            end
+            b = (b + 1) % 4;
+          end
         end else begin
           foreach (items[i]) begin
             peer_queue[split].push_back(items[i]);
@@ -798,7 +814,8 @@ module cassino_are_tb;
   end
 
   // Ports in reset, release cycles included. They are judged at the falling
-  // edge, so a reset that lands on a rising edge has had time to act.
+  // edge, so a reset that lands on a rising edge has had time to act. In test
+  // mode the pins release every flop at once, so only the reset itself is judged.
   int core_release_edges = 0;
   int fabric_release_edges = 0;
   bit core_reset_seen = 0;
@@ -818,7 +835,7 @@ module cassino_are_tb;
 
   always @(negedge core_clk) begin
     core_reset_seen = !core_rst_n;
-    if ((!core_rst_n || core_release_edges < 2) && core_cycle > 2 && $realtime > core_reset_ns) begin
+    if ((!core_rst_n || (core_release_edges < 2 && !test_mode)) && core_cycle > 2 && $realtime > core_reset_ns) begin
       if (rx_tready !== 1'b0 || dma_ld_tready !== 1'b0 || tx_tvalid !== 1'b0 || dma_st_tvalid !== 1'b0) begin
         fail($sformatf("rx_tready %0b dma_ld_tready %0b tx_tvalid %0b dma_st_tvalid %0b in core reset at %0.3f ns",
                        rx_tready, dma_ld_tready, tx_tvalid, dma_st_tvalid, $realtime));
@@ -839,7 +856,8 @@ module cassino_are_tb;
   end
 
   always @(negedge fabric_clk) begin
-    if ((!fabric_rst_n || fabric_release_edges < 2) && $realtime > 4.0 && $realtime > fabric_reset_ns) begin
+    if ((!fabric_rst_n || (fabric_release_edges < 2 && !test_mode)) && $realtime > 4.0
+        && $realtime > fabric_reset_ns) begin
       if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0 || irq !== 1'b0) begin
         fail($sformatf("ahb: hreadyout %0b hresp %0b irq %0b in fabric reset at %0.3f ns", ahb_hreadyout, ahb_hresp,
                        irq, $realtime));
@@ -880,9 +898,13 @@ module cassino_are_tb;
   endtask
 
   // AHB-Lite host
+  // A transfer that waits longer than any reset in the runs fails rather than hanging
+  localparam int AHB_WAIT_LIMIT = 1000;
+
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             input logic [2:0] size, output logic [31:0] read_data, output bit error);
     bit ready;
+    int waited;
 
     // Address phase
     @(posedge fabric_clk);
@@ -892,11 +914,13 @@ module cassino_are_tb;
     ahb_haddr = address;
     ahb_hwrite = write;
     ahb_hsize = size;
+    waited = 0;
     do begin
       @(negedge fabric_clk);
       ready = ahb_hreadyout === 1'b1;
       @(posedge fabric_clk);
-    end while (!ready);
+      waited++;
+    end while (!ready && waited < AHB_WAIT_LIMIT);
 
     // Data phase
     #(DRIVE_DELAY_NS);
@@ -909,7 +933,13 @@ module cassino_are_tb;
       read_data = ahb_hrdata;
       error = ahb_hresp === 1'b1;
       @(posedge fabric_clk);
-    end while (!ready);
+      waited++;
+    end while (!ready && waited < AHB_WAIT_LIMIT);
+    if (!ready) begin
+      fail($sformatf("ahb: %s %03h not ready after %0d cycles", write ? "write" : "read", address, waited));
+      read_data = 32'h0;
+      error = 1'b0;
+    end
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] value, output bit error);
@@ -1159,10 +1189,12 @@ module cassino_are_tb;
     run_one("p2_n2_r0", 1, 16'd701, ORDER_ASCENDING, 2);
   endtask
 
+  // Every beat of a run on one bank, then runs of twelve beats a bank
   task automatic test_bank_sorted();
-    watchdog_ns = 20000.0;
+    watchdog_ns = 30000.0;
     pick_policy = PICK_LOWEST;
     run_one("p8_n1024_r2", 0, 16'd2, ORDER_BANK, 1);
+    run_one("p8_n1024_r2", 0, 16'd3, ORDER_BANK_RUNS, 2);
   endtask
 
   // A peer of a later round fills the early buffer while round 0 waits
@@ -1250,6 +1282,9 @@ module cassino_are_tb;
     start_collective(1, 16'd1, ORDER_RANDOM, k3);
     while (coll_first_load[k3] < 0 || load_coll <= k3) @(posedge core_clk);
     wait_core(20);
+
+    // The second ABORT comes while the first is still unanswered and is sent again after it
+    write_expect(REG_CTRL, 32'h2, 0);
     write_expect(REG_CTRL, 32'h2, 0);
     do begin
       read_register(REG_STATUS, status);
@@ -1564,6 +1599,83 @@ module cassino_are_tb;
     core_rst_n = 1'b1;
     wait_core_ready(100);
     read_expect(REG_STATUS, 32'hFF, 32'h00, "STATUS after the long core reset");
+
+    // A core reset with each stream port open: load, exchange with the send port
+    // held, and store with the store port held
+    program_collective(1, 16'd43);
+    start_collective(1, 16'd43, ORDER_RANDOM, k);
+    reset_open_port("load");
+    wait_core_ready(100);
+
+    program_collective(0, 16'd44);
+    tx_ready_pct = 0;
+    start_collective(0, 16'd44, ORDER_RANDOM, k);
+    reset_open_port("exchange");
+    tx_ready_pct = 100;
+    wait_core_ready(100);
+
+    program_collective(1, 16'd45);
+    store_ready_pct = 0;
+    start_collective(1, 16'd45, ORDER_RANDOM, k);
+    carried = stale_carried;
+    reset_open_port("store");
+    carried = stale_carried - carried;
+    store_ready_pct = 100;
+    wait_core_ready(100);
+
+    // Test mode: the reset pins act on every flop directly, and a collective still
+    // runs between resets
+    test_mode = 1'b1;
+    wait_fabric(2);
+    fabric_rst_n = 1'b0;
+    wait_fabric(4);
+    fabric_rst_n = 1'b1;
+
+    // An ABORT in the fabric's settle window waits there until the core can see it
+    write_expect(REG_CTRL, 32'h2, 0);
+    reads = 0;
+    do begin
+      read_register(REG_STATUS, value);
+      reads++;
+    end while (value[4] && reads < 20);
+    if (value[4]) begin
+      fail($sformatf("STATUS %08h: an ABORT from the settle window is still pending", value));
+    end
+    read_expect(REG_ID, 32'hFFFFFFFF, ID_VALUE, "ID in test mode after a fabric reset");
+    core_rst_n = 1'b0;
+    wait_core(18);
+    core_rst_n = 1'b1;
+    wait_core_ready(100);
+    program_collective(1, 16'd46);
+    start_collective(1, 16'd46, ORDER_RANDOM, k);
+    wait_done(k, 8000);
+    check_counters(k, 0, carried, 0, 1);
+    check_irq_done();
+    test_mode = 1'b0;
+  endtask
+
+  // Core reset while a stream port is open. It is asserted early in the cycle, so
+  // the falling-edge check sees the port before the next rising edge could close it.
+  task automatic reset_open_port(input string port);
+    bit open;
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      #(2.0 * DRIVE_DELAY_NS);
+      case (port)
+        "load": open = dma_ld_tvalid === 1'b1 && dma_ld_tready === 1'b1;
+        "exchange": open = rx_tvalid === 1'b1 && rx_tready === 1'b1 && tx_tvalid === 1'b1;
+        default: open = dma_st_tvalid === 1'b1;
+      endcase
+      waited++;
+    end while (!open && waited < 20000);
+    if (!open) begin
+      fail($sformatf("bench: the %s port never opened for the core reset", port));
+    end
+    core_rst_n = 1'b0;
+    wait_core(18);
+    core_rst_n = 1'b1;
   endtask
 
   // Both resets at the minimum length, alone and together, across a start handshake
