@@ -181,11 +181,10 @@ foreach corner $timing_corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_cts_electrical.txt
 set summary [open $report_dir/4_cts_summary.txt w]
-foreach corner $timing_corners {
-  with_output_to_variable setup [list report_worst_slack -max -corner $corner -digits 1]
-  with_output_to_variable setup_total [list report_tns -max -corner $corner -digits 1]
-  with_output_to_variable hold [list report_worst_slack -min -corner $corner -digits 1]
-  puts $summary "$corner: [string trim $setup], [string trim $setup_total], [string trim $hold]"
+foreach command {{report_worst_slack -max -digits 1} {report_tns -max -digits 1} {report_worst_slack -min -digits 1}
+                 {report_tns -min -digits 1}} {
+  with_output_to_variable text $command
+  puts $summary [string trim $text]
 }
 close $summary
 puts [exec cat $report_dir/4_cts_summary.txt]
