@@ -3,8 +3,8 @@
 // whole configuration with the peer map is copied in that cycle, because the crossing only
 // guarantees it while the request is fresh. The receive code advances when the scoreboard's
 // retired-write count reaches the half size, the send code when all beats of its round are issued.
-// Everything that follows a send round advance is prepared a cycle ahead and only selected by it,
-// and the release flags are registers computed from the next round numbers.
+// Everything that follows an advance is prepared a cycle ahead and only selected by it, and the
+// release flags are registers computed from the next round numbers.
 module are_seq
   import are_pkg::*;
 (
@@ -99,7 +99,7 @@ module are_seq
   logic [3:0]  tx_seq_q;
   logic [3:0]  rx_seq_next;
   logic [3:0]  tx_seq_next;
-  logic [2:0]  tx_split_q;
+  logic [RANK_W-1:0] tx_peer_q;
   logic        rx_finished_q;
   logic        tx_finished_q;
   logic        advanced_q;
@@ -111,10 +111,16 @@ module are_seq
   region_t     tx_next_region_q;
   logic [CODE_W-1:0] rx_code_q;
   logic [CODE_W-1:0] tx_code_q;
-  logic [CODE_W-1:0] tx_code_next;
-  logic [2:0]        tx_split_next;
-  logic              tx_last;
-  logic              tx_advance_q;
+  logic              region_load_q;
+  logic              target_load_q;
+
+  // What the next advance of each side loads, prepared from the current round numbers. A send
+  // round lasts at least two cycles and a receive round far longer, so these are always ready.
+  logic [CODE_W-1:0] rx_code_ahead_q;
+  logic              rx_last_ahead_q;
+  logic [CODE_W-1:0] tx_code_ahead_q;
+  logic [RANK_W-1:0] tx_peer_ahead_q;
+  logic              tx_last_ahead_q;
 
   assign rounds = {p_log2_q, 1'b0};
   assign rx_seq_next = rx_seq_q + 4'd1;
@@ -162,12 +168,31 @@ module are_seq
     end
   end
 
-  function automatic region_t region_at(input logic [3:0] round_seq, input logic send);
+  // Round numbers one-hot beside the counts, so the region tables are read through a plain
+  // AND-OR from flops
+  logic [SEQS:0] rx_hot_q;
+  logic [SEQS:0] tx_hot_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_take) begin
+      rx_hot_q <= (SEQS + 1)'(1);
+      tx_hot_q <= (SEQS + 1)'(1);
+    end else begin
+      if (rx_advance) begin
+        rx_hot_q <= rx_hot_q << 1;
+      end
+      if (tx_advance) begin
+        tx_hot_q <= tx_hot_q << 1;
+      end
+    end
+  end
+
+  function automatic region_t region_at(input logic [SEQS-1:0] round_hot, input logic send);
     region_t region;
     region = '0;
     for (int seq = 0; seq < SEQS; seq++) begin
-      if (round_seq == 4'(seq)) begin
-        region = region_q[seq];
+      if (round_hot[seq]) begin
+        region = region | region_q[seq];
       end
     end
     if (send) begin
@@ -176,9 +201,12 @@ module are_seq
     return region;
   endfunction
 
+  // Next regions, and the send region, which follows the send round a cycle late when no grant of
+  // the new round can come yet
   always_ff @(posedge clk) begin
-    rx_next_region_q <= region_at(rx_seq_next, 1'b0);
-    tx_next_region_q <= region_at(tx_seq_next, 1'b1);
+    rx_next_region_q <= region_at(rx_hot_q[SEQS-1:0] << 1, 1'b0);
+    tx_next_region_q <= region_at(tx_hot_q[SEQS-1:0] << 1, 1'b1);
+    tx_region_q <= region_at(tx_hot_q[SEQS-1:0], 1'b1);
   end
 
   always_ff @(posedge clk) begin
@@ -188,62 +216,59 @@ module are_seq
       rx_finished_q <= 1'b0;
       advanced_q <= 1'b0;
     end else begin
-      advanced_q <= rx_advance || (load_active_q && round_done);
+      advanced_q <= rx_advance || (region_load_q && round_done);
       if (rx_advance) begin
         rx_seq_q <= rx_seq_next;
-        if (rx_seq_next == rounds) begin
+        if (rx_last_ahead_q) begin
           rx_finished_q <= 1'b1;
         end else begin
-          rx_code_q <= code_of(rx_seq_next, p_log2_q);
+          rx_code_q <= rx_code_ahead_q;
         end
       end
     end
   end
 
-  // In LOAD the first regions are built from the captured configuration
+  // In LOAD the first receive region is taken from the table
   always_ff @(posedge clk) begin
-    if (load_active_q) begin
-      rx_region_q <= region_at(4'd0, 1'b0);
-      tx_region_q <= region_at(4'd0, 1'b1);
-    end else begin
-      if (rx_advance) begin
-        rx_region_q <= rx_next_region_q;
-      end
-      // A cycle after the advance, when no grant can come yet
-      if (tx_advance_q) begin
-        tx_region_q <= tx_next_region_q;
-      end
+    if (region_load_q) begin
+      rx_region_q <= region_q[0];
+    end else if (rx_advance) begin
+      rx_region_q <= rx_next_region_q;
     end
   end
 
-  // Send code, split and finish flag, selected by the advance from values prepared beside it
-  assign tx_code_next = code_of(tx_seq_next, p_log2_q);
-  assign tx_split_next = (tx_seq_next < {1'b0, p_log2_q}) ? tx_seq_next[2:0] : 3'(rounds - 4'd1 - tx_seq_next);
-  assign tx_last = (tx_seq_next == rounds);
+  // Send code, peer and finish flag, selected by the advance from values prepared beside it
+  always_ff @(posedge clk) begin
+    logic [2:0] split;
+    split = (tx_seq_next < {1'b0, p_log2_q}) ? tx_seq_next[2:0] : 3'(rounds - 4'd1 - tx_seq_next);
+    rx_code_ahead_q <= code_of(rx_seq_next, p_log2_q);
+    rx_last_ahead_q <= (rx_seq_next == rounds);
+    tx_code_ahead_q <= code_of(tx_seq_next, p_log2_q);
+    tx_peer_ahead_q <= rank_q ^ RANK_W'(1 << split);
+    tx_last_ahead_q <= (tx_seq_next == rounds);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || start_take) begin
       tx_seq_q <= '0;
       tx_code_q <= '0;
-      tx_split_q <= '0;
+      tx_peer_q <= cfg_rank ^ RANK_W'(1);
       tx_finished_q <= 1'b0;
-      tx_advance_q <= 1'b0;
     end else begin
-      tx_advance_q <= tx_advance;
       if (tx_advance) begin
         tx_seq_q <= tx_seq_next;
-        if (tx_last) begin
+        if (tx_last_ahead_q) begin
           tx_finished_q <= 1'b1;
         end else begin
-          tx_code_q <= tx_code_next;
-          tx_split_q <= tx_split_next;
+          tx_code_q <= tx_code_ahead_q;
+          tx_peer_q <= tx_peer_ahead_q;
         end
       end
     end
   end
 
-  // Phase machine. The phase decodes that other units use are registers, loaded from the next
-  // phase, because they fan out to many places.
+  // Phase machine. The phase decodes are registers, loaded from the next phase, because they fan
+  // out to many places. LOAD has two more copies for the region and target selects.
   phase_t phase_next;
   logic   tx_finished_next;
   logic   rx_enable_q;
@@ -289,7 +314,7 @@ module are_seq
     end
   end
 
-  assign tx_finished_next = !start_take && (tx_finished_q || (tx_advance && tx_last));
+  assign tx_finished_next = !start_take && (tx_finished_q || (tx_advance && tx_last_ahead_q));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -297,6 +322,8 @@ module are_seq
       rx_enable_q <= 1'b0;
       limit_current_q <= 1'b1;
       load_active_q <= 1'b0;
+      region_load_q <= 1'b0;
+      target_load_q <= 1'b0;
       store_active_q <= 1'b0;
       send_active_q <= 1'b0;
     end else begin
@@ -304,6 +331,8 @@ module are_seq
       rx_enable_q <= (phase_next == PHASE_REDUCE_SCATTER) || (phase_next == PHASE_ALL_GATHER);
       limit_current_q <= (phase_next == PHASE_IDLE) || (phase_next == PHASE_LOAD);
       load_active_q <= (phase_next == PHASE_LOAD);
+      region_load_q <= (phase_next == PHASE_LOAD);
+      target_load_q <= (phase_next == PHASE_LOAD);
       store_active_q <= (phase_next == PHASE_STORE);
       send_active_q <= ((phase_next == PHASE_REDUCE_SCATTER) || (phase_next == PHASE_ALL_GATHER))
                        && !tx_finished_next;
@@ -323,20 +352,17 @@ module are_seq
   assign rx_finished = rx_finished_q;
   assign rx_region = rx_region_q;
   assign advanced = advanced_q;
-  assign write_target = load_active ? ((ADDR_W + 1)'(1) << n_log2_q) : rx_region_q.half;
-  assign next_target = load_active ? rx_region_q.half : rx_next_region_q.half;
+  assign write_target = target_load_q ? ((ADDR_W + 1)'(1) << n_log2_q) : rx_region_q.half;
+  assign next_target = target_load_q ? rx_region_q.half : rx_next_region_q.half;
   assign tx_code = tx_code_q;
   assign tx_region = tx_region_q;
   assign tx_next_region = tx_next_region_q;
 
-  // Destination, registered a cycle after the split, when no grant of the new round can come yet
-  logic [RANK_W-1:0] tx_peer;
+  // Destination, registered a cycle after the peer, when no grant of the new round can come yet
   logic [DEST_W-1:0] tx_dest_q;
 
-  assign tx_peer = rank_q ^ RANK_W'(1 << tx_split_q);
-
   always_ff @(posedge clk) begin
-    tx_dest_q <= peer_map_q[DEST_W*tx_peer +: DEST_W];
+    tx_dest_q <= peer_map_q[DEST_W*tx_peer_q +: DEST_W];
   end
 
   assign tx_dest = tx_dest_q;
@@ -352,7 +378,7 @@ module are_seq
   logic       next_step;
 
   assign rx_seq_after = rx_advance ? rx_seq_next : rx_seq_q;
-  assign rx_finished_after = rx_finished_q || (rx_advance && rx_seq_next == rounds);
+  assign rx_finished_after = rx_finished_q || (rx_advance && rx_last_ahead_q);
   assign all_hold = rx_finished_after || (tx_seq_q <= rx_seq_after);
   assign all_step = rx_finished_after || (tx_seq_next <= rx_seq_after);
   assign next_hold = (tx_seq_q == rx_seq_after + 4'd1);
@@ -396,7 +422,7 @@ module are_seq
       if (running_q && !(&cycles_q)) begin
         cycles_q <= cycles_q + CYCLES_W'(1);
       end
-      if (abort_req || (rx_advance && rx_seq_next == rounds)) begin
+      if (abort_req || (rx_advance && rx_last_ahead_q)) begin
         running_q <= 1'b0;
       end
       if (load_error && load_active) begin
