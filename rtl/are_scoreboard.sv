@@ -69,8 +69,21 @@ module are_scoreboard
     end
   end
 
+  // The bits are cleared a cycle after a round end or a flush, from a register, because the clear
+  // reaches every flop of the board. Reads below take the board as clear in that cycle. The E1
+  // lookup is left as it is: a beat still at E1 then belongs to the finished round and is dropped.
+  logic clear_q;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || flush || round_done) begin
+    if (!rst_n) begin
+      clear_q <= 1'b1;
+    end else begin
+      clear_q <= flush || round_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_q) begin
       board_q <= '0;
     end else begin
       for (int port = 0; port < 2; port++) begin
@@ -95,6 +108,10 @@ module are_scoreboard
     return !clear && (stored || hit);
   endfunction
 
+  function automatic logic [15:0] nibble_hot(input logic [3:0] nibble);
+    return 16'(1) << nibble;
+  endfunction
+
   assign lookup_hit = board_q[bank_of(lookup_addr)][lookup_addr[ADDR_W-1:2]];
 
   // Round loads
@@ -104,18 +121,19 @@ module are_scoreboard
   // the same cycle as if the load had been made beside the grant.
   logic             send_active_q;
   logic             first_load_q;
-  logic             round_load_q;
-  logic             load;
+  logic             load_coming;
+  logic             load_q;
   region_t          load_region;
   logic [ROW_W-1:0] load_row_ahead;
   logic [ROW_W-1:0] load_row_q;
   logic [ROW_W-1:0] load_plus_q;
+  logic [ROW_W-1:0] load_plus_two_q;
   logic [ROW_W-1:0] row_end_q;
   logic [ADDR_W:0]  sends_left_q;
   logic             last_send_q;
   logic             granted;
 
-  assign load = first_load_q || round_load_q;
+  assign load_coming = (send_active && !send_active_q) || tx_round_done;
   assign load_region = first_load_q ? tx_region : tx_next_region;
   assign granted = |send_grant;
   assign tx_round_done = granted && last_send_q;
@@ -128,14 +146,14 @@ module are_scoreboard
     if (!rst_n || flush) begin
       send_active_q <= 1'b0;
       first_load_q <= 1'b0;
-      round_load_q <= 1'b0;
+      load_q <= 1'b0;
       sends_left_q <= '0;
       last_send_q <= 1'b0;
     end else begin
       send_active_q <= send_active;
       first_load_q <= send_active && !send_active_q;
-      round_load_q <= tx_round_done;
-      if (load) begin
+      load_q <= load_coming;
+      if (load_q) begin
         sends_left_q <= load_region.half;
         last_send_q <= (load_region.half == (ADDR_W + 1)'(1));
       end else if (granted) begin
@@ -148,7 +166,8 @@ module are_scoreboard
   always_ff @(posedge clk) begin
     load_row_q <= load_row_ahead;
     load_plus_q <= load_row_ahead + ROW_W'(1);
-    if (load) begin
+    load_plus_two_q <= load_row_ahead + ROW_W'(2);
+    if (load_q) begin
       row_end_q <= (load_region.base[ADDR_W-1:2] | load_region.index_mask[ADDR_W-1:2]);
     end
   end
@@ -161,8 +180,13 @@ module are_scoreboard
   for (genvar b = 0; b < BANKS; b++) begin : g_pointer
     logic [ADDR_W-1:0] look_addr_q;
     logic [ROW_W-1:0]  look_plus_q;
+    logic [15:0]       plus_low_q;
+    logic [15:0]       plus_high_q;
+    logic              plus_stored;
     logic              look_bit_q;
     logic              load_bit_q;
+    logic              load_plus_bit_q;
+    logic              load_plus_bit_kept;
     logic              at_end;
     logic [ADDR_W-1:0] load_addr;
     logic [ADDR_W-1:0] load_plus_addr;
@@ -172,8 +196,10 @@ module are_scoreboard
     logic              released;
     logic              load_released;
     logic              advance;
-    logic [ROW_W-1:0]  fetch_row;
     logic              fetch_bit;
+    logic [ROW_W-1:0]  pair_row;
+    logic              pair_low;
+    logic              pair_high;
     logic              look_bit_kept;
     logic              load_bit_kept;
 
@@ -191,17 +217,36 @@ module are_scoreboard
     // The lookup row moves on when its row is released and it is the head, or the head is sent
     assign advance = released && (send_grant[b] || !head_ready_q[b]);
 
-    // Scoreboard bits a cycle ahead: the row after the lookup row, the first row of the next
-    // load, and the lookup row itself
-    assign fetch_row = load ? load_plus_q : look_plus_q;
-    assign fetch_bit = bit_ahead(board_q[b][fetch_row], fetch_row, 2'(b), retire_valid, retire_addr, round_done);
+    // Scoreboard bits a cycle ahead: the row after the lookup row, read through its one-hot nibbles,
+    // the first two rows of the next load, and the lookup row itself. A region of more than one row starts on an even row, so the
+    // first two rows are read as one pair; with one row the second bit is never used.
+    assign pair_row = {load_row_ahead[ROW_W-1:1], 1'b0};
+    assign pair_low = board_q[b][pair_row];
+    assign pair_high = board_q[b][pair_row | ROW_W'(1)];
+    always_comb begin
+      plus_stored = 1'b0;
+      for (int high = 0; high < 16; high++) begin
+        for (int low = 0; low < 16; low++) begin
+          if (plus_high_q[high] && plus_low_q[low] && board_q[b][high*16 + low]) begin
+            plus_stored = 1'b1;
+          end
+        end
+      end
+    end
+
+    assign fetch_bit = bit_ahead(plus_stored && !clear_q, look_plus_q, 2'(b), retire_valid, retire_addr,
+                                 round_done);
     assign look_bit_kept = bit_ahead(look_bit_q, look_addr_q[ADDR_W-1:2], 2'(b), retire_valid, retire_addr,
                                      round_done);
     assign load_bit_kept = bit_ahead(load_bit_q, load_row_q, 2'(b), retire_valid, retire_addr, round_done);
+    assign load_plus_bit_kept = bit_ahead(load_plus_bit_q, load_plus_q, 2'(b), retire_valid, retire_addr,
+                                          round_done);
 
     always_ff @(posedge clk) begin
-      load_bit_q <= bit_ahead(board_q[b][load_row_ahead], load_row_ahead, 2'(b), retire_valid, retire_addr,
-                              round_done);
+      load_bit_q <= bit_ahead((load_row_ahead[0] ? pair_high : pair_low) && !clear_q, load_row_ahead, 2'(b),
+                              retire_valid, retire_addr, round_done);
+      load_plus_bit_q <= bit_ahead(pair_high && !clear_q, pair_row | ROW_W'(1), 2'(b), retire_valid,
+                                   retire_addr, round_done);
     end
 
     always_ff @(posedge clk) begin
@@ -211,18 +256,24 @@ module are_scoreboard
         head_ready_q[b] <= 1'b0;
         look_addr_q <= '0;
         look_plus_q <= ROW_W'(1);
+        plus_low_q <= nibble_hot(4'd1);
+        plus_high_q <= nibble_hot(4'd0);
         look_bit_q <= 1'b0;
-      end else if (load) begin
+      end else if (load_q) begin
         pointer_q[b] <= load_row_q;
         head_valid_q[b] <= load_valid;
         head_ready_q[b] <= load_released;
         if (load_released) begin
           look_addr_q <= load_plus_addr;
-          look_plus_q <= load_plus_q + ROW_W'(1);
-          look_bit_q <= fetch_bit;
+          look_plus_q <= load_plus_two_q;
+          plus_low_q <= nibble_hot(load_plus_two_q[3:0]);
+          plus_high_q <= nibble_hot(load_plus_two_q[7:4]);
+          look_bit_q <= load_plus_bit_kept;
         end else begin
           look_addr_q <= load_addr;
           look_plus_q <= load_plus_q;
+          plus_low_q <= nibble_hot(load_plus_q[3:0]);
+          plus_high_q <= nibble_hot(load_plus_q[7:4]);
           look_bit_q <= load_bit_kept;
         end
       end else begin
@@ -234,6 +285,10 @@ module are_scoreboard
         if (advance) begin
           look_addr_q <= address_of(look_plus_q, 2'(b));
           look_plus_q <= look_plus_q + ROW_W'(1);
+          plus_low_q <= {plus_low_q[14:0], plus_low_q[15]};
+          if (plus_low_q[15]) begin
+            plus_high_q <= {plus_high_q[14:0], plus_high_q[15]};
+          end
           look_bit_q <= fetch_bit;
         end else begin
           look_bit_q <= look_bit_kept;
