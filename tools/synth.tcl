@@ -53,6 +53,17 @@ set_tie_cells -per_port
 
 read_sdc -read_dir /opt/signoff $tree/constraints/func.sdc
 
+# Adder stages
+# While any control path is out of reach, gatesyn aims the whole design at what it can reach
+# (FLOW-042) and builds the adders' 28-bit sums and exponent differences as ripple chains that
+# then miss by up to 140 ps after placement. A margin on the adder stage registers alone keeps
+# them built for the real clock (placed WNS from -139 to +1 ps on one netlist, 3% more cells).
+set adder_ends [get_pins -hierarchical {*u_lane_*stage1_q*/D *u_lane_*stage2_q*/D *u_lane_*stage3_q*/D *u_lane_*stage4_q*/D}]
+if {[llength $adder_ends] == 0} {
+    error "no adder stage registers found"
+}
+set_path_margin 300 -to $adder_ends
+
 # Clock gates of the RTL stay, also one whose enable is constant
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 if {[llength $gates]} {
