@@ -18,12 +18,14 @@ help:
 	@echo "make place      global and detailed placement with the slice script"
 	@echo "make early      sign-off early checks on the placed design"
 	@echo "make checks     project checks on the placed design"
+	@echo "make scan       scan check and shift test on the placed netlist"
 	@echo "make test       everything that CI runs"
 
 # Tool commands and stage rules
 -include tools/sim.mk
 -include tools/synth.mk
 -include tools/pnr.mk
+-include tools/scan.mk
 -include tools/unit.mk
 -include tools/cdc.mk
 -include tools/core.mk
@@ -40,7 +42,7 @@ mutants:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff/mutants
 
 # Everything that CI runs, in order of cost
-test: bench unit cdc-unit synth place early checks
+test: bench unit cdc-unit synth place early checks scan
 
 clean:
 	rm -rf $(BUILD)/*

@@ -25,6 +25,9 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 source $flow_dir/slice.tcl
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
+# Scan chains
+source $flow_dir/scan_stitch.tcl
+
 # Electrical repair
 estimate_parasitics -placement
 buffer_ports
