@@ -12,7 +12,7 @@ FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) flow/settings.tcl flow/libraries.tcl flow/
                     flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
 PLACE_HOOK       := tools/pnr_aim.tcl
 PLACE_INPUTS     := $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_SDC) flow/settings.tcl \
-                    flow/libraries.tcl flow/place.tcl flow/ports.tcl flow/slice.tcl flow/report.tcl \
+                    flow/libraries.tcl flow/place.tcl flow/ports.tcl flow/slice.tcl flow/scan_stitch.tcl flow/report.tcl \
                     $(PLACE_HOOK)
 PLACED_DEF       := $(LAYOUT_DIR)/3_place.def
 
@@ -37,7 +37,7 @@ $(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/2_floorplan.inputs
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.inputs
 	$(LAYOUT_ENV) PRE_GLOBAL_PLACE_TCL=$(PLACE_HOOK) $(LAYPNR) -exit flow/place.tcl > $(LAYOUT_DIR)/3_place.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_DIR)/3_place.log; exit 1; }
-	grep -E '^(slice|ports):|RSZ-00(27|28|38|40|51|59)|GRT-(9010|9012|0115)' $(LAYOUT_DIR)/3_place.log || true
+	grep -E '^(slice|ports|scan stitch):|RSZ-00(27|28|38|40|51|59)|GRT-(9010|9012|0115)' $(LAYOUT_DIR)/3_place.log || true
 	head -n 12 $(LAYOUT_DIR)/reports/3_place_summary.txt
 
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
