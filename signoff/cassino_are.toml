@@ -60,3 +60,8 @@ reason = "the status word is held from before its snapshot toggle moves until th
 scheme = "qualified"
 from = ["u_regs.rank_q", "u_regs.p_log2_q", "u_regs.n_log2_q", "u_regs.tag_q", "u_regs.peer_map_q"]
 reason = "the configuration cannot be written while a start is pending, and the sequencer captures it only on start_take, which follows the synchronized start toggle"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lockup latch between the core_clk and fabric_clk segments of scan chain 15, transparent while core_clk is low, so the fabric flop after it captures half a cycle later in shift"
