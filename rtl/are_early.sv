@@ -113,13 +113,31 @@ module are_early
   logic [ENTRY_W-1:0]      refill_entry;
   logic                    refill_valid;
 
+  // The spare search reaches every entry, so it has its own copy of the check flag for each group
+  logic [GROUPS-1:0]       check_group_q;
+  logic [EARLY_DEPTH-1:0]  pending_spread;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      check_group_q <= '0;
+    end else begin
+      check_group_q <= {GROUPS{park_valid}};
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < EARLY_DEPTH; e++) begin
+      pending_spread[e] = check_group_q[e / GROUP_SIZE] && check_slot_q[e];
+    end
+  end
+
   // Lowest spare entry, searched by group and within each group side by side
   logic [GROUPS-1:0]     spare_group;
   logic [GROUPS-1:0]     spare_group_first;
   logic [GROUP_W-1:0]    spare_group_entry;
 
   always_comb begin
-    spare = ~held & ~check_pending & ~(slot_valid_q ? slot_q : '0);
+    spare = ~held & ~pending_spread & ~(slot_valid_q ? slot_q : '0);
     for (int g = 0; g < GROUPS; g++) begin
       spare_group[g] = |spare[g*GROUP_SIZE +: GROUP_SIZE];
     end
