@@ -195,9 +195,9 @@ module are_early
 
   // Replay pick in two levels. The first keeps, for each group of eight entries, the lowest valid
   // entry of the receive code or earlier, in registers loaded from the compare of the last cycle.
-  // The entry whose table write was pending then joins in the second level, which picks the lowest
-  // such group, so its range check never reaches the first. An entry left behind by a finished
-  // round goes back through the decoder and is dropped there.
+  // The second picks the lowest such group, unless the entry whose table write was pending comes
+  // first, which is known a cycle ahead, so its range check never reaches the first level. An
+  // entry left behind by a finished round goes back through the decoder and is dropped there.
   logic [CODE_W-1:0]                  match_limit;
   logic [EARLY_DEPTH-1:0]             match;
   logic [EARLY_DEPTH-1:0]             pending_below;
@@ -208,7 +208,6 @@ module are_early
   logic [INDEX_W-1:0]                 group_index_q [GROUPS];
   logic                               joined_valid_q;
   logic                               joined_first_q;
-  logic [GROUPS-1:0]                  joined_group_q;
   logic [EARLY_DEPTH-1:0]             joined_slot_q;
   logic [ENTRY_W-1:0]                 joined_entry_q;
   logic [CODE_W-1:0]                  joined_code_q;
@@ -220,15 +219,8 @@ module are_early
     for (int e = 0; e < EARLY_DEPTH; e++) begin
       match[e] = held[e] && (code_q[e] <= match_limit);
     end
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int i = 0; i < GROUP_SIZE; i++) begin
-        pending_below[g*GROUP_SIZE + i] = 1'b0;
-        for (int j = i + 1; j < GROUP_SIZE; j++) begin
-          if (check_slot_q[g*GROUP_SIZE + j]) begin
-            pending_below[g*GROUP_SIZE + i] = 1'b1;
-          end
-        end
-      end
+    for (int e = 0; e < EARLY_DEPTH; e++) begin
+      pending_below[e] = |(check_slot_q >> (e + 1));
     end
   end
 
@@ -273,8 +265,8 @@ module are_early
     end
   end
 
-  // The entry whose check passes this cycle, and whether no valid entry below it in its group
-  // matches
+  // The entry whose check passes this cycle, and whether no valid entry below it matches, which
+  // makes it the next pick
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       joined_valid_q <= 1'b0;
@@ -285,16 +277,12 @@ module are_early
 
   always_ff @(posedge clk) begin
     joined_first_q <= !(|(match & pending_below));
-    for (int g = 0; g < GROUPS; g++) begin
-      joined_group_q[g] <= |check_slot_q[g*GROUP_SIZE +: GROUP_SIZE];
-    end
     joined_slot_q <= check_slot_q;
     joined_entry_q <= check_entry_q;
     joined_code_q <= check_code_q;
     joined_index_q <= check_index_q;
   end
 
-  logic [GROUPS-1:0]       group_ready;
   logic [GROUPS-1:0]       group_select;
   logic                    joined_pick;
   logic                    match_any;
@@ -304,15 +292,14 @@ module are_early
   logic [INDEX_W-1:0]      pick_index;
 
   always_comb begin
-    group_ready = group_any_q | (joined_valid_q ? joined_group_q : '0);
     group_select = '0;
     for (int g = GROUPS - 1; g >= 0; g--) begin
-      if (group_ready[g]) begin
+      if (group_any_q[g]) begin
         group_select = GROUPS'(1) << g;
       end
     end
-    match_any = |group_ready;
-    joined_pick = joined_valid_q && joined_first_q && (|(group_select & joined_group_q));
+    match_any = (|group_any_q) || joined_valid_q;
+    joined_pick = joined_valid_q && joined_first_q;
     match_pick = '0;
     match_entry = '0;
     pick_code = '0;
