@@ -32,12 +32,11 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology (.lyt) of the kit")
     parser.add_argument("--top", required=True)
     parser.add_argument("--dbu", type=float, default=0.00025, help="database unit of the cell layouts, um")
-    parser.add_argument("--allow-empty", help="pattern of cells that may have no layout")
+    parser.add_argument("--lef-only", help="pattern of cells that keep their LEF view, having no layout")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # DEF with every cell drawn from its LEF. The SRAMs have no layout in the
-    # kit and keep their LEF pins.
+    # DEF with every cell drawn from its LEF
     config = db.LEFDEFReaderConfiguration()
     config.layer_map = lefdef_layer_map(args.tech)
     config.dbu = args.dbu
@@ -64,6 +63,7 @@ def main():
     # The kit's layouts replace the LEF views of the cells that have one.
     # Each file is read apart, since reading it into the DEF's layout would
     # take over its database unit without scaling what is there.
+    replaced = set()
     for path in args.gds:
         library = db.Layout()
         library.read(path)
@@ -72,20 +72,26 @@ def main():
             if target is not None and target.child_instances() == 0:
                 target.clear()
                 target.copy_tree(source)
+                replaced.add(source.name)
 
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"{args.def_file}: no top cell {args.top}")
 
-    # Every cell that the top uses must have shapes, except those allowed empty
-    allowed = re.compile(args.allow_empty) if args.allow_empty else None
-    empty = []
+    # Every cell of the LEF that the top uses must have taken a layout. The
+    # SRAMs have none in the kit and keep their LEF pins.
+    macros = set()
+    for path in args.lef:
+        with open(path) as lef:
+            macros.update(re.findall(r"^MACRO\s+(\S+)", lef.read(), re.MULTILINE))
+    lef_only = re.compile(args.lef_only) if args.lef_only else None
+    missing = []
     for cell_index in top.called_cells():
-        cell = layout.cell(cell_index)
-        if cell.is_empty() and not (allowed and allowed.search(cell.name)):
-            empty.append(cell.name)
-    if empty:
-        sys.exit(f"cells without layout: {', '.join(sorted(empty)[:20])} ({len(empty)} in all)")
+        name = layout.cell(cell_index).name
+        if name in macros and name not in replaced and not (lef_only and lef_only.search(name)):
+            missing.append(name)
+    if missing:
+        sys.exit(f"cells without layout: {', '.join(sorted(missing)[:20])} ({len(missing)} in all)")
 
     # The wiring must carry vias above M2, or the LEF paths were not found
     via_layers = [index for index in layout.layer_indexes()
