@@ -368,6 +368,11 @@ module cassino_are_tb;
     if (item.tag == limit_tag) begin
       return item.code <= limit_round;
     end
+
+    // A faulty transport may still present a newer tag, which the engine counts as an error
+    if (item.junk && age >= 16'd32768) begin
+      return 1;
+    end
     return age >= 16'd1 && age <= 16'd32767;
   endfunction
 
@@ -423,6 +428,10 @@ module cassino_are_tb;
       k = find_collective(rx_item.tag);
       if (k >= 0 && !rx_item.junk) begin
         coll_last_receive[k] = core_cycle;
+      end
+      if (k == release_coll && k >= 0 && rx_item.code == 0 && !rx_item.junk) begin
+        reduced_at[receive_address(slot_rank[coll_slot[k]], 0, int'(rx_item.index), slot_p_log2[coll_slot[k]],
+                                   slot_n_log2[coll_slot[k]])] = core_cycle;
       end
       if (k == rx_measure_coll && rx_item.code == 0 && !rx_item.junk) begin
         if (rx_first_round0 < 0) begin
@@ -564,6 +573,12 @@ module cassino_are_tb;
     end
   endfunction
 
+  // Round-1 sends of one collective, timed from the reduction of their address in round 0
+  int release_coll = -1;
+  longint reduced_at [1024];
+  longint send_round1_start = -1;
+  longint release_wait_max = 0;
+
   // Send side
   int tx_coll = 0;
   int tx_sequence = 0;
@@ -640,6 +655,23 @@ module cassino_are_tb;
             sent_at[slot][receive_address(rank, code, index, p_log2, n_log2) ^ (1 << (n_log2 - 1 - code))]
               = core_cycle;
           end
+          // A bank's send pointer moves up by row, so a beat is ready once every row up to
+          // its own in that bank and round region has been reduced
+          if (tx_coll == release_coll && code == 1) begin
+            longint ready_cycle;
+            int address;
+            address = receive_address(rank, code, index, p_log2, n_log2) ^ (1 << (n_log2 - 2));
+            ready_cycle = send_round1_start;
+            for (int other = 0; other < (1 << n_log2); other++) begin
+              if ((other >> (n_log2 - 2)) == (address >> (n_log2 - 2)) && bank_of(other) == bank_of(address)
+                  && (other >> 2) <= (address >> 2) && reduced_at[other] > ready_cycle) begin
+                ready_cycle = reduced_at[other];
+              end
+            end
+            if (core_cycle - ready_cycle > release_wait_max) begin
+              release_wait_max = core_cycle - ready_cycle;
+            end
+          end
           expected = case_beat(slot, SENT_BASE + 1024 * tx_sequence + index);
           if (tx_tdata !== expected) begin
             fail($sformatf("tx: code %0h index %0d data expected %0128h seen %0128h", code, index, expected,
@@ -658,6 +690,9 @@ module cassino_are_tb;
             tx_round_count = 0;
             foreach (tx_seen[i]) tx_seen[i] = 0;
             tx_sequence++;
+            if (tx_coll == release_coll && tx_sequence == 1) begin
+              send_round1_start = core_cycle;
+            end
             if (tx_sequence == 2 * p_log2) begin
               tx_sequence = 0;
               tx_coll++;
@@ -1345,9 +1380,12 @@ module cassino_are_tb;
   // the way, so the send side could run two rounds ahead of the receive side.
   // Every sent beat is checked against the reference, so a round-2 beat that
   // left with only ranks 2 and 3 summed would fail.
+  localparam int RELEASE_WAIT_LIMIT = 40;
+
   task automatic test_send_ahead();
     int k;
     item_t copy;
+    item_t lower[$];
     watchdog_ns = 25000.0;
     pick_policy = PICK_LOWEST;
     load_case(0, "p8_n1024_r2");
@@ -1365,7 +1403,46 @@ module cassino_are_tb;
     wait_done(k, 20000);
     check_counters(k, 2, 0, 0, 1);
     check_irq_done();
+
+    // The round-0 peer sends its upper half first, so send round 1 starts while the
+    // beats it needs are still arriving, and then the lower half with each pair of
+    // rows swapped, so a send pointer often finds its next row already reduced.
+    // Each beat must leave soon after it is ready, by the release of the next round.
+    clear_peers();
+    program_collective(0, 16'd33);
+    peer_gap[0] = 1;
+    peer_gap_code[0] = 0;
+    peer_order[0] = ORDER_ASCENDING;
+    k = arm_collective(0, 16'd33, ORDER_RANDOM);
+    for (int i = 0; i < 256; i++) begin
+      lower.push_back(peer_queue[0].pop_front());
+    end
+    for (int i = 0; i < 256; i++) begin
+      peer_queue[0].insert(256 + i, lower[i ^ 4]);
+    end
+    foreach (reduced_at[a]) reduced_at[a] = 64'h7FFFFFFFFFFFFFFF;
+    release_coll = k;
+    write_expect(REG_CTRL, 32'h1, 0);
+    coll_start_cycle[k] = core_cycle;
+    wait_done(k, 20000);
+    check_counters(k, 0, 0, 0, 2);
+    check_irq_done();
+    $display("round-1 sends leave at most %0d cycles after they are ready", release_wait_max);
+    if (release_wait_max > RELEASE_WAIT_LIMIT) begin
+      fail($sformatf("a round-1 send left %0d cycles after it was ready, more than %0d", release_wait_max,
+                     RELEASE_WAIT_LIMIT));
+    end
   endtask
+
+  function automatic void queue_tag_fault(input logic [15:0] tag);
+    item_t item;
+    item.slot = 0;
+    item.junk = 1;
+    item.code = 4'($urandom_range(10, 0));
+    item.index = 10'($urandom_range(1023, 0));
+    item.tag = tag;
+    peer_queue[STALE_PEER].push_back(item);
+  endfunction
 
   // Duplicates, stale tags, rounds past the last and indices out of range
   task automatic test_errors();
@@ -1463,8 +1540,16 @@ module cassino_are_tb;
         end
       endcase
     end
+    // Older tags at distances of each single bit and each run of low bits. The newer
+    // ones come in the next collective, so a fault that moves beats from one counter to
+    // the other cannot cancel out.
+    for (int b = 0; b < 15; b++) begin
+      queue_tag_fault(16'd500 - (16'(1) << b));
+      queue_tag_fault(16'd500 - (16'(1) << (b + 1)) + 16'd1);
+      stale += 2;
+    end
     peer_gap[ROGUE] = 40;
-    peer_gap[STALE_PEER] = 40;
+    peer_gap[STALE_PEER] = 20;
 
     write_register(REG_CTRL, 32'h1, error);
     coll_start_cycle[k] = core_cycle;
@@ -1482,10 +1567,17 @@ module cassino_are_tb;
     load_case(1, "p4_n64_r1");
     program_collective(1, 16'd501);
     load_wrong_last = 5;
+    peer_gap[STALE_PEER] = 0;
+    errors = 0;
+    for (int b = 0; b < 16; b++) begin
+      queue_tag_fault(16'd501 - (16'h8000 | (16'(1) << b)));
+      queue_tag_fault(16'd501 - (16'h8000 | ((16'(1) << b) - 16'd1)));
+      errors += 2;
+    end
     start_collective(1, 16'd501, ORDER_RANDOM, k);
     wait_done(k, 8000);
     load_wrong_last = -1;
-    check_counters(k, 0, 0, 0, 2);
+    check_counters(k, 0, 0, errors, 2);
     read_expect(REG_STATUS, 32'h40, 32'h40, "STATUS load error");
     read_register(REG_IRQ_STATUS, value);
     if (value[1:0] != 2'b11 || irq !== 1'b1) begin
