@@ -269,6 +269,11 @@ foreach net [lsort -unique $old_nets] {
 }
 
 # Stitching
+set hop_master [$db findMaster BUFx4f_ASAP7_75t_R]
+if {$hop_master eq "NULL"} {
+  error "scan stitch: no hop buffer master"
+}
+set hop_buffers 0
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 if {$lockup_master eq "NULL"} {
   error "scan stitch: no lockup latch cell"
@@ -311,6 +316,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       puts $chain_list "$chain\t$position\tscan_lockup_$chain\t$core_clock\t[$lockup_master getName]"
       incr position
     }
+    # Long hop: a buffer beside the driving flop takes the hop's wire off its
+    # functional output, which a weak scan flop would otherwise drive too.
+    set hop [scan_distance $previous $point]
+    if {$hop > $scan_hop_buffer && $position > 0} {
+      set buffer [odb::dbInst_create $block $hop_master "scan_hop_${chain}_$position"]
+      $buffer setLocation [expr {round([lindex $previous 0] * $dbu)}] [expr {round([lindex $previous 1] * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_hop_${chain}_${position}_y"]
+      [$buffer findITerm Y] connect $net
+      incr hop_buffers
+    }
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $net
@@ -346,4 +363,4 @@ foreach inst [$block getInsts] {
 
 puts "scan stitch: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops\
   ([join $lengths { }]), [llength $fabric_flops] fabric_clk flops on chain $fabric_chain behind scan_lockup_$fabric_chain,\
-  [format %.0f $wire] um of stitching wire, $ties_removed tie cells removed, $enables open scan enables tied"
+  [format %.0f $wire] um of stitching wire, $hop_buffers hop buffers, $ties_removed tie cells removed, $enables open scan enables tied"

@@ -30,6 +30,10 @@ set pin_corner_clear 2.0
 set west_pin_window {2.0 112.0}
 set south_pin_window {2.0 102.0}
 
+# Scan
+# A chain hop longer than this gets a buffer beside its driving flop.
+set scan_hop_buffer 20.0
+
 # Power grid
 set rail_width 0.018
 set row_height 0.27
