@@ -120,10 +120,11 @@ module are_scoreboard
   // Either load judges the first row of each bank at once, so the first grant of a round comes in
   // the same cycle as if the load had been made beside the grant.
   logic             send_active_q;
-  logic             first_load_q;
   logic             load_coming;
   logic             load_q;
-  region_t          load_region;
+  region_t          load_region_ahead;
+  region_t          load_region_q;
+  logic [ROW_W-1:0] row_end_ahead_q;
   logic [ROW_W-1:0] load_row_ahead;
   logic [ROW_W-1:0] load_row_q;
   logic [ROW_W-1:0] load_plus_q;
@@ -134,28 +135,26 @@ module are_scoreboard
   logic             granted;
 
   assign load_coming = (send_active && !send_active_q) || tx_round_done;
-  assign load_region = first_load_q ? tx_region : tx_next_region;
   assign granted = |send_grant;
   assign tx_round_done = granted && last_send_q;
 
-  // Row of the next load, a cycle ahead: the send side's first region before it starts, then the
-  // region of the send round after the current one
-  assign load_row_ahead = send_active_q ? tx_next_region.base[ADDR_W-1:2] : tx_region.base[ADDR_W-1:2];
+  // Region of the next load, a cycle ahead: the send side's first region before it starts, then
+  // the region of the send round after the current one
+  assign load_region_ahead = send_active_q ? tx_next_region : tx_region;
+  assign load_row_ahead = load_region_ahead.base[ADDR_W-1:2];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       send_active_q <= 1'b0;
-      first_load_q <= 1'b0;
       load_q <= 1'b0;
       sends_left_q <= '0;
       last_send_q <= 1'b0;
     end else begin
       send_active_q <= send_active;
-      first_load_q <= send_active && !send_active_q;
       load_q <= load_coming;
       if (load_q) begin
-        sends_left_q <= load_region.half;
-        last_send_q <= (load_region.half == (ADDR_W + 1)'(1));
+        sends_left_q <= load_region_q.half;
+        last_send_q <= (load_region_q.half == (ADDR_W + 1)'(1));
       end else if (granted) begin
         sends_left_q <= sends_left_q - (ADDR_W + 1)'(1);
         last_send_q <= (sends_left_q == (ADDR_W + 1)'(2));
@@ -164,11 +163,13 @@ module are_scoreboard
   end
 
   always_ff @(posedge clk) begin
+    load_region_q <= load_region_ahead;
     load_row_q <= load_row_ahead;
     load_plus_q <= load_row_ahead + ROW_W'(1);
     load_plus_two_q <= load_row_ahead + ROW_W'(2);
+    row_end_ahead_q <= (load_region_ahead.base[ADDR_W-1:2] | load_region_ahead.index_mask[ADDR_W-1:2]);
     if (load_q) begin
-      row_end_q <= (load_region.base[ADDR_W-1:2] | load_region.index_mask[ADDR_W-1:2]);
+      row_end_q <= row_end_ahead_q;
     end
   end
 
@@ -190,7 +191,7 @@ module are_scoreboard
     logic              at_end;
     logic [ADDR_W-1:0] load_addr;
     logic [ADDR_W-1:0] load_plus_addr;
-    logic              load_valid;
+    logic              load_valid_q;
     logic              in_receive;
     logic              load_in_receive;
     logic              released;
@@ -206,7 +207,6 @@ module are_scoreboard
     assign at_end = (pointer_q[b] == row_end_q);
     assign load_addr = address_of(load_row_q, 2'(b));
     assign load_plus_addr = address_of(load_plus_q, 2'(b));
-    assign load_valid = (((load_addr ^ load_region.base) & ~load_region.index_mask) == '0);
 
     // Release check of the lookup row, and of the first row in a load cycle
     assign in_receive = (((look_addr_q ^ rx_region.base) & ~rx_region.index_mask) == '0);
@@ -218,8 +218,9 @@ module are_scoreboard
     assign advance = released && (send_grant[b] || !head_ready_q[b]);
 
     // Scoreboard bits a cycle ahead: the row after the lookup row, read through its one-hot nibbles,
-    // the first two rows of the next load, and the lookup row itself. A region of more than one row starts on an even row, so the
-    // first two rows are read as one pair; with one row the second bit is never used.
+    // the first two rows of the next load, and the lookup row itself. A region of more than one
+    // row starts on an even row, so its first two rows are read as one pair. With one row the
+    // second bit is never used.
     assign pair_row = {load_row_ahead[ROW_W-1:1], 1'b0};
     assign pair_low = board_q[b][pair_row];
     assign pair_high = board_q[b][pair_row | ROW_W'(1)];
@@ -243,6 +244,8 @@ module are_scoreboard
                                           round_done);
 
     always_ff @(posedge clk) begin
+      load_valid_q <= (((address_of(load_row_ahead, 2'(b)) ^ load_region_ahead.base)
+                        & ~load_region_ahead.index_mask) == '0);
       load_bit_q <= bit_ahead((load_row_ahead[0] ? pair_high : pair_low) && !clear_q, load_row_ahead, 2'(b),
                               retire_valid, retire_addr, round_done);
       load_plus_bit_q <= bit_ahead(pair_high && !clear_q, pair_row | ROW_W'(1), 2'(b), retire_valid,
@@ -261,7 +264,7 @@ module are_scoreboard
         look_bit_q <= 1'b0;
       end else if (load_q) begin
         pointer_q[b] <= load_row_q;
-        head_valid_q[b] <= load_valid;
+        head_valid_q[b] <= load_valid_q;
         head_ready_q[b] <= load_released;
         if (load_released) begin
           look_addr_q <= load_plus_addr;
