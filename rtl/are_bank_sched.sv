@@ -81,18 +81,54 @@ module are_bank_sched
 
   // Beats from E2 to the write stage; stage 0 is E2
   beat_t stage_q [STAGES];
+  beat_t stage [STAGES];
   beat_t write_pending_q [2];
 
-  // Write queue control
-  logic [WQ_DEPTH-1:0]             queue_valid_q;
-  logic [ADDR_W-1:0]               queue_addr_q [WQ_DEPTH];
-  logic [BANKS-1:0]                queue_bank_q [WQ_DEPTH];
-  logic [WQ_DEPTH-1:0]             queue_older_q [WQ_DEPTH];
-  logic [3:0]                      queue_count_q;
-  logic [1:0]                      queue_retire_valid_q;
-  logic [1:0][ADDR_W-1:0]          queue_retire_addr_q;
+  // Write queue control. Each bank keeps its oldest queued write (the head) in registers, with the
+  // age order of the four heads, so a grant needs no search of the entries.
+  logic [WQ_DEPTH-1:0]            queue_valid_q;
+  logic [WQ_DEPTH-1:0]            load_free_q;
+  logic [WQ_DEPTH-1:0]            order_free_q;
+  logic [ADDR_W-1:0]              queue_addr_q [WQ_DEPTH];
+  logic [BANKS-1:0]               queue_bank_q [WQ_DEPTH];
+  logic [WQ_DEPTH-1:0]            queue_older_q [WQ_DEPTH];
+  logic [3:0]                     queue_count_q;
+  logic                           hold_q;
+  logic [1:0]                     queue_retire_valid_q;
+  logic [1:0][ADDR_W-1:0]         queue_retire_addr_q;
+  logic [BANKS-1:0]               head_valid_q;
+  logic [BANKS-1:0][WQ_DEPTH-1:0] head_entry_q;
+  logic [BANKS-1:0][BANKS-1:0]    head_older_q;
+  logic [BANKS-1:0][ADDR_W-1:0]   head_addr;
 
-  assign hold = (queue_count_q >= 4'(WQ_STALL));
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      head_addr[b] = '0;
+      for (int e = 0; e < WQ_DEPTH; e++) begin
+        if (head_entry_q[b][e]) begin
+          head_addr[b] = head_addr[b] | queue_addr_q[e];
+        end
+      end
+    end
+  end
+
+  assign hold = hold_q;
+
+  // The duplicate check of a beat is registered as it enters E2, and its kill is formed there
+  logic e2_check_q;
+  logic e2_lookup_q;
+  logic e2_inflight_q;
+  logic e2_kill;
+
+  assign e2_kill = stage_q[0].valid && e2_check_q && (e2_lookup_q || e2_inflight_q);
+  assign dup_kill = e2_kill;
+
+  always_comb begin
+    for (int s = 0; s < STAGES; s++) begin
+      stage[s] = stage_q[s];
+    end
+    stage[0].kill = e2_kill;
+  end
 
   // Duplicate check against every address between E2 and its write
   logic inflight_hit;
@@ -100,7 +136,7 @@ module are_bank_sched
   always_comb begin
     inflight_hit = 1'b0;
     for (int s = 0; s < STAGES; s++) begin
-      if (stage_q[s].valid && !stage_q[s].kill && stage_q[s].addr == e1_addr) begin
+      if (stage[s].valid && !stage[s].kill && stage[s].addr == e1_addr) begin
         inflight_hit = 1'b1;
       end
     end
@@ -119,86 +155,58 @@ module are_bank_sched
     end
   end
 
-  assign dup_kill = e1_advance && !e1_load && (lookup_hit || inflight_hit);
-
-  // Operand read and result write
+  // Result write. Whether the write stage holds a live beat, and its bank, are registered a stage
+  // ahead, so the grants start from flops.
   beat_t            write_beat;
-  logic [BANKS-1:0] operand;
-  logic [BANKS-1:0] write_bank;
+  logic             write_valid_q;
+  logic [BANKS-1:0] write_bank_q;
   logic             write_valid;
-  logic             write_queued;
-  logic             write_direct;
-  logic [BANKS-1:0] busy;
+  logic [BANKS-1:0] write_bank;
 
-  assign operand = (e1_advance && !e1_copy) ? e1_bank : '0;
-  assign write_beat = stage_q[STAGES-1];
-  assign write_valid = write_beat.valid && !write_beat.kill;
-  assign write_bank = write_valid ? write_beat.bank : '0;
-  assign write_queued = |(write_bank & operand);
-  assign write_direct = write_valid && !write_queued;
-  assign busy = operand | write_bank;
+  assign write_beat = stage[STAGES-1];
+  assign write_valid = write_valid_q;
+  assign write_bank = write_bank_q;
 
-  // Oldest queued write whose bank is free. The oldest entry of each bank and their age order come
-  // from registers, so after the operand and result grants only a choice among four banks is left.
-  logic [BANKS-1:0][WQ_DEPTH-1:0] bank_oldest;
-  logic [BANKS-1:0]               bank_waiting;
-  logic [BANKS-1:0][BANKS-1:0]    bank_older;
-  logic [BANKS-1:0]               bank_ready;
-  logic [WQ_DEPTH-1:0]            queue_pick;
-  logic [BANKS-1:0]               queue_bank;
-  logic [ROW_W-1:0]               queue_row;
-  logic [ADDR_W-1:0]              queue_addr;
-  logic                           queue_retire;
+  // Second oldest write of each bank, the next head, and its age against the other heads. A head
+  // is younger than the second of bank b when some entry of b behind its head is older than it.
+  logic [BANKS-1:0][WQ_DEPTH-1:0] second_entry;
+  logic [BANKS-1:0]               second_valid;
+  logic [BANKS-1:0][BANKS-1:0]    second_older;
+  logic [BANKS-1:0][WQ_DEPTH-1:0] head_before;
 
   always_comb begin
+    for (int c = 0; c < BANKS; c++) begin
+      for (int e = 0; e < WQ_DEPTH; e++) begin
+        head_before[c][e] = 1'b0;
+        for (int j = 0; j < WQ_DEPTH; j++) begin
+          if (head_entry_q[c][j] && queue_older_q[j][e]) begin
+            head_before[c][e] = 1'b1;
+          end
+        end
+      end
+    end
     for (int b = 0; b < BANKS; b++) begin
       for (int e = 0; e < WQ_DEPTH; e++) begin
-        bank_oldest[b][e] = queue_valid_q[e] && queue_bank_q[e][b];
+        second_entry[b][e] = queue_valid_q[e] && queue_bank_q[e][b] && !head_entry_q[b][e];
         for (int j = 0; j < WQ_DEPTH; j++) begin
-          if (queue_valid_q[j] && queue_bank_q[j][b] && queue_older_q[j][e]) begin
-            bank_oldest[b][e] = 1'b0;
+          if (queue_valid_q[j] && queue_bank_q[j][b] && !head_entry_q[b][j] && queue_older_q[j][e]) begin
+            second_entry[b][e] = 1'b0;
           end
         end
       end
-      bank_waiting[b] = |bank_oldest[b];
+      second_valid[b] = |second_entry[b];
     end
     for (int b = 0; b < BANKS; b++) begin
       for (int c = 0; c < BANKS; c++) begin
-        bank_older[b][c] = 1'b0;
-        for (int i = 0; i < WQ_DEPTH; i++) begin
-          for (int j = 0; j < WQ_DEPTH; j++) begin
-            if (bank_oldest[b][i] && bank_oldest[c][j] && queue_older_q[i][j]) begin
-              bank_older[b][c] = 1'b1;
-            end
+        second_older[b][c] = 1'b0;
+        for (int e = 0; e < WQ_DEPTH; e++) begin
+          if (queue_valid_q[e] && queue_bank_q[e][b] && !head_entry_q[b][e] && !head_before[c][e]) begin
+            second_older[b][c] = 1'b1;
           end
         end
       end
     end
-    bank_ready = bank_waiting & ~busy;
-    queue_bank = bank_ready;
-    for (int b = 0; b < BANKS; b++) begin
-      for (int c = 0; c < BANKS; c++) begin
-        if (bank_ready[c] && bank_older[c][b]) begin
-          queue_bank[b] = 1'b0;
-        end
-      end
-    end
-    queue_pick = '0;
-    queue_addr = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (queue_bank[b]) begin
-        queue_pick = queue_pick | bank_oldest[b];
-      end
-    end
-    for (int e = 0; e < WQ_DEPTH; e++) begin
-      if (queue_pick[e]) begin
-        queue_addr = queue_addr | queue_addr_q[e];
-      end
-    end
-    queue_row = queue_addr[ADDR_W-1:2];
   end
-
-  assign queue_retire = |queue_pick;
 
   // Free entry for a result that must wait
   logic [WQ_DEPTH-1:0] queue_free;
@@ -213,34 +221,43 @@ module are_bank_sched
   end
 
   // Credits of the send and store FIFOs. A read issued in the last cycle is not yet in the count.
+  // Flags for one and for two or more send credits are registered beside the count.
   logic [3:0] tx_credits_q;
+  logic [3:0] tx_credits_next;
+  logic       tx_credits_one_q;
+  logic       tx_credits_two_q;
   logic [3:0] store_credits_q;
   logic       tx_issue_q;
   logic       store_issue_q;
   logic       tx_credit_ok;
   logic       store_credit_ok;
 
-  assign tx_credit_ok = (tx_credits_q > {3'd0, tx_issue_q});
+  assign tx_credits_next = tx_credits_q - {3'd0, tx_issue_q} + {3'd0, tx_credit_return};
+  assign tx_credit_ok = tx_credits_two_q || (tx_credits_one_q && !tx_issue_q);
   assign store_credit_ok = (store_credits_q > {3'd0, store_issue_q});
 
-  // Store reads in address order
+  // Store reads in address order, until the read of the last address has been issued. The segment
+  // size changes only at a start, so a copy of it is kept here.
+  logic [3:0]        n_log2_q;
   logic [ADDR_W:0]   store_addr_q;
+  logic              store_done_q;
   logic [ADDR_W:0]   store_size;
+  logic              store_final;
   logic              store_pending;
 
-  assign store_size = (ADDR_W + 1)'(1) << n_log2;
-  assign store_pending = store_active && (store_addr_q < store_size) && store_credit_ok;
+  always_ff @(posedge clk) begin
+    n_log2_q <= n_log2;
+  end
 
-  // Send or store read on a free bank. A send takes the bank whose pointer is furthest behind, so
-  // the four pointers drain evenly and the end of a round is not left to a single bank. The row
-  // order comes from registers and runs beside the bank grant.
-  logic [BANKS-1:0]            free;
-  logic [BANKS-1:0]            read_candidate;
-  logic [BANKS-1:0]            read_pick;
+  assign store_size = (ADDR_W + 1)'(1) << n_log2_q;
+  assign store_final = (store_addr_q == store_size - (ADDR_W + 1)'(1));
+  assign store_pending = store_active && !store_done_q && store_credit_ok;
+
+  // Read candidates and their order. A send takes the bank whose pointer is furthest behind, so
+  // the four pointers drain evenly and the end of a round is not left to a single bank.
+  logic [BANKS-1:0]            send_wanted;
+  logic [BANKS-1:0]            store_wanted;
   logic [BANKS-1:0][BANKS-1:0] ahead;
-  logic                        store_issue;
-
-  assign free = ~busy & ~queue_bank;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -248,26 +265,126 @@ module are_bank_sched
         ahead[b][c] = (send_row[c] < send_row[b]) || (send_row[c] == send_row[b] && c < b);
       end
     end
-    if (send_active) begin
-      read_candidate = send_ready & {BANKS{tx_credit_ok}} & free;
-    end else if (store_pending) begin
-      read_candidate = bank_onehot(store_addr_q[ADDR_W-1:0]) & free;
-    end else begin
-      read_candidate = '0;
+  end
+
+  assign send_wanted = send_active ? send_ready & {BANKS{tx_credit_ok}} : '0;
+  assign store_wanted = (!send_active && store_pending) ? bank_onehot(store_addr_q[ADDR_W-1:0]) : '0;
+
+  // Grants. The operand read of the beat at E1 is known late, so the whole grant is worked out
+  // twice, without it (plan 0) and with it (plan 1), and e1_advance picks one at the end.
+  logic [1:0][BANKS-1:0] plan_operand;
+  logic [1:0][BANKS-1:0] plan_queue_bank;
+  logic [1:0][BANKS-1:0] plan_read_pick;
+  logic [1:0]            plan_write_queued;
+  logic [1:0]            plan_retire;
+  logic [1:0][3:0]       plan_count;
+  logic [1:0]            plan_hold;
+  logic [1:0]            plan_store_issue;
+  bank_cmd_t             plan_command [2];
+
+  for (genvar g = 0; g < 2; g++) begin : g_plan
+    logic [BANKS-1:0] busy;
+    logic [BANKS-1:0] bank_ready;
+    logic [BANKS-1:0] send_candidate;
+    logic [BANKS-1:0] send_pick;
+    logic             direct;
+
+    assign plan_operand[g] = (g == 1 && !e1_copy) ? e1_bank : '0;
+    assign plan_write_queued[g] = |(write_bank & plan_operand[g]);
+    assign direct = write_valid && !plan_write_queued[g];
+    assign busy = plan_operand[g] | write_bank;
+    assign bank_ready = head_valid_q & ~busy;
+    assign plan_retire[g] = |bank_ready;
+    assign plan_count[g] = queue_count_q + {3'd0, plan_write_queued[g]} - {3'd0, plan_retire[g]};
+    assign plan_hold[g] = (plan_count[g] >= 4'(WQ_STALL));
+
+    // Oldest head whose bank is free, then the read on a bank still free
+    always_comb begin
+      plan_queue_bank[g] = bank_ready;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int c = 0; c < BANKS; c++) begin
+          if (bank_ready[c] && head_older_q[c][b]) begin
+            plan_queue_bank[g][b] = 1'b0;
+          end
+        end
+      end
+      send_candidate = send_wanted & ~busy & ~plan_queue_bank[g];
+      send_pick = send_candidate;
+      for (int b = 0; b < BANKS; b++) begin
+        if (|(send_candidate & ahead[b])) begin
+          send_pick[b] = 1'b0;
+        end
+      end
+      plan_read_pick[g] = send_pick | (store_wanted & ~busy & ~plan_queue_bank[g]);
+      plan_store_issue[g] = |(store_wanted & ~busy & ~plan_queue_bank[g]);
     end
-    read_pick = read_candidate;
+
+    // Bank command for the access edge after the slices register it. A bank that makes no access
+    // gets any row, so each bank's row comes from its own candidates.
+    always_comb begin
+      plan_command[g].ce = plan_operand[g] | (direct ? write_bank : '0) | plan_queue_bank[g] | plan_read_pick[g];
+      plan_command[g].we = (direct ? write_bank : '0) | plan_queue_bank[g];
+      for (int b = 0; b < BANKS; b++) begin
+        if (plan_operand[g][b]) begin
+          plan_command[g].row[b] = e1_addr[ADDR_W-1:2];
+        end else if (write_bank[b]) begin
+          plan_command[g].row[b] = write_beat.addr[ADDR_W-1:2];
+        end else if (plan_queue_bank[g][b]) begin
+          plan_command[g].row[b] = head_addr[b][ADDR_W-1:2];
+        end else if (send_active) begin
+          plan_command[g].row[b] = send_row[b];
+        end else begin
+          plan_command[g].row[b] = store_addr_q[ADDR_W-1:2];
+        end
+      end
+      plan_command[g].write_queued = plan_queue_bank[g];
+      plan_command[g].queue_read = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (plan_queue_bank[g][b]) begin
+          plan_command[g].queue_read = plan_command[g].queue_read | head_entry_q[b];
+        end
+      end
+      plan_command[g].queue_load = plan_write_queued[g] ? queue_free : '0;
+      plan_command[g].operand_bank = plan_operand[g];
+      plan_command[g].return_bank = plan_read_pick[g];
+    end
+  end
+
+  logic             plan;
+  logic [BANKS-1:0] queue_bank;
+  logic [BANKS-1:0] read_pick;
+  logic             write_queued;
+  logic             write_direct;
+  logic             queue_retire;
+  bank_cmd_t        command_d;
+  logic             store_issue;
+
+  assign plan = e1_advance;
+  assign queue_bank = plan_queue_bank[plan];
+  assign read_pick = plan_read_pick[plan];
+  assign write_queued = plan_write_queued[plan];
+  assign write_direct = write_valid && !write_queued;
+  assign queue_retire = plan_retire[plan];
+  assign command_d = plan_command[plan];
+  assign send_grant = send_active ? read_pick : '0;
+  assign store_issue = plan_store_issue[plan];
+
+  // Queued write that retires
+  logic [WQ_DEPTH-1:0] queue_pick;
+  logic [ADDR_W-1:0]   queue_addr;
+
+  always_comb begin
+    queue_pick = '0;
+    queue_addr = '0;
     for (int b = 0; b < BANKS; b++) begin
-      if (|(read_candidate & ahead[b])) begin
-        read_pick[b] = 1'b0;
+      if (queue_bank[b]) begin
+        queue_pick = queue_pick | head_entry_q[b];
+        queue_addr = queue_addr | head_addr[b];
       end
     end
   end
 
-  assign send_grant = send_active ? read_pick : '0;
-  assign store_issue = !send_active && (|read_pick);
-
   // Sideband of the send read
-  logic [ROW_W-1:0]   read_row;
   logic [ADDR_W-1:0]  send_addr;
   logic [INDEX_W-1:0] send_index;
 
@@ -281,31 +398,6 @@ module are_bank_sched
   end
 
   assign send_index = send_addr & tx_region.index_mask;
-  assign read_row = send_active ? send_addr[ADDR_W-1:2] : store_addr_q[ADDR_W-1:2];
-
-  // Bank command for the access edge after the slices register it
-  bank_cmd_t command_d;
-
-  always_comb begin
-    command_d.ce = operand | (write_direct ? write_bank : '0) | queue_bank | read_pick;
-    command_d.we = (write_direct ? write_bank : '0) | queue_bank;
-    for (int b = 0; b < BANKS; b++) begin
-      if (operand[b]) begin
-        command_d.row[b] = e1_addr[ADDR_W-1:2];
-      end else if (write_bank[b]) begin
-        command_d.row[b] = write_beat.addr[ADDR_W-1:2];
-      end else if (queue_bank[b]) begin
-        command_d.row[b] = queue_row;
-      end else begin
-        command_d.row[b] = read_row;
-      end
-    end
-    command_d.write_queued = queue_bank;
-    command_d.queue_read = queue_pick;
-    command_d.queue_load = write_queued ? queue_free : '0;
-    command_d.operand_bank = operand;
-    command_d.return_bank = read_pick;
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -323,46 +415,119 @@ module are_bank_sched
       end
       write_pending_q[0] <= '0;
       write_pending_q[1] <= '0;
+      write_valid_q <= 1'b0;
+      write_bank_q <= '0;
     end else begin
       stage_q[0].valid <= e1_advance;
-      stage_q[0].kill <= dup_kill;
       stage_q[0].sample <= !e1_load && !e1_replayed && (e1_age == AGE_W'(1));
       stage_q[0].bank <= e1_bank;
       stage_q[0].addr <= e1_addr;
       stage_q[0].age <= e1_age;
       for (int s = 1; s < STAGES; s++) begin
-        stage_q[s] <= stage_q[s - 1];
+        stage_q[s] <= stage[s - 1];
       end
       write_pending_q[0] <= write_beat;
       write_pending_q[0].valid <= write_direct;
       write_pending_q[1] <= write_pending_q[0];
+      write_valid_q <= stage[STAGES-2].valid && !stage[STAGES-2].kill;
+      write_bank_q <= (stage[STAGES-2].valid && !stage[STAGES-2].kill) ? stage[STAGES-2].bank : '0;
     end
   end
 
-  // Write queue
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      e2_check_q <= 1'b0;
+      e2_lookup_q <= 1'b0;
+      e2_inflight_q <= 1'b0;
+    end else begin
+      e2_check_q <= !e1_load;
+      e2_lookup_q <= lookup_hit;
+      e2_inflight_q <= inflight_hit;
+    end
+  end
+
+  // Write queue. The hold flag is set from the next count, so the receive side sees a register.
+  logic [3:0]       queue_count_next;
+  logic [BANKS-1:0] insert;
+
+  assign queue_count_next = plan_count[plan];
+  assign insert = write_queued ? write_bank : '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       queue_valid_q <= '0;
+      load_free_q <= '1;
+      order_free_q <= '1;
       queue_count_q <= '0;
+      hold_q <= 1'b0;
       queue_retire_valid_q <= '0;
     end else begin
       for (int e = 0; e < WQ_DEPTH; e++) begin
         if (write_queued && queue_free[e]) begin
           queue_valid_q[e] <= 1'b1;
+          load_free_q[e] <= 1'b0;
+          order_free_q[e] <= 1'b0;
         end else if (queue_pick[e]) begin
           queue_valid_q[e] <= 1'b0;
+          load_free_q[e] <= 1'b1;
+          order_free_q[e] <= 1'b1;
         end
       end
-      queue_count_q <= queue_count_q + {3'd0, write_queued} - {3'd0, queue_retire};
+      queue_count_q <= queue_count_next;
+      hold_q <= plan_hold[plan];
       queue_retire_valid_q <= {queue_retire_valid_q[0], queue_retire};
     end
   end
 
+  // Heads. A bank whose head retires takes its second oldest write. A bank that held nothing takes
+  // the write that enters, which is younger than every other head. A write never enters the bank
+  // whose head retires, because that bank was free of the operand read.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      head_valid_q <= '0;
+      head_entry_q <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (queue_bank[b]) begin
+          head_valid_q[b] <= second_valid[b];
+          head_entry_q[b] <= second_entry[b];
+        end else if (insert[b] && !head_valid_q[b]) begin
+          head_valid_q[b] <= 1'b1;
+          head_entry_q[b] <= queue_free;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int c = 0; c < BANKS; c++) begin
+        if (b == c) begin
+          head_older_q[b][c] <= 1'b0;
+        end else if (insert[b] && !head_valid_q[b]) begin
+          head_older_q[b][c] <= 1'b0;
+        end else if (insert[c] && !head_valid_q[c]) begin
+          head_older_q[b][c] <= 1'b1;
+        end else if (queue_bank[b]) begin
+          head_older_q[b][c] <= second_older[b][c];
+        end else if (queue_bank[c]) begin
+          head_older_q[b][c] <= !second_older[c][b];
+        end
+      end
+    end
+  end
+
+  // Every free entry takes the write at the write stage and its age against the entries that stay,
+  // so the one that is loaded is ready without an enable from the late grant. An entry's age bits
+  // are read only while it and the other entry are valid. The free flags are two copies of the
+  // inverted valids, each with a share of the enables.
   always_ff @(posedge clk) begin
     for (int e = 0; e < WQ_DEPTH; e++) begin
-      if (write_queued && queue_free[e]) begin
+      if (load_free_q[e]) begin
         queue_addr_q[e] <= write_beat.addr;
-        queue_bank_q[e] <= write_bank;
+        queue_bank_q[e] <= write_beat.bank;
+      end
+      if (order_free_q[e]) begin
         queue_older_q[e] <= '0;
         for (int j = 0; j < WQ_DEPTH; j++) begin
           queue_older_q[j][e] <= queue_valid_q[j] && !queue_pick[j];
@@ -372,9 +537,16 @@ module are_bank_sched
     queue_retire_addr_q <= {queue_retire_addr_q[0], queue_addr};
   end
 
-  // Retired writes, on the edge of their access
+  // Retired writes, on the edge of their access. The scoreboard decodes the addresses into every
+  // row, so it gets copies of its own and the duplicate check keeps the originals.
+  logic [1:0][ADDR_W-1:0] retire_addr_q;
+
+  always_ff @(posedge clk) begin
+    retire_addr_q <= {queue_retire_addr_q[0], write_pending_q[0].addr};
+  end
+
   assign retire_valid = {queue_retire_valid_q[1], write_pending_q[1].valid};
-  assign retire_addr = {queue_retire_addr_q[1], write_pending_q[1].addr};
+  assign retire_addr = retire_addr_q;
 
   // Latency of a beat that met no hold, queue or replay
   logic [AGE_W:0] latency_sum;
@@ -387,17 +559,23 @@ module are_bank_sched
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       tx_credits_q <= 4'(FIFO_DEPTH);
+      tx_credits_one_q <= 1'b0;
+      tx_credits_two_q <= 1'b1;
       store_credits_q <= 4'(FIFO_DEPTH);
       tx_issue_q <= 1'b0;
       store_issue_q <= 1'b0;
       store_addr_q <= '0;
+      store_done_q <= 1'b0;
     end else begin
       tx_issue_q <= |send_grant;
       store_issue_q <= store_issue;
-      tx_credits_q <= tx_credits_q - {3'd0, tx_issue_q} + {3'd0, tx_credit_return};
+      tx_credits_q <= tx_credits_next;
+      tx_credits_one_q <= (tx_credits_next == 4'd1);
+      tx_credits_two_q <= (tx_credits_next >= 4'd2);
       store_credits_q <= store_credits_q - {3'd0, store_issue_q} + {3'd0, store_credit_return};
       if (store_issue) begin
         store_addr_q <= store_addr_q + (ADDR_W + 1)'(1);
+        store_done_q <= store_final;
       end
     end
   end
@@ -417,7 +595,7 @@ module are_bank_sched
     end else begin
       tx_push_q <= {tx_push_q[PUSH_STAGES-2:0], |send_grant};
       store_push_q <= {store_push_q[PUSH_STAGES-2:0], store_issue};
-      store_last_q <= {store_last_q[PUSH_STAGES-2:0], store_issue && (store_addr_q == store_size - (ADDR_W + 1)'(1))};
+      store_last_q <= {store_last_q[PUSH_STAGES-2:0], store_issue && store_final};
     end
   end
 
