@@ -24,7 +24,7 @@ module are_bank_sched
 
   // Beat leaving E1
   input  logic                        e1_advance,
-  input  logic                        e1_copy,
+  input  logic                        e1_operand,
   input  logic                        e1_load,
   input  logic                        e1_replayed,
   input  logic [ADDR_W-1:0]           e1_addr,
@@ -271,7 +271,8 @@ module are_bank_sched
   assign store_wanted = (!send_active && store_pending) ? bank_onehot(store_addr_q[ADDR_W-1:0]) : '0;
 
   // Grants. The operand read of the beat at E1 is known late, so the whole grant is worked out
-  // twice, without it (plan 0) and with it (plan 1), and e1_advance picks one at the end.
+  // twice, without it (plan 0) and with it (plan 1), and e1_operand picks one at the end. It leaves
+  // out the flush, which clears the command and the queue anyway.
   logic [1:0][BANKS-1:0] plan_operand;
   logic [1:0][BANKS-1:0] plan_queue_bank;
   logic [1:0][BANKS-1:0] plan_read_pick;
@@ -280,6 +281,7 @@ module are_bank_sched
   logic [1:0][3:0]       plan_count;
   logic [1:0]            plan_hold;
   logic [1:0]            plan_store_issue;
+  logic [1:0]            plan_send_issue;
   bank_cmd_t             plan_command [2];
 
   for (genvar g = 0; g < 2; g++) begin : g_plan
@@ -289,7 +291,7 @@ module are_bank_sched
     logic [BANKS-1:0] send_pick;
     logic             direct;
 
-    assign plan_operand[g] = (g == 1 && !e1_copy) ? e1_bank : '0;
+    assign plan_operand[g] = (g == 1) ? e1_bank : '0;
     assign plan_write_queued[g] = |(write_bank & plan_operand[g]);
     assign direct = write_valid && !plan_write_queued[g];
     assign busy = plan_operand[g] | write_bank;
@@ -316,6 +318,7 @@ module are_bank_sched
         end
       end
       plan_read_pick[g] = send_pick | (store_wanted & ~busy & ~plan_queue_bank[g]);
+      plan_send_issue[g] = |send_candidate;
       plan_store_issue[g] = |(store_wanted & ~busy & ~plan_queue_bank[g]);
     end
 
@@ -358,16 +361,21 @@ module are_bank_sched
   logic             queue_retire;
   bank_cmd_t        command_d;
   logic             store_issue;
+  logic             send_issue;
 
-  assign plan = e1_advance;
+  assign plan = e1_operand;
   assign queue_bank = plan_queue_bank[plan];
   assign read_pick = plan_read_pick[plan];
   assign write_queued = plan_write_queued[plan];
   assign write_direct = write_valid && !write_queued;
   assign queue_retire = plan_retire[plan];
   assign command_d = plan_command[plan];
-  assign send_grant = send_active ? read_pick : '0;
+  // The send grant reaches the scoreboard and the sequencer's send round, which a flush does not
+  // clear in every case, so in a flush cycle it is the grant without an operand read, as the beat
+  // at E1 does not advance then.
+  assign send_grant = !send_active ? '0 : (flush ? plan_read_pick[0] : read_pick);
   assign store_issue = plan_store_issue[plan];
+  assign send_issue = plan_send_issue[plan];
 
   // Queued write that retires
   logic [WQ_DEPTH-1:0] queue_pick;
@@ -567,7 +575,7 @@ module are_bank_sched
       store_addr_q <= '0;
       store_done_q <= 1'b0;
     end else begin
-      tx_issue_q <= |send_grant;
+      tx_issue_q <= send_issue;
       store_issue_q <= store_issue;
       tx_credits_q <= tx_credits_next;
       tx_credits_one_q <= (tx_credits_next == 4'd1);
@@ -593,7 +601,7 @@ module are_bank_sched
       store_push_q <= '0;
       store_last_q <= '0;
     end else begin
-      tx_push_q <= {tx_push_q[PUSH_STAGES-2:0], |send_grant};
+      tx_push_q <= {tx_push_q[PUSH_STAGES-2:0], send_issue};
       store_push_q <= {store_push_q[PUSH_STAGES-2:0], store_issue};
       store_last_q <= {store_last_q[PUSH_STAGES-2:0], store_issue && store_final};
     end

@@ -1,8 +1,9 @@
 // Receive port: receive and skid registers (E0), classification and remap into E1, drop counters
 // and the receive limit. One decoder classifies a beat on its way into E1, from the receive side
 // or from the early buffer's replay register. Beats of the receive code go to E1, later rounds to
-// the early buffer, and the rest are dropped and counted a cycle later. A beat still at E1 when its
-// round ends was classified under the finished round, so it can only be a duplicate and is dropped.
+// the early buffer, and the rest are dropped and counted a few cycles later. A beat still at E1
+// when its round ends was classified under the finished round, so it can only be a duplicate and
+// is dropped.
 module are_rx
   import are_pkg::*;
 #(
@@ -52,10 +53,12 @@ module are_rx
   // E1 beat
   input  logic              hold,
   output logic              e1_advance,
+  output logic              e1_operand,
   output logic              e1_copy,
   output logic              e1_load,
   output logic              e1_replayed,
   output logic [ADDR_W-1:0] e1_addr,
+  output logic [ADDR_W-1:0] lookup_addr,
   output logic [BANKS-1:0]  e1_bank,
   output logic [AGE_W-1:0]  e1_age,
   input  logic              dup_kill,
@@ -80,14 +83,6 @@ module are_rx
 
   function automatic logic [AGE_W-1:0] age_step(input logic [AGE_W-1:0] age);
     return (&age) ? age : age + AGE_W'(1);
-  endfunction
-
-  // Drop counters stop at their maximum
-  function automatic logic [COUNT_W-1:0] count_add(input logic [COUNT_W-1:0] count, input logic first,
-                                                   input logic second, input logic third);
-    logic [COUNT_W:0] total;
-    total = {1'b0, count} + (COUNT_W + 1)'(first) + (COUNT_W + 1)'(second) + (COUNT_W + 1)'(third);
-    return total[COUNT_W] ? '1 : total[COUNT_W-1:0];
   endfunction
 
   // Receive register (E0): it takes the port in every cycle, so the inputs go straight into flops.
@@ -115,21 +110,26 @@ module are_rx
   logic [AGE_W-1:0]  skid_age_q [2];
   logic              bypass;
   logic              head_valid;
-  logic [BEAT_W-1:0] head_data;
-  logic [USER_W-1:0] head_user;
-  logic [AGE_W-1:0]  head_age;
   logic              head_take;
-  logic [1:0]        skid_count_next;
   logic              port_kept;
+  logic              skid_pop;
+  logic [1:0]        count_kept;
+  logic [1:0]        count_taken;
+  logic [1:0]        skid_count_next;
+  logic              ready_kept;
+  logic              ready_taken;
 
   // The head of the receive side is the receive register while the queue is empty
   assign bypass = (skid_count_q == 2'd0);
-  assign head_valid = bypass ? port_valid_q : 1'b1;
-  assign head_data = bypass ? port_data_q : (skid_read_q[1] ? skid_data_q[1] : skid_data_q[0]);
-  assign head_user = bypass ? port_user_q : (skid_read_q[1] ? skid_user_q[1] : skid_user_q[0]);
-  assign head_age = bypass ? '0 : (skid_read_q[1] ? skid_age_q[1] : skid_age_q[0]);
-  assign port_kept = port_valid_q && !(bypass && head_take);
-  assign skid_count_next = skid_count_q + {1'b0, port_kept} - {1'b0, head_take && !bypass};
+  assign head_valid = !bypass || port_valid_q;
+  assign rx_data = bypass ? port_data_q : (skid_read_q[1] ? skid_data_q[1] : skid_data_q[0]);
+
+  // The count and the ready are worked out for both outcomes of the decoder, which comes last
+  assign count_kept = skid_count_q + {1'b0, port_valid_q};
+  assign count_taken = bypass ? 2'd0 : count_kept - 2'd1;
+  assign skid_count_next = head_take ? count_taken : count_kept;
+  assign ready_kept = rx_enable && (accept ? (count_kept == 2'd0) && !PACED : (count_kept <= 2'd1));
+  assign ready_taken = rx_enable && (accept ? (count_taken == 2'd0) && !PACED : (count_taken <= 2'd1));
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -140,19 +140,20 @@ module are_rx
       skid_count_q <= '0;
     end else begin
       port_valid_q <= accept;
-      ready_q <= rx_enable && ({1'b0, skid_count_next} + {2'b0, accept} <= 3'd1) && !(PACED && accept);
+      ready_q <= head_take ? ready_taken : ready_kept;
       skid_count_q <= skid_count_next;
       if (port_kept) begin
         skid_write_q <= {skid_write_q[0], skid_write_q[1]};
       end
-      if (head_take && !bypass) begin
+      if (skid_pop) begin
         skid_read_q <= {skid_read_q[0], skid_read_q[1]};
       end
     end
   end
 
   // Every beat in the receive register is copied into the entry under the write pointer; one taken
-  // at once leaves the pointer where it is, so the copy is never used.
+  // at once leaves the pointer where it is, so the copy is never used. The age kept with an entry
+  // is already one ahead, the age the beat has when the decoder takes it.
   for (genvar e = 0; e < 2; e++) begin : g_skid
     always_ff @(posedge clk) begin
       if (port_valid_q && skid_write_q[e]) begin
@@ -165,14 +166,12 @@ module are_rx
       if (!rst_n) begin
         skid_age_q[e] <= '0;
       end else if (port_valid_q && skid_write_q[e]) begin
-        skid_age_q[e] <= AGE_W'(1);
+        skid_age_q[e] <= AGE_W'(2);
       end else begin
         skid_age_q[e] <= age_step(skid_age_q[e]);
       end
     end
   end
-
-  assign rx_data = head_data;
 
   // E1 registers
   logic                e1_valid_q;
@@ -184,71 +183,171 @@ module are_rx
   logic [AGE_W-1:0]    e1_age_q;
   logic                pace_q;
   logic                e1_free;
-  logic                e1_hold;
 
-  // Only a reduce beat waits on the write queue: a copy beat makes no operand read
-  assign e1_advance = e1_valid_q && !(hold && !e1_copy_q) && !advanced && !pace_q && !flush;
-  assign e1_free = !e1_valid_q || e1_advance || advanced;
-  assign e1_hold = e1_valid_q && !e1_advance && !advanced;
+  // Only a reduce beat waits on the write queue: a copy beat makes no operand read. E1 is free
+  // when its beat leaves or is dropped at a round end. A flush clears every register that the
+  // decoder and the scheduler's grant decide, so only e1_advance, which the slices also take,
+  // carries it.
+  logic e1_go;
 
-  // Decoder source: a replay when E1 can take it, else the receive side
-  logic                select_replay;
-  logic                select_port;
-  logic                decode_valid;
-  logic [TAG_W-1:0]    decode_tag;
-  logic [CODE_W-1:0]   decode_code;
-  logic [INDEX_W-1:0]  decode_index;
-  logic [AGE_W-1:0]    decode_age;
-  logic                stale_e1;
+  assign e1_go = e1_valid_q && !(hold && !e1_copy_q) && !advanced && !pace_q;
+  assign e1_advance = e1_go && !flush;
+  assign e1_operand = e1_go && !e1_copy_q;
+  assign e1_free = !e1_valid_q || advanced || (!(hold && !e1_copy_q) && !pace_q);
 
-  assign select_replay = replay_valid && e1_free;
-  assign select_port = !select_replay;
-  assign replay_take = select_replay && !flush;
-  assign stale_e1 = advanced && e1_valid_q;
+  // The decoder works from copies of the sequencer's state beside it. The tag and the round count
+  // change only at a start, which is followed by the whole load. The receive code changes on the
+  // edge that raises advanced (but for the end of the load, which leaves it at 0), so in that cycle
+  // the copy is stale and the next code, worked out a cycle before, is taken instead.
+  logic [TAG_W-1:0]  tag_copy_q;
+  logic [2:0]        p_log2_copy_q;
+  logic [CODE_W-1:0] code_copy_q;
+  logic [CODE_W-1:0] code_next_q;
+  logic              finished_copy_q;
+  logic              last_copy_q;
+  logic              enable_copy_q;
+  logic              code_moved;
+
+  always_ff @(posedge clk) begin
+    tag_copy_q <= tag;
+    p_log2_copy_q <= p_log2;
+    code_copy_q <= rx_code;
+    if (!rx_code[CODE_W-1] && rx_code[2:0] == p_log2_copy_q - 3'd1) begin
+      code_next_q <= {1'b1, 3'd0};
+    end else begin
+      code_next_q <= rx_code + CODE_W'(1);
+    end
+    finished_copy_q <= rx_finished;
+    last_copy_q <= (rx_code == last_code);
+    enable_copy_q <= rx_enable;
+  end
+
+  assign code_moved = advanced && enable_copy_q;
+
+  // Decoder sources: the replay register, the receive register and the two skid entries. Each is
+  // classified in parallel from its own registers. The head of the receive side is picked by
+  // registers alone, and the replay against the head comes last.
+  localparam int SOURCES = 4;
+  localparam int REPLAY = 0;
+  localparam int PORT = 1;
+  localparam int SKID = 2;
+
+  logic [TAG_W-1:0]   source_tag [SOURCES];
+  logic [CODE_W-1:0]  source_code [SOURCES];
+  logic [INDEX_W-1:0] source_index [SOURCES];
+  logic [AGE_W-1:0]   source_age [SOURCES];
 
   always_comb begin
-    if (select_replay) begin
-      decode_valid = 1'b1;
-      decode_tag = tag;
-      decode_code = replay_code;
-      decode_index = replay_index;
-      decode_age = '0;
-    end else begin
-      decode_valid = head_valid;
-      decode_tag = head_user[USER_W-1:CODE_W+INDEX_W];
-      decode_code = head_user[CODE_W+INDEX_W-1:INDEX_W];
-      decode_index = head_user[INDEX_W-1:0];
-      decode_age = age_step(head_age);
+    source_tag[REPLAY] = tag_copy_q;
+    source_code[REPLAY] = replay_code;
+    source_index[REPLAY] = replay_index;
+    source_age[REPLAY] = '0;
+    source_tag[PORT] = port_user_q[USER_W-1:CODE_W+INDEX_W];
+    source_code[PORT] = port_user_q[CODE_W+INDEX_W-1:INDEX_W];
+    source_index[PORT] = port_user_q[INDEX_W-1:0];
+    source_age[PORT] = AGE_W'(1);
+    for (int e = 0; e < 2; e++) begin
+      source_tag[SKID+e] = skid_user_q[e][USER_W-1:CODE_W+INDEX_W];
+      source_code[SKID+e] = skid_user_q[e][CODE_W+INDEX_W-1:INDEX_W];
+      source_index[SKID+e] = skid_user_q[e][INDEX_W-1:0];
+      source_age[SKID+e] = skid_age_q[e];
     end
   end
 
   // Classification
-  logic              tag_equal;
-  logic              round_valid;
-  logic              code_equal;
-  logic              code_later;
-  logic              in_range;
-  logic              pipe;
-  logic              park;
-  logic              drop;
-  logic [ADDR_W-1:0] decode_addr;
+  logic [SOURCES-1:0] tag_equal;
+  logic [SOURCES-1:0] round_valid;
+  logic [SOURCES-1:0] code_equal;
+  logic [SOURCES-1:0] code_later;
+  logic [SOURCES-1:0] in_range;
+  logic [SOURCES-1:0] source_pipe;
+  logic [SOURCES-1:0] source_park;
+  logic [SOURCES-1:0] source_bad;
+  logic [ADDR_W-1:0]  source_addr [SOURCES];
+  logic [BANKS-1:0]   source_bank [SOURCES];
 
-  assign tag_equal = (decode_tag == tag);
-  assign round_valid = (decode_code[2:0] < p_log2);
-  assign code_equal = (decode_code == rx_code) && !rx_finished;
-  assign code_later = (decode_code > rx_code) && !rx_finished;
-  assign in_range = ((decode_index & ~rx_region.index_mask) == '0);
-  assign pipe = decode_valid && tag_equal && round_valid && code_equal && in_range;
-  assign park = decode_valid && tag_equal && round_valid && code_later;
-  assign drop = decode_valid && !pipe && !park;
-  assign decode_addr = rx_region.base | (decode_index & rx_region.index_mask);
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      tag_equal[s] = (source_tag[s] == tag_copy_q);
+      round_valid[s] = (source_code[s][2:0] < p_log2_copy_q);
+      if (code_moved) begin
+        code_equal[s] = (source_code[s] == code_next_q) && !last_copy_q;
+        code_later[s] = (source_code[s] > code_next_q) && !last_copy_q;
+      end else begin
+        code_equal[s] = (source_code[s] == code_copy_q) && !finished_copy_q;
+        code_later[s] = (source_code[s] > code_copy_q) && !finished_copy_q;
+      end
+      in_range[s] = ((source_index[s] & ~rx_region.index_mask) == '0);
+      source_pipe[s] = tag_equal[s] && round_valid[s] && code_equal[s] && in_range[s];
+      source_park[s] = tag_equal[s] && round_valid[s] && code_later[s];
+      source_bad[s] = !round_valid[s] || (code_equal[s] && !in_range[s]);
+      source_addr[s] = rx_region.base | (source_index[s] & rx_region.index_mask);
+      source_bank[s] = BANKS'(1) << bank_of(source_addr[s]);
+    end
+  end
 
-  // The receive register moves on when its beat is dropped, parked or taken into E1
-  assign head_take = head_valid && select_port && (drop || (park && !early_full) || (pipe && e1_free));
+  // Head of the receive side
+  logic [SOURCES-1:SKID] skid_select;
+  logic                  head_pipe;
+  logic                  head_park;
+  logic                  head_tag_equal;
+  logic                  head_bad;
+  logic [TAG_W-1:0]      head_tag;
+  logic [CODE_W-1:0]     head_code;
+  logic [INDEX_W-1:0]    head_index;
+  logic [ADDR_W-1:0]     head_addr;
+  logic [BANKS-1:0]      head_bank;
+  logic [AGE_W-1:0]      head_age;
 
-  assign park_valid = head_valid && select_port && park && !early_full && !flush;
-  assign park_code = decode_code;
-  assign park_index = decode_index;
+  assign skid_select = bypass ? '0 : skid_read_q;
+
+  always_comb begin
+    head_pipe = bypass && source_pipe[PORT];
+    head_park = bypass && source_park[PORT];
+    head_tag_equal = bypass && tag_equal[PORT];
+    head_bad = bypass && source_bad[PORT];
+    head_tag = bypass ? source_tag[PORT] : '0;
+    head_code = bypass ? source_code[PORT] : '0;
+    head_index = bypass ? source_index[PORT] : '0;
+    head_addr = bypass ? source_addr[PORT] : '0;
+    head_bank = bypass ? source_bank[PORT] : '0;
+    head_age = bypass ? source_age[PORT] : '0;
+    for (int s = SKID; s < SOURCES; s++) begin
+      if (skid_select[s]) begin
+        head_pipe = head_pipe | source_pipe[s];
+        head_park = head_park | source_park[s];
+        head_tag_equal = head_tag_equal | tag_equal[s];
+        head_bad = head_bad | source_bad[s];
+        head_tag = head_tag | source_tag[s];
+        head_code = head_code | source_code[s];
+        head_index = head_index | source_index[s];
+        head_addr = head_addr | source_addr[s];
+        head_bank = head_bank | source_bank[s];
+        head_age = head_age | source_age[s];
+      end
+    end
+  end
+
+  // A replay goes first when E1 can take it. The head moves on when its beat is dropped, parked
+  // or taken into E1.
+  logic select_replay;
+
+  assign select_replay = replay_valid && e1_free;
+  assign replay_take = select_replay && !flush;
+  assign head_take = head_valid && !select_replay && !(head_park && early_full) && !(head_pipe && !e1_free);
+  assign port_kept = port_valid_q && !(bypass && head_take);
+  assign skid_pop = !bypass && head_take;
+
+  logic pipe;
+  logic drop;
+
+  assign pipe = select_replay ? source_pipe[REPLAY] : (head_valid && head_pipe);
+  assign drop = select_replay ? !source_pipe[REPLAY] && !source_park[REPLAY]
+                              : (head_valid && !head_pipe && !head_park);
+
+  assign park_valid = head_valid && !select_replay && head_park && !early_full && !flush;
+  assign park_code = head_code;
+  assign park_index = head_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -264,22 +363,35 @@ module are_rx
     end
   end
 
+  // The E1 fields load whenever E1 is free, and e1_valid_q tells whether they hold a beat. The
+  // replay register is chosen by its valid alone, which is the same as select_replay here.
+  // lookup_addr is a copy of the address for the scoreboard's lookup, which fans out into every row.
   always_ff @(posedge clk) begin
     if (load_valid) begin
       e1_copy_q <= 1'b1;
       e1_load_q <= 1'b1;
       e1_replayed_q <= 1'b0;
       e1_addr_q <= load_addr;
+      lookup_addr <= load_addr;
       e1_bank_q <= BANKS'(1) << bank_of(load_addr);
       e1_age_q <= '0;
-    end else if (e1_free && pipe) begin
-      e1_copy_q <= decode_code[CODE_W-1];
+    end else if (e1_free) begin
       e1_load_q <= 1'b0;
-      e1_replayed_q <= select_replay;
-      e1_addr_q <= decode_addr;
-      e1_bank_q <= BANKS'(1) << bank_of(decode_addr);
-      e1_age_q <= decode_age;
-    end else if (e1_hold) begin
+      e1_replayed_q <= replay_valid;
+      if (replay_valid) begin
+        e1_copy_q <= source_code[REPLAY][CODE_W-1];
+        e1_addr_q <= source_addr[REPLAY];
+        lookup_addr <= source_addr[REPLAY];
+        e1_bank_q <= source_bank[REPLAY];
+        e1_age_q <= source_age[REPLAY];
+      end else begin
+        e1_copy_q <= head_code[CODE_W-1];
+        e1_addr_q <= head_addr;
+        lookup_addr <= head_addr;
+        e1_bank_q <= head_bank;
+        e1_age_q <= head_age;
+      end
+    end else begin
       e1_age_q <= age_step(e1_age_q);
     end
   end
@@ -292,7 +404,7 @@ module are_rx
   assign e1_age = e1_age_q;
 
   // Received data into the slices' E1 register
-  assign q1_enable = !e1_hold && (head_valid || replay_valid || load_valid);
+  assign q1_enable = e1_free && (head_valid || replay_valid || load_valid);
 
   always_comb begin
     if (load_valid) begin
@@ -304,16 +416,24 @@ module are_rx
     end
   end
 
-  // Drops are sorted onto their counters in the next cycle
-  logic             drop_valid_q;
-  logic             drop_tag_equal_q;
-  logic             drop_bad_q;
-  logic [TAG_W-1:0] drop_tag_q;
-  logic [TAG_W-1:0] drop_age;
-  logic             drop_older;
-  logic             count_duplicate;
-  logic             count_stale;
-  logic             count_error;
+  // Drops are sorted onto their counters three cycles later. The tag distance is worked out in
+  // nibbles: each nibble's difference with and without a borrow in is registered first, and the
+  // borrows pick between them a cycle later.
+  localparam int NIBBLES = TAG_W / 4;
+
+  logic                             drop_valid_q;
+  logic                             drop_tag_equal_q;
+  logic                             drop_bad_q;
+  logic [TAG_W-1:0]                 drop_tag_q;
+  logic                             sort_valid_q;
+  logic                             sort_tag_equal_q;
+  logic                             sort_bad_q;
+  logic [NIBBLES-1:0][1:0][4:0]     sort_nibble_q;
+  logic [TAG_W-1:0]                 sort_age;
+  logic                             sort_older;
+  logic                             count_duplicate;
+  logic                             count_stale;
+  logic                             count_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -323,21 +443,34 @@ module are_rx
     end
   end
 
+  // A dropped replay has the current tag, so its tag is not kept
   always_ff @(posedge clk) begin
-    if (drop) begin
-      drop_tag_equal_q <= tag_equal;
-      drop_bad_q <= !round_valid || (code_equal && !in_range);
-      drop_tag_q <= decode_tag;
+    drop_tag_equal_q <= select_replay || head_tag_equal;
+    drop_bad_q <= select_replay ? source_bad[REPLAY] : head_bad;
+    drop_tag_q <= head_tag;
+    sort_tag_equal_q <= drop_tag_equal_q;
+    sort_bad_q <= drop_bad_q;
+    for (int n = 0; n < NIBBLES; n++) begin
+      sort_nibble_q[n][0] <= {1'b0, tag_copy_q[4*n +: 4]} - {1'b0, drop_tag_q[4*n +: 4]};
+      sort_nibble_q[n][1] <= {1'b0, tag_copy_q[4*n +: 4]} - {1'b0, drop_tag_q[4*n +: 4]} - 5'd1;
     end
   end
 
-  assign drop_age = tag - drop_tag_q;
-  assign drop_older = (drop_age != '0) && !drop_age[TAG_W-1];
-  assign count_duplicate = drop_valid_q && drop_tag_equal_q && !drop_bad_q;
-  assign count_stale = drop_valid_q && !drop_tag_equal_q && drop_older;
-  assign count_error = drop_valid_q && (drop_tag_equal_q ? drop_bad_q : !drop_older);
+  always_comb begin
+    logic borrow;
+    borrow = 1'b0;
+    for (int n = 0; n < NIBBLES; n++) begin
+      sort_age[4*n +: 4] = sort_nibble_q[n][borrow][3:0];
+      borrow = sort_nibble_q[n][borrow][4];
+    end
+  end
 
-  // Each event is registered once more before the adders, so the duplicate check's cone ends here
+  assign sort_older = (sort_age != '0) && !sort_age[TAG_W-1];
+  assign count_duplicate = sort_valid_q && sort_tag_equal_q && !sort_bad_q;
+  assign count_stale = sort_valid_q && !sort_tag_equal_q && sort_older;
+  assign count_error = sort_valid_q && (sort_tag_equal_q ? sort_bad_q : !sort_older);
+
+  // Each event is registered once more before the counters
   logic count_duplicate_q;
   logic count_stale_q;
   logic count_error_q;
@@ -347,6 +480,7 @@ module are_rx
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear_counters) begin
+      sort_valid_q <= 1'b0;
       count_duplicate_q <= 1'b0;
       count_stale_q <= 1'b0;
       count_error_q <= 1'b0;
@@ -354,26 +488,61 @@ module are_rx
       range_error_q <= 1'b0;
       stale_e1_q <= 1'b0;
     end else begin
+      sort_valid_q <= drop_valid_q;
       count_duplicate_q <= count_duplicate;
       count_stale_q <= count_stale;
       count_error_q <= count_error;
       dup_kill_q <= dup_kill;
       range_error_q <= range_error;
-      stale_e1_q <= stale_e1;
+      stale_e1_q <= advanced && e1_valid_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear_counters) begin
-      duplicates <= '0;
-      stale <= '0;
-      errors <= '0;
-    end else begin
-      duplicates <= count_add(duplicates, count_duplicate_q, dup_kill_q, stale_e1_q);
-      stale <= count_add(stale, count_stale_q, 1'b0, 1'b0);
-      errors <= count_add(errors, count_error_q, range_error_q, 1'b0);
+  // Drop counters, which stop at their maximum. Up to three events a cycle are added into the low
+  // four bits, and a carry loads the upper bits from a registered copy of themselves plus one.
+  // That copy is a cycle old, which is safe because a carry leaves at most 2 in the low bits, so
+  // the next carry is four cycles away.
+  localparam int COUNTERS = 3;
+  localparam int LOW_W = 4;
+  localparam int UPPER_W = COUNT_W - LOW_W;
+
+  logic [COUNTERS-1:0][2:0]         count_events;
+  logic [COUNTERS-1:0][COUNT_W-1:0] count_q;
+  logic [COUNTERS-1:0][UPPER_W-1:0] upper_step_q;
+  logic [COUNTERS-1:0]              upper_full_q;
+
+  assign count_events[0] = {count_duplicate_q, dup_kill_q, stale_e1_q};
+  assign count_events[1] = {count_stale_q, 2'b00};
+  assign count_events[2] = {count_error_q, range_error_q, 1'b0};
+
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    logic [LOW_W:0] low_sum;
+
+    assign low_sum = {1'b0, count_q[k][LOW_W-1:0]} + (LOW_W + 1)'(count_events[k][0])
+                     + (LOW_W + 1)'(count_events[k][1]) + (LOW_W + 1)'(count_events[k][2]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear_counters) begin
+        count_q[k] <= '0;
+        upper_step_q[k] <= UPPER_W'(1);
+        upper_full_q[k] <= 1'b0;
+      end else begin
+        if (&count_q[k] || (low_sum[LOW_W] && upper_full_q[k])) begin
+          count_q[k] <= '1;
+        end else if (low_sum[LOW_W]) begin
+          count_q[k] <= {upper_step_q[k], low_sum[LOW_W-1:0]};
+        end else begin
+          count_q[k][LOW_W-1:0] <= low_sum[LOW_W-1:0];
+        end
+        upper_step_q[k] <= count_q[k][COUNT_W-1:LOW_W] + UPPER_W'(1);
+        upper_full_q[k] <= &count_q[k][COUNT_W-1:LOW_W];
+      end
     end
   end
+
+  assign duplicates = count_q[0];
+  assign stale = count_q[1];
+  assign errors = count_q[2];
 
   // Receive limit
   always_ff @(posedge clk) begin

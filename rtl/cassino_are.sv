@@ -263,10 +263,12 @@ module cassino_are
   logic [INDEX_W-1:0]  park_index;
   logic                hold;
   logic                e1_advance;
+  logic                e1_operand;
   logic                e1_copy;
   logic                e1_load;
   logic                e1_replayed;
   logic [ADDR_W-1:0]   e1_addr;
+  logic [ADDR_W-1:0]   lookup_addr;
   logic [BANKS-1:0]    e1_bank;
   logic [AGE_W-1:0]    e1_age;
   logic                dup_kill;
@@ -311,10 +313,12 @@ module cassino_are
     .park_index    (park_index),
     .hold          (hold),
     .e1_advance    (e1_advance),
+    .e1_operand    (e1_operand),
     .e1_copy       (e1_copy),
     .e1_load       (e1_load),
     .e1_replayed   (e1_replayed),
     .e1_addr       (e1_addr),
+    .lookup_addr   (lookup_addr),
     .e1_bank       (e1_bank),
     .e1_age        (e1_age),
     .dup_kill      (dup_kill),
@@ -367,7 +371,7 @@ module cassino_are
     .write_target  (write_target),
     .next_target   (next_target),
     .round_done    (round_done),
-    .lookup_addr   (e1_addr),
+    .lookup_addr   (lookup_addr),
     .lookup_hit    (lookup_hit),
     .send_active   (send_active),
     .rx_region     (rx_region),
@@ -405,7 +409,7 @@ module cassino_are
     .tx_region          (tx_region),
     .tx_dest            (tx_dest),
     .e1_advance         (e1_advance),
-    .e1_copy            (e1_copy),
+    .e1_operand         (e1_operand),
     .e1_load            (e1_load),
     .e1_replayed        (e1_replayed),
     .e1_addr            (e1_addr),
