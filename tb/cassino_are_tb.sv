@@ -1386,7 +1386,7 @@ module cassino_are_tb;
     int k;
     item_t copy;
     item_t lower[$];
-    watchdog_ns = 25000.0;
+    watchdog_ns = 40000.0;
     pick_policy = PICK_LOWEST;
     load_case(0, "p8_n1024_r2");
     program_collective(0, 16'd32);
@@ -1432,6 +1432,33 @@ module cassino_are_tb;
       fail($sformatf("a round-1 send left %0d cycles after it was ready, more than %0d", release_wait_max,
                      RELEASE_WAIT_LIMIT));
     end
+    release_coll = -1;
+
+    // Row 0 of the lower half comes first and the rest of it last in random order, so
+    // send round 1 starts with its first rows reduced and its pointers then meet rows
+    // reduced ahead of them. Only the data is judged here.
+    clear_peers();
+    program_collective(0, 16'd34);
+    peer_gap[0] = 1;
+    peer_gap_code[0] = 0;
+    peer_order[0] = ORDER_ASCENDING;
+    k = arm_collective(0, 16'd34, ORDER_RANDOM);
+    lower.delete();
+    for (int i = 0; i < 256; i++) begin
+      lower.push_back(peer_queue[0].pop_front());
+    end
+    for (int i = 0; i < 4; i++) begin
+      peer_queue[0].insert(i, lower.pop_front());
+    end
+    shuffle_items(lower);
+    foreach (lower[i]) begin
+      peer_queue[0].insert(260 + i, lower[i]);
+    end
+    write_expect(REG_CTRL, 32'h1, 0);
+    coll_start_cycle[k] = core_cycle;
+    wait_done(k, 20000);
+    check_counters(k, 0, 0, 0, 3);
+    check_irq_done();
   endtask
 
   function automatic void queue_tag_fault(input logic [15:0] tag);
