@@ -47,6 +47,11 @@ rename set_max_transition {}
 rename check_set_max_transition set_max_transition
 set_propagated_clock [all_clocks]
 
+# The timer passes no rising edge through a clock gate whose test enable is
+# held at 1, which leaves the gated registers without a clock in shift mode.
+# scan_en reaches only test enables, so it is set free for the arrivals.
+unset_case_analysis [get_ports scan_en]
+
 source $platform/setRC.tcl
 if {$spef_file ne ""} {
   read_spef $spef_file
