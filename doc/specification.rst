@@ -532,18 +532,21 @@ Pipeline and latency
      - decode, remap, bank, round, tag and duplicate checks, with the replay
        mux in front
    * - E2
-     - per-bank address and enable registers beside the macros (O grant)
+     - bank command register in the bank scheduler, with the row and enables
+       of every bank (O grant)
    * - E3
-     - SRAM read
+     - bank command registers in each slice, beside the macros
    * - E4
+     - SRAM read
+   * - E5
      - bank read mux into the operand register, with the received data
        delayed to match
-   * - E5 to E8
+   * - E6 to E9
      - adder stages
-   * - E9
+   * - E10
      - result register in the slice, from which the write goes straight to
        its bank when the bank is free and into the write queue otherwise
-   * - E10
+   * - E11
      - SRAM write
 
 The requirement is at most 12 cycles from the receive register to the buffer
@@ -557,21 +560,33 @@ sized to it.
      - latency
      - spare stages within 12
    * - 16
-     - 10 cycles
-     - 2
-   * - 8
      - 11 cycles
      - 1
+   * - 8
+     - 12 cycles
+     - 0
+
+Spare stages may be spent only on distribution registers (the address and
+enables from E1 to the banks, and the received data to the west slices).
+Without them the pipeline takes 10 cycles at 16 lanes, which leaves room for
+two, and one of them is spent on the bank command. The bank scheduler sits at
+the hub and registers the command for all four banks in its ``command`` register
+at E2. Each slice registers it again beside its macros at E3 (``bank_addr_q``,
+``bank_ce_q``, ``bank_we_q`` and the read and write-queue selects), so the
+command has a whole cycle to cross from the hub to the slices. The register in
+the scheduler is the extra stage. To meet the operand read, each slice delays
+the received data through ``rx_delay_q1`` to ``rx_delay_q5`` (E1 to E5).
 
 At 8 lanes the second half of a slice's 128 bits leaves the adders one cycle
-after the first, and the macros have no write mask, so the row is written one
-cycle later. The spare stages may be spent only on distribution registers
-(the address and enables from E1 to the banks, and the received data to the
-west slices). At 8 lanes only one may be added.
+after the first. The result register takes the low half at E10 and the high
+half at E11, and the macros have no write mask, so the row is written at E12.
+At 16 lanes one more distribution stage can still be added, and at 8 lanes
+none. Note that a stage added for both settings takes 8 lanes to 13 cycles.
 
-The send path is S grant, address register, SRAM read, slice read mux, return
-register, send FIFO and port, about 6 cycles. The engine measures its
-latency in the LATENCY register, as the Interface document describes.
+The send path is the S grant, the two command registers, the SRAM read, the
+slice read mux into the return register, the send FIFO and the port register,
+about 6 cycles. The engine measures its latency in the LATENCY register, as
+the Interface document describes.
 
 
 Floorplan
