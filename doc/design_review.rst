@@ -10,8 +10,9 @@ fixed plan added cases C1 to C5. Every fix below is part of the Cassino-ARE
 specification.
 
 Tests named ``test=...`` are runs of the top-level testbench, named after
-their plusargs. The message model and the pipeline model are described in
-Protocol models. Everything in the last column is planned until it exists.
+their plusargs, and every one of them is part of the sign-off bench. The
+message model and the pipeline model, with their runs, are described in
+Protocol models. An entry marked (planned) does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,8 @@ Protocol models. Everything in the last column is planned until it exists.
      - Queued writes go ahead of sends. No operand read is granted while the
        queue holds 6 or more of its 8 entries, and E0 to E2 hold.
      - ``test=bank_sorted`` and ``test=workload``, each checking every
-       result, and the pipeline model (planned)
+       result, and the pipeline model (``pipeline_burst`` fills the queue
+       from one bank, ``pipeline_burst8`` overflows it with the stall at 8)
    * - R2
      - P = 4. Rank 0 waits in round 0 for rank 1 while rank 2 streams 256
        round-1 beats. The limit reaches the transport two cycles after the
@@ -43,7 +45,10 @@ Protocol models. Everything in the last column is planned until it exists.
      - The limit drops to the receive code while 6 or fewer entries are
        free. The contract states the loop and that beats are never
        withdrawn.
-     - message model with the limit's delay, and ``test=early_fill`` (planned)
+     - message model with the limit's delay (``messages``, and
+       ``messages_late`` deadlocks when the limit never falls), and
+       ``test=early_fill`` (rank 0 of 4 waits for rank 1 while rank 2
+       streams its 256 round-1 beats)
    * - R3
      - P = 4. Rank 0 in all-gather round 1 waits on a stalled link while
        ranks 2 and 3 finish, store, reload and begin the next collective.
@@ -53,7 +58,8 @@ Protocol models. Everything in the last column is planned until it exists.
      - medium
      - The limit carries the tag (``rx_limit_tag``), and the transport holds
        beats of a newer collective.
-     - ``test=back_to_back`` with one stalled peer (planned)
+     - ``test=back_to_back``, in which the all-gather round-1 peer stalls
+       while the next collective queues behind it
    * - R4
      - P = 2, R = 0. ``tx_tready`` is low for 16 cycles in round 0, so 496 of
        512 beats are sent when the last write retires. The round advances,
@@ -63,7 +69,7 @@ Protocol models. Everything in the last column is planned until it exists.
      - The send side keeps a separate round code, a region behind the receive
        round is released in full, and all-gather ends only when every send
        is issued and every write has retired.
-     - ``test=backpressure`` at P = 2 and P = 8 (planned)
+     - ``test=backpressure`` at P = 2 and P = 8
    * - R5
      - P = 8, R = 5. Reduce-scatter round 2 and all-gather round 0 both go to
        rank 1. Per-bank send pointers let one bank move on to all-gather
@@ -72,7 +78,8 @@ Protocol models. Everything in the last column is planned until it exists.
      - high
      - Sends go in strict round order, so one peer's beats arrive in round
        order. The contract says so.
-     - message model and ``test=slow_peers`` (planned)
+     - message model and ``test=slow_peers`` (a slow link to the peer of the
+       last reduce-scatter and first all-gather round)
    * - R6
      - P = 8, round 2. Index 5 arrives twice, two cycles apart. Both copies
        see its scoreboard bit clear, since the first write lands ten cycles
@@ -83,7 +90,8 @@ Protocol models. Everything in the last column is planned until it exists.
        write queue as well as its scoreboard bit. A match is dropped and
        counted.
      - ``test=errors`` (duplicates, stale tags, rounds past the last,
-       indices out of range) and the pipeline model (planned)
+       indices out of range) and the pipeline model (a duplicate while the
+       first copy is in flight)
    * - R7
      - After one configuration the request toggle is 1 on both sides. A
        fabric reset mid-round returns it to 0, and the core takes this as a
@@ -95,17 +103,21 @@ Protocol models. Everything in the last column is planned until it exists.
        receivers then copy toggles instead of acting. The configuration is
        captured only while idle. START and ABORT during a core reset get an
        ERROR response.
-     - ``test=resets`` and ``test=reset_sweep`` (planned)
+     - ``test=resets`` and ``test=reset_sweep``, and the crossing unit test
+       (``make cdc-unit``)
    * - R8
      - LANES = 8. With two adders per slice and no write mask on the macros,
-       a row is complete one cycle later (11 cycles), and two spare
-       distribution stages would make 13, over the 12 that the credit pool
-       assumes.
+       a row is complete one cycle later than at 16 lanes, and the two spare
+       distribution stages of the 16-lane pipeline would make 13 cycles,
+       over the 12 that the credit pool assumes.
      - medium
-     - The latency is given for each LANES value, and at 8 lanes only one
-       spare stage is allowed.
-     - project test that builds LANES = 8 and reads the latency figure
-       (planned)
+     - The latency is given for each LANES value. The bank command register
+       in the bank scheduler takes one spare stage, so the latency is 11
+       cycles at 16 lanes with one spare stage left, and 12 at 8 lanes with
+       none.
+     - ``make lanes8``, which builds LANES = 8, runs ``test=workload``,
+       ``test=fp_corners`` and ``test=sizes`` and compares LATENCY with the
+       8-lane value. ``test=workload`` reads it at 16 lanes.
    * - R9
      - The first cell table summed to 89,300 rather than the 83,000 it
        stated, and left out the FIFOs' true size and about 3,500 SRAM hold
@@ -114,7 +126,8 @@ Protocol models. Everything in the last column is planned until it exists.
      - medium
      - The table is corrected (about 91,000 cells at 16 lanes, 67,000 at 8)
        and S is derived from it. The lane rule itself is replaced in C5.
-     - first synthesis, with its cell count and the LANES decision (planned)
+     - ``make synth``. The first synthesized netlist had 87,072 cells
+       (``place-01``), under 110,000, so LANES stays at 16.
    * - R10
      - Slices 2 and 3 fitted along the south edge only with macros turned by
        90 degrees, which puts 2,136 M4 pins on a horizontal edge. M4 is
@@ -124,7 +137,10 @@ Protocol models. Everything in the last column is planned until it exists.
      - Only R0, MX, MY and R180 are used. A slice is two facing pairs side by
        side (91 x 84 um), and slices 2 and 3 stand in one row at the south
        edge with their channels opening north.
-     - first placement and global route, with no inaccessible pin (planned)
+     - the floorplan check of ``make checks`` (no macro turned by 90
+       degrees, every macro's pin edge facing its channel), the global
+       route of ``place-09`` without overflow, and pin access in detailed
+       routing (planned)
    * - R11
      - With two slice columns in the west arm, slice 0's channels hold
        2,016 um2, but its channel logic and four adders need about
@@ -133,7 +149,9 @@ Protocol models. Everything in the last column is planned until it exists.
      - medium
      - Each slice is a block of four macros in a row with an open side for
        its lanes, and the early buffer moves off the lane corridors.
-     - first placement, with the density of the lane regions (planned)
+     - ``place-01`` to ``place-09``, the slice placement check
+       (``scripts/check_slice.py``) in ``make checks``, and a report of the
+       density of the lane regions (planned)
    * - R12
      - Each macro arm dissipates about 2.1 W/mm2 from the macros alone.
        Scaling the reference point of 2.7% at 1.6 W/mm2 with feeds 50 um
@@ -151,7 +169,8 @@ Protocol models. Everything in the last column is planned until it exists.
      - The tree builder builds the whole tree from the trunk's end, port
        registers are never gated, and their skew is checked at the tree
        stage.
-     - first clock tree, with port-register skew by interface (planned)
+     - port-register skew by interface on the first clock tree, with the
+       clock check ``scripts/check_clock_skew.tcl`` (planned)
    * - R14
      - 552 send pins at 0.18 um need 99.4 um of a 98 um edge, with no corner
        clearance, and the 1,030 DMA pins had no pitch.
@@ -159,13 +178,16 @@ Protocol models. Everything in the last column is planned until it exists.
      - Pins at 0.192 um on each of two layers, DMA pins on M3 at 0.144 um
        plus M5 and M7, and 2 um clear at each corner. The send edge then
        needs 57 um of 101 um.
-     - floorplan check of pin sides and spacing (planned)
+     - the floorplan check of ``make checks`` (pin sides, layers, spacing
+       and corner clearance)
    * - R15
      - The storage of the plan implies about 27,000 flops, not the 20,800
        that 16 chains of 1,300 hold.
      - medium
      - Chains of about 1,700 flops, balanced within 1%.
-     - scan shift simulation through every chain (planned)
+     - ``make scan``: the scan check (``scripts/check_scan.py``) of chain
+       count and balance, and the shift test through all 16 chains, both
+       seen to fail on a broken chain
    * - C1
      - P = 8, N = 1,024, rank 2, with rank 3 slow in round 0. If rank 3
        delivers addresses 0 to 255 first, rank 2 completes its round-1 sends
@@ -176,8 +198,10 @@ Protocol models. Everything in the last column is planned until it exists.
      - Release by round difference: up to the receive round in full, the
        receive round plus one by the scoreboard bits of the receive region,
        later rounds not at all.
-     - ``test=slow_peers`` (a slow round-0 peer) and the pipeline model
-       (planned)
+     - ``test=send_ahead`` (the round-0 peer of rank 2 sends at half rate
+       in ascending order, and every sent beat is checked) and the pipeline
+       model (``pipeline_weak`` fails under release by scoreboard bits
+       alone)
    * - C2
      - The tag limit had no defined comparison. Under "not greater", the
        next collective's tag 0 passes a limit of 65535 early and its beats are
@@ -190,8 +214,9 @@ Protocol models. Everything in the last column is planned until it exists.
        tags are presented and discarded, newer tags are held, and the round
        limit applies only to the equal tag. The host continues the sequence
        across aborts and resets.
-     - ``test=back_to_back`` across the wrap and after an abort, and the
-       message model (planned)
+     - ``test=back_to_back`` across the wrap and after an abort,
+       ``test=errors`` (older and newer tags at every single-bit distance),
+       and the message model
    * - C3
      - After a core reset alone the core's copy of the request toggle is 0
        while the fabric's toggle is 1, and the core sees a start. After a
@@ -201,7 +226,7 @@ Protocol models. Everything in the last column is planned until it exists.
      - A receiver copies the toggle without acting until its synchronizer
        has filled after its own reset. A sender that sees the other domain's
        reset cancels its unanswered request.
-     - ``test=resets``, each reset alone in mid-traffic (planned)
+     - ``test=resets``, each reset alone in mid-traffic
    * - C4
      - The reset indication and the toggle it clears cross separately. If
        the toggle's synchronizer resolves a cycle earlier, or its wire is
@@ -213,7 +238,9 @@ Protocol models. Everything in the last column is planned until it exists.
        ``set_max_delay``, and that delay is included in the minimum reset
        length of 8 ns.
      - ``test=reset_sweep`` (minimum-length resets across a start
-       handshake) and the sign-off crossing check (planned)
+       handshake), the crossing unit test (``make cdc-unit``, with a toggle
+       or readiness indication arriving late), and the sign-off crossing
+       check (planned)
    * - C5
      - Under the rule of the count nearest 82,000, a 4% growth of the
        16-lane design (to about 94,600) is 12,600 away against 12,300 for 8
@@ -222,4 +249,5 @@ Protocol models. Everything in the last column is planned until it exists.
      - medium
      - LANES stays at 16 while the synthesized count is at most 110,000
        cells, and fewer lanes are considered only above that.
-     - first synthesis, with its cell count and the LANES decision (planned)
+     - ``make synth``. The first synthesized netlist had 87,072 cells
+       (``place-01``), under 110,000, so LANES stays at 16.
