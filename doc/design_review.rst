@@ -139,7 +139,7 @@ Protocol models. An entry marked (planned) does not exist yet.
        edge with their channels opening north.
      - the floorplan check of ``make checks`` (no macro turned by 90
        degrees, every macro's pin edge facing its channel), the global
-       route of ``place-09`` without overflow, and pin access in detailed
+       route of ``place-11`` without overflow, and pin access in detailed
        routing (planned)
    * - R11
      - With two slice columns in the west arm, slice 0's channels hold
@@ -149,7 +149,7 @@ Protocol models. An entry marked (planned) does not exist yet.
      - medium
      - Each slice is a block of four macros in a row with an open side for
        its lanes, and the early buffer moves off the lane corridors.
-     - ``place-01`` to ``place-09``, the slice placement check
+     - ``place-01`` to ``place-11``, the slice placement check
        (``scripts/check_slice.py``) in ``make checks``, and a report of the
        density of the lane regions (planned)
    * - R12
@@ -187,7 +187,7 @@ Protocol models. An entry marked (planned) does not exist yet.
      - Chains of about 1,700 flops, balanced within 1%.
      - ``make scan``: the scan check (``scripts/check_scan.py``) of chain
        count and balance, and the shift test through all 16 chains, both
-       seen to fail on a broken chain
+       seen to fail on a broken chain and passing on ``place-11``
    * - C1
      - P = 8, N = 1,024, rank 2, with rank 3 slow in round 0. If rank 3
        delivers addresses 0 to 255 first, rank 2 completes its round-1 sends
