@@ -85,7 +85,8 @@ module are_bank_sched
   beat_t write_pending_q [2];
 
   // Write queue control. Each bank keeps its oldest queued write (the head) in registers, with the
-  // age order of the four heads, so a grant needs no search of the entries.
+  // age order of the four heads, so a grant needs no search of the entries. head_order_q is a copy
+  // of head_entry_q for the search of the next heads, to split the fan-out.
   logic [WQ_DEPTH-1:0]            queue_valid_q;
   logic [WQ_DEPTH-1:0]            load_free_q;
   logic [WQ_DEPTH-1:0]            order_free_q;
@@ -97,7 +98,9 @@ module are_bank_sched
   logic [1:0]                     queue_retire_valid_q;
   logic [1:0][ADDR_W-1:0]         queue_retire_addr_q;
   logic [BANKS-1:0]               head_valid_q;
+  logic [BANKS-1:0][3:0]          bank_count_q;
   logic [BANKS-1:0][WQ_DEPTH-1:0] head_entry_q;
+  logic [BANKS-1:0][WQ_DEPTH-1:0] head_order_q;
   logic [BANKS-1:0][BANKS-1:0]    head_older_q;
   logic [BANKS-1:0][ADDR_W-1:0]   head_addr;
 
@@ -179,7 +182,7 @@ module are_bank_sched
       for (int e = 0; e < WQ_DEPTH; e++) begin
         head_before[c][e] = 1'b0;
         for (int j = 0; j < WQ_DEPTH; j++) begin
-          if (head_entry_q[c][j] && queue_older_q[j][e]) begin
+          if (head_order_q[c][j] && queue_older_q[j][e]) begin
             head_before[c][e] = 1'b1;
           end
         end
@@ -187,20 +190,20 @@ module are_bank_sched
     end
     for (int b = 0; b < BANKS; b++) begin
       for (int e = 0; e < WQ_DEPTH; e++) begin
-        second_entry[b][e] = queue_valid_q[e] && queue_bank_q[e][b] && !head_entry_q[b][e];
+        second_entry[b][e] = queue_valid_q[e] && queue_bank_q[e][b] && !head_order_q[b][e];
         for (int j = 0; j < WQ_DEPTH; j++) begin
-          if (queue_valid_q[j] && queue_bank_q[j][b] && !head_entry_q[b][j] && queue_older_q[j][e]) begin
+          if (queue_valid_q[j] && queue_bank_q[j][b] && !head_order_q[b][j] && queue_older_q[j][e]) begin
             second_entry[b][e] = 1'b0;
           end
         end
       end
-      second_valid[b] = |second_entry[b];
+      second_valid[b] = (bank_count_q[b] >= 4'd2);
     end
     for (int b = 0; b < BANKS; b++) begin
       for (int c = 0; c < BANKS; c++) begin
         second_older[b][c] = 1'b0;
         for (int e = 0; e < WQ_DEPTH; e++) begin
-          if (queue_valid_q[e] && queue_bank_q[e][b] && !head_entry_q[b][e] && !head_before[c][e]) begin
+          if (queue_valid_q[e] && queue_bank_q[e][b] && !head_order_q[b][e] && !head_before[c][e]) begin
             second_older[b][c] = 1'b1;
           end
         end
@@ -237,10 +240,13 @@ module are_bank_sched
   assign store_credit_ok = (store_credits_q > {3'd0, store_issue_q});
 
   // Store reads in address order, until the read of the last address has been issued. The segment
-  // size changes only at a start, so a copy of it is kept here.
+  // size changes only at a start, so a copy of it is kept here. The bank of the next address and
+  // whether it is the last are registered beside the address.
   logic [3:0]        n_log2_q;
   logic [ADDR_W:0]   store_addr_q;
   logic              store_done_q;
+  logic [BANKS-1:0]  store_bank_q;
+  logic              store_final_q;
   logic [ADDR_W:0]   store_size;
   logic              store_final;
   logic              store_pending;
@@ -250,7 +256,7 @@ module are_bank_sched
   end
 
   assign store_size = (ADDR_W + 1)'(1) << n_log2_q;
-  assign store_final = (store_addr_q == store_size - (ADDR_W + 1)'(1));
+  assign store_final = store_final_q;
   assign store_pending = store_active && !store_done_q && store_credit_ok;
 
   // Read candidates and their order. A send takes the bank whose pointer is furthest behind, so
@@ -268,7 +274,7 @@ module are_bank_sched
   end
 
   assign send_wanted = send_active ? send_ready & {BANKS{tx_credit_ok}} : '0;
-  assign store_wanted = (!send_active && store_pending) ? bank_onehot(store_addr_q[ADDR_W-1:0]) : '0;
+  assign store_wanted = (!send_active && store_pending) ? store_bank_q : '0;
 
   // Grants. The operand read of the beat at E1 is known late, so the whole grant is worked out
   // twice, without it (plan 0) and with it (plan 1), and e1_operand picks one at the end. It leaves
@@ -489,19 +495,25 @@ module are_bank_sched
 
   // Heads. A bank whose head retires takes its second oldest write. A bank that held nothing takes
   // the write that enters, which is younger than every other head. A write never enters the bank
-  // whose head retires, because that bank was free of the operand read.
+  // whose head retires, because that bank was free of the operand read. Each bank counts its
+  // writes, which tells whether a second one is there.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       head_valid_q <= '0;
       head_entry_q <= '0;
+      head_order_q <= '0;
+      bank_count_q <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
+        bank_count_q[b] <= bank_count_q[b] + {3'd0, insert[b]} - {3'd0, queue_bank[b]};
         if (queue_bank[b]) begin
           head_valid_q[b] <= second_valid[b];
           head_entry_q[b] <= second_entry[b];
+          head_order_q[b] <= second_entry[b];
         end else if (insert[b] && !head_valid_q[b]) begin
           head_valid_q[b] <= 1'b1;
           head_entry_q[b] <= queue_free;
+          head_order_q[b] <= queue_free;
         end
       end
     end
@@ -574,6 +586,8 @@ module are_bank_sched
       store_issue_q <= 1'b0;
       store_addr_q <= '0;
       store_done_q <= 1'b0;
+      store_bank_q <= bank_onehot('0);
+      store_final_q <= 1'b0;
     end else begin
       tx_issue_q <= send_issue;
       store_issue_q <= store_issue;
@@ -584,6 +598,8 @@ module are_bank_sched
       if (store_issue) begin
         store_addr_q <= store_addr_q + (ADDR_W + 1)'(1);
         store_done_q <= store_final;
+        store_bank_q <= bank_onehot(store_addr_q[ADDR_W-1:0] + ADDR_W'(1));
+        store_final_q <= (store_addr_q == store_size - (ADDR_W + 1)'(2));
       end
     end
   end
