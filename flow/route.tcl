@@ -1,0 +1,106 @@
+# Routing stage: global route, repair, detailed route, repair on extracted wires, fill
+
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(LAYOUT_DIR)
+source $flow_dir/settings.tcl
+
+# Routing settings (kept here until they move to the settings file)
+set timing_corners {ss ff}
+set route_adjustment 0.25
+set route_time_limit 3600
+set route_seed 1
+set hold_margin 0
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+source $flow_dir/corners.tcl
+set_thread_count $layout_threads
+read_db $::env(CTS_DB)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+# The platform gives the grid layers no resistance, which stops drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+if {[info exists ::env(PRE_ROUTE_TCL)] && $::env(PRE_ROUTE_TCL) ne ""} {
+  source $::env(PRE_ROUTE_TCL)
+}
+
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+proc report_slack {stage} {
+  foreach command {{report_worst_slack -max -digits 1} {report_tns -max -digits 1} {report_worst_slack -min -digits 1}
+                   {report_tns -min -digits 1}} {
+    with_output_to_variable text $command
+    puts "$stage: [string trim $text]"
+  }
+}
+
+# Global route
+# Overflow here stops the stage, since the detailed router would not clear it.
+# ROUTE_TRIAL lets a trial run go on past it, to see the rest of the flow.
+set_global_routing_layer_adjustment M2-$max_signal_layer $route_adjustment
+set trial [expr {[info exists ::env(ROUTE_TRIAL)] && $::env(ROUTE_TRIAL)}]
+global_route -congestion_report_file $report_dir/5_global_congestion.rpt -verbose \
+  {*}[expr {$trial ? "-allow_congestion" : ""}]
+write_guides $out_dir/5_global.guide
+
+# Timing on global routes, then repair with the routes kept up to date
+estimate_parasitics -global_routing
+report_slack global_route
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_repair_congestion.rpt
+estimate_parasitics -global_routing
+report_slack global_repair
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $report_dir/5_global_setup.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $report_dir/5_global_hold.txt
+write_db $out_dir/5_global.odb
+
+# Detailed route, M2 to the top signal layer
+detailed_route -bottom_routing_layer M2 -top_routing_layer $max_signal_layer -or_seed $route_seed \
+  -droute_time_limit $route_time_limit -output_drc $report_dir/5_route_drc.rpt -verbose 1
+write_db $out_dir/5_detail.odb
+
+# Repair on extracted wires, and hold at both corners once more
+if {[info exists ::env(POST_DETAIL_ROUTE_TCL)] && $::env(POST_DETAIL_ROUTE_TCL) ne ""} {
+  source $::env(POST_DETAIL_ROUTE_TCL)
+}
+
+# Fill, after routing so that no filler stands in a wire's way
+filler_placement $filler_cells
+global_connect
+
+write_db $out_dir/5_route.odb
+write_def $out_dir/5_route.def
+write_verilog $out_dir/5_route.v
+check_placement -verbose
+
+# Router markers, counted before extraction drops the router's patches
+detailed_route -check_only -output_drc $report_dir/5_route_check.rpt
+
+# Reports on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/5_route.spef
+read_spef $out_dir/5_route.spef
+report_slack route
+foreach corner $timing_corners {
+  report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $report_dir/5_route_setup_$corner.txt
+  report_checks -corner $corner -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $report_dir/5_route_hold_$corner.txt
+}
+report_clock_skew -digits 1 > $report_dir/5_route_skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_route_electrical.txt
