@@ -1459,6 +1459,32 @@ module cassino_are_tb;
     wait_done(k, 20000);
     check_counters(k, 0, 0, 0, 3);
     check_irq_done();
+
+    // Two ranks: all-gather round 0 sends what reduce-scatter round 0 reduces. The peer
+    // sends at a quarter rate, ascending by groups of sixteen rows and in random order
+    // within each, so the send pointers wait in a group whose later rows are reduced.
+    clear_peers();
+    load_case(1, "p2_n1024_r1");
+    program_collective(1, 16'd35);
+    peer_gap[0] = 3;
+    peer_gap_code[0] = 0;
+    peer_order[0] = ORDER_ASCENDING;
+    k = arm_collective(1, 16'd35, ORDER_RANDOM);
+    for (int group = 0; group < 8; group++) begin
+      item_t block[$];
+      for (int i = 0; i < 64; i++) begin
+        block.push_back(peer_queue[0][64 * group + i]);
+      end
+      shuffle_items(block);
+      foreach (block[i]) begin
+        peer_queue[0][64 * group + i] = block[i];
+      end
+    end
+    write_expect(REG_CTRL, 32'h1, 0);
+    coll_start_cycle[k] = core_cycle;
+    wait_done(k, 20000);
+    check_counters(k, 0, 0, 0, 4);
+    check_irq_done();
   endtask
 
   function automatic void queue_tag_fault(input logic [15:0] tag);
