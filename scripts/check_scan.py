@@ -9,7 +9,7 @@ import re
 import sys
 
 FIRST_STAGE = re.compile(r"\.sync_q\[0\](\[\d+\])?\$")
-PASS_THROUGH = {"BUF": ("A", "Y", False), "HB": ("A", "Y", False), "INV": ("A", "Y", True)}
+PASS_THROUGH = {"BUF": ("A", "Y", False), "HB": ("A", "Y", False), "INV": ("A", "Y", True), "CKINV": ("A", "Y", True)}
 
 failures = []
 
