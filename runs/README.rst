@@ -23,6 +23,7 @@ place-08   beb0a68  placement  -152      -53,888     -6.7      0         0      
 place-09   75e8375  placement  -80       -17,698     -4.9      0         0      17,950     63.2%  102,386
 place-10   33528b7  placement  -108      -30,145     +4.6      0         0      18,905     64.6%  108,825
 place-11   42cbbac  placement  -45       -3,190      -7.1      0         0      18,983     64.7%  109,434
+place-12   910fcd2  placement  +9.5      0           +2.6      0         0      18,894     64.6%  108,390
 =========  =======  =========  ========  ==========  ========  ========  =====  =========  =====  =======
 
 Records:
@@ -32,7 +33,8 @@ Records:
 * ``place_03_port_strips.rst``: port registers fenced beside their pins.
 * ``place_04_port_resets_and_notch.rst``: port reset copies, the raw-reset bound, and the receive strip clear of the early buffer.
 * ``place_05_adders_and_scan.rst``: the synthesis margin on the adder stages, scan stitching and buffers on long chain hops.
+* ``place_06_control_paths.rst``: the control paths shortened in the RTL; placement meets the clock.
 
 Cells are counted by the placement summary, except for ``place-06``, whose figure is
 that of the cell-count check (its summary counts 103,027). ``place.png`` shows
-``place-11``.
+``place-12``.
