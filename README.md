@@ -6,24 +6,31 @@ Cassino-ARE is an FP32 halving-doubling allreduce engine for one 800G port of a 
 
 ## Targets and results
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | WNS >= 0 (placed: within 33 ps) | -601 ps, placed with no repair | runs/place_01_first_netlist.rst |
-| synthesized cells | at most 110,000 for LANES = 16 | 85,370 to 87,072 | first full synthesis |
-| placed cells | about 82,000 | 101,011, including scan and placement buffers | runs/place_01_first_netlist.rst |
-| utilization over the L-shaped core | 62% at RTL freeze | 62.0% | runs/place_01_first_netlist.rst |
-| SLVT share | at most 28% | 5.0% | first full synthesis |
-| stream rate (bench) | at least 98% | 100% | bench, test=workload |
-| receive-to-write latency (bench) | at most 12 cycles | 11 | bench, test=workload |
+| core_clk setup at SS, 5% OCV, ideal clocks | WNS >= 0 (placed: within 33 ps) | +9.5 ps, TNS 0 | place-12, 910fcd2 |
+| hold at placement | repaired at the clock tree | +2.6 ps | place-12, 910fcd2 |
+| synthesized cells | at most 110,000 for LANES = 16 | 90,636 (31,072 registers) | synthesis at 910fcd2 |
+| placed cells | about 82,000 | 108,390, with scan, port and repair buffers | place-12, 910fcd2 |
+| utilization over the L-shaped core | 62% at RTL freeze | 64.6% | place-12, 910fcd2 |
+| SLVT share | at most 28% | 11.4% | synthesis at 910fcd2 |
+| scan chains | 16, balanced within 1% | 1,941 to 1,942 flops, all shift | place-12, 910fcd2 |
+| stream rate (bench) | at least 98% | 99.6% | sign-off bench, test=workload |
+| receive-to-write latency (bench) | at most 12 cycles | 11 (12 at LANES = 8) | sign-off bench, make lanes8 |
+
+The figures of each layout run are in runs/README.rst, with a record of every run that decided something.
 
 ## Status
 
-Open: the design is not signed off. The RTL passes the testbench under the sign-off command's bench check. Placement runs on the designed floorplan, but timing is not closed. The clock tree, routing, GDS and a whole sign-off run are not done yet.
+The design is not signed off. The RTL passes the testbench under the sign-off command's bench check, and placement on the designed floorplan meets the clock at SS with ideal clocks. The clock tree, routing, GDS and a whole sign-off run are not done yet, so no figure above is a sign-off figure. The synthesis aims at less than the clock everywhere but the adder stages (see tools/README.rst), and placement repair closes the rest.
+
+The design is one level with no partitions, so its flat timing is the level's own.
 
 ## Use
 
-- `make test` runs what CI runs: the sign-off command's lock, design and bench checks, the unit benches, synthesis, floorplan and placement, the early sign-off check, and the project's floorplan and cell-count checks.
+- `make test` runs what CI runs: the sign-off command's lock, design and bench checks, the unit benches, synthesis, floorplan and placement with the scan chains, the early sign-off check, the project's floorplan, cell-count and slice placement checks, and the scan check and shift test.
 - `make model` runs the Murphi protocol models (outside CI; it needs the Debian package rumur).
 - `make lanes8` runs the 8-lane latency test.
+- `make mutants` runs the sign-off command's mutation check.
 
-The project needs the `signoff` command, which is the project's sign-off. It also needs the synthesis, layout, simulation and equivalence tools named in tools/README.rst, plus OpenROAD and Verilator. The documents are in doc/, and the run records are in runs/.
+The project needs the `signoff` command, which is the project's sign-off, and only its SIGNOFF PASS signs the design off. It also needs the synthesis, layout, simulation and equivalence tools named in tools/README.rst, plus OpenROAD and Verilator. The documents are in doc/, and the run records are in runs/.
