@@ -92,7 +92,8 @@ check_placement -verbose
 detailed_route -check_only -output_drc $report_dir/5_route_check.rpt
 
 # Reports on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# A trial run may leave shorts, which extraction refuses unless told.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[expr {$trial ? "-allow_connection_faults" : ""}]
 write_spef $out_dir/5_route.spef
 read_spef $out_dir/5_route.spef
 report_slack route
