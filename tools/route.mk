@@ -1,0 +1,108 @@
+# Clock tree and routing with laypnr, GDS merge with KLayout, clock checks and pictures with OpenROAD
+
+ROUTE_DIR       := $(BUILD)/route
+ROUTE_SDC       ?= $(LAYOUT_SDC)
+SHIFT_SDC       ?= constraints/shift.sdc
+ROUTE_AIM       := tools/pnr_aim.tcl
+ROUTE_REPAIR    := tools/route_repair.tcl
+CTS_ARGS        ?= -max_slew 50 -max_skew 30
+ROUTE_TRIAL     ?= 0
+PYTHON_EXE      ?= python3
+ROUTE_ENV        = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(ROUTE_DIR) SDC_FILE=$(ROUTE_SDC)
+
+CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/cts.tcl \
+                $(ROUTE_AIM)
+ROUTE_INPUTS := $(ROUTE_DIR)/4_cts.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/route.tcl \
+                $(ROUTE_AIM) $(ROUTE_REPAIR)
+GDS_INPUTS   := $(ROUTE_DIR)/5_route.def scripts/merge_gds.py
+
+# Cell views of the merge: technology LEF first, SRAMs without a layout last
+GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: cts route gds route-picture clock-check
+
+# A stage runs again only when the content of one of its inputs or its
+# options change, so each stamp is rewritten only when they differ.
+$(ROUTE_DIR)/4_cts.inputs: $(CTS_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ md5sum $(CTS_INPUTS); echo "CTS_ARGS $(CTS_ARGS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ROUTE_DIR)/5_route.inputs: $(ROUTE_INPUTS) FORCE
+	@{ md5sum $(ROUTE_INPUTS); echo "ROUTE_TRIAL $(ROUTE_TRIAL)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ROUTE_DIR)/6_final.inputs: $(GDS_INPUTS) FORCE
+	@md5sum $(GDS_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ROUTE_DIR)/4_cts.odb: $(ROUTE_DIR)/4_cts.inputs
+	$(ROUTE_ENV) PLACED_DB=$(LAYOUT_DIR)/3_place.odb PRE_CTS_TCL=$(ROUTE_AIM) CTS_ARGS="$(CTS_ARGS)" \
+	  laypnr -exit flow/cts.tcl > $(ROUTE_DIR)/4_cts.log 2>&1 \
+	  || { tail -n 30 $(ROUTE_DIR)/4_cts.log; exit 1; }
+	grep -E '^(trunk|tree):|CTS-0901|RSZ-00(32|62|64|66)' $(ROUTE_DIR)/4_cts.log || true
+	cat $(ROUTE_DIR)/reports/4_cts_summary.txt
+
+# Global route must end without overflow (GRT-0116 stops the stage), unless
+# ROUTE_TRIAL=1 lets a trial run go on to see the later steps
+$(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/5_route.inputs
+	$(ROUTE_ENV) CTS_DB=$(ROUTE_DIR)/4_cts.odb PRE_ROUTE_TCL=$(ROUTE_AIM) POST_DETAIL_ROUTE_TCL=$(ROUTE_REPAIR) \
+	  ROUTE_TRIAL=$(ROUTE_TRIAL) \
+	  laypnr -exit flow/route.tcl > $(ROUTE_DIR)/5_route.log 2>&1 \
+	  || { tail -n 30 $(ROUTE_DIR)/5_route.log; exit 1; }
+	grep -E '^(global_route|global_repair|route):|GRT-(0018|9038)|DRT-0199|RSZ-00(32|62|64|66)' \
+	  $(ROUTE_DIR)/5_route.log | tail -n 30
+
+$(ROUTE_DIR)/6_final.gds: $(ROUTE_DIR)/6_final.inputs
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ROUTE_DIR)/5_route.def --top $(TOP) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef-only "^fakeram" $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	  --out $@
+
+cts: $(ROUTE_DIR)/4_cts.odb
+
+route: $(ROUTE_DIR)/5_route.odb
+
+gds: $(ROUTE_DIR)/6_final.gds
+
+# Routed layout picture, stored with a 32-colour palette
+$(ROUTE_DIR)/route.png: $(ROUTE_DIR)/5_route.odb flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ROUTE_DIR)/5_route.def PICTURE_FILE=$(ROUTE_DIR)/route_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(ROUTE_DIR)/picture.log; exit 1; }
+	magick $(ROUTE_DIR)/route_full.png -strip -colors 32 PNG8:$@
+	@ls -l $@
+
+route-picture: $(ROUTE_DIR)/route.png
+
+# Port-register skew and clock-pin slew on the tree and on the routed layout,
+# in both modes at SS, TT and FF; the three corners of a mode run side by side
+CLOCK_CORNERS := ss tt ff
+
+define clock_check
+	@rm -f $(2).*.log
+	@for mode in func shift; do \
+	  sdc=$(ROUTE_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	  for corner in $(CLOCK_CORNERS); do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(1) CHECK_SDC=$$sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      CHECK_SPEF=$(3) CHECK_REPORT=$(2).$$mode.$$corner.txt QT_QPA_PLATFORM=offscreen \
+	      openroad -no_init -threads 2 -exit scripts/check_clock_skew.tcl > $(2).$$mode.$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	@status=0; for mode in func shift; do for corner in $(CLOCK_CORNERS); do \
+	  if [ -s $(2).$$mode.$$corner.txt ]; then cat $(2).$$mode.$$corner.txt; else tail -n 5 $(2).$$mode.$$corner.log; fi; \
+	  grep -q '^clock skew check: pass' $(2).$$mode.$$corner.log || status=1; \
+	done; done; \
+	if [ $$status = 0 ]; then cat $(2).*.txt > $(2); else rm -f $(2); fi; exit $$status
+endef
+
+$(ROUTE_DIR)/4_cts_clocks.txt: $(ROUTE_DIR)/4_cts.odb scripts/check_clock_skew.tcl $(ROUTE_SDC) $(SHIFT_SDC)
+	$(call clock_check,$(ROUTE_DIR)/4_cts.def,$@,)
+
+$(ROUTE_DIR)/5_route_clocks.txt: $(ROUTE_DIR)/5_route.odb scripts/check_clock_skew.tcl $(ROUTE_SDC) $(SHIFT_SDC)
+	$(call clock_check,$(ROUTE_DIR)/5_route.def,$@,$(ROUTE_DIR)/5_route.spef)
+
+clock-check: $(ROUTE_DIR)/4_cts_clocks.txt $(if $(wildcard $(ROUTE_DIR)/5_route.odb),$(ROUTE_DIR)/5_route_clocks.txt)
