@@ -34,6 +34,7 @@ Records:
 * ``place_04_port_resets_and_notch.rst``: port reset copies, the raw-reset bound, and the receive strip clear of the early buffer.
 * ``place_05_adders_and_scan.rst``: the synthesis margin on the adder stages, scan stitching and buffers on long chain hops.
 * ``place_06_control_paths.rst``: the control paths shortened in the RTL; placement meets the clock.
+* ``verification.rst``: the sign-off function checks (bench, coverage, mutants) and their survivors.
 
 Cells are counted by the placement summary, except for ``place-06``, whose figure is
 that of the cell-count check (its summary counts 103,027). ``place.png`` shows
