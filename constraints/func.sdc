@@ -76,8 +76,10 @@ set_output_delay {*}$core -max 333 $test_out
 set_output_delay {*}$core -min 0 $test_out
 
 # Resets
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric 0 [get_ports fabric_rst_n]
+# They count from the clock source rather than the mean arrival. Their bound ignores clock latency,
+# and a mean-arrival reference would add the tree's latency back to the start after the tree is built.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 # core_rst_n is asserted asynchronously. While test_mode is 0 it clears only its two-stage synchronizer and
 # the four port copies beside the stream pins. Bound the wire to those and drop the removal check, which the
 # synchronizer makes harmless.
