@@ -7,6 +7,13 @@ synth = "build/synth/cassino_are.v"
 [timing]
 max_delay_ns = 0.667
 
+# Scan ports carry no functional data; in the functional mode they keep half a core_clk period outside
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
