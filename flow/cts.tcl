@@ -10,6 +10,10 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_points {{6.0 50.4} {48.0 66.0} {90.0 96.0} {129.0 130.0}}
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set sram_clock_buffer BUFx4f_ASAP7_75t_SL
+# Each SRAM clock is tapped after a leaf buffer and delayed by two buffers of
+# its own. Tapped a level higher, the SRAMs were clocked 30 ps ahead of their
+# input registers and hold repair put 12,900 cells on shared write paths.
+set sram_clock_stages 2
 set cluster_size 24
 set cluster_diameter 40
 set hold_margin 0
@@ -82,8 +86,8 @@ clock_tree_synthesis -buf_list $clock_buffers \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter {*}$tree_options
 
 # SRAM clocks on the register tree
-# Each SRAM gets a buffer of its own beside its pin, fed from the net above
-# the nearest ungated leaf, so it is clocked with the registers.
+# Each SRAM gets buffers of its own beside its pin, fed from the nearest
+# ungated leaf net.
 proc ungated {net stop} {
   while {[$net getName] ne $stop} {
     set driver [$net getFirstOutput]
@@ -134,12 +138,13 @@ foreach iterm $sram_clocks {
       set best_distance $distance
     }
   }
-  set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-  $iterm connect $parent
+  $iterm connect $best
   set location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
-  insert_buffer -load_pins [list [$inst getName]/clk] -buffer_cell $sram_clock_buffer -location $location \
-    -buffer_name clk_sram -net_name clk_sram
-  puts [format "tree: %s clock from %s, leaf %.1f um away" [$inst getName] [$parent getName] \
+  for {set stage 0} {$stage < $sram_clock_stages} {incr stage} {
+    insert_buffer -load_pins [list [$inst getName]/clk] -buffer_cell $sram_clock_buffer -location $location \
+      -buffer_name clk_sram -net_name clk_sram
+  }
+  puts [format "tree: %s clock from %s, leaf %.1f um away" [$inst getName] [$best getName] \
     [expr {double($best_distance) / $dbu}]]
 }
 detailed_placement
