@@ -215,10 +215,16 @@ Memory scheduling
 Each bank serves one access a cycle. During reduce-scatter three streams
 compete for the four banks:
 
-* the operand read (O) of a received beat at E2, which cannot wait because
+* the operand read (O) of a received beat at E4, which cannot wait because
   the received data is already in the pipeline
-* the result write (W) of a beat leaving the adders at E9
+* the result write (W) of a beat from the result register at E11 (E12 at 8
+  lanes)
 * the send read (S), from four per-bank send pointers
+
+The bank scheduler grants every access three edges ahead, so the O of the
+beat leaving E1 and the W of the beat leaving E8 (E9 at 8 lanes) are decided
+in the same cycle. The command is registered in the scheduler and again in
+the slices beside the macros, which for an O is at E2 and E3.
 
 The grant in each cycle and bank is, in order of priority: O, then W, then
 one entry of the write queue (the oldest whose bank is free), then S. A W
@@ -283,10 +289,11 @@ older for 1 <= d <= 32767 and newer otherwise.
      - dropped
      - ERRORS
 
-A beat is in flight when its address is at E2 to E9 or in the write queue.
-The check against the beats in flight matters because the scoreboard bit is
-only set ten cycles after a beat is accepted. A copied beat in all-gather uses
-the same pipeline slots and latency as a reduced one.
+A beat is in flight when its address is at E2 to E10 (E11 at 8 lanes) or in
+the write queue. The check against the beats in flight matters because the
+scoreboard bit is only set with the write, 11 cycles after a beat is accepted
+(12 at 8 lanes). A copied beat in all-gather uses the same pipeline slots and
+latency as a reduced one.
 
 The early buffer keeps any later round of the current collective, because a
 peer can be more than one round ahead. Ranks outside R's sub-cube progress
@@ -778,11 +785,12 @@ budget of a register-to-register stage at 0.667 ns is:
      - 490
 
 The SRAM views are typical only, so their arcs carry a 10% derate and every
-figure that rests on them is an estimate. The read stage from E3 to E4 keeps
+figure that rests on them is an estimate. The read stage from E4 to E5 keeps
 (609 - 1.1 x 218) / 1.05 = 351 ps after the 218 ps access, for the bank mux
-and the wire to the operand register. The stage from E2 to E3 keeps
+and the wire to the operand register. The stage from E3 to E4 keeps
 (667 - 20 - 8 - 1.1 x 50) / 1.05 - 90 = 466 ps after the 50 ps setup of the
-macro inputs, for the address and enable fan-out.
+macro inputs, for the address and enable fan-out from the slice's command
+registers to its four macros.
 
 Port budgets
 ------------
@@ -931,8 +939,12 @@ considered only above that. The distance from 82,000 is not the criterion. A
 4% growth of the 16-lane design (to about 94,600) would put it 12,600 from
 82,000 against 12,300 for the 8-lane design, and that rule would pick 8 lanes
 and miss the throughput floor (stream rate at least 98%). If LANES ever has
-to go to 8, the throughput goal becomes a listed miss. The first synthesis
-records the count and the decision (planned).
+to go to 8, the throughput goal becomes a listed miss.
+
+The first synthesized netlist had 87,072 cells (run ``place-01``, commit
+ad455ae), and the netlist of run ``place-12`` (commit 910fcd2) has 90,636
+cells and 31,072 registers, as the Layout runs record them. Both counts are
+well below 110,000, so LANES stays at 16.
 
 
 Bench figures
@@ -958,7 +970,25 @@ round in random order, no backpressure) prints three figures:
    * - ``allreduce_cycles``
      - cycles from the start to the last all-gather write
 
-None of them has been measured yet.
+The sign-off bench measured them as follows. Its seed is fixed. With the
+simulator's default seed the testbench reads a stream rate of 97.9%, below
+the floor, as the run record Function checks notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - commit
+   * - ``stream_rate_pct``
+     - 99.6
+     - 78002e8
+   * - ``rx_write_latency_cycles``
+     - 11 (12 at 8 lanes)
+     - 78002e8 (8 lanes: db3ac6c)
+   * - ``allreduce_cycles``
+     - 2,906
+     - 78002e8
 
 
 Protocol models
@@ -966,7 +996,11 @@ Protocol models
 
 The ordering rules above (the receive limit and its loop, the tag comparison,
 round order per peer, the write queue, the duplicate check and the release
-rule) are model-checked in Murphi before the sequencer RTL is written. A
-message model covers the ranks, the transport and the limit's delay, and a
-pipeline model follows one engine cycle by cycle with its tables. What they
-settle and what they leave out is recorded in Protocol models (planned).
+rule) were model-checked in Murphi before the sequencer RTL was written
+(commit b7c82a5). A message model covers the ranks, the transport and the
+limit's delay, and a pipeline model follows one engine cycle by cycle with
+its tables. The stated rules passed every run on the models' reduced sizes,
+and the three variants built to fail (release by scoreboard bits alone, a
+write queue stall at 8 and a limit that never falls) failed as expected.
+The runs, what they settle and what they leave out are given in the Protocol
+models document.
