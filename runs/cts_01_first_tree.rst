@@ -96,8 +96,27 @@ padding on each side of every cell cut the placement's overflow by a fifth
 (9,907 edges, 11,813 tracks) for 32 ps of setup (WNS -22.5 ps at placement).
 It was not adopted in this round.
 
-Not done: the clock check of port-register skew on these trees (it passed on
-a tree of an older placement, worst offset +23 ps against 33.4 ps), detailed
+Clock check on ``cts-02``
+-------------------------
+
+``make clock-check`` on the tree of ``cts-02`` passes in both modes at SS, TT
+and FF. The port registers of each interface stand within 15.0 ps of their
+clock's mean arrival (limit 33.4 ps, 5% of the period):
+
+=========  =========  =====================  =====================
+Interface  Registers  Offsets at SS (ps)     Offsets at FF (ps)
+=========  =========  =====================  =====================
+rx         565        -8.5 to +11.4          -11.9 to +15.0
+tx         565        -10.6 to +1.5          -7.3 to +1.9
+load       539        -9.2 to +3.6           -5.5 to +7.0
+store      529        -8.0 to +4.0           -7.4 to +6.6
+ahb        597        -1.6 to +1.0           -1.9 to +1.3
+=========  =========  =====================  =====================
+
+The worst clock-pin slew is 45.6 ps at TT (64.8 ps at SS), under the 60 ps
+that sign-off allows at TT. The constraints set no clock slew limit.
+
+Not done: detailed
 routing, GDS, and any sign-off run on them. A trial on an older placement went
 through detailed routing to a GDS with 36,771 router violations and routed
 WNS -2,938 ps; it is not a committed-flow result.
