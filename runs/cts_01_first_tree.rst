@@ -12,18 +12,18 @@ then builds the whole tree below the trunk's end, through the 95 clock gates,
 so gated and free branches are balanced together. Each SRAM clock is taken off
 the tree before it is built and hung on a register-tree net after it.
 
-=======================  ==============
+========================  ==============
 Figure (SS unless named)  cts-01
-=======================  ==============
-setup WNS                -194.9 ps
-setup TNS                -157.2 ns
-hold WNS (FF)            -52.2 ps
-hold TNS (FF)            -15.7 ns
-hold buffers             12,922
-setup skew, core_clk     140.0 ps
-setup skew, fabric_clk   29.7 ps
-raw reset recovery       +140.0 ps
-=======================  ==============
+========================  ==============
+setup WNS                 -194.9 ps
+setup TNS                 -157.2 ns
+hold WNS (FF)             -52.2 ps
+hold TNS (FF)             -15.7 ns
+hold buffers              12,922
+setup skew, core_clk      140.0 ps
+setup skew, fabric_clk    29.7 ps
+raw reset recovery        +140.0 ps
+========================  ==============
 
 The worst setup and hold ends are all SRAM inputs. An SRAM's clock arrives
 about 30 ps before the clocks of the flops that feed it, and the macro asks
