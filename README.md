@@ -10,6 +10,7 @@ Cassino-ARE is an FP32 halving-doubling allreduce engine for one 800G port of a 
 |---|---|---|---|
 | core_clk setup at SS, 5% OCV, ideal clocks | WNS >= 0 (placed: within 33 ps) | +9.5 ps, TNS 0 | place-12, 910fcd2 |
 | hold at placement | repaired at the clock tree | +2.6 ps | place-12, 910fcd2 |
+| port-register skew after the tree | within 5% of the period or 30 ps of the mean | 15.0 ps, both modes, SS, TT and FF | cts-02, ac951f0 |
 | synthesized cells | at most 110,000 for LANES = 16 | 90,636 (31,072 registers) | synthesis at 910fcd2 |
 | placed cells | about 82,000 | 108,390, with scan, port and repair buffers | place-12, 910fcd2 |
 | utilization over the L-shaped core | 62% at RTL freeze | 64.6% | place-12, 910fcd2 |
@@ -22,7 +23,12 @@ The figures of each layout run are in runs/README.rst, with a record of every ru
 
 ## Status
 
-The design is not signed off. The RTL passes the testbench under the sign-off command's bench check, and placement on the designed floorplan meets the clock at SS with ideal clocks. The clock tree, routing, GDS and a whole sign-off run are not done yet, so no figure above is a sign-off figure. The synthesis aims at less than the clock everywhere but the adder stages (see tools/README.rst), and placement repair closes the rest.
+The design is not signed off. The RTL passes the testbench under the sign-off command's bench and coverage checks, and placement on the designed floorplan meets the clock at SS with ideal clocks. The synthesis aims at less than the clock everywhere but the adder stages (see tools/README.rst), and placement repair closes the rest.
+
+Open:
+- The mutation check catches 24 of 30 mutants over all modules where 26 are needed; it stands in signoff/pending, and runs/verification.rst lists the survivors.
+- The clock tree is built (port registers within 15 ps of their mean, cts-02) but misses setup by 56 ps and hold at the SRAM inputs by 87 ps at FF (runs/cts_01_first_tree.rst). Global routing has no edge short of raw tracks on that tree, but no run has been routed in detail, so there is no routed GDS and no whole sign-off run yet. No figure above is a sign-off figure.
+- Scan chains are stitched and shift in simulation; equivalence of the netlist with the RTL has not been run.
 
 The design is one level with no partitions, so its flat timing is the level's own.
 
