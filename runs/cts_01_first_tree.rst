@@ -58,7 +58,9 @@ cells (count check)      124,078     115,729
 Every hold end that misses in ``cts-02`` is an SRAM input, fed by the bank
 address, enable and write registers in the slice channel a few microns away.
 Hold repair stopped where a fix would cost over 5% of the period in setup
-(RSZ-9480). Neither tap closes, so the macro's hold has to be met on the
+(RSZ-9480). A third trial with one buffer after the leaf in place of two (not in the
+table) was worse on both counts: setup -253.0 ps, hold -82.6 ps at FF, 8,710
+hold cells. Neither tap closes, so the macro's hold has to be met on the
 data side: a delay cell on each SRAM input pin alone, where no setup path
 shares the net, is the next step.
 
