@@ -31,7 +31,8 @@ Protocol models. An entry marked (planned) does not exist yet.
        are lost and the write count never reaches 512.
      - high
      - Queued writes go ahead of sends. No operand read is granted while the
-       queue holds 6 or more of its 8 entries, and E0 to E2 hold.
+       queue holds 6 or more of its 8 entries. The beat at E1 waits, and the
+       receive side backs up behind it.
      - ``test=bank_sorted`` and ``test=workload``, each checking every
        result, and the pipeline model (``pipeline_burst`` fills the queue
        from one bank, ``pipeline_burst8`` overflows it with the stall at 8)

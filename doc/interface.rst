@@ -636,9 +636,9 @@ Latency and counters
 The engine measures its receive latency. Each beat carries its age in
 cycles from its capture in the receive register (E0). When its row is written
 into the SRAM, LATENCY takes the larger of its value and the age, for every
-beat that was not held at E0 to E2, did not pass through the write queue, and
-was not replayed from the early buffer. The expected value is 11 at 16 lanes
-and 12 at 8 lanes, and the limit is 12. Reading LATENCY after a collective
+beat that waited neither in the receive port's skid queue nor at E1, did not
+pass through the write queue, and was not replayed from the early buffer. The
+expected value is 11 at 16 lanes and 12 at 8 lanes, and the limit is 12. Reading LATENCY after a collective
 therefore checks the pipeline depth without a probe inside the block.
 
 CYCLES counts core cycles from the cycle in which the start is taken to the

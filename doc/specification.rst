@@ -234,10 +234,18 @@ round barrier. S takes one free bank whose send pointer holds a released
 beat. Load writes and store reads are single streams in LOAD and STORE,
 and all-gather has no operand read (the received value is written as it is).
 
-While the write queue holds 6 or more entries, no O is granted. E0 to E2
-hold, ``rx_tready`` falls, and the queue drains by one entry a cycle while at
-most one enters. The two entries above the threshold take the results that
-still meet an operand read granted before the hold took effect.
+While the write queue holds 6 or more entries, no O is granted. A
+reduce-scatter beat at E1 then stays there, the beats behind it back up from
+the receive register into its two-entry skid queue, and ``rx_tready`` falls.
+A beat that is to be dropped or parked still leaves, because it needs no
+place at E1. From E2 on the pipeline keeps moving, and an empty slot
+enters E2 in each cycle of the hold. No write enters the queue then, and one
+queued write retires in each cycle in which its bank is free of the
+pipeline's W. The hold is registered from the count that the queue will have
+after the cycle's grants, and a W is queued in the same cycle as the O that
+takes its bank, so the queue never holds more than 6 entries and the two
+above the threshold are spare. An all-gather beat makes no O and is never
+held.
 
 A random arrival order should not stall the stream. The worst legal order is
 bank-sorted, in which a run of beats all map to one bank. Each beat then needs
@@ -301,9 +309,9 @@ without R. When the buffer holds a beat whose code equals the receive code,
 that beat is read (one cycle) and injected at E1 ahead of the receive port,
 which holds for that cycle. Replayed beats are classified like received ones.
 
-``rx_tready`` is low in idle, load and store, during a core reset, while E0 to
-E2 hold, during a replay cycle, and while a later-round beat waits at E1 for a
-free early-buffer entry.
+``rx_tready`` is low in idle, load and store, during a core reset, while a
+beat is held at E1 for the write queue, during a replay cycle, and while a
+later-round beat waits at E1 for a free early-buffer entry.
 
 
 Receive limit
@@ -534,7 +542,8 @@ Pipeline and latency
    * - edge
      - stage
    * - E0
-     - receive register at the notch edge, behind the skid register
+     - receive register at the notch edge, with a two-entry skid queue
+       behind it
    * - E1
      - decode, remap, bank, round, tag and duplicate checks, with the replay
        mux in front
