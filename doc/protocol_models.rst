@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-We check the round protocol with two Murphi models before the sequencer RTL is written. The
+We checked the round protocol with two Murphi models before the sequencer RTL was written. The
 message model (``model/murphi/messages.m``) plays four ranks that exchange beats through the
 transport, with the receive limit and its delays. The pipeline model (``model/murphi/pipeline.m``)
 follows one rank cycle by cycle through the receive pipeline, the bank scheduler, the write queue,
@@ -35,9 +35,8 @@ pipeline_burst     P = 2, N = 32, rank 1, one bank, ascending   6,647,499   89 s
 pipeline_burst8    as pipeline_burst, queue stall at 8          3,989       0 s     write queue overflow (expected)
 =================  ===========================================  ==========  ======  ==========================================
 
-The rules as written in the design decisions passed every check. Both deliberately weakened
-rules failed, and so did the limit without its threshold. No rule of the decisions had to be
-changed.
+The rules as the specification states them passed every check. Both deliberately weakened rules
+failed, and so did the limit without its threshold. No rule had to be changed.
 
 Message model
 -------------
@@ -91,11 +90,11 @@ limit is the one waiting at the port, so the model's margin is one beat. We use 
 2 entries with the limit falling at 1 or fewer free, which is the design's 64 and 6 scaled to the
 model's loop.
 
-In the RTL the same count is longer. After the park that leaves 6 free, later beats can still sit
-in the E0 skid register (two beats), at E1, and at the port, and the transport can present the
-beats it chose before it sampled the lowered limit. The threshold of 6 holds only while these add
-up to 6 or fewer, so the RTL must keep the delay from the park to ``rx_limit_round`` at one
-register and the integration notes must keep the transport's choice delay at one cycle.
+In the RTL the same count is longer. After the park that leaves 6 free, later beats can still sit in
+the receive register and its skid queue, at E1, and at the port, and the transport can present the
+beats it chose before it sampled the lowered limit. The threshold of 6 holds only while these add up
+to 6 or fewer, so the RTL must keep the delay from the park to ``rx_limit_round`` at one register
+and the integration notes must keep the transport's choice delay at one cycle.
 
 Pipeline model
 --------------
@@ -103,23 +102,42 @@ Pipeline model
 The model follows rank 2 of P = 8 with N = 8, so the rounds have 4, 2 and 1 beats. It keeps the
 pipeline's registers and the buffer's banks, with these scaled sizes:
 
-================  ======================  ======================================
-item              design                  model
-================  ======================  ======================================
-banks             4, XOR fold of a[9:0]   2, parity of the address (1 in burst)
-E2 to E9          8 stages                3 stages
-write queue       8 entries, stall at 6   8 entries, stall at 6
-early buffer      64, limit at 6 free     3, limit at 2 free
-send FIFO         8                       2
-================  ======================  ======================================
+=====================  ===================================  =====================================
+item                   design                               model
+=====================  ===================================  =====================================
+banks                  4, XOR fold of a[9:0]                2, parity of the address (1 in burst)
+beats in flight        E2 to E10, 9 stages (10 at 8 lanes)  3 stages
+operand read to write  E4 to E11, 7 cycles (8 at 8 lanes)   2 cycles
+write queue            8 entries, stall at 6                8 entries, stall at 6
+early buffer           64, limit at 6 free                  3, limit at 2 free
+send FIFO              8                                    2
+=====================  ===================================  =====================================
 
-Each cycle the bank of the operand read at E2 is taken first. The result at E9 writes if its bank is
-free and otherwise enters the write queue. The oldest queued write whose bank is still free
-retires next, and the send read takes the lowest remaining bank whose pointer holds a released
-beat. A write sets its scoreboard bit and counts toward the round when it retires, and the round
-advances in the cycle the count reaches the half size. E1 classifies against the code at the start
-of the cycle and checks the address against E2 to E9, the write queue and the scoreboard. The early
-buffer is read one cycle ahead of E1 and holds the port meanwhile.
+In the design the bank scheduler decides every access three edges ahead. The operand read of the
+beat leaving E1, the result write of the beat leaving E8 (E9 at 8 lanes), one queued write and the
+send read are decided together, and the operand read is made at E4 and the result write at E11 (E12
+at 8 lanes). The model has no such lead. A beat leaves E1 into the first of its three stages, makes
+its operand read there in the next cycle, and writes from the last stage. Each cycle the bank of the
+operand read is taken first. The result in the last stage writes if its bank is free and otherwise
+enters the write queue. The oldest queued write whose bank is still free retires next, and the send
+read takes the lowest remaining bank whose pointer holds a released beat. A write sets its
+scoreboard bit and counts toward the round when it retires, and the round advances in the cycle the
+count reaches the half size. E1 classifies against the code at the start of the cycle and checks the
+address against the three stages, the write queue and the scoreboard, as the design checks it
+against E2 to E10 (E11 at 8 lanes), the write queue and the scoreboard. The early buffer is read one
+cycle ahead of E1 and holds the port meanwhile.
+
+The models were written before the bank command stage was added, and the pipeline model still
+encodes the shorter pipeline. Its stages are labelled E2 (operand read) to E9 (result) in the
+source, and their depth of 3 is scaled from the 8 stages of that pipeline, in which the operand read
+was made at E2, the result written at E9 and the scoreboard bit set 10 cycles after acceptance. In
+the current pipeline a beat is in flight from E2 to E10 and its bit is set 11 cycles after
+acceptance (12 at 8 lanes). The models have not been changed or run again for it. We expect their
+results to carry over, for three reasons. The operand read and the result write of a beat are still
+7 cycles apart at 16 lanes (E2 to E9 then, E4 to E11 now), so the same bank collisions occur. The
+duplicate check still covers a beat from the time it leaves E1 to its write, which is what the
+model's stages stand for at any depth. The queue margin of the RTL is tighter than the model's, as
+described below.
 
 The peers are the environment. Each peer sends its rounds in order, any index order within a round
 (ascending in the burst runs), within the registered limit, with gaps of any length, and may inject
@@ -142,20 +160,26 @@ design review does.
 Write queue margin
 ~~~~~~~~~~~~~~~~~~
 
-The operand grant is registered (E1 to E2) from the queue count at the start of the cycle. A grant
-made at count 5 is followed by a push in the same cycle and by one more when the granted read meets
+In the model a beat may leave E1 while the queue count at the start of the cycle is below the stall,
+and it makes its operand read in the next cycle. A beat let through at count 5 is followed by a push
+in the same cycle, from the read of the beat ahead of it, and by one more when its own read meets
 the next result on its bank, so the queue peaks at 7 with the stall at 6. With the stall at 8 the
 same sequence pushes a ninth entry, which ``pipeline_burst8`` shows. A stall at 7 would still fit,
-so 6 leaves one spare entry.
+so 6 leaves one spare entry in the model.
+
+The RTL is one entry tighter. Its hold is also set from the count at the start of the cycle, but
+the operand read of the beat leaving E1 and the result write that it displaces into the queue are
+decided in the same cycle, so no push follows once the hold is set. The RTL's queue peaks at 6 with
+two spare entries, and the model's margin covers it.
 
 Send release
 ~~~~~~~~~~~~
 
-``WEAK_RELEASE`` replaces the rule of the design decisions (Round barrier and send release) by the
-first wording of the architecture (Memory scheduling), in which a beat of a later send round is
-released as soon as its scoreboard bit is set. ``pipeline_weak`` fails
-with that rule and ``pipeline`` passes with the stated one (send code at or behind the receive code
-released in full, one ahead by the bits of the receive region, further ahead not released).
+``WEAK_RELEASE`` replaces the release rule of the specification (Round barrier and send release) by
+the plan's first wording, in which a beat of a later send round is released as soon as its
+scoreboard bit is set. ``pipeline_weak`` fails with that rule and ``pipeline`` passes with the
+stated one (send code at or behind the receive code released in full, one ahead by the bits of the
+receive region, further ahead not released).
 
 Counterexamples
 ---------------
@@ -184,9 +208,9 @@ Write queue at threshold 8 (``pipeline_burst8``)
   One bank, one peer streaming reduce-scatter beats of that bank back to back, ``tx_tready`` high.
   From the third beat on, every result meets the operand read of a later beat on the same bank, so
   one entry is pushed each cycle and none can retire. The count reaches 8 while a granted read is
-  already at E2, and the result it meets is the ninth push. At P = 8, N = 1,024 the design review's
-  bank-sorted round 0 (all bank-0 beats first, no gaps) is the same case, and the testbench check
-  is that the queue count never exceeds 7 and no result is lost.
+  already in the first stage, and the result it meets is the ninth push. At P = 8, N = 1,024 the
+  design review's bank-sorted round 0 (all bank-0 beats first, no gaps) is the same case. The RTL's
+  queue stops at 6 there, and ``test=bank_sorted`` checks that no result is lost.
 
 Limit without a threshold (``messages_late``)
   P = 4, N = 4, one collective, an early buffer of one entry and a limit that stays at the last code.
@@ -225,11 +249,13 @@ What the models leave out
 Decisions taken for the models
 ------------------------------
 
-The design decisions do not state these points. The RTL should follow them or the models must
-change with it.
+The specification does not state these points. Where the RTL does otherwise, it is said here.
 
-* The operand grant is made at E1 from the queue count at the start of the cycle, and the send read
-  takes the lowest free bank whose pointer holds a released beat.
+* The operand grant is made at E1 from the queue count at the start of the cycle. The RTL does the
+  same, but decides the read and the write it displaces in one cycle (see Write queue margin).
+* The send read takes the lowest free bank whose pointer holds a released beat. The RTL takes the
+  free bank whose pointer is furthest behind, the lowest on a tie, so the four pointers drain
+  evenly.
 * A per-bank send pointer stops at its first unsent beat, released or not, and the other banks'
   pointers go on.
 * All-gather beats are not held by the queue stall, because they make no operand read and their

@@ -1011,5 +1011,6 @@ limit's delay, and a pipeline model follows one engine cycle by cycle with
 its tables. The stated rules passed every run on the models' reduced sizes,
 and the three variants built to fail (release by scoreboard bits alone, a
 write queue stall at 8 and a limit that never falls) failed as expected.
-The runs, what they settle and what they leave out are given in the Protocol
-models document.
+The pipeline model predates the bank command stage. The runs, what they
+settle and leave out, and why their results are expected to hold for the
+current pipeline are given in the Protocol models document.
