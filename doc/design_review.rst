@@ -83,8 +83,8 @@ Protocol models. An entry marked (planned) does not exist yet.
        last reduce-scatter and first all-gather round)
    * - R6
      - P = 8, round 2. Index 5 arrives twice, two cycles apart. Both copies
-       see its scoreboard bit clear, since the first write lands ten cycles
-       later, and both are reduced. The count reaches 128 with index 77
+       see its scoreboard bit clear, since the first write lands 11 cycles
+       later (12 at 8 lanes), and both are reduced. The count reaches 128 with index 77
        never received, and all-gather sends an unreduced beat.
      - medium
      - At E1 the beat is compared with the addresses in flight and in the
