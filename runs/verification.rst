@@ -48,10 +48,16 @@ Mutant   Place                                               Why no run catches 
 Weaknesses
 ----------
 
-* The testbench's own workload figure with the simulator's default seed is a
-  stream rate of 97.9%, under the 98% floor. The sign-off bench, whose seed is
-  fixed, reads 99.6%. The difference comes from the send timing of the RTL and
-  was not studied further.
+* The stream rate depends on the beat order that the simulator's seed draws in
+  the testbench. The workload reads 97.9% with the default seed, under the 98%
+  floor, and 99.6% with seed 1, which the sign-off bench sets. Over seeds 1 to
+  100 it ranged from 97.7% (seed 98, the only one under the floor) to 100.0%,
+  with a mean of 99.4%. The receive side took its 512 round-0 beats in 512
+  cycles in all but one run, so the figure is the send side's. Send reads have
+  the lowest bank priority, so one bank falls behind the others, and at the end
+  of round 0 every receive access to that bank costs a send cycle (11 cycles
+  with the default seed and 2 with seed 1, counted with a probe that was not
+  kept, at 08e2a2e).
 * The uncovered lines are the early buffer running completely full, counter
   saturation, and a duplicate that meets its own queued write in the cycle that
   write retires.
