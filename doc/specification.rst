@@ -801,6 +801,13 @@ and the wire to the operand register. The stage from E3 to E4 keeps
 macro inputs, for the address and enable fan-out from the slice's command
 registers to its four macros.
 
+The write data reaches each macro from a register through one 2:1 mux,
+either the result register or the queue head register. The queue head is
+picked a cycle early, from the scheduler's command before the slice
+registers it, and an entry that loads at the same edge is read as the result
+it takes. With a queue read mux in front of the macros, the delay cells that
+their 50 ps of hold needs at FF left those paths short of setup at SS.
+
 Port budgets
 ------------
 

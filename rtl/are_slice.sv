@@ -36,7 +36,6 @@ module are_slice
   logic [BANKS-1:0]            bank_we_q;
   logic [BANKS-1:0][ROW_W-1:0] bank_addr_q;
   logic [BANKS-1:0]            write_queued_q;
-  logic [WQ_DEPTH-1:0]         queue_read_q;
   logic [WQ_DEPTH-1:0]         queue_load_q;
   logic [BANKS-1:0]            operand_bank_q;
   logic [BANKS-1:0]            return_bank_q;
@@ -47,7 +46,6 @@ module are_slice
       bank_we_q <= '0;
       bank_addr_q <= '0;
       write_queued_q <= '0;
-      queue_read_q <= '0;
       queue_load_q <= '0;
       operand_bank_q <= '0;
       return_bank_q <= '0;
@@ -56,7 +54,6 @@ module are_slice
       bank_we_q <= command.we;
       bank_addr_q <= command.row;
       write_queued_q <= command.write_queued;
-      queue_read_q <= command.queue_read;
       queue_load_q <= command.queue_load;
       operand_bank_q <= command.operand_bank;
       return_bank_q <= command.return_bank;
@@ -182,13 +179,16 @@ module are_slice
   end
 
   // Bank macros
+  // Every write data input comes from a register through one 2:1 mux: the
+  // macros need 50 ps of hold, and a queue read mux in front of them left no
+  // setup slack for the delay cells.
   logic [BANKS-1:0][SLICE_W-1:0] bank_rdata;
   logic [BANKS-1:0][SLICE_W-1:0] bank_wdata;
-  logic [SLICE_W-1:0]            queue_head;
+  logic [SLICE_W-1:0]            queue_head_q;
   logic [SLICE_W-1:0]            result_q;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_wdata
-    assign bank_wdata[b] = write_queued_q[b] ? queue_head : result_q;
+    assign bank_wdata[b] = write_queued_q[b] ? queue_head_q : result_q;
   end
 
   are_sram_256x128 u_bank_0 (
@@ -341,7 +341,7 @@ module are_slice
   end
 
   // Write queue data, one gated group per entry
-  logic [WQ_DEPTH-1:0][SLICE_W-1:0] queue_masked;
+  logic [WQ_DEPTH-1:0][SLICE_W-1:0] queue_data;
 
   for (genvar e = 0; e < WQ_DEPTH; e++) begin : g_queue
     logic               entry_clk;
@@ -358,14 +358,26 @@ module are_slice
       wq_data_q <= result_q;
     end
 
-    assign queue_masked[e] = wq_data_q & {SLICE_W{queue_read_q[e]}};
+    assign queue_data[e] = wq_data_q;
   end
 
+  // Queue head for the next cycle's write, read from the command before it is
+  // registered. An entry that loads at the same edge is read as result_q, the
+  // value it takes.
+  logic               head_clk;
+  logic [SLICE_W-1:0] queue_next;
+
+  are_clock_gate u_cg_head (.clk(clk), .enable(|command.queue_read), .test_enable(scan_en), .gated_clk(head_clk));
+
   always_comb begin
-    queue_head = '0;
+    queue_next = '0;
     for (int e = 0; e < WQ_DEPTH; e++) begin
-      queue_head = queue_head | queue_masked[e];
+      queue_next = queue_next | ((queue_load_q[e] ? result_q : queue_data[e]) & {SLICE_W{command.queue_read[e]}});
     end
+  end
+
+  always_ff @(posedge head_clk) begin
+    queue_head_q <= queue_next;
   end
 
   // Return register toward the send FIFO and the store FIFO
