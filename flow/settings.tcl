@@ -1,7 +1,10 @@
 # Cassino-ARE layout settings, in microns unless named otherwise
 
 # Outline
-set die_side 288.0
+# Sized at RTL freeze for 62% over the L-shaped core: the floorplan's 17,405 um2 of
+# cells with scan flops, 294 um2 of taps and 25,584 um2 of SRAMs fill 62.0% of the
+# 69,839 um2 core that a side of 290 um gives.
+set die_side 290.0
 set notch_width_share 0.35
 set notch_height_share 0.40
 set core_margin 2.16
@@ -18,9 +21,10 @@ set west_slices {0 1}
 set west_slice_bottom 114.48
 
 # Early buffer, stacked beside the receive strip
-# The receive port registers fill a strip about 21.5 um deep along their pins, so the
-# macros stand 24 um off the notch edge to keep that strip clear of them.
-set early_buffer_strip 24.0
+# The receive port registers fill a strip about 21.5 um deep along their pins. At 24 um
+# off the notch edge the macros left the strip's wires no room, and global routing
+# overflowed there by 367 tracks; at 32 um it overflows by 4.
+set early_buffer_strip 32.0
 
 # Pins
 set pin_pitch 0.192
