@@ -9,11 +9,6 @@ set timing_corners {ss ff}
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set trunk_points {{6.0 50.4} {48.0 66.0} {90.0 96.0} {129.0 130.0}}
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set sram_clock_buffer BUFx4f_ASAP7_75t_SL
-# Each SRAM clock is tapped after a leaf buffer and delayed by two buffers of
-# its own. Tapped a level higher, the SRAMs were clocked 30 ps ahead of their
-# input registers and hold repair put 12,900 cells on shared write paths.
-set sram_clock_stages 2
 set cluster_size 24
 set cluster_diameter 40
 set hold_margin 0
@@ -34,18 +29,6 @@ if {[info exists ::env(PRE_CTS_TCL)] && $::env(PRE_CTS_TCL) ne ""} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# SRAM clock pins off the clock
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well before the registers. They hang on the register tree afterwards.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set iterm [$inst findITerm clk]
-    lappend sram_clocks $iterm
-    $iterm disconnect
-  }
-}
 
 # core_clk trunk from the west pin to the middle of the L
 # Each new buffer goes right behind the pin, so the points are taken from the
@@ -85,68 +68,9 @@ if {[info exists ::env(CTS_ARGS)]} {
 clock_tree_synthesis -buf_list $clock_buffers \
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter {*}$tree_options
 
-# SRAM clocks on the register tree
-# Each SRAM gets buffers of its own beside its pin, fed from the nearest
-# ungated leaf net.
-proc ungated {net stop} {
-  while {[$net getName] ne $stop} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set master [[$driver getInst] getMaster]
-    if {![regexp {^(BUF|INV)} [$master getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 1
-}
-
-set leaf_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clkbuf* [$net getName]] && ![string match clknet* [$net getName]]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-      incr sinks
-    }
-  }
-  if {$sinks > 0 && [ungated $net $trunk_end]} {
-    lappend leaf_nets $net
-  }
-}
-puts "tree: [llength $leaf_nets] ungated leaf nets"
-
-foreach iterm $sram_clocks {
-  set inst [$iterm getInst]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best {}
-  set best_distance {}
-  foreach net $leaf_nets {
-    set driver [[$net getFirstOutput] getInst]
-    lassign [[$driver findITerm Y] getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_distance eq {} || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  set location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
-  for {set stage 0} {$stage < $sram_clock_stages} {incr stage} {
-    insert_buffer -load_pins [list [$inst getName]/clk] -buffer_cell $sram_clock_buffer -location $location \
-      -buffer_name clk_sram -net_name clk_sram
-  }
-  puts [format "tree: %s clock from %s, leaf %.1f um away" [$inst getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
-}
+# The SRAM clock pins are sinks of the register tree, balanced with the
+# registers. Taken off the tree and hung on a leaf afterwards, they were
+# clocked 76 ps after the registers that write them, and missed hold by 87 ps.
 detailed_placement
 
 # Timing with the tree: port budgets move to the mean clock arrival
@@ -157,13 +81,12 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Setup at SS, then hold at both corners, SRAM inputs included
-# The SRAM inputs need 50 ps of hold at every corner. With buffers alone, hold
-# repair put in 13,500 cells and still left 1,600 SRAM inputs short, so the
-# delay cells, barred with the other small cells, are freed for it alone.
-repair_timing -setup -setup_margin $setup_margin
+# Setup and hold together, at SS and at both corners
+# The SRAM inputs need 50 ps of hold at every corner, so the delay cells, barred
+# with the other small cells, are freed for the repair. Repaired one after the
+# other, the hold cells took back the setup repair's gains on shared paths.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
