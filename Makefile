@@ -6,7 +6,8 @@ LANES    ?= 16
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all help model bench coverage mutants synth floorplan place early checks test signoff clean
+.PHONY: all help model bench coverage mutants synth floorplan place early checks test signoff clean \
+        route-checks route-gate-fault bumps
 
 all: place
 
@@ -25,6 +26,9 @@ help:
 	@echo "make route      global and detailed routing, fill and extraction"
 	@echo "make gds        GDS merge of the routed layout"
 	@echo "make clock-check  port-register skew and clock-pin slew on the tree"
+	@echo "make eq         equivalence of the routed (else placed) netlist with the RTL"
+	@echo "make xreset     four-state check that no control output is unknown after reset"
+	@echo "make signoff    routed layout, the whole sign-off run and the project checks (outside CI)"
 	@echo "make test       everything that CI runs"
 
 # Tool commands and stage rules
@@ -32,6 +36,8 @@ help:
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/scan.mk
+-include tools/eq.mk
+-include tools/xreset.mk
 -include tools/route.mk
 -include tools/unit.mk
 -include tools/cdc.mk
@@ -51,8 +57,46 @@ coverage:
 mutants:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff/mutants
 
+# Project checks on the routed layout: outline, utilization, pins and scan
+# in the DEF, placed cell count, slice sites, SLVT share, and the CI gate on
+# router markers and slack
+ROUTED_DEF := $(BUILD)/route/5_route.def
+ROUTED_NETLIST := $(BUILD)/route/5_route.v
+
+route-checks: $(BUILD)/route/5_route.odb
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
+	  --def $(ROUTED_DEF) --pin-order $(LAYOUT_DIR)/pin_order.txt
+	python3 scripts/count_cells.py --platform $(PLATFORM_DIR) --def $(ROUTED_DEF) \
+	  --limits signoff/$(TOP).limits.toml
+	python3 scripts/check_slice.py --sites $(LAYOUT_DIR)/slice_sites.txt --def $(ROUTED_DEF)
+	python3 scripts/check_vt.py --top $(TOP) $(ROUTED_NETLIST)
+	python3 scripts/check_route.py --markers $(BUILD)/route/reports/5_route_check.rpt \
+	  --summary $(BUILD)/route/reports/5_route_summary.txt --pending signoff/pending --top $(TOP)
+
+# The gate must fail on router markers and a setup miss that the pending list leaves out
+route-gate-fault:
+	@mkdir -p $(BUILD)/route-fault
+	@printf 'violation type: Short\n\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M2\n' > $(BUILD)/route-fault/markers.rpt
+	@printf 'setup -10.0\nhold 1.0\n' > $(BUILD)/route-fault/summary.txt
+	@printf '' > $(BUILD)/route-fault/pending
+	! python3 scripts/check_route.py --markers $(BUILD)/route-fault/markers.rpt \
+	  --summary $(BUILD)/route-fault/summary.txt --pending $(BUILD)/route-fault/pending --top $(TOP)
+
+# Supply feed points for sign-off, from the grid's M9 straps
+bumps: $(LAYOUT_DIR)/2_floorplan.odb
+	python3 scripts/bump_sources.py --def $(LAYOUT_DIR)/2_floorplan.def --settings flow/settings.tcl \
+	  --out signoff/$(TOP).bumps.toml
+	git diff --exit-code signoff/$(TOP).bumps.toml
+
+# Sign-off of the routed layout, outside CI: the flow from a clean build to
+# GDS, the sign-off command in full, and the project's own checks
+signoff: gds bumps route-checks clock-check route-gate-fault
+	$(MAKE) scan SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_DEPENDS=$(BUILD)/route/5_route.odb
+	$(MAKE) eq eq-fault xreset xreset-fault EQ_NETLIST=$(ROUTED_NETLIST) XRESET_NETLIST=$(ROUTED_NETLIST)
+	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --out $(BUILD)/signoff/$(TOP)
+
 # Everything that CI runs, in order of cost
-test: bench coverage mutants unit cdc-unit synth place early checks scan
+test: bench coverage mutants unit cdc-unit synth place early checks scan eq eq-fault xreset xreset-fault
 
 clean:
 	rm -rf $(BUILD)/*

@@ -6,7 +6,10 @@ source $flow_dir/settings.tcl
 
 # Routing settings (kept here until they move to the settings file)
 set timing_corners {ss ff}
-set route_adjustment 0.25
+# The macros block M1 to M4, so over them only M6 runs east-west. At 25% held back
+# on every layer the router overflowed there by 13,198 tracks while the layers were
+# 31 to 51% used; at 10% the overflow fell to about 100 tracks.
+set route_adjustment 0.10
 set route_time_limit 3600
 set route_seed 1
 set hold_margin 0
@@ -104,4 +107,10 @@ foreach corner $timing_corners {
     > $report_dir/5_route_hold_$corner.txt
 }
 report_clock_skew -digits 1 > $report_dir/5_route_skew.txt
+set summary [open $report_dir/5_route_summary.txt w]
+foreach {kind delay} {setup max hold min} {
+  with_output_to_variable text [list report_worst_slack -$delay -digits 1]
+  puts $summary "$kind [lindex [string trim $text] end]"
+}
+close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_route_electrical.txt
