@@ -61,6 +61,9 @@ $(ROUTE_DIR)/6_final.gds: $(ROUTE_DIR)/6_final.inputs
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef-only "^fakeram" $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 	  --out $@
 
+# The routed DEF and netlist are written by the route stage
+$(ROUTE_DIR)/5_route.def $(ROUTE_DIR)/5_route.v $(ROUTE_DIR)/reports/5_route_check.rpt: $(ROUTE_DIR)/5_route.odb ;
+
 cts: $(ROUTE_DIR)/4_cts.odb
 
 route: $(ROUTE_DIR)/5_route.odb
