@@ -1,8 +1,10 @@
-include = "signoff/cassino_are.limits.toml"
+include = ["signoff/cassino_are.limits.toml", "signoff/cassino_are.bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/cassino_are.v"
+def = "build/route/5_route.def"
+gds = "build/route/6_final.gds"
 
 [timing]
 max_delay_ns = 0.667
