@@ -17,7 +17,7 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 source $flow_dir/corners.tcl
-set_thread_count $layout_threads
+set_thread_count $route_threads
 read_db $::env(CTS_DB)
 
 set ::clock_tree_built 1

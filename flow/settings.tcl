@@ -11,6 +11,7 @@ set core_margin 2.16
 
 # Runs
 set layout_threads 6
+set route_threads 10
 set place_seed 1
 
 # Slice blocks
