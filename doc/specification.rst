@@ -870,7 +870,10 @@ the macros alone.
 
 Sign-off feeds the grid at bump footprints on the M9 straps. We assume a bump
 pitch of 40 um per rail unless the endpoint top owner gives another, which is
-one feed per rail for every 1,600 um2, about 45 per rail over the L. Scaling
+one feed per rail for every 1,600 um2, about 45 per rail over the L. The VSS
+bumps sit half a pitch off the VDD bumps in both directions, and each bump's
+footprint is taken as 16 um square, so a bump feeds the three M9 straps of its
+rail that cross it. Scaling
 the reference point of the design review (2.7% at 1.6 W/mm2 with feeds 50 um
 apart) by power density and by the square of the feed pitch gives about
 2.7% x (2.1 / 1.6) x (40 / 50)^2 = 2.3% in the arms, with 0.7% left for the
