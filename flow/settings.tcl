@@ -1,8 +1,8 @@
 # Cassino-ARE layout settings, in microns unless named otherwise
 
 # Outline
-# Sized at RTL freeze for 62% over the L-shaped core: the floorplan's 17,405 um2 of
-# cells with scan flops, 294 um2 of taps and 25,584 um2 of SRAMs fill 62.0% of the
+# Sized at RTL freeze for 62% over the L-shaped core: the floorplan's 17,561 um2 of
+# cells with scan flops, 300 um2 of taps and 25,584 um2 of SRAMs fill 62.2% of the
 # 69,839 um2 core that a side of 290 um gives.
 set die_side 290.0
 set notch_width_share 0.35
