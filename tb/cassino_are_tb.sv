@@ -406,6 +406,190 @@ module cassino_are_tb;
   logic [15:0] limit_tag_seen = '0;
   logic [3:0] limit_round_seen = '0;
 
+  // Write queue model of a paced round 0. A beat accepted at edge t makes its operand read at
+  // t + 4 and its result write at t + 11. A write that meets an operand read of its bank is
+  // queued, and each edge the oldest queued write whose bank is free retires. The round-0 peer
+  // sends its beats by bank in an order from tests/cases/paced_orders.hex, which keeps the model
+  // below the stall threshold, so rx_tready must stay high for the whole round.
+  localparam int OPERAND_EDGE = 4;
+  localparam int WRITE_EDGE = 11;
+  localparam int QUEUE_STALL = 6;
+  localparam int PLAN_SPAN = 16;
+  localparam int ORDERS = 8;
+  localparam int ORDER_SPAN = 1024;
+  localparam logic [3:0] ORDER_IDLE = 4'h4;
+  localparam logic [3:0] ORDER_END = 4'hF;
+
+  // A deviation is the queue after an edge that retired another free bank's write in place of
+  // the oldest. The orders take many deviations to the threshold, where an engine that had
+  // retired that other write would drop rx_tready.
+  localparam int DEVIATIONS = 8;
+
+  typedef int bank_queue_t[$];
+
+  logic [3:0] pace_order [ORDERS * ORDER_SPAN];
+  int pace_coll = -1;
+  int pace_position = 0;
+  int plan_operand [PLAN_SPAN];
+  int plan_write [PLAN_SPAN];
+  bank_queue_t model_queue;
+  bank_queue_t deviation [DEVIATIONS];
+  bit deviation_live [DEVIATIONS];
+  int deviation_next = 0;
+  int pace_total = 0;
+  int pace_beats = 0;
+  longint pace_first = -1;
+  longint pace_last = -1;
+  int pace_full = 0;
+  int pace_contested = 0;
+  int pace_exposed = 0;
+
+  // One access edge of a queue. retire_bank names the bank whose write retires, -1 the oldest free.
+  function automatic bank_queue_t queue_edge(input bank_queue_t queue, input int operand, input int write,
+                                             input int retire_bank);
+    int pick;
+    if (write >= 0 && write == operand) begin
+      queue.push_back(write);
+    end
+    pick = -1;
+    for (int i = 0; i < queue.size() && pick < 0; i++) begin
+      if (queue[i] != operand && queue[i] != write && (retire_bank < 0 || queue[i] == retire_bank)) begin
+        pick = i;
+      end
+    end
+    if (pick >= 0) begin
+      queue.delete(pick);
+    end
+    return queue;
+  endfunction
+
+  function automatic bit same_queue(input bank_queue_t first, input bank_queue_t second);
+    if (first.size() != second.size()) begin
+      return 0;
+    end
+    foreach (first[i]) begin
+      if (first[i] != second[i]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void pace_reset(input int order, input int total);
+    model_queue.delete();
+    foreach (plan_operand[i]) plan_operand[i] = -1;
+    foreach (plan_write[i]) plan_write[i] = -1;
+    foreach (deviation_live[i]) deviation_live[i] = 0;
+    pace_position = order * ORDER_SPAN;
+    pace_total = total;
+    pace_beats = 0;
+    pace_first = -1;
+    pace_last = -1;
+    pace_full = 0;
+    pace_contested = 0;
+    pace_exposed = 0;
+  endfunction
+
+  // Model edge, with a deviation for every other bank whose write could have retired
+  task automatic model_edge(input longint now);
+    int operand;
+    int write;
+    bank_queue_t arrived;
+    bank_queue_t earlier;
+    int oldest;
+    bit [3:0] others;
+    operand = plan_operand[now % PLAN_SPAN];
+    write = plan_write[now % PLAN_SPAN];
+    plan_operand[now % PLAN_SPAN] = -1;
+    plan_write[now % PLAN_SPAN] = -1;
+    for (int d = 0; d < DEVIATIONS; d++) begin
+      if (deviation_live[d]) begin
+        deviation[d] = queue_edge(deviation[d], operand, write, -1);
+      end
+    end
+
+    earlier = model_queue;
+    arrived = model_queue;
+    if (write >= 0 && write == operand) begin
+      arrived.push_back(write);
+    end
+    oldest = -1;
+    others = '0;
+    foreach (arrived[i]) begin
+      if (arrived[i] != operand && arrived[i] != write) begin
+        if (oldest < 0) begin
+          oldest = arrived[i];
+        end else if (arrived[i] != oldest) begin
+          others[arrived[i]] = 1'b1;
+        end
+      end
+    end
+    model_queue = queue_edge(model_queue, operand, write, -1);
+    if (model_queue.size() >= QUEUE_STALL) begin
+      fail($sformatf("bench: the paced order takes the write queue model to %0d", model_queue.size()));
+    end
+    if (model_queue.size() == QUEUE_STALL - 1) begin
+      pace_full++;
+    end
+    if (others != '0) begin
+      pace_contested++;
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (others[b]) begin
+        deviation[deviation_next] = queue_edge(earlier, operand, write, b);
+        deviation_live[deviation_next] = 1;
+        deviation_next = (deviation_next + 1) % DEVIATIONS;
+      end
+    end
+
+    // A deviation ends at the threshold or when it rejoins the model
+    for (int d = 0; d < DEVIATIONS; d++) begin
+      if (deviation_live[d] && deviation[d].size() >= QUEUE_STALL) begin
+        pace_exposed++;
+        deviation_live[d] = 0;
+      end else if (deviation_live[d] && same_queue(deviation[d], model_queue)) begin
+        deviation_live[d] = 0;
+      end
+    end
+  endtask
+
+  function automatic int paced_bank(input item_t item);
+    int slot;
+    slot = int'(item.slot);
+    return bank_of(receive_address(slot_rank[slot], int'(item.code), int'(item.index), slot_p_log2[slot],
+                                   slot_n_log2[slot]));
+  endfunction
+
+  function automatic bit paced(input item_t item);
+    return pace_coll >= 0 && find_collective(item.tag) == pace_coll && item.code == 0 && !item.junk;
+  endfunction
+
+  // Position in the peer's queue of its next round-0 beat, the first of the bank that the order
+  // names; -1 leaves the cycle empty
+  task automatic pace_pick(input int peer, output int pick);
+    logic [3:0] symbol;
+    symbol = pace_order[pace_position];
+    pick = 0;
+    if (symbol == ORDER_IDLE) begin
+      pace_position++;
+      pick = -1;
+    end else if (symbol == ORDER_END) begin
+      fail("bench: the paced order ends before round 0");
+    end else begin
+      pace_position++;
+      pick = -1;
+      for (int i = 0; i < peer_queue[peer].size() && paced(peer_queue[peer][i]) && pick < 0; i++) begin
+        if (paced_bank(peer_queue[peer][i]) == int'(symbol)) begin
+          pick = i;
+        end
+      end
+      if (pick < 0) begin
+        fail($sformatf("bench: the paced order names bank %0d, which has no beat left", symbol));
+        pick = 0;
+      end
+    end
+  endtask
+
   always @(posedge core_clk) begin
     logic [15:0] limit_tag;
     logic [3:0] limit_round;
@@ -417,6 +601,13 @@ module cassino_are_tb;
     limit_round = limit_round_seen;
     limit_tag_seen <= rx_limit_tag;
     limit_round_seen <= rx_limit_round;
+
+    if (pace_coll >= 0) begin
+      model_edge(core_cycle);
+      if (pace_first >= 0 && pace_beats < pace_total && rx_tready !== 1'b1) begin
+        fail($sformatf("rx_tready low in a paced round 0, with the write queue model at %0d", model_queue.size()));
+      end
+    end
 
     if (rx_tvalid && rx_tready) begin
       if (core_reset_seen) begin
@@ -440,6 +631,15 @@ module cassino_are_tb;
         end
         rx_last_round0 = core_cycle;
         rx_count_at_last = rx_accepted;
+      end
+      if (paced(rx_item)) begin
+        plan_operand[(core_cycle + OPERAND_EDGE) % PLAN_SPAN] = paced_bank(rx_item);
+        plan_write[(core_cycle + WRITE_EDGE) % PLAN_SPAN] = paced_bank(rx_item);
+        if (pace_first < 0) begin
+          pace_first = core_cycle;
+        end
+        pace_last = core_cycle;
+        pace_beats++;
       end
       rx_busy = 0;
     end else if (rx_tvalid) begin
@@ -465,6 +665,17 @@ module cassino_are_tb;
             chosen = peer;
             best = int'(peer_queue[peer][0].code);
           end
+        end
+      end
+      if (chosen >= 0 && paced(peer_queue[chosen][0])) begin
+        int pick;
+        pace_pick(chosen, pick);
+        if (pick < 0) begin
+          chosen = -1;
+        end else begin
+          rx_item = peer_queue[chosen][pick];
+          peer_queue[chosen].delete(pick);
+          peer_queue[chosen].push_front(rx_item);
         end
       end
       if (chosen >= 0) begin
@@ -1224,12 +1435,43 @@ module cassino_are_tb;
     run_one("p2_n2_r0", 1, 16'd701, ORDER_ASCENDING, 2);
   endtask
 
-  // Every beat of a run on one bank, then runs of twelve beats a bank
+  // Every beat of a run on one bank, then runs of twelve beats a bank, then a two-rank round 0
+  // whose peer sends in the paced orders, each with its bank names turned, so that the write
+  // queue holds the writes of one bank behind those of another near the stall threshold
   task automatic test_bank_sorted();
-    watchdog_ns = 30000.0;
+    int k;
+    logic [15:0] tag;
+    watchdog_ns = 50000.0;
     pick_policy = PICK_LOWEST;
     run_one("p8_n1024_r2", 0, 16'd2, ORDER_BANK, 1);
     run_one("p8_n1024_r2", 0, 16'd3, ORDER_BANK_RUNS, 2);
+
+    foreach (pace_order[i]) pace_order[i] = ORDER_END;
+    $readmemh("tests/cases/paced_orders.hex", pace_order);
+    if (pace_order[0] == ORDER_END) begin
+      fail("tests/cases/paced_orders.hex did not load");
+    end
+    load_case(1, "p2_n1024_r1");
+    for (int order = 0; order < ORDERS; order++) begin
+      tag = 16'(4 + order);
+      program_collective(1, tag);
+      k = arm_collective(1, tag, ORDER_RANDOM);
+      pace_reset(order, half_size(0, slot_p_log2[1], slot_n_log2[1]));
+      pace_coll = k;
+      write_expect(REG_CTRL, 32'h1, 0);
+      coll_start_cycle[k] = core_cycle;
+      wait_done(k, 20000);
+      pace_coll = -1;
+      check_counters(k, 0, 0, 0, 3 + order);
+      check_irq_done();
+      $display("paced order %0d: %0d beats in %0d cycles, queue model at %0d in %0d, %0d of %0d contested edges %s",
+               order, pace_beats, pace_last - pace_first + 1, QUEUE_STALL - 1, pace_full, pace_exposed, pace_contested,
+               "taken to the threshold");
+      if (pace_beats != pace_total || pace_full == 0 || pace_exposed == 0) begin
+        fail($sformatf("paced order %0d: %0d of %0d beats, queue model at %0d in %0d cycles, %0d deviations exposed",
+                       order, pace_beats, pace_total, QUEUE_STALL - 1, pace_full, pace_exposed));
+      end
+    end
   endtask
 
   // A peer of a later round fills the early buffer while round 0 waits
