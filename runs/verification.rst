@@ -7,35 +7,82 @@ commit it was measured on.
 ======================  ==========================  ===============================
 Check                   Result                      Commit
 ======================  ==========================  ===============================
-design, bench           14 of 14, 16 of 16 items    78002e8
-stream rate (workload)  99.6%                       78002e8
-receive latency         11 cycles (12 at 8 lanes)   78002e8 (8 lanes: db3ac6c)
-allreduce cycles        2,906                       78002e8
-coverage                lines 98.7%, branches       db3ac6c (RTL as at 78002e8)
+design, bench           14 of 14, 16 of 16 items    bd2d511
+stream rate (workload)  99.6%                       bd2d511
+receive latency         11 cycles (12 at 8 lanes)   bd2d511 (8 lanes: db3ac6c)
+allreduce cycles        2,906                       bd2d511
+coverage                lines 98.7%, branches       bd2d511
                         98.3%, no exclusions
-mutants, all modules    24 of 30 (26 needed)        78002e8
-mutants, control        16 of 20 (14 needed)        78002e8
+mutants, all modules    27 of 30 (26 needed)        bd2d511
+mutants, control        16 of 20 (14 needed)        bd2d511
 ======================  ==========================  ===============================
 
 Mutants
 -------
 
-The all-modules bar is missed and stands in the pending list. The count went
-from 23 at the start of this round of testbench work to 26 (a pass), and then
-back to 24 when a scheduler change moved the draw and brought in new
-survivors. The survivors of the last run:
+Both bars pass at bd2d511. At 78002e8 the all-modules draw had 24 of 30, and
+four of its survivors broke the age order of the write queue in
+``are_bank_sched``, either in the order of a bank's own writes or in the age of
+a bank's next write against the oldest writes of the other banks. Such an
+error retires a younger write ahead of an older one of another bank. Every
+write still lands, and the random and bank-sorted orders of the bench never
+left the queue in a state where that choice changed what the ports see.
+
+The specification makes the order visible through the stall threshold. Each
+edge retires the oldest queued write whose bank is free, and ``rx_tready``
+falls while the queue holds 6 or more writes. The ``bank_sorted`` run now ends
+with eight two-rank collectives (``p2_n1024_r1``) whose round-0 peer sends its
+beats by bank in a fixed order, one symbol per cycle. The testbench keeps a
+model of the queue rule, with the operand read 4 edges and the result write 11
+edges after a beat is accepted, and fails the run if ``rx_tready`` falls in
+such a round. The orders come from ``tests/cases/make_paced_orders.py``, a
+beam search over the same model. They hold the model at 5 writes for most of
+the round, and after an edge where writes of two banks could retire they send
+operand reads on the bank that the queue is left holding, so a queue that had
+retired the other write reaches 6. Each order turns the bank names by its
+number. On the unchanged RTL the run reads as follows, and ``rx_tready`` never
+falls.
+
+::
+
+    paced order 0: 512 beats in 566 cycles, queue model at 5 in 444, 70 of 139 contested edges taken to the threshold
+    paced order 3: 512 beats in 558 cycles, queue model at 5 in 422, 74 of 131 contested edges taken to the threshold
+    paced order 7: 512 beats in 579 cycles, queue model at 5 in 491, 69 of 156 contested edges taken to the threshold
+
+The slice change at 306067a moved the draw, so the mutant numbers below are
+those of bd2d511. The run catches 2 and 18 by ``rx_tready`` falling with the
+model at 5. The former 29, a lost head in the search of a bank's next write,
+is no longer drawn. A hand-made copy of it fails the same run with wrong send
+and store data.
+
+============  ========  ========
+Draw          78002e8   bd2d511
+============  ========  ========
+all modules   24 of 30  27 of 30
+control       16 of 20  16 of 20
+============  ========  ========
+
+The ``bank_sorted`` run now takes about 2 s and all twelve runs 7.1 s, inside the
+40 s that the sign-off bench allows.
+
+The survivors at bd2d511:
 
 =======  ==================================================  ==========================================
 Mutant   Place                                               Why no run catches it
 =======  ==================================================  ==========================================
-2        ``are_bank_sched``, ``second_older``                only the age order in which queued writes
-18, 19   ``are_bank_sched``, ``head_before``                 of different banks retire changes; every
-29       ``are_bank_sched``, head order of a bank            write still lands, and no port shows the
-                                                             order within the bench's checks
-10       ``are_scoreboard``, lookup row bit of pointer 3     the bit is compared only against a
-                                                             one-beat receive region; not fully settled
-14       ``u_cdc.u_request_sync``, stage inverted            the edge detector's copy follows the
-                                                             stage, so both invert together
+11       ``are_scoreboard``, lookup row bit of pointer 3     it flips the lowest address bit of a row
+                                                             that the pointer has moved to, which only
+                                                             a one-beat receive region compares, and a
+                                                             pointer that has moved is past that
+                                                             region's only row
+14       ``u_cdc.u_request_sync``, output bit inverted       the edge detector's copy follows the
+                                                             output, so both invert together and the
+                                                             events after a reset are the same
+20       ``are_bank_sched``, ``head_before``                 an age-order error like 2 and 18, which
+                                                             needs bank 1's oldest write and a later
+                                                             write of another bank in two particular
+                                                             queue entries, a placement that the paced
+                                                             orders reach only by chance
 93       ``are_cdc``, snapshot acknowledge copy inverted     snapshots come more often and still whole
                                                              in a zero-delay simulation
 97       ``are_early``, refill forced valid                  the buffer never fills under the
@@ -61,3 +108,8 @@ Weaknesses
 * The uncovered lines are the early buffer running completely full, counter
   saturation, and a duplicate that meets its own queued write in the cycle that
   write retires.
+* The paced orders are written for ``p2_n1024_r1`` and for the stage timing of
+  16 lanes. If the operand read or the result write moves, the model no longer
+  matches the engine, and the run fails with ``rx_tready`` falling or with the
+  model at the threshold. The orders must then be written again with the new
+  offsets.
