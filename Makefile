@@ -24,6 +24,7 @@ help:
 	@echo "make scan       scan check and shift test on the placed netlist"
 	@echo "make cts        clock tree, with setup and two-corner hold repair"
 	@echo "make route      global and detailed routing, fill and extraction"
+	@echo "make finish    the router once more, extraction and reports"
 	@echo "make gds        GDS merge of the routed layout"
 	@echo "make clock-check  port-register skew and clock-pin slew on the tree"
 	@echo "make eq         equivalence of the routed (else placed) netlist with the RTL"
@@ -60,18 +61,18 @@ mutants:
 # Project checks on the routed layout: outline, utilization, pins and scan
 # in the DEF, placed cell count, slice sites, SLVT share, and the CI gate on
 # router markers and slack
-ROUTED_DEF := $(BUILD)/route/5_route.def
-ROUTED_NETLIST := $(BUILD)/route/5_route.v
+ROUTED_DEF := $(BUILD)/route/6_final.def
+ROUTED_NETLIST := $(BUILD)/route/6_final.v
 
-route-checks: $(BUILD)/route/5_route.odb
+route-checks: $(BUILD)/route/6_final.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
 	  --def $(ROUTED_DEF) --pin-order $(LAYOUT_DIR)/pin_order.txt
 	python3 scripts/count_cells.py --platform $(PLATFORM_DIR) --def $(ROUTED_DEF) \
 	  --limits signoff/$(TOP).limits.toml
 	python3 scripts/check_slice.py --sites $(LAYOUT_DIR)/slice_sites.txt --def $(ROUTED_DEF)
 	python3 scripts/check_vt.py --top $(TOP) $(ROUTED_NETLIST)
-	python3 scripts/check_route.py --markers $(BUILD)/route/reports/5_route_check.rpt \
-	  --summary $(BUILD)/route/reports/5_route_summary.txt --pending signoff/pending --top $(TOP)
+	python3 scripts/check_route.py --markers $(BUILD)/route/reports/6_final_check.rpt \
+	  --summary $(BUILD)/route/reports/6_final_summary.txt --pending signoff/pending --top $(TOP)
 
 # The gate must fail on router markers and a setup miss that the pending list leaves out
 route-gate-fault:
@@ -91,7 +92,7 @@ bumps: $(LAYOUT_DIR)/2_floorplan.odb
 # Sign-off of the routed layout, outside CI: the flow from a clean build to
 # GDS, the sign-off command in full, and the project's own checks
 signoff: gds bumps route-checks clock-check route-gate-fault
-	$(MAKE) scan SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_DEPENDS=$(BUILD)/route/5_route.odb
+	$(MAKE) scan SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_DEPENDS=$(BUILD)/route/6_final.odb
 	$(MAKE) eq eq-fault xreset xreset-fault EQ_NETLIST=$(ROUTED_NETLIST) XRESET_NETLIST=$(ROUTED_NETLIST)
 	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --out $(BUILD)/signoff/$(TOP)
 

@@ -93,24 +93,3 @@ check_placement -verbose
 
 # Router markers, counted before extraction drops the router's patches
 detailed_route -check_only -output_drc $report_dir/5_route_check.rpt
-
-# Reports on extracted wires
-# A trial run may leave shorts, which extraction refuses unless told.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}[expr {$trial ? "-allow_connection_faults" : ""}]
-write_spef $out_dir/5_route.spef
-read_spef $out_dir/5_route.spef
-report_slack route
-foreach corner $timing_corners {
-  report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $report_dir/5_route_setup_$corner.txt
-  report_checks -corner $corner -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $report_dir/5_route_hold_$corner.txt
-}
-report_clock_skew -digits 1 > $report_dir/5_route_skew.txt
-set summary [open $report_dir/5_route_summary.txt w]
-foreach {kind delay} {setup max hold min} {
-  with_output_to_variable text [list report_worst_slack -$delay -digits 1]
-  puts $summary "$kind [lindex [string trim $text] end]"
-}
-close $summary
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_route_electrical.txt

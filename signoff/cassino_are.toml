@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/cassino_are.v"
-def = "build/route/5_route.def"
+def = "build/route/6_final.def"
 gds = "build/route/6_final.gds"
 
 [timing]

@@ -1,0 +1,69 @@
+# Finishing stage: the router once more on the routed database, extraction and reports
+
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(LAYOUT_DIR)
+source $flow_dir/settings.tcl
+
+# Finishing settings
+set timing_corners {ss ff}
+set finish_time_limit 1800
+set route_seed 1
+
+source $flow_dir/corners.tcl
+set_thread_count $route_threads
+read_db $::env(ROUTED_DB)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+# The platform gives the grid layers no resistance, which stops drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
+if {[info exists ::env(PRE_FINISH_TCL)] && $::env(PRE_FINISH_TCL) ne ""} {
+  source $::env(PRE_FINISH_TCL)
+}
+
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# The router goes on from the routed wires and clears what the repair rounds
+# left. The ports on the notch's edges stay marked: the router counts the
+# notch as an obstruction that touches them.
+detailed_route -bottom_routing_layer M2 -top_routing_layer $max_signal_layer -or_seed $route_seed \
+  -droute_time_limit $finish_time_limit -output_drc $report_dir/6_final_drc.rpt -verbose 1
+global_connect
+
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+write_verilog $out_dir/6_final.v
+check_placement -verbose
+
+# Router markers, counted before extraction drops the router's patches
+detailed_route -check_only -output_drc $report_dir/6_final_check.rpt
+
+# Reports on extracted wires
+# Shorts that the router left stop extraction unless it is told to go on;
+# the marker count above is the record of them.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $out_dir/6_final.spef
+read_spef $out_dir/6_final.spef
+foreach command {{report_worst_slack -max -digits 1} {report_tns -max -digits 1} {report_worst_slack -min -digits 1}
+                 {report_tns -min -digits 1}} {
+  with_output_to_variable text $command
+  puts "final: [string trim $text]"
+}
+foreach corner $timing_corners {
+  report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $report_dir/6_final_setup_$corner.txt
+  report_checks -corner $corner -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $report_dir/6_final_hold_$corner.txt
+}
+report_clock_skew -digits 1 > $report_dir/6_final_skew.txt
+set summary [open $report_dir/6_final_summary.txt w]
+foreach {kind delay} {setup max hold min} {
+  with_output_to_variable text [list report_worst_slack -$delay -digits 1]
+  puts $summary "$kind [lindex [string trim $text] end]"
+}
+close $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.txt
