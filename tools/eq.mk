@@ -1,7 +1,7 @@
 # Equivalence of a layout netlist with the RTL, by eqcheck against a reference from gatesyn
 
 EQ_DIR      := $(BUILD)/eq
-EQ_ROUTED   := $(BUILD)/route/5_route.v
+EQ_ROUTED   := $(BUILD)/route/6_final.v
 EQ_PLACED   := $(BUILD)/layout/3_place.v
 
 # Looked up as the recipe starts, so a route earlier in the same make run counts

@@ -14,7 +14,8 @@ CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(ROUTE_SDC) flow/settings.tcl flow/co
                 $(ROUTE_AIM)
 ROUTE_INPUTS := $(ROUTE_DIR)/4_cts.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/route.tcl \
                 $(ROUTE_AIM) $(ROUTE_REPAIR)
-GDS_INPUTS   := $(ROUTE_DIR)/5_route.def scripts/merge_gds.py
+FINISH_INPUTS := $(ROUTE_DIR)/5_route.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/finish.tcl $(ROUTE_AIM)
+GDS_INPUTS   := $(ROUTE_DIR)/6_final.def scripts/merge_gds.py
 
 # Cell views of the merge: technology LEF first, SRAMs without a layout last
 GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -22,7 +23,7 @@ GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route gds route-picture clock-check
+.PHONY: cts route finish gds route-picture clock-check
 
 # A stage runs again only when the content of one of its inputs or its
 # options change, so each stamp is rewritten only when they differ.
@@ -33,6 +34,10 @@ $(ROUTE_DIR)/4_cts.inputs: $(CTS_INPUTS) FORCE
 
 $(ROUTE_DIR)/5_route.inputs: $(ROUTE_INPUTS) FORCE
 	@{ md5sum $(ROUTE_INPUTS); echo "ROUTE_TRIAL $(ROUTE_TRIAL)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ROUTE_DIR)/6_finish.inputs: $(FINISH_INPUTS) FORCE
+	@md5sum $(FINISH_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ROUTE_DIR)/6_final.inputs: $(GDS_INPUTS) FORCE
@@ -56,23 +61,34 @@ $(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/5_route.inputs
 	grep -E '^(global_route|global_repair|route):|GRT-(0018|9038)|DRT-0199|RSZ-00(32|62|64|66)' \
 	  $(ROUTE_DIR)/5_route.log | tail -n 30
 
+# The router once more on the routed database, then extraction and reports
+$(ROUTE_DIR)/6_final.odb: $(ROUTE_DIR)/6_finish.inputs
+	$(ROUTE_ENV) ROUTED_DB=$(ROUTE_DIR)/5_route.odb PRE_FINISH_TCL=$(ROUTE_AIM) \
+	  laypnr -exit flow/finish.tcl > $(ROUTE_DIR)/6_final.log 2>&1 \
+	  || { tail -n 30 $(ROUTE_DIR)/6_final.log; exit 1; }
+	grep -E '^final:|DRT-(0199|9910|9950)' $(ROUTE_DIR)/6_final.log | tail -n 12
+
 $(ROUTE_DIR)/6_final.gds: $(ROUTE_DIR)/6_final.inputs
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(ROUTE_DIR)/5_route.def --top $(TOP) \
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ROUTE_DIR)/6_final.def --top $(TOP) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef-only "^fakeram" $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 	  --out $@
 
 # The routed DEF and netlist are written by the route stage
 $(ROUTE_DIR)/5_route.def $(ROUTE_DIR)/5_route.v $(ROUTE_DIR)/reports/5_route_check.rpt: $(ROUTE_DIR)/5_route.odb ;
+$(ROUTE_DIR)/6_final.def $(ROUTE_DIR)/6_final.v $(ROUTE_DIR)/6_final.spef $(ROUTE_DIR)/reports/6_final_check.rpt \
+  $(ROUTE_DIR)/reports/6_final_summary.txt: $(ROUTE_DIR)/6_final.odb ;
 
 cts: $(ROUTE_DIR)/4_cts.odb
 
 route: $(ROUTE_DIR)/5_route.odb
 
+finish: $(ROUTE_DIR)/6_final.odb
+
 gds: $(ROUTE_DIR)/6_final.gds
 
 # Routed layout picture, stored with a 32-colour palette
-$(ROUTE_DIR)/route.png: $(ROUTE_DIR)/5_route.odb flow/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ROUTE_DIR)/5_route.def PICTURE_FILE=$(ROUTE_DIR)/route_full.png \
+$(ROUTE_DIR)/route.png: $(ROUTE_DIR)/6_final.odb flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ROUTE_DIR)/6_final.def PICTURE_FILE=$(ROUTE_DIR)/route_full.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(ROUTE_DIR)/picture.log; exit 1; }
 	magick $(ROUTE_DIR)/route_full.png -strip -colors 32 PNG8:$@
@@ -105,7 +121,7 @@ endef
 $(ROUTE_DIR)/4_cts_clocks.txt: $(ROUTE_DIR)/4_cts.odb scripts/check_clock_skew.tcl $(ROUTE_SDC) $(SHIFT_SDC)
 	$(call clock_check,$(ROUTE_DIR)/4_cts.def,$@,)
 
-$(ROUTE_DIR)/5_route_clocks.txt: $(ROUTE_DIR)/5_route.odb scripts/check_clock_skew.tcl $(ROUTE_SDC) $(SHIFT_SDC)
-	$(call clock_check,$(ROUTE_DIR)/5_route.def,$@,$(ROUTE_DIR)/5_route.spef)
+$(ROUTE_DIR)/6_final_clocks.txt: $(ROUTE_DIR)/6_final.odb scripts/check_clock_skew.tcl $(ROUTE_SDC) $(SHIFT_SDC)
+	$(call clock_check,$(ROUTE_DIR)/6_final.def,$@,$(ROUTE_DIR)/6_final.spef)
 
-clock-check: $(ROUTE_DIR)/4_cts_clocks.txt $(if $(wildcard $(ROUTE_DIR)/5_route.odb),$(ROUTE_DIR)/5_route_clocks.txt)
+clock-check: $(ROUTE_DIR)/4_cts_clocks.txt $(if $(wildcard $(ROUTE_DIR)/6_final.odb),$(ROUTE_DIR)/6_final_clocks.txt)
