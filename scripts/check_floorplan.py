@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan and scan targets on a placed DEF.
 
-Checks utilization over the L-shaped core, the notch keep-out, pin edges,
+Checks utilization over the L-shaped core (cells, taps and macros, no fill), the notch keep-out, pin edges,
 layers, spacing and bit order, macro orientation and position by slice,
 scan flops and chains, and signal layers. Exits 1 on any failure.
 """
@@ -13,6 +13,8 @@ import sys
 from layout_files import Def, read_lef_cells, read_settings
 
 TOLERANCE = 1e-3
+# Fill and decap take up no share of the core; taps and macros do
+FILL = re.compile(r"^(FILLER|DECAP)")
 EDGE_LAYERS = {
     "rx": {"M4", "M6"},
     "tx": {"M5", "M7"},
@@ -81,7 +83,8 @@ def check_area_and_keepout(layout, cells, settings):
         if component["x"] is None:
             continue
         cell = cells[component["master"]]
-        used += cell["width"] * cell["height"]
+        if not FILL.match(component["master"]):
+            used += cell["width"] * cell["height"]
         box = component_box(component, cells)
         if in_notch(box, settings) or box[0] < -TOLERANCE or box[1] < -TOLERANCE \
                 or box[2] > side + TOLERANCE or box[3] > side + TOLERANCE:
