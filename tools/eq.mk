@@ -31,15 +31,16 @@ EQ_LIBERTY := $(subst $(eq_space),$(eq_comma)$(eq_space),$(foreach lib,$(EQ_LIBS
 
 .PHONY: eq eq-ref eq-fault
 
-# Reference from the committed RTL, without the scan outputs that only the layout drives
+# Reference from the committed RTL, without the scan outputs that only the layout drives.
+# The source list is read by the shell, after the export, since make expands the
+# whole recipe before its first line runs.
 eq-ref:
 	rm -rf $(EQ_DIR)/source
 	mkdir -p $(EQ_DIR)/source
 	git archive HEAD rtl | tar -x -C $(EQ_DIR)/source
 	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) --remove-port $(EQ_SCAN_OUT) \
 	  --threads $(EQ_THREADS) --findings $(EQ_DIR)/ref.findings -o $(EQ_DIR)/ref.v \
-	  $(sort $(wildcard $(EQ_DIR)/source/rtl/*_pkg.sv)) \
-	  $(filter-out %_pkg.sv,$(sort $(wildcard $(EQ_DIR)/source/rtl/*.sv))) \
+	  $$(ls $(EQ_DIR)/source/rtl/*_pkg.sv) $$(ls $(EQ_DIR)/source/rtl/*.sv | grep -v '_pkg\.sv$$') \
 	  > $(EQ_DIR)/ref.log 2>&1 || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
 
 # One run in its own folder: $(1) folder, $(2) netlist, $(3) further copy options.
