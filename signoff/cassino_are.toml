@@ -74,3 +74,8 @@ reason = "the configuration cannot be written while a start is pending, and the 
 what = "latch"
 names = ["scan_lockup_15"]
 reason = "lockup latch between the core_clk and fabric_clk segments of scan chain 15, transparent while core_clk is low, so the fabric flop after it captures half a cycle later in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
+reason = "the AHB-Lite slave holds word registers only: a transfer of another size gets an error response, so the byte address bits are not read; bursts are served beat by beat, SEQ and NONSEQ alike, and protection is not checked"
