@@ -649,6 +649,14 @@ so with the 2.16 um margin of the floorplan, 0.86 S^2 - 8.64 S = 71,264 and
 S = 293 um. At S = 288 um the same margin raises the utilization to about
 64%.
 
+At RTL freeze (306067a) the floorplan measures 17,561 um2 of cells with
+scan flops, 300 um2 of taps and 25,584 um2 of SRAMs, 43,446 um2 in all. With
+the margin, S = 290 um gives an L-shaped core of 69,839 um2 and 62.2%
+utilization, so the outline is fixed at S = 290 um, a bounding box of
+290 x 290 um with the notch's inner corner at (188.5, 174). Placement and its
+repair bring the first layout to 64.4%, and the tree, hold cells and routing
+repair to 67.2%.
+
 The die is drawn as a rectilinear polygon with six corners. If a stage fails
 on it, the bounding box is used instead with full placement and routing
 blockages over the notch, and the run record says so.
@@ -670,7 +678,7 @@ result register and write data). The adders sit on the slice's open side.
 ::
 
     y
-   288 +--------+--------------------------+
+   290 +--------+--------------------------+
        |        |               +-------+  |
        | slice 1|  lanes of     | early |  |rx     notch
        |        |  slice 1      | buffer|  |rx  (transport)
@@ -684,10 +692,10 @@ result register and write data). The adders sit on the slice's open side.
     84 |             +---------------------+---------------+
        |             |      slice 2        |    slice 3    |
      0 +--dma--dma---+---------------------+---------------+
-       0            106                   197             288  x
+       0            106                   197             290  x
 
 Slices 2 and 3 stand in one row along the south edge at its east end (x 106 to
-288, y 0 to 84), with their channels opening north onto their lanes.
+290, y 0 to 84), with their channels opening north onto their lanes.
 Slices 0 and 1 are stacked along the west edge (x 0 to 91, y 116 to 284,
 slice 0 below) with their lanes to the east, and the outer pair's wires reach
 the lanes on M6 over the inner pair. The receive port, the sequencer and the
