@@ -66,6 +66,12 @@ from = ["u_cdc.status_hold_q"]
 reason = "the status word is held from before its snapshot toggle moves until the fabric acknowledges it, and the fabric loads it on the synchronized toggle"
 
 [[crossing]]
+scheme = "other"
+from = ["u_regs.peer_map_q"]
+to = ["scan_out*"]
+reason = "the fabric_clk segment of scan chain 15 ends on a configuration register that drives scan_out[15]; the port carries data only while scan_en shifts the chains, and nothing reads it in the functional mode"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.rank_q", "u_regs.p_log2_q", "u_regs.n_log2_q", "u_regs.tag_q", "u_regs.peer_map_q"]
 reason = "the configuration cannot be written while a start is pending, and the sequencer captures it only on start_take, which follows the synchronized start toggle"
