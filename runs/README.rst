@@ -7,8 +7,8 @@ sign-off reads it, which is a few percent slower than the plain tables of
 ``place-01``. Hold is repaired later, at the clock tree. Overflow counts gcell edges
 over the raw capacity in the global route of the report. The tree runs give hold
 at FF, after hold repair, and their cell count is that of the cell-count check.
-No run has been routed in detail yet, so the DRC column gives the placement
-check's violations. Runs marked trial were made on scripts that were changed
+Up to ``route-03`` the DRC column gives the placement check's violations;
+for ``route-03`` it gives the router's markers. Runs marked trial were made on scripts that were changed
 before they were committed; ``cts-02`` is the tree script committed after it.
 
 =========  =======  =========  ========  ==========  ========  ========  =====  =========  =====  =======
@@ -29,7 +29,24 @@ place-12   910fcd2  placement  +9.5      0           +2.6      0         0      
 cts-01     f3a6e57  tree       -195      -157,217    -52.2     n/a       n/a    n/a        n/a    124,078
 route-01   f3a6e57  global     -3,673    n/a         n/a       1         n/a    n/a        n/a    n/a
 cts-02     trial    tree       -56       -9,382      -87.2     0         n/a    n/a        n/a    115,729
+cts-03     trial    tree       -190      -114,961    -3.8      n/a       n/a    n/a        n/a    n/a
+place-13   trial    placement  +13.5     0           -10.9     367 (a)   0      18,950     63.8%  109,036
+place-14   trial    placement  +4.3      0           n/a       4 (a)     0      19,117     64.0%  109,826
+place-15   trial    placement  +1.6      0           n/a       n/a       0      18,930     63.7%  108,845
+cts-04     trial    tree       -237      -302,177    0.0       n/a       n/a    n/a        n/a    n/a
+cts-05     trial    tree       -137      -149,622    -34.9     n/a       n/a    n/a        n/a    n/a
+route-02   trial    global     -898      -951,832    -53.5     1,150 (a) n/a    n/a        n/a    n/a
+place-16   68654f5  placement  -19.6     -516        -1.4      n/a       0      19,066     63.9%  108,644
+cts-06     68654f5  tree       -194      -213,012    -18.3     n/a       n/a    n/a        n/a    123,485
+route-03   68654f5  routed     -306      -244,217    -71.7     534 (a)   2,393  n/a        67.2%  130,469
 =========  =======  =========  ========  ==========  ========  ========  =====  =========  =====  =======
+
+(a) Tracks over the adjusted capacity at 10% held back, all with free raw
+tracks; from ``place-13`` on the global routes hold back 10% of each layer, so
+these counts are not comparable with the earlier rows. ``place-14``'s count is
+that of a global route of the placed design alone. ``route-03`` gives the count
+after the repair on global routes, timing on extracted wires after the
+finishing stage, and the utilization of the routed-layout check.
 
 Records:
 
@@ -40,8 +57,11 @@ Records:
 * ``place_05_adders_and_scan.rst``: the synthesis margin on the adder stages, scan stitching and buffers on long chain hops.
 * ``place_06_control_paths.rst``: the control paths shortened in the RTL; placement meets the clock.
 * ``cts_01_first_tree.rst``: the first clock trees, the SRAM hold conflict, and global routing.
+* ``cts_02_sram_window.rst``: the SRAM write window, the registered queue head, the receive strip.
+* ``route_03_first_routed.rst``: the first layout of the committed flow routed in detail, to GDS.
+* ``signoff_01_first_routed.rst``: the first whole sign-off run, on ``route-03``.
 * ``verification.rst``: the sign-off function checks (bench, coverage, mutants) and their survivors.
 
 Cells are counted by the placement summary, except for ``place-06``, whose figure is
 that of the cell-count check (its summary counts 103,027). ``place.png`` shows
-``place-12``.
+``place-12`` and ``route.png`` shows ``route-03``.
