@@ -40,14 +40,14 @@ The design is not signed off. The first whole sign-off run on the routed layout 
 The main open items are these:
 - Timing misses setup by 306 ps and hold by 72 ps on extracted wires. The worst paths run into the SRAM write inputs, whose clock the tree builder sets up to 97 ps ahead of the result registers at SS, and through read and write mux gates that the router leads over the macros on M6 (runs/route_03_first_routed.rst).
 - The router leaves 161 markers among the nets, 139 of them shorts, besides the 2,232 between the notch-edge ports and the notch.
-- CI runs the flow through placement, not through detailed routing, as the full flow takes about three hours on this machine.
+- CI runs the flow through placement and the equivalence check of the placed netlist, not through detailed routing: the flow from placement to GDS took about 1 h 50 min on this machine (route-03), against CI's 50 min.
 
 The design is one level with no partitions, so its flat timing is the level's own.
 
 ## Use
 
 - `make test` runs what CI runs: the sign-off command's lock, design, bench, coverage and mutation checks, the unit benches, synthesis, floorplan and placement with the scan chains, the early sign-off check, the project's floorplan, cell-count and slice placement checks, the scan check and shift test, the equivalence check of the placed netlist with the RTL and the four-state reset check, each with its failing run.
-- `make signoff` builds the layout from a clean checkout to GDS (`make cts`, `make route`, `make finish`, `make gds`), runs the project's checks on the routed layout (`make route-checks`, `make clock-check`, scan, equivalence and reset checks on the routed netlist) and then the whole sign-off command. It runs outside CI and takes about three and a half hours.
+- `make signoff` builds the layout from a clean checkout to GDS (`make cts`, `make route`, `make finish`, `make gds`), runs the project's checks on the routed layout (`make route-checks`, `make clock-check`, scan, equivalence and reset checks on the routed netlist) and then the whole sign-off command. It runs outside CI and takes more than four hours: about 1 h 50 min to GDS and over 2 h 30 min for the sign-off run (signoff-01).
 - `make model` runs the Murphi protocol models (outside CI; it needs the Debian package rumur).
 - `make lanes8` runs the 8-lane latency test.
 
