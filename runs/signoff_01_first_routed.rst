@@ -33,6 +33,7 @@ slack         fail    32 of 45 items; setup at SS -118.4 ps (552 ends),
                       hold at FF -21.8 ps (29 ends), shift-mode hold
                       -189.4 ps on the configuration copies
 corners       pass    11 of 11
+mutants       pass    2 of 2
 macros        pass    11 of 11
 drc           fail    3 of 8 rules; M4.S.2 (616), V1.S.3 (565), M8.L.1 (8),
                       V8.S.1-2 (5), M6.S.2 (4), on 169 of 841 windows
@@ -42,7 +43,7 @@ frozen        n/a     nothing is frozen
 ============  ======  ==================================================
 
 Not finished when this record was written, about 2 h 20 min into the run:
-routing (the router's checker on the whole die), ir, clocks, sdc, constrained, exceptions, mutants, levels,
+routing (the router's checker on the whole die), ir, clocks, sdc, constrained, exceptions, levels,
 goals, faults and record. The run's verdict is therefore not on record. The
 project's own clock check on the same layout passes in both modes at SS, TT
 and FF (port registers within 15.5 ps of their mean, limit 33.4 ps), but the
