@@ -40,15 +40,18 @@ set south_pin_window {2.0 102.0}
 set scan_hop_buffer 20.0
 
 # Power grid
+# Each SRAM draws about 12 mA. With M8 straps 21 um apart and M9 straps 0.8 um
+# wide, the columns of macros between bumps dropped 300 mV; M8 straps every
+# ten rows that run on across the macros, and 1.6 um M9, bring it to 16 mV.
 set rail_width 0.018
 set row_height 0.27
 set strap_width_m8 0.288
-set strap_pitch_m8 21.06
-set strap_width_m9 0.8
+set strap_pitch_m8 2.7
+set strap_width_m9 1.6
 set strap_pitch_m9 5.4
 set strap_offset_m9 1.35
-set macro_strap_width_m5 0.12
-set macro_strap_pitch_m5 8.0
+set macro_strap_width_m5 0.312
+set macro_strap_pitch_m5 5.4
 
 # Placement and timing
 # The outline is sized for 62% at RTL freeze; taps and placement repair add
