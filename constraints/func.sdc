@@ -12,14 +12,20 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
 # Test inputs
 # Scan shift is off in this mode, so shift paths and scan enables of the clock gates are not timed.
-# The layout flow may set SCAN_ENABLE_FREE to leave both test inputs free and repair shift paths too.
-set scan_free [expr {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)}]
-if {!$scan_free} {
+# The layout flow sets LAYOUT_SHIFT_TIMING. It leaves scan_en free, so that the enable gets a buffer
+# tree and shift paths are repaired, and keeps the hold checks that shift mode makes between the two
+# clocks and from the reset ports, which the tester drives in phase with the clocks.
+set shift_timing [expr {[info exists ::env(LAYOUT_SHIFT_TIMING)] && $::env(LAYOUT_SHIFT_TIMING)}]
+if {!$shift_timing} {
     # scan_en is 0 in functional operation
     set_case_analysis 0 [get_ports scan_en]
-    # test_mode is 0, so every flop sees the synchronized reset, not the raw one
-    set_case_analysis 0 [get_ports test_mode]
+} else {
+    # Sign-off holds scan_en constant in both modes, so its paths are timed in neither and only its
+    # slew and load limits apply. The flow leaves them untimed and buffers the net for those limits.
+    set_false_path -from [get_ports scan_en]
 }
+# test_mode is 0, so every flop sees the synchronized reset, not the raw one
+set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -85,11 +91,15 @@ set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 # synchronizer makes harmless.
 set_max_delay -ignore_clock_latency 500 -from [get_ports core_rst_n] \
     -to [get_pins -hierarchical {u_core_reset*sync_q*/RESETN g_port_reset*copy_q*/RESETN}]
-set_false_path -hold -from [get_ports core_rst_n]
+if {!$shift_timing} {
+    set_false_path -hold -from [get_ports core_rst_n]
+}
 # fabric_rst_n is asserted asynchronously and clears only its own two-stage synchronizer while test_mode is 0.
 # Bound the wire to it and drop the removal check, which the synchronizer makes harmless.
 set_max_delay -ignore_clock_latency 500 -from [get_ports fabric_rst_n] -to [get_pins -hierarchical {u_fabric_reset*sync_q*/RESETN}]
-set_false_path -hold -from [get_ports fabric_rst_n]
+if {!$shift_timing} {
+    set_false_path -hold -from [get_ports fabric_rst_n]
+}
 
 # Crossings between core_clk and fabric_clk
 # The clocks are asynchronous. Every path from core_clk to fabric_clk ends at a synchronizer or at a status
@@ -97,9 +107,13 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 # the four fabric_clk cycles before the toggle is seen. Hold has no meaning between unrelated edges.
 set_max_delay -ignore_clock_latency 667 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # No hold check between asynchronous clocks, core_clk to fabric_clk
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+if {!$shift_timing} {
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+}
 # Every path from fabric_clk to core_clk ends at a synchronizer or at a configuration register that is
 # stable while the synchronized start request is high, so the delay is bounded to one core_clk period.
 set_max_delay -ignore_clock_latency 667 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # No hold check between asynchronous clocks, fabric_clk to core_clk
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+if {!$shift_timing} {
+    set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+}
