@@ -6,7 +6,7 @@ LAYOUT_SDC     ?= constraints/func.sdc
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 LAYPNR         ?= laypnr
 LAYOUT_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
-                  NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC)
+                  NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) LAYOUT_SHIFT_TIMING=1
 
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl \
                     flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl

@@ -8,7 +8,7 @@ ROUTE_REPAIR    := tools/route_repair.tcl
 CTS_ARGS        ?= -max_slew 50 -max_skew 30
 ROUTE_TRIAL     ?= 0
 PYTHON_EXE      ?= python3
-ROUTE_ENV        = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(ROUTE_DIR) SDC_FILE=$(ROUTE_SDC)
+ROUTE_ENV        = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(ROUTE_DIR) SDC_FILE=$(ROUTE_SDC) LAYOUT_SHIFT_TIMING=1
 
 CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/cts.tcl \
                 $(ROUTE_AIM)
