@@ -5,7 +5,7 @@ ROUTE_SDC       ?= $(LAYOUT_SDC)
 SHIFT_SDC       ?= constraints/shift.sdc
 ROUTE_AIM       := tools/pnr_aim.tcl
 ROUTE_REPAIR    := tools/route_repair.tcl
-CTS_ARGS        ?= -max_slew 50 -max_skew 30
+CTS_ARGS        ?= -max_slew 40 -max_sink_slew 50 -max_skew 30
 ROUTE_TRIAL     ?= 0
 PYTHON_EXE      ?= python3
 ROUTE_ENV        = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(ROUTE_DIR) SDC_FILE=$(ROUTE_SDC) LAYOUT_SHIFT_TIMING=1
