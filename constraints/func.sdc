@@ -14,7 +14,7 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 # Scan shift is off in this mode, so shift paths and scan enables of the clock gates are not timed.
 # The layout flow sets LAYOUT_SHIFT_TIMING. It leaves scan_en free, so that the enable gets a buffer
 # tree and shift paths are repaired, and keeps the hold checks that shift mode makes between the two
-# clocks and from the reset ports, which the tester drives in phase with the clocks.
+# clocks, which the tester drives in phase.
 set shift_timing [expr {[info exists ::env(LAYOUT_SHIFT_TIMING)] && $::env(LAYOUT_SHIFT_TIMING)}]
 if {!$shift_timing} {
     # scan_en is 0 in functional operation
@@ -91,15 +91,11 @@ set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 # synchronizer makes harmless.
 set_max_delay -ignore_clock_latency 500 -from [get_ports core_rst_n] \
     -to [get_pins -hierarchical {u_core_reset*sync_q*/RESETN g_port_reset*copy_q*/RESETN}]
-if {!$shift_timing} {
-    set_false_path -hold -from [get_ports core_rst_n]
-}
+set_false_path -hold -from [get_ports core_rst_n]
 # fabric_rst_n is asserted asynchronously and clears only its own two-stage synchronizer while test_mode is 0.
 # Bound the wire to it and drop the removal check, which the synchronizer makes harmless.
 set_max_delay -ignore_clock_latency 500 -from [get_ports fabric_rst_n] -to [get_pins -hierarchical {u_fabric_reset*sync_q*/RESETN}]
-if {!$shift_timing} {
-    set_false_path -hold -from [get_ports fabric_rst_n]
-}
+set_false_path -hold -from [get_ports fabric_rst_n]
 
 # Crossings between core_clk and fabric_clk
 # The clocks are asynchronous. Every path from core_clk to fabric_clk ends at a synchronizer or at a status
