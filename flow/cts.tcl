@@ -13,6 +13,9 @@ set cluster_size 24
 set cluster_diameter 40
 set hold_margin 0
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set fabric_delay_buffer BUFx4f_ASAP7_75t_SL
+set fabric_delay_step 10.0
+set fabric_delay_max 30
 
 source $flow_dir/corners.tcl
 set_thread_count $layout_threads
@@ -80,6 +83,30 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# fabric_clk delayed to core_clk's insertion
+# Shift mode clocks both domains in phase, so the configuration copies from
+# fabric_clk into core_clk are timed for hold there. The fabric tree alone
+# comes about 250 ps ahead of the core tree, which would cost five or more
+# hold cells on each of some 550 copies. A chain of buffers at the root moves
+# the fabric registers to the core registers' mean arrival instead.
+set fabric_pin [[$block findBTerm fabric_clk] getBBox]
+set fabric_point [list [expr {double([$fabric_pin xMin]) / $dbu + 3.0}] [expr {double([$fabric_pin yMin]) / $dbu + 3.0}]]
+set fabric_delay {}
+set lag [expr {[mean_clock_arrival core_clk ff] - [mean_clock_arrival fabric_clk ff]}]
+while {$lag > $fabric_delay_step / 2 && [llength $fabric_delay] < $fabric_delay_max} {
+  lappend fabric_delay [insert_buffer -net fabric_clk -buffer_cell $fabric_delay_buffer -location $fabric_point \
+    -buffer_name fabric_delay -net_name fabric_delay]
+  estimate_parasitics -placement
+  set lag [expr {[mean_clock_arrival core_clk ff] - [mean_clock_arrival fabric_clk ff]}]
+}
+detailed_placement
+set_dont_touch [lmap inst $fabric_delay {$inst getName}]
+# The host ports' budgets count from the mean arrival, which has moved
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+puts [format "tree: %d buffers ahead of the fabric_clk tree, fabric registers %.1f ps before the core mean" \
+  [llength $fabric_delay] $lag]
 
 # Setup and hold together, at SS and at both corners
 # The SRAM inputs need 50 ps of hold at every corner, so the delay cells, barred
