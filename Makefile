@@ -7,7 +7,7 @@ LANES    ?= 16
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 .PHONY: all help model bench coverage mutants synth floorplan place early checks test signoff clean \
-        route-checks route-gate-fault bumps
+        route-checks route-gate-fault route-ci bumps
 
 all: place
 
@@ -28,6 +28,7 @@ help:
 	@echo "make gds        GDS merge of the routed layout"
 	@echo "make clock-check  port-register skew and clock-pin slew on the tree"
 	@echo "make eq         equivalence of the routed (else placed) netlist with the RTL"
+	@echo "make route-ci   the flow through detailed routing, its gate and equivalence (in CI)"
 	@echo "make xreset     four-state check that no control output is unknown after reset"
 	@echo "make signoff    routed layout, the whole sign-off run and the project checks (outside CI)"
 	@echo "make test       everything that CI runs"
@@ -83,6 +84,13 @@ route-gate-fault:
 	! python3 scripts/check_route.py --markers $(BUILD)/route-fault/markers.rpt \
 	  --summary $(BUILD)/route-fault/summary.txt --pending $(BUILD)/route-fault/pending --top $(TOP)
 
+# CI through detailed routing: router markers and extracted slack against the
+# pending list, then the routed netlist against the RTL
+route-ci: $(BUILD)/route/6_final.odb route-gate-fault
+	python3 scripts/check_route.py --markers $(BUILD)/route/reports/6_final_check.rpt \
+	  --summary $(BUILD)/route/reports/6_final_summary.txt --pending signoff/pending --top $(TOP)
+	$(MAKE) eq EQ_NETLIST=$(ROUTED_NETLIST)
+
 # Supply feed points for sign-off, from the grid's M9 straps
 bumps: $(LAYOUT_DIR)/2_floorplan.odb
 	python3 scripts/bump_sources.py --def $(LAYOUT_DIR)/2_floorplan.def --settings flow/settings.tcl \
@@ -96,8 +104,10 @@ signoff: gds bumps route-checks clock-check route-gate-fault
 	$(MAKE) eq eq-fault xreset xreset-fault EQ_NETLIST=$(ROUTED_NETLIST) XRESET_NETLIST=$(ROUTED_NETLIST)
 	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --out $(BUILD)/signoff/$(TOP)
 
-# Everything that CI runs, in order of cost
-test: bench coverage mutants unit cdc-unit synth place early checks scan eq eq-fault xreset xreset-fault
+# Everything that CI runs: the flow through detailed routing first, since it
+# takes most of the time, then the testbench checks
+test: synth place early checks scan eq eq-fault xreset xreset-fault route-ci \
+      bench coverage mutants unit cdc-unit
 
 clean:
 	rm -rf $(BUILD)/*
