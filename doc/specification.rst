@@ -866,28 +866,35 @@ mode both clocks run at 10 ns with ``scan_en`` high, and the port budget is
 Power
 =====
 
-M8 and M9 carry the power mesh. An M9 strap runs over every macro column,
-with via stacks down to the macros' M4 supply stripes and to the M1 rails.
+M8 and M9 carry the power mesh. M9 straps 1.6 um wide run north-south at a
+5.4 um pitch, alternating VDD and VSS, with via stacks down to the M1 rails
+wherever they cross a rail of their net. M8 straps 0.288 um wide run
+east-west over every tenth rail of each net, so one strap of either net
+every 2.7 um. An M8 strap does not stop at a macro: it runs on across it, so
+that the M9 straps over a column of macros are joined to the bumps on either
+side. Over each macro, M5 straps 0.312 um wide at a 5.4 um pitch join the
+macro's M4 supply stripes and meet every third M8 strap of their net.
 
 Static IR drop is held to 3% of the supply on each rail, which is 21 mV at the
 typical 0.7 V. Each 256x128 macro is taken at 4 mW and each 64x256 macro at
-2 mW, all accessed every cycle, which is 68 mW of macro power. The macro arms
-are the densest regions. The south arm holds 8 macros (32 mW) in
-182 x 84 um, and the west arm 8 macros in 91 x 168 um, both 2.1 W/mm2 from
-the macros alone.
+2 mW, all accessed every cycle, on top of the power that their views give.
+Sign-off put each 256x128 macro at 8.3 mW in all, about 12 mA, which is
+150 mW of the 223 mW of the block. The macro arms are the densest regions.
 
 Sign-off feeds the grid at bump footprints on the M9 straps. We assume a bump
 pitch of 40 um per rail unless the endpoint top owner gives another, which is
 one feed per rail for every 1,600 um2, about 45 per rail over the L. The VSS
 bumps sit half a pitch off the VDD bumps in both directions, and each bump's
 footprint is taken as 16 um square, so a bump feeds the three M9 straps of its
-rail that cross it. Scaling
-the reference point of the design review (2.7% at 1.6 W/mm2 with feeds 50 um
-apart) by power density and by the square of the feed pitch gives about
-2.7% x (2.1 / 1.6) x (40 / 50)^2 = 2.3% in the arms, with 0.7% left for the
-cells there. This is an estimate on typical-only SRAM power. The figure will
-come from the first ``signoff run --only power,ir`` on a routed layout
-(planned). The drop above the bumps belongs to the endpoint top, as the
+rail that cross it.
+
+The first grid had M8 straps 21 um apart that stopped at the macro edges, and
+M9 straps 0.8 um wide. A column of macros then drew its current along the M9
+straps to the far ends of the column, and sign-off read a drop of 35% on VDD
+and 44% on VSS at the west macros (route-03 in the run records). A drop
+analysis of the floorplan with sign-off's layer resistances, its feed points
+and the placed cells read 305 mV on that grid and 16 mV (2.2%) on the grid
+above. The drop above the bumps belongs to the endpoint top, as the
 Integration notes describe.
 
 SLVT cells are limited to 28% of the cell count, and LVT is unrestricted.
