@@ -23,10 +23,8 @@ add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114 -max_columns 2
 # SRAMs
 # Each macro's M4 stripes are joined by M5 straps, which meet M8 straps on the
 # same lines as the M8 straps over the rows, one grid a macro so that its
-# stripes land on those lines. They take every third line of a net: each
-# M5 to M8 stack blocks M6 tracks that the lanes cross the macros on. The row
-# straps are later drawn across the macro, which joins the M9 straps over a
-# macro column to the bumps beside it.
+# stripes land on those lines. The row straps are later drawn across the
+# macro, which joins the M9 straps over a macro column to the bumps beside it.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
@@ -40,7 +38,7 @@ foreach inst [$block getInsts] {
   define_pdn_grid -name sram_$name -macro -instances $name
   add_pdn_stripe -grid sram_$name -layer M5 -width $macro_strap_width_m5 -pitch $macro_strap_pitch_m5 \
     -offset [expr {$macro_strap_pitch_m5 / 4}]
-  add_pdn_stripe -grid sram_$name -layer M8 -width $strap_width_m8 -pitch [expr {3 * $strap_pitch_m8}] \
+  add_pdn_stripe -grid sram_$name -layer M8 -width $strap_width_m8 -pitch $strap_pitch_m8 \
     -offset [expr {$first * $row_height}] -starts_with $starts_with -extend_to_boundary
   add_pdn_connect -grid sram_$name -layers {M4 M5}
   add_pdn_connect -grid sram_$name -layers {M5 M8} -cut_pitch 0.114
@@ -48,6 +46,45 @@ foreach inst [$block getInsts] {
 }
 
 pdngen
+
+# An M9 strap across a macro's edge gets the macro grid's M8 vias on the
+# macro side and a rail's stack just beside it on the same line, too close
+# for the V8 spacing. The macro grid's vias that hang over the edge go.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M8"} {
+        continue
+      }
+      foreach macro $macro_boxes {
+        lassign $macro x0 y0 x1 y1
+        set overlaps [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
+        set inside [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
+        if {$overlaps && !$inside} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "grid: $removed M8 to M9 vias over macro edges removed"
 
 # M8 straps
 #

@@ -42,7 +42,7 @@ set scan_hop_buffer 20.0
 # Power grid
 # Each SRAM draws about 12 mA. With M8 straps 21 um apart and M9 straps 0.8 um
 # wide, the columns of macros between bumps dropped 300 mV; M8 straps every
-# ten rows that run on across the macros, and 1.6 um M9, bring it to 16 mV.
+# ten rows that run on across the macros, and 1.6 um M9, bring it to 10 mV.
 set rail_width 0.018
 set row_height 0.27
 set strap_width_m8 0.288
