@@ -772,7 +772,11 @@ Clock gates (``are_clock_gate`` around ICGx1, test enable on ``scan_en``) gate
 the pipeline stage groups, the write-queue entries and the FIFO entries by
 their valid or load enable. fabric_clk drives only the host registers and the
 fabric half of the crossings in the southwest corner, and has a small
-separate tree.
+separate tree. A chain of buffers ahead of that tree brings the fabric
+registers to the mean arrival of the core registers at FF. Both clocks run in
+phase in the shift mode, where the configuration copies from fabric_clk into
+core_clk are timed for hold, and a fabric tree 230 ps ahead of the core tree
+missed hold there by up to 189 ps. The chain takes about 18 buffers.
 
 Stage budget
 ------------
@@ -861,6 +865,11 @@ flops sit on a separate chain segment behind a lockup latch. In the ``shift``
 mode both clocks run at 10 ns with ``scan_en`` high, and the port budget is
 4.0 ns. ``test_mode`` selects the raw resets so that the tester controls them.
 ``scan_out`` is driven low until the chains are stitched after synthesis.
+
+Sign-off holds ``scan_en`` constant in both modes, so its paths are never
+timed, but its slew is. The layout flow therefore leaves ``scan_en`` free in
+its constraints and untimed, which gives the net a buffer tree, and it repairs
+the shift paths for hold in the functional mode.
 
 
 Power
