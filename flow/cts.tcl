@@ -12,6 +12,10 @@ set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL B
 set cluster_size 24
 set cluster_diameter 40
 set hold_margin 0
+# Routing took back about 140 ps of setup on the SRAM write selects, where
+# hold cells stand on high-fanout trees. A tree met at +14 ps routed at
+# -124 ps; one repaired to +45 ps routed at -16 ps.
+set tree_setup_margin 40
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set fabric_delay_buffer BUFx4f_ASAP7_75t_SL
 set fabric_delay_step 10.0
@@ -113,7 +117,7 @@ puts [format "tree: %d buffers ahead of the fabric_clk tree, fabric registers %.
 # with the other small cells, are freed for the repair. Repaired one after the
 # other, the hold cells took back the setup repair's gains on shared paths.
 unset_dont_use $hold_cells
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup_margin $tree_setup_margin -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
