@@ -13,7 +13,7 @@ def pending_rows(path, top):
             line = line.strip()
             if line and not line.startswith("#"):
                 rows.append(line.split()[0])
-    return [row for row in rows if row.startswith(f"{top}:")]
+    return [row for row in rows if row.startswith(f"{top}:") or row.startswith("router:")]
 
 
 def listed(rows, top, check):
@@ -33,7 +33,10 @@ def main():
 
     with open(args.markers) as handle:
         markers = len(re.findall(r"^violation type:", handle.read(), re.M))
-    routing_rows = listed(rows, args.top, "routing")
+    # The router's own check also counts faults that sign-off's routing check
+    # leaves out, such as ports against the notch; the project lists those as
+    # router:markers, since sign-off wants no row for an item that passes.
+    routing_rows = listed(rows, args.top, "routing") + [row for row in rows if row == "router:markers"]
     if markers == 0:
         print("PASS  router markers: 0")
     elif routing_rows:
