@@ -161,7 +161,9 @@ Protocol models. An entry marked (planned) does not exist yet.
      - An M9 strap over every macro column with via stacks to the macros'
        M4 supply stripes. Sign-off is fed at bump footprints on a stated
        pitch of 40 um per rail.
-     - first ``signoff run --only power,ir`` on a routed layout (planned)
+     - sign-off's ir check: 35.2% on VDD on ``route-03``, whose M8 straps
+       stopped at the macros; 3.51% on ``route-04`` with M8 straps across
+       them, still over the limit
    * - R13
      - A separate trunk with the tree built only below listed nets leaves the
        gated branches unbalanced, by far more than the 33 ps allowed at port
