@@ -35,10 +35,15 @@ place-14   trial    placement  +4.3      0           n/a       4 (a)     0      
 place-15   trial    placement  +1.6      0           n/a       n/a       0      18,930     63.7%  108,845
 cts-04     trial    tree       -237      -302,177    0.0       n/a       n/a    n/a        n/a    n/a
 cts-05     trial    tree       -137      -149,622    -34.9     n/a       n/a    n/a        n/a    n/a
-route-02   trial    global     -898      -951,832    -53.5     1,150 (a) n/a    n/a        n/a    n/a
+route-02   trial    global     -898      -951,832    -53.5     1150 (a)  n/a    n/a        n/a    n/a
 place-16   68654f5  placement  -19.6     -516        -1.4      n/a       0      19,066     63.9%  108,644
 cts-06     68654f5  tree       -194      -213,012    -18.3     n/a       n/a    n/a        n/a    123,485
 route-03   68654f5  routed     -306      -244,217    -71.7     534 (a)   2,393  n/a        67.2%  130,469
+place-17   62afc15  placement  +15.2     0           -5.2      n/a       0      18,996     63.8%  106,914
+cts-07     62afc15  tree       +14.3     0           +6.0      n/a       n/a    n/a        n/a    111,050
+route-04   62afc15  routed     -124      -10,197     -0.2      985 (a)   2,237  n/a        n/a    n/a
+cts-08     b859df4  tree       +45.3     0           +4.8      n/a       n/a    n/a        n/a    n/a
+route-05   b859df4  routed     -16.2     -50         -9.4      n/a       2,237  n/a        65.0%  113,521
 =========  =======  =========  ========  ==========  ========  ========  =====  =========  =====  =======
 
 (a) Tracks over the adjusted capacity at 10% held back, all with free raw
@@ -60,8 +65,15 @@ Records:
 * ``cts_02_sram_window.rst``: the SRAM write window, the registered queue head, the receive strip.
 * ``route_03_first_routed.rst``: the first layout of the committed flow routed in detail, to GDS.
 * ``signoff_01_first_routed.rst``: the first whole sign-off run, on ``route-03``.
+* ``route_04_grid_and_aim.rst``: the power grid across the SRAMs, the scan enable's buffer tree, the fabric_clk delay chain, the timing aim and the tree's setup margin (``route-04``, ``route-05``).
+* ``signoff_02_whole_run.rst``: the second whole sign-off run, on ``route-03``, and the sign-off checks run on ``route-04`` and ``route-05``.
 * ``verification.rst``: the sign-off function checks (bench, coverage, mutants) and their survivors.
 
 Cells are counted by the placement summary, except for ``place-06``, whose figure is
-that of the cell-count check (its summary counts 103,027). ``place.png`` shows
-``place-12`` and ``route.png`` shows ``route-03``.
+that of the cell-count check (its summary counts 103,027), and for the tree and
+routed rows, which give the cell-count check. From ``place-17`` on, the timing aim
+of the layout tool reads as sign-off does (``route_04_grid_and_aim.rst``), so the
+figures are not comparable with the earlier rows. ``route-04`` and ``route-05``
+give the router's extraction after the finishing stage. ``route-05`` was made in a
+scratch checkout whose tree script differed from b859df4 in comments only.
+``place.png`` shows ``place-12`` and ``route.png`` shows ``route-05``.
