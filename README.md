@@ -6,22 +6,24 @@ Cassino-ARE is an FP32 halving-doubling allreduce engine for one 800G port of a 
 
 ## Targets and results
 
-The figures come from the first routed layout of the committed flow (route-03, flow at 68654f5 with the RTL of the freeze commit 306067a) and its whole sign-off run, unless a row names another run. The sign-off verdict and every open item are in runs/signoff_01_first_routed.rst.
+The figures come from the last routed layout of the committed flow (route-05, flow at b859df4 with the RTL of the freeze commit 306067a), unless a row names another run. Sign-off figures are from the checks run on route-05 (runs/signoff_02_whole_run.rst); the last whole sign-off run, on route-03 before the changes of this round, was stopped for lack of memory before it finished.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | WNS >= 0 | -305.8 ps, TNS -244 ns (router's extraction) | route-03, 68654f5 |
-| hold at SS and FF | >= 0 | -71.7 ps, TNS -10.5 ns | route-03, 68654f5 |
-| router markers | none | 2,393, of which 2,232 are ports on the notch edges against the notch | route-03, 68654f5 |
-| port-register skew on the tree | within 5% of the period or 30 ps of the mean | 15.0 ps, both modes, SS, TT and FF | cts-02, ac951f0 |
+| core_clk setup at SS, 5% OCV | WNS >= 0 | -5.3 ps at 1 end by sign-off (-16.2 ps by the router's extraction) | route-05, b859df4 |
+| hold at SS and FF, both modes | >= 0 | -10.7 ps at FF on 45 ends, and -50.3 ps of shift-mode removal at the fabric reset synchronizer (sign-off) | route-05, b859df4 |
+| static IR drop | at most 3% per rail | 3.38% VDD, 3.63% VSS, on the M1 rails near clock leaf buffers (sign-off) | route-05, b859df4 |
+| router markers | none | 2,237, of which 2,232 are ports on the notch edges against the notch and 5 are M4 spacing between abutting macros; the sign-off routing check counted none of them on route-04 | route-05, b859df4 |
+| clock-pin slew at TT | at most 60 ps | 42.4 ps (project's clock check) | route-05, b859df4 |
+| port-register skew | within 5% of the period or 30 ps of the mean | 13.8 ps, both modes, SS, TT and FF (project's clock check) | route-05, b859df4 |
 | synthesized cells | at most 110,000 for LANES = 16 | 90,680 | synthesis at 306067a |
-| placed cells | about 82,000 | 130,469 routed (108,644 placed), with scan, port, hold and repair buffers | route-03, 68654f5 |
-| utilization over the L-shaped core | 62% at RTL freeze | 62.2% at the floorplan, 64.4% placed, 67.2% routed | 306067a, route-03 |
-| SLVT share | at most 28% | 26.2% routed (13.1% synthesized) | route-03, 68654f5 |
-| scan chains | 16, balanced within 1% | 1,971 to 1,972 flops, all shift in the routed netlist | route-03, 68654f5 |
-| slice registers on their sites | within 1 um | 11,696 registers, worst 0.000 um | route-03, 68654f5 |
-| equivalence with the RTL | proved | equivalent (eqcheck, 60 s) | route-03, 68654f5 |
-| control outputs after reset | never unknown | 10 of 10 known (routed netlist) | route-03, 68654f5 |
+| placed cells | about 82,000 | 113,521 routed (106,914 placed), with scan, port, hold and repair buffers | route-05, b859df4 |
+| utilization over the L-shaped core | 62% at RTL freeze | 62.2% at the floorplan, 63.8% placed, 65.0% routed | 306067a, route-05 |
+| SLVT share | at most 28% | 11.8% routed (13.1% synthesized) | route-05, b859df4 |
+| scan chains | 16, balanced within 1% | 1,971 to 1,972 flops, all shift in the routed netlist | route-05, b859df4 |
+| slice registers on their sites | within 1 um | 11,696 registers, worst 0.000 um | route-05, b859df4 |
+| equivalence with the RTL | proved | equivalent (eqcheck, 31 s, routed netlist) | route-05 in CI, d25b065 |
+| control outputs after reset | never unknown | 10 of 10 known (routed netlist) | route-05, b859df4 |
 | stream rate (bench) | at least 98% | 99.6% | sign-off bench at bd2d511 |
 | receive-to-write latency (bench) | at most 12 cycles | 11 (12 at LANES = 8) | sign-off bench, make lanes8 |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | bd2d511 |
@@ -35,19 +37,21 @@ The RTL is frozen at 306067a, the commit that registers the queue head ahead of 
 
 ## Status
 
-The design is not signed off. The first whole sign-off run on the routed layout ends as recorded in runs/signoff_01_first_routed.rst, and every miss stands in signoff/pending with its figure.
+The design is not signed off. Every miss stands in signoff/pending with its figure.
 
 The main open items are these:
-- Timing misses setup by 306 ps and hold by 72 ps on extracted wires. The worst paths run into the SRAM write inputs, whose clock the tree builder sets up to 97 ps ahead of the result registers at SS, and through read and write mux gates that the router leads over the macros on M6 (runs/route_03_first_routed.rst).
-- The router leaves 161 markers among the nets, 139 of them shorts, besides the 2,232 between the notch-edge ports and the notch.
-- CI runs the flow through placement and the equivalence check of the placed netlist, not through detailed routing: the flow from placement to GDS took about 1 h 50 min on this machine (route-03), against CI's 50 min.
+- Static IR drop reads 3.38% on VDD and 3.63% on VSS against 3%, on the 18 nm M1 rails near clock leaf buffers. The grid across the SRAMs brought it down from 35% and 44% (runs/route_04_grid_and_aim.rst).
+- Timing misses setup by 5.3 ps at one SRAM read path, hold by 10.7 ps at FF on 45 ends (in both modes), and shift-mode removal by 50 ps at the fabric reset synchronizer.
+- Sign-off's clocks check errored on route-04 and route-05: its audit had not finished after 60 minutes, while other jobs shared the machine. The project's clock check passes.
+- 139 pins are over the slew limit at SS, on nets that the router led around the congestion at the south macros, and two input ports lost their port buffers to setup repair.
+- The DRC deck and the whole sign-off command have not been run on the current layout. The last whole run, on route-03, was stopped for lack of memory after 2 h 33 min; what it finished is recorded in runs/signoff_02_whole_run.rst.
 
 The design is one level with no partitions, so its flat timing is the level's own.
 
 ## Use
 
-- `make test` runs what CI runs: the sign-off command's lock, design, bench, coverage and mutation checks, the unit benches, synthesis, floorplan and placement with the scan chains, the early sign-off check, the project's floorplan, cell-count and slice placement checks, the scan check and shift test, the equivalence check of the placed netlist with the RTL and the four-state reset check, each with its failing run.
-- `make signoff` builds the layout from a clean checkout to GDS (`make cts`, `make route`, `make finish`, `make gds`), runs the project's checks on the routed layout (`make route-checks`, `make clock-check`, scan, equivalence and reset checks on the routed netlist) and then the whole sign-off command. It runs outside CI and takes more than four hours: about 1 h 50 min to GDS and over 2 h 30 min for the sign-off run (signoff-01).
+- `make test` runs what CI runs: synthesis, floorplan and placement with the scan chains, the early sign-off check, the project's floorplan, cell-count and slice placement checks, the scan check and shift test, the equivalence check of the placed netlist with the RTL and the four-state reset check, then the clock tree, routing and finishing stages with the gate on router markers and extracted slack against signoff/pending and the equivalence check of the routed netlist (`make route-ci`), and last the sign-off command's lock, design, bench, coverage and mutation checks and the unit benches. Each project check has its failing run.
+- `make signoff` builds the layout from a clean checkout to GDS (`make cts`, `make route`, `make finish`, `make gds`), runs the project's checks on the routed layout (`make route-checks`, `make clock-check`, scan, equivalence and reset checks on the routed netlist) and then the whole sign-off command. It runs outside CI. The sign-off run alone took over 2 h 30 min on route-03 without finishing (signoff-02), and needs the machine to itself.
 - `make model` runs the Murphi protocol models (outside CI; it needs the Debian package rumur).
 - `make lanes8` runs the 8-lane latency test.
 
