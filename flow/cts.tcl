@@ -20,6 +20,7 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set fabric_delay_buffer BUFx4f_ASAP7_75t_SL
 set fabric_delay_step 10.0
 set fabric_delay_max 30
+set reset_delay_cell HB4xp67_ASAP7_75t_R
 
 source $flow_dir/corners.tcl
 set_thread_count $layout_threads
@@ -111,6 +112,22 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 puts [format "tree: %d buffers ahead of the fabric_clk tree, fabric registers %.1f ps before the core mean" \
   [llength $fabric_delay] $lag]
+
+# fabric_rst_n held back at its synchronizer
+# In shift the tester releases fabric_rst_n against a fabric register's clock
+# pin, and the synchronizer's own clock comes about 50 ps later, which failed
+# removal on route-05 at every corner. Two delay cells (about 70 ps at FF and
+# 140 ps at SS) go before the synchronizer's reset pins. Recovery in shift has
+# nanoseconds in hand, and the functional bound on the path is 500 ps.
+set reset_loads [get_pins -hierarchical {u_fabric_reset*sync_q*/RESETN}]
+set reset_delay {}
+foreach step {1 2} {
+  lappend reset_delay [insert_buffer -buffer_cell $reset_delay_cell -load_pins $reset_loads \
+    -buffer_name fabric_reset_delay -net_name fabric_reset_delay]
+}
+set_dont_touch [lmap inst $reset_delay {$inst getName}]
+detailed_placement
+puts "tree: [llength $reset_delay] delay cells before [llength $reset_loads] fabric reset synchronizer pins"
 
 # Setup and hold together, at SS and at both corners
 # The SRAM inputs need 50 ps of hold at every corner, so the delay cells, barred

@@ -1,4 +1,4 @@
-# Power grid: M1 rails, M8 and M9 mesh, via stacks to the rails, M5 and M8 straps on the SRAMs
+# Power grid: M1 and M2 rails, M8 and M9 mesh, via stacks to the rails, M5 and M8 straps on the SRAMs
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -15,10 +15,15 @@ set first_row [expr {round($core_margin / $row_height)}]
 # Rails and M9 straps, fed from the M9 straps
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+# M2 rails on the M1 rails, joined along their length. On route-05 the drop
+# was highest at clock leaf buffers, whose current ran along 18 nm M1 rails
+# between stacks 5.4 um apart.
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width_m9 -pitch $strap_pitch_m9 -offset $strap_offset_m9
 
 # The default via arrays break the cut spacing above M6, so every stack gets a cut pitch
-add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114 -max_columns 2
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
 # SRAMs
 # Each macro's M4 stripes are joined by M5 straps, which meet M8 straps on the

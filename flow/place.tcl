@@ -31,6 +31,26 @@ source $flow_dir/scan_stitch.tcl
 # Electrical repair
 estimate_parasitics -placement
 buffer_ports
+
+# Port buffers held
+# Setup repair on route-05 took away the buffers of two input ports, which
+# then met logic directly. Where a port meets a buffer, the net between them
+# is held, so the buffer stays and can still be resized. Inputs that go
+# straight to a port register have no buffer and stay free for hold repair.
+set held_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk fabric_clk}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match {BUF*} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+    incr held_ports
+  }
+}
+puts "ports: $held_ports port buffers held"
+
 repair_design
 detailed_placement
 

@@ -13,6 +13,11 @@ set route_adjustment 0.10
 set route_time_limit 3600
 set route_seed 1
 set hold_margin 0
+# On route-05 two rounds of repair on extracted wires took setup from -65 to
+# -16 ps and left hold at -9 ps and 177 pins over the slew limit, still
+# gaining. Each round takes one to two minutes.
+set routed_rounds 8
+set routed_hold_margin 3
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
