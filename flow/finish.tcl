@@ -27,6 +27,13 @@ if {[info exists ::env(PRE_FINISH_TCL)] && $::env(PRE_FINISH_TCL) ne ""} {
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
+# Slew repair on the routed design
+# The repair rounds on extracted wires left pins over the slew limit on long
+# nets in the crowded slices, and their rounds that buffered them lost setup.
+if {[info exists ::env(FINISH_ECO_TCL)] && $::env(FINISH_ECO_TCL) ne ""} {
+  source $::env(FINISH_ECO_TCL)
+}
+
 # The router goes on from the routed wires and clears what the repair rounds
 # left. The ports on the notch's edges stay marked: the router counts the
 # notch as an obstruction that touches them.
