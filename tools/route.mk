@@ -5,6 +5,7 @@ ROUTE_SDC       ?= $(LAYOUT_SDC)
 SHIFT_SDC       ?= constraints/shift.sdc
 ROUTE_AIM       := tools/pnr_aim.tcl
 ROUTE_REPAIR    := tools/route_repair.tcl
+FINISH_ECO      := tools/slew_eco.tcl
 CTS_ARGS        ?= -max_slew 40 -max_sink_slew 50 -max_skew 30
 ROUTE_TRIAL     ?= 0
 PYTHON_EXE      ?= python3
@@ -14,7 +15,8 @@ CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(ROUTE_SDC) flow/settings.tcl flow/co
                 $(ROUTE_AIM)
 ROUTE_INPUTS := $(ROUTE_DIR)/4_cts.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/route.tcl \
                 $(ROUTE_AIM) $(ROUTE_REPAIR)
-FINISH_INPUTS := $(ROUTE_DIR)/5_route.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/finish.tcl $(ROUTE_AIM)
+FINISH_INPUTS := $(ROUTE_DIR)/5_route.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/finish.tcl $(ROUTE_AIM) \
+                 $(FINISH_ECO)
 GDS_INPUTS   := $(ROUTE_DIR)/6_final.def scripts/merge_gds.py
 
 # Cell views of the merge: technology LEF first, SRAMs without a layout last
@@ -63,10 +65,10 @@ $(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/5_route.inputs
 
 # The router once more on the routed database, then extraction and reports
 $(ROUTE_DIR)/6_final.odb: $(ROUTE_DIR)/6_finish.inputs
-	$(ROUTE_ENV) ROUTED_DB=$(ROUTE_DIR)/5_route.odb PRE_FINISH_TCL=$(ROUTE_AIM) \
+	$(ROUTE_ENV) ROUTED_DB=$(ROUTE_DIR)/5_route.odb PRE_FINISH_TCL=$(ROUTE_AIM) FINISH_ECO_TCL=$(FINISH_ECO) \
 	  laypnr -exit flow/finish.tcl > $(ROUTE_DIR)/6_final.log 2>&1 \
 	  || { tail -n 30 $(ROUTE_DIR)/6_final.log; exit 1; }
-	grep -E '^final:|DRT-(0199|9910|9950)' $(ROUTE_DIR)/6_final.log | tail -n 12
+	grep -E '^(slew eco|final):|DRT-(0199|9910|9950)' $(ROUTE_DIR)/6_final.log | tail -n 16
 
 $(ROUTE_DIR)/6_final.gds: $(ROUTE_DIR)/6_final.inputs
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ROUTE_DIR)/6_final.def --top $(TOP) \
