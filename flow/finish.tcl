@@ -8,6 +8,7 @@ source $flow_dir/settings.tcl
 set timing_corners {ss ff}
 set finish_time_limit 1800
 set route_seed 1
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 source $flow_dir/corners.tcl
 set_thread_count $route_threads
@@ -39,6 +40,9 @@ if {[info exists ::env(FINISH_ECO_TCL)] && $::env(FINISH_ECO_TCL) ne ""} {
 # notch as an obstruction that touches them.
 detailed_route -bottom_routing_layer M2 -top_routing_layer $max_signal_layer -or_seed $route_seed \
   -droute_time_limit $finish_time_limit -output_drc $report_dir/6_final_drc.rpt -verbose 1
+
+# Fill again, since the slew repair takes the fillers out to move cells
+filler_placement $filler_cells
 global_connect
 
 write_db $out_dir/6_final.odb
