@@ -9,6 +9,9 @@ set timing_corners {ss ff}
 set finish_time_limit 1800
 set route_seed 1
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set port_buffer_cell BUFx3_ASAP7_75t_SL
+set reset_delay_cell HB4xp67_ASAP7_75t_R
+set wire_buffer_cell BUFx4f_ASAP7_75t_SL
 
 source $flow_dir/corners.tcl
 set_thread_count $route_threads
@@ -28,9 +31,59 @@ if {[info exists ::env(PRE_FINISH_TCL)] && $::env(PRE_FINISH_TCL) ne ""} {
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-# Slew repair on the routed design
-# The repair rounds on extracted wires left pins over the slew limit on long
-# nets in the crowded slices, and their rounds that buffered them lost setup.
+# Edits on the routed design
+# The finishing hook calls this once it has opened its session, then places
+# and routes the edits in place and repairs slew. Sign-off asked for these on
+# route-06, and made in place they leave the rest of the routed layout as it
+# was.
+proc routed_edits {} {
+  set block [ord::get_db_block]
+
+  # Buffers on inputs that meet logic
+  # Under the timing aim buffer_ports leaves out ports that have a delay and
+  # a driver. An input into port registers alone needs no buffer, but
+  # rx_tvalid and tx_tready also fan out into logic. scan_en and test_mode are
+  # constant in both modes.
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {core_clk fabric_clk scan_en test_mode}} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match {BUF*} [$master getName]] || [string match {HB*} [$master getName]]} {
+        continue
+      }
+      if {[$master isSequential] && [[$iterm getMTerm] getName] in {D SI}} {
+        continue
+      }
+      set logic 1
+    }
+    if {$logic} {
+      $net setDoNotTouch 0
+      insert_buffer -net [$net getName] -buffer_cell $::port_buffer_cell -buffer_name port_buffer -net_name port_buffer
+      $net setDoNotTouch 1
+      lappend buffered [$bterm getName]
+    }
+  }
+  puts "routed edits: buffers on [llength $buffered] inputs ($buffered)"
+
+  # core_rst_n held back at its synchronizer and port reset copies
+  # In shift the tester releases core_rst_n against a core register's clock
+  # pin. On route-06 removal failed by 17 ps at a port reset copy and passed
+  # by 1 ps at the synchronizer. One delay cell (about 35 ps at FF) before
+  # each of these reset pins.
+  set delay_cells {}
+  foreach pin [get_pins -hierarchical {u_core_reset*sync_q*/RESETN g_port_reset*copy_q*/RESETN}] {
+    lappend delay_cells [insert_buffer -buffer_cell $::reset_delay_cell -load_pins [list $pin] \
+      -buffer_name core_reset_delay -net_name core_reset_delay]
+  }
+  set_dont_touch [lmap inst $delay_cells {$inst getName}]
+  puts "routed edits: [llength $delay_cells] delay cells before core reset pins"
+}
+
 if {[info exists ::env(FINISH_ECO_TCL)] && $::env(FINISH_ECO_TCL) ne ""} {
   source $::env(FINISH_ECO_TCL)
 }
