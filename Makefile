@@ -75,12 +75,16 @@ route-checks: $(BUILD)/route/6_final.odb
 	python3 scripts/check_route.py --markers $(BUILD)/route/reports/6_final_check.rpt \
 	  --summary $(BUILD)/route/reports/6_final_summary.txt --pending signoff/pending --top $(TOP)
 
-# The gate must fail on router markers and a setup miss that the pending list leaves out
+# The gate must fail on router markers and a setup miss that the pending list leaves out, and on a
+# setup miss that only a removal row covers
 route-gate-fault:
 	@mkdir -p $(BUILD)/route-fault
 	@printf 'violation type: Short\n\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M2\n' > $(BUILD)/route-fault/markers.rpt
 	@printf 'setup -10.0\nhold 1.0\n' > $(BUILD)/route-fault/summary.txt
 	@printf '' > $(BUILD)/route-fault/pending
+	! python3 scripts/check_route.py --markers $(BUILD)/route-fault/markers.rpt \
+	  --summary $(BUILD)/route-fault/summary.txt --pending $(BUILD)/route-fault/pending --top $(TOP)
+	@printf 'router:markers   known\n$(TOP):slack:removal/shift/SS   a removal miss\n' > $(BUILD)/route-fault/pending
 	! python3 scripts/check_route.py --markers $(BUILD)/route-fault/markers.rpt \
 	  --summary $(BUILD)/route-fault/summary.txt --pending $(BUILD)/route-fault/pending --top $(TOP)
 

@@ -59,7 +59,11 @@ def main():
             failures += 1
             continue
         slack = slacks[kind]
-        slack_rows = listed(rows, args.top, "slack")
+        # A sign-off row of the same kind, or a project row router:setup or
+        # router:hold where the router's extraction misses and sign-off passes
+        slack_rows = [row for row in listed(rows, args.top, "slack")
+                      if row.count(":") < 2 or row.split(":")[2].startswith(kind)]
+        slack_rows += [row for row in rows if row == f"router:{kind}"]
         if slack >= 0:
             print(f"PASS  {kind} slack: {slack:+.1f} ps")
         elif slack_rows:
