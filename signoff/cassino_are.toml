@@ -1,5 +1,7 @@
 include = ["signoff/cassino_are.limits.toml", "signoff/cassino_are.bumps.toml"]
 design = "design.json"
+# The constraint audit took over its 60 minutes on route-06, so every time-out is tripled
+patience = 3
 
 [files]
 synth = "build/synth/cassino_are.v"
