@@ -44,6 +44,9 @@ cts-07     62afc15  tree       +14.3     0           +6.0      n/a       n/a    
 route-04   62afc15  routed     -124      -10,197     -0.2      985 (a)   2,237  n/a        n/a    n/a
 cts-08     b859df4  tree       +45.3     0           +4.8      n/a       n/a    n/a        n/a    n/a
 route-05   b859df4  routed     -16.2     -50         -9.4      n/a       2,237  n/a        65.0%  113,521
+cts-09     1dff34c  tree       +47.0     0           +3.5      n/a       n/a    n/a        n/a    n/a
+route-06   1dff34c  routed     -5.7      -10         +1.2      n/a       2,239  19,685     65.2%  117,151
+route-07   706fed4  routed     -5.5      -10         +1.2      n/a       2,239  n/a        n/a    n/a
 =========  =======  =========  ========  ==========  ========  ========  =====  =========  =====  =======
 
 (a) Tracks over the adjusted capacity at 10% held back, all with free raw
@@ -67,6 +70,8 @@ Records:
 * ``signoff_01_first_routed.rst``: the first whole sign-off run, on ``route-03``.
 * ``route_04_grid_and_aim.rst``: the power grid across the SRAMs, the scan enable's buffer tree, the fabric_clk delay chain, the timing aim and the tree's setup margin (``route-04``, ``route-05``).
 * ``signoff_02_whole_run.rst``: the second whole sign-off run, on ``route-03``, and the sign-off checks run on ``route-04`` and ``route-05``.
+* ``route_06_closure.rst``: M2 rails, held port buffers, the fabric reset delay, more rounds of repair on extracted wires, the slew repair and the edits on the routed design (``route-06``, ``route-07``).
+* ``signoff_03_whole_run.rst``: the third whole sign-off run, the first to finish, on ``route-06``, and the checks run on ``route-07``.
 * ``verification.rst``: the sign-off function checks (bench, coverage, mutants) and their survivors.
 
 Cells are counted by the placement summary, except for ``place-06``, whose figure is
@@ -76,4 +81,8 @@ of the layout tool reads as sign-off does (``route_04_grid_and_aim.rst``), so th
 figures are not comparable with the earlier rows. ``route-04`` and ``route-05``
 give the router's extraction after the finishing stage. ``route-05`` was made in a
 scratch checkout whose tree script differed from b859df4 in comments only.
-``place.png`` shows ``place-12`` and ``route.png`` shows ``route-05``.
+``route-06`` and ``route-07`` give the router's extraction after the finishing
+stage; ``route-06``'s area is sign-off's cell area. ``route-07`` differs from
+``route-06`` only by the edits of its finishing stage. ``signoff.csv`` is
+written by ``signoff run --record`` (``signoff-03``, on ``route-06``).
+``place.png`` shows ``place-12`` and ``route.png`` shows ``route-07``.
