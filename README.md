@@ -16,8 +16,8 @@ The figures come from the last routed layout of the committed flow (route-07, fl
 | router markers | none | 2,239 by the router's own check, of which 2,232 are ports on the notch edges against the notch; the sign-off routing check found none | route-06 and route-07 |
 | DRC (kit deck) | none | 584 M4.S.2 markers, on 169 of 841 windows | route-06, 1dff34c |
 | slew | at most 320 ps | 2 pins over at SS, worst 339 ps (sign-off) | route-07, 706fed4 |
-| clock-pin slew at TT | at most 60 ps | 41.2 ps (project's clock check) | route-06, 1dff34c |
-| port-register skew | within 5% of the period or 30 ps of the mean | 18.1 ps, both modes, SS, TT and FF (project's clock check) | route-06, 1dff34c |
+| clock-pin slew at TT | at most 60 ps | 41.2 ps (project's clock check) | route-07, 706fed4 |
+| port-register skew | within 5% of the period or 30 ps of the mean | 18.2 ps, both modes, SS, TT and FF (project's clock check) | route-07, 706fed4 |
 | power | no limit | 216.0 mW, 144.7 mW of it in the SRAMs (sign-off) | route-06, 1dff34c |
 | synthesized cells | at most 110,000 for LANES = 16 | 90,662 (sign-off's count) | signoff-03 |
 | placed cells | about 82,000 | 117,161 routed (106,437 placed), with scan, port, hold and repair buffers | route-07, 706fed4 |
