@@ -102,7 +102,21 @@ lvs                    pass                      pass
 The buffer at the middle of the slowest wire mended its far load but left
 its own input at 0.339 ns: the driver's wire to it is still over 40 fF.
 
+With the pending list of ``route-07`` (8e00504), ``--only slack,electrical``
+ended OPEN: slack passed 45 of 45 items, and the electrical misses are the
+listed slew rows.
+
+The project's checks on ``route-07`` pass: 16 scan chains shift in the
+routed netlist, 10 of 10 control outputs are known after reset, the slice
+registers sit on their sites (worst 0.000 um), and the clock check reads
+41.2 ps of clock-pin slew at TT and port registers within 18.2 ps of their
+mean (limit 33.4 ps) in both modes at SS, TT and FF.
+
 The constraint audit was started again on ``route-07`` with the tripled
-time-out (``--only sdc,exceptions,constrained,clocks``). Not run on
+time-out (``--only sdc,exceptions,constrained,clocks``). Its timing runs took
+28 min; the audit itself had then run for 25 min without a verdict when this
+record was written, with its table at the 448th of some 2,300 ports and
+growing more slowly, so it is not expected to finish within its 180 min. The
+same ``STA-1010`` warnings fill its log. Not run on
 ``route-07``: drc, routing, ir, power and the rest of the whole command. The
 DRC figure above is that of ``route-06``.
