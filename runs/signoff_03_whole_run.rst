@@ -114,9 +114,9 @@ mean (limit 33.4 ps) in both modes at SS, TT and FF.
 
 The constraint audit was started again on ``route-07`` with the tripled
 time-out (``--only sdc,exceptions,constrained,clocks``). Its timing runs took
-28 min; the audit itself had then run for 25 min without a verdict when this
-record was written, with its table at the 448th of some 2,300 ports and
-growing more slowly, so it is not expected to finish within its 180 min. The
-same ``STA-1010`` warnings fill its log. Not run on
+28 min. The audit itself had run for 46 min without a verdict when this
+record was written: its table had a first entry for each of 2,264 ports and
+a second for 464 of them. The same ``STA-1010`` warnings fill its log. Not
+run on
 ``route-07``: drc, routing, ir, power and the rest of the whole command. The
 DRC figure above is that of ``route-06``.

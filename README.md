@@ -43,7 +43,7 @@ The RTL is frozen at 306067a, the commit that registers the queue head ahead of 
 The design is not signed off. The last whole sign-off run, signoff-03 on route-06, ended SIGNOFF FAIL, mostly on pending rows of route-05 that no longer failed. Every miss of route-07 stands in signoff/pending with its figure.
 
 The main open items are these:
-- The constraint audit behind the sdc, exceptions, constrained and clocks checks had not finished after its 60 minute time-out. The configuration now triples every time-out; on route-07 the audit had reached the 448th of some 2,300 ports after 25 minutes, and had not finished when this was written. Its log repeats that core_clk's 0.667 ns and fabric_clk's 2.0 ns have no common period.
+- The constraint audit behind the sdc, exceptions, constrained and clocks checks had not finished after its 60 minute time-out. The configuration now triples every time-out; on route-07 the audit had run for 46 minutes, through one of its two passes over the ports, and had not finished when this was written. Its log repeats that core_clk's 0.667 ns and fabric_clk's 2.0 ns have no common period.
 - The kit's DRC deck finds 584 M4.S.2 markers on route-06, the first at the top edge of slice 3's last SRAM. The deck has not been run on route-07.
 - Two pins are over the slew limit at SS (worst 339 ps against 320 ps), on long wires in the queue area of slice 2 whose drivers are already the largest.
 - The router's own check counts 2,239 markers that the sign-off routing check does not, and its extraction reads setup 15 ps worse than sign-off does.
