@@ -72,3 +72,8 @@ min = 98
 [[goal]]
 figure = "bench_rx_write_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: a 290 um square bounding box around the L-shaped core
+[[goal]]
+figure = "die_area_um2"
+max = 84100
