@@ -40,7 +40,9 @@ foreach inst [$block getInsts] {
   set step [expr {$rows_per_strap / 2}]
   set first [expr {($step - ($row % $step)) % $step}]
   set starts_with [expr {(($row + $first) / $step) % 2 == 0 ? "GROUND" : "POWER"}]
-  define_pdn_grid -name sram_$name -macro -instances $name
+  # The rails stop short of the macro by the halo, since a rail's end within
+  # 25 nm of the macro's M2 obstruction breaks the end-of-line keep-out
+  define_pdn_grid -name sram_$name -macro -instances $name -halo $macro_rail_halo
   add_pdn_stripe -grid sram_$name -layer M5 -width $macro_strap_width_m5 -pitch $macro_strap_pitch_m5 \
     -offset [expr {$macro_strap_pitch_m5 / 4}]
   add_pdn_stripe -grid sram_$name -layer M8 -width $strap_width_m8 -pitch $strap_pitch_m8 \

@@ -70,7 +70,7 @@ foreach slice [lreverse $south_slices] {
   foreach bank {3 2 1 0} {
     set x [site_x [expr {$right - $ram_width}] down]
     put_macro [dict get $slice_macro $slice,$bank] $x $y [lindex $bank_orient $bank]
-    set right [expr {$bank % 2 ? $x - $slice_channel : $x}]
+    set right [expr {$x - ($bank % 2 ? $slice_channel : $macro_gap)}]
   }
 }
 
@@ -81,7 +81,7 @@ foreach slice $west_slices {
   foreach bank {0 1 2 3} {
     set x [site_x $left up]
     put_macro [dict get $slice_macro $slice,$bank] $x $y [lindex $bank_orient $bank]
-    set left [expr {$x + $ram_width + ($bank % 2 ? 0 : $slice_channel)}]
+    set left [expr {$x + $ram_width + ($bank % 2 ? $macro_gap : $slice_channel)}]
   }
   set y [snap_up [expr {$y + $ram_height}] $macro_step_y]
 }

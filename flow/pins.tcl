@@ -93,9 +93,9 @@ proc place_group {edge ports layers low high {align centre}} {
     set half [expr {$pin_length / 2.0}]
     switch $edge {
       west  { set location [list $half $along];                         set size [list $pin_length $width] }
-      rx    { set location [list [expr {$::notch_x - $half}] $along];    set size [list $pin_length $width] }
+      rx    { set location [list [expr {$::notch_x - $::notch_pin_inset - $half}] $along];    set size [list $pin_length $width] }
       south { set location [list $along $half];                         set size [list $width $pin_length] }
-      tx    { set location [list $along [expr {$::notch_y - $half}]];    set size [list $width $pin_length] }
+      tx    { set location [list $along [expr {$::notch_y - $::notch_pin_inset - $half}]];    set size [list $width $pin_length] }
     }
     place_pin -pin_name $port -layer $layer -location $location -pin_size $size
     lappend pin_order [list $edge $layer {*}$location $port]

@@ -17,6 +17,9 @@ set place_seed 1
 # Slice blocks
 set slice_channel 12.0
 set macro_halo 0.54
+# Back-to-back banks keep apart by more than the 72 nm that wide M4 needs,
+# since their M1 to M4 obstructions would otherwise space against each other.
+set macro_gap 0.1
 set south_slices {2 3}
 set west_slices {0 1}
 set west_slice_bottom 114.48
@@ -32,6 +35,9 @@ set pin_pitch 0.192
 set pin_pitch_m3 0.144
 set pin_length 0.384
 set pin_corner_clear 2.0
+# The transport block abuts the notch edges, so pins there stay clear of the
+# outline by more than the end-of-line spacing of M4 to M7.
+set notch_pin_inset 0.1
 set west_pin_window {2.0 112.0}
 set south_pin_window {2.0 102.0}
 
@@ -52,6 +58,7 @@ set strap_pitch_m9 5.4
 set strap_offset_m9 1.35
 set macro_strap_width_m5 0.312
 set macro_strap_pitch_m5 5.4
+set macro_rail_halo 0.1
 
 # Placement and timing
 # The outline is sized for 62% at RTL freeze; taps and placement repair add

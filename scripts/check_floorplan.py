@@ -105,9 +105,11 @@ def pin_edge(box, settings):
         return "west", (y0 + y1) / 2, (0, side)
     if abs(y0) < TOLERANCE:
         return "south", (x0 + x1) / 2, (0, side)
-    if abs(x1 - notch_x) < TOLERANCE and y0 >= notch_y - TOLERANCE:
+    # Pins on the notch edges stand clear of the outline by the inset
+    inset = settings.get("notch_pin_inset", 0.0)
+    if abs(x1 - (notch_x - inset)) < TOLERANCE and y0 >= notch_y - TOLERANCE:
         return "rx", (y0 + y1) / 2, (notch_y, side)
-    if abs(y1 - notch_y) < TOLERANCE and x0 >= notch_x - TOLERANCE:
+    if abs(y1 - (notch_y - inset)) < TOLERANCE and x0 >= notch_x - TOLERANCE:
         return "tx", (x0 + x1) / 2, (notch_x, side)
     if abs(x1 - side) < TOLERANCE:
         return "east", (y0 + y1) / 2, (0, notch_y)
