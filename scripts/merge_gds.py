@@ -32,7 +32,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology (.lyt) of the kit")
     parser.add_argument("--top", required=True)
     parser.add_argument("--dbu", type=float, default=0.00025, help="database unit of the cell layouts, um")
-    parser.add_argument("--lef-only", help="pattern of cells that keep their LEF view, having no layout")
+    parser.add_argument("--lef-only", help="pattern of cells that have no layout and stay empty")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -79,7 +79,10 @@ def main():
         sys.exit(f"{args.def_file}: no top cell {args.top}")
 
     # Every cell of the LEF that the top uses must have taken a layout. The
-    # SRAMs have none in the kit and keep their LEF pins.
+    # SRAMs have none in the kit and stay as empty cells, black boxes that
+    # sign-off draws from their pins. Drawn here from their LEF, their pins
+    # made them cells with metal, and the LEF's own 24 nm between a pin and the
+    # supply stripe beside it counted as 584 M4.S.2 markers on route-06.
     macros = set()
     for path in args.lef:
         with open(path) as lef:
@@ -92,6 +95,12 @@ def main():
             missing.append(name)
     if missing:
         sys.exit(f"cells without layout: {', '.join(sorted(missing)[:20])} ({len(missing)} in all)")
+    emptied = set()
+    for cell_index in top.called_cells():
+        cell = layout.cell(cell_index)
+        if cell.name in macros and cell.name not in replaced:
+            cell.clear()
+            emptied.add(cell.name)
 
     # The wiring must carry vias above M2, or the LEF paths were not found
     via_layers = [index for index in layout.layer_indexes()
@@ -111,7 +120,7 @@ def main():
             layout.delete_cell_rec(cell_index)
     layout.write(args.out)
     print(f"gds: {args.out}, {len(list(top.called_cells()))} cells under {args.top}, "
-          f"{via_cells} via cells")
+          f"{via_cells} via cells, empty: {' '.join(sorted(emptied)) or 'none'}")
 
 
 if __name__ == "__main__":
