@@ -18,6 +18,12 @@ set hold_margin 0
 # gaining. Each round takes one to two minutes.
 set routed_rounds 8
 set routed_hold_margin 3
+# On route-07 the router's extraction read setup 15 ps below sign-off's
+# (-5.5 against +9.9 ps), so its repair aims 5 ps above zero.
+set routed_setup_margin 5
+# Sign-off's extraction read 0.339 ns on a slice 2 net that the router's
+# global-route estimate kept under the 0.32 ns limit, so repair keeps 10% in hand.
+set slew_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
@@ -62,7 +68,7 @@ write_guides $out_dir/5_global.guide
 estimate_parasitics -global_routing
 report_slack global_route
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
