@@ -23,6 +23,7 @@ set fabric_delay_max 30
 set reset_delay_cell HB4xp67_ASAP7_75t_R
 
 source $flow_dir/corners.tcl
+source $flow_dir/edit_targets.tcl
 set_thread_count $layout_threads
 read_db $::env(PLACED_DB)
 
@@ -119,7 +120,7 @@ puts [format "tree: %d buffers ahead of the fabric_clk tree, fabric registers %.
 # removal on route-05 at every corner. Two delay cells (about 70 ps at FF and
 # 140 ps at SS) go before the synchronizer's reset pins. Recovery in shift has
 # nanoseconds in hand, and the functional bound on the path is 500 ps.
-set reset_loads [get_pins -hierarchical {u_fabric_reset*sync_q*/RESETN}]
+set reset_loads [edit_pins $fabric_reset_targets]
 set reset_delay {}
 foreach step {1 2} {
   lappend reset_delay [insert_buffer -buffer_cell $reset_delay_cell -load_pins $reset_loads \

@@ -14,6 +14,7 @@ set reset_delay_cell HB4xp67_ASAP7_75t_R
 set wire_buffer_cell BUFx4f_ASAP7_75t_SL
 
 source $flow_dir/corners.tcl
+source $flow_dir/edit_targets.tcl
 set_thread_count $route_threads
 read_db $::env(ROUTED_DB)
 
@@ -76,7 +77,7 @@ proc routed_edits {} {
   # by 1 ps at the synchronizer. One delay cell (about 35 ps at FF) before
   # each of these reset pins.
   set delay_cells {}
-  foreach pin [get_pins -hierarchical {u_core_reset*sync_q*/RESETN g_port_reset*copy_q*/RESETN}] {
+  foreach pin [edit_pins $::core_reset_targets] {
     lappend delay_cells [insert_buffer -buffer_cell $::reset_delay_cell -load_pins [list $pin] \
       -buffer_name core_reset_delay -net_name core_reset_delay]
   }
