@@ -12,11 +12,11 @@ PYTHON_EXE      ?= python3
 ROUTE_ENV        = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(ROUTE_DIR) SDC_FILE=$(ROUTE_SDC) LAYOUT_SHIFT_TIMING=1
 
 CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/cts.tcl \
-                $(ROUTE_AIM)
+                $(ROUTE_AIM) flow/edit_targets.tcl
 ROUTE_INPUTS := $(ROUTE_DIR)/4_cts.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/route.tcl \
                 $(ROUTE_AIM) $(ROUTE_REPAIR)
 FINISH_INPUTS := $(ROUTE_DIR)/5_route.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/finish.tcl $(ROUTE_AIM) \
-                 $(FINISH_ECO)
+                 $(FINISH_ECO) flow/edit_targets.tcl
 GDS_INPUTS   := $(ROUTE_DIR)/6_final.def scripts/merge_gds.py
 
 # Cell views of the merge: technology LEF first, SRAMs without a layout last
@@ -127,3 +127,22 @@ $(ROUTE_DIR)/6_final_clocks.txt: $(ROUTE_DIR)/6_final.odb scripts/check_clock_sk
 	$(call clock_check,$(ROUTE_DIR)/6_final.def,$@,$(ROUTE_DIR)/6_final.spef)
 
 clock-check: $(ROUTE_DIR)/4_cts_clocks.txt $(if $(wildcard $(ROUTE_DIR)/6_final.odb),$(ROUTE_DIR)/6_final_clocks.txt)
+
+# Reset pins of the finishing edits, looked up by laypnr in a small netlist.
+# The full set must pass, and a set with the port reset copies renamed or one
+# short must stop with the lookup's own message.
+EDIT_DIR  := $(BUILD)/edit-targets
+EDIT_CASE := tests/cases/edit_targets
+edit_run   = PLATFORM_DIR=$(PLATFORM_DIR) EDIT_NETLIST=$(EDIT_CASE).v EDIT_TOP=$(1) \
+             timeout 120 $(LAYPNR) -no_init -threads 1 -exit $(EDIT_CASE).tcl > $(EDIT_DIR)/$(1).log 2>&1
+
+.PHONY: edit-targets-fault
+
+edit-targets-fault:
+	@mkdir -p $(EDIT_DIR)
+	$(call edit_run,edit_targets_all) || { tail -n 5 $(EDIT_DIR)/edit_targets_all.log; exit 1; }
+	grep '^edit targets: 6 reset pins' $(EDIT_DIR)/edit_targets_all.log
+	! $(call edit_run,edit_targets_renamed)
+	grep 'g_port_reset\*copy_q\*/RESETN matches 0 pins, 4 expected' $(EDIT_DIR)/edit_targets_renamed.log
+	! $(call edit_run,edit_targets_short)
+	grep 'g_port_reset\*copy_q\*/RESETN matches 3 pins, 4 expected' $(EDIT_DIR)/edit_targets_short.log
