@@ -75,18 +75,47 @@ route-checks: $(BUILD)/route/6_final.odb
 	python3 scripts/check_route.py --markers $(BUILD)/route/reports/6_final_check.rpt \
 	  --summary $(BUILD)/route/reports/6_final_summary.txt --pending signoff/pending --top $(TOP)
 
-# The gate must fail on router markers and a setup miss that the pending list leaves out, and on a
-# setup miss that only a removal row covers
+# The gate on planted reports: each case must fail on its own planted fault
+# and print its own line, then the figures within the rows must pass
+ROUTE_FAULT := $(BUILD)/route-fault
+ROUTE_GATE  := python3 scripts/check_route.py --markers $(ROUTE_FAULT)/markers.rpt \
+               --summary $(ROUTE_FAULT)/summary.txt --pending $(ROUTE_FAULT)/pending --top $(TOP)
+
 route-gate-fault:
-	@mkdir -p $(BUILD)/route-fault
-	@printf 'violation type: Short\n\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M2\n' > $(BUILD)/route-fault/markers.rpt
-	@printf 'setup -10.0\nhold 1.0\n' > $(BUILD)/route-fault/summary.txt
-	@printf '' > $(BUILD)/route-fault/pending
-	! python3 scripts/check_route.py --markers $(BUILD)/route-fault/markers.rpt \
-	  --summary $(BUILD)/route-fault/summary.txt --pending $(BUILD)/route-fault/pending --top $(TOP)
-	@printf 'router:markers   known\n$(TOP):slack:removal/shift/SS   a removal miss\n' > $(BUILD)/route-fault/pending
-	! python3 scripts/check_route.py --markers $(BUILD)/route-fault/markers.rpt \
-	  --summary $(BUILD)/route-fault/summary.txt --pending $(BUILD)/route-fault/pending --top $(TOP)
+	@mkdir -p $(ROUTE_FAULT)
+	@printf 'violation type: Short\n\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M2\n' > $(ROUTE_FAULT)/markers.rpt
+	@printf 'violation type: Short\n\tbbox = (2.0, 1.0) - (2.1, 1.1) on Layer M2\n' >> $(ROUTE_FAULT)/markers.rpt
+	@printf 'setup -10.0\nhold 1.0\n' > $(ROUTE_FAULT)/summary.txt
+	@echo "markers and a setup miss, nothing listed"
+	@printf '' > $(ROUTE_FAULT)/pending
+	@$(ROUTE_GATE) > $(ROUTE_FAULT)/gate.txt; status=$$?; cat $(ROUTE_FAULT)/gate.txt; test $$status = 1 \
+	  && grep -q '^FAIL  router markers: 2, not in' $(ROUTE_FAULT)/gate.txt \
+	  && grep -q '^FAIL  setup slack: -10.0 ps, not in' $(ROUTE_FAULT)/gate.txt
+	@echo "a setup miss under a removal row"
+	@printf 'router_markers   2 markers planted\n$(TOP):slack:removal/shift/SS   a removal miss\n' > $(ROUTE_FAULT)/pending
+	@$(ROUTE_GATE) > $(ROUTE_FAULT)/gate.txt; status=$$?; cat $(ROUTE_FAULT)/gate.txt; test $$status = 1 \
+	  && grep -q '^FAIL  setup slack: -10.0 ps, not in' $(ROUTE_FAULT)/gate.txt
+	@echo "more markers than router_markers states"
+	@printf 'router_markers   1 marker planted\nrouter_setup   -10.0 ps planted\n' > $(ROUTE_FAULT)/pending
+	@$(ROUTE_GATE) > $(ROUTE_FAULT)/gate.txt; status=$$?; cat $(ROUTE_FAULT)/gate.txt; test $$status = 1 \
+	  && grep -q '^FAIL  router markers: 2, more than the 1 of router_markers' $(ROUTE_FAULT)/gate.txt
+	@echo "setup worse than router_setup states"
+	@printf 'router_markers   2 markers planted\nrouter_setup   -9.5 ps planted\n' > $(ROUTE_FAULT)/pending
+	@$(ROUTE_GATE) > $(ROUTE_FAULT)/gate.txt; status=$$?; cat $(ROUTE_FAULT)/gate.txt; test $$status = 1 \
+	  && grep -q '^FAIL  setup slack: -10.0 ps, worse than the -9.5 ps of router_setup' $(ROUTE_FAULT)/gate.txt
+	@echo "a router_markers row without a figure"
+	@printf 'router_markers   some markers planted on route-07\nrouter_setup   -10.0 ps planted\n' > $(ROUTE_FAULT)/pending
+	@$(ROUTE_GATE) > $(ROUTE_FAULT)/gate.txt; status=$$?; cat $(ROUTE_FAULT)/gate.txt; test $$status = 1 \
+	  && grep -q '^FAIL  router markers: the router_markers row states no marker count' $(ROUTE_FAULT)/gate.txt
+	@echo "markers and setup within the rows"
+	@printf 'router_markers   2,239 markers planted\nrouter_setup   -10.0 ps planted\n' > $(ROUTE_FAULT)/pending
+	@$(ROUTE_GATE) > $(ROUTE_FAULT)/gate.txt; status=$$?; cat $(ROUTE_FAULT)/gate.txt; test $$status = 0 \
+	  && grep -q '^OPEN  router markers: 2, within the 2239' $(ROUTE_FAULT)/gate.txt \
+	  && grep -q '^OPEN  setup slack: -10.0 ps, within' $(ROUTE_FAULT)/gate.txt
+	@echo "no markers under router_markers"
+	@printf '' > $(ROUTE_FAULT)/markers.rpt
+	@$(ROUTE_GATE) > $(ROUTE_FAULT)/gate.txt; status=$$?; cat $(ROUTE_FAULT)/gate.txt; test $$status = 0 \
+	  && grep -q '^NOTE  router_markers (2239) has nothing left to cover' $(ROUTE_FAULT)/gate.txt
 
 # CI through detailed routing: router markers and extracted slack against the
 # pending list, then the routed netlist against the RTL
