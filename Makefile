@@ -117,6 +117,41 @@ route-gate-fault:
 	@$(ROUTE_GATE) > $(ROUTE_FAULT)/gate.txt; status=$$?; cat $(ROUTE_FAULT)/gate.txt; test $$status = 0 \
 	  && grep -q '^NOTE  router_markers (2239) has nothing left to cover' $(ROUTE_FAULT)/gate.txt
 
+# Cells that the layout added to the synthesized netlist, by class, after
+# placement, the tree and routing
+CELL_STAGES := placement=$(LAYOUT_DIR)/3_place.def tree=$(ROUTE_DIR)/4_cts.def routed=$(ROUTED_DEF)
+
+.PHONY: cell-classes cells-fault
+
+cell-classes: $(BUILD)/route/6_final.odb
+	python3 scripts/count_inserted.py --synth $(SYNTH_NETLIST) $(CELL_STAGES) \
+	  > $(ROUTE_DIR)/cell_classes.txt; status=$$?; cat $(ROUTE_DIR)/cell_classes.txt; exit $$status
+
+# The count on two cells: it must pass as written, then fail on an added
+# cell of an unknown prefix, a missing DEF and a netlist line it cannot read
+CELLS_FAULT := $(BUILD)/cells-fault
+CELLS_COUNT := python3 scripts/count_inserted.py --synth $(CELLS_FAULT)/synth.v
+
+cells-fault:
+	@mkdir -p $(CELLS_FAULT)
+	@printf 'module top(a, y);\n  input a;\n  output y;\n  wire n1;\n  INVx1_ASAP7_75t_R u_first (\n    .A(a),\n    .Y(n1)\n  );\n  INVx1_ASAP7_75t_R u_second (\n    .A(n1),\n    .Y(y)\n  );\nendmodule\n' \
+	  > $(CELLS_FAULT)/synth.v
+	@printf 'COMPONENTS 4 ;\n    - u_first INVx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;\n    - u_second INVx2_ASAP7_75t_R + PLACED ( 270 0 ) N ;\n    - rebuffer7 BUFx2_ASAP7_75t_R + PLACED ( 540 0 ) N ;\n    - TAP_TAPCELL_ROW_0_1 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 0 270 ) N ;\nEND COMPONENTS\n' \
+	  > $(CELLS_FAULT)/good.def
+	@echo "two cells and a repair buffer"
+	$(CELLS_COUNT) placement=$(CELLS_FAULT)/good.def > $(CELLS_FAULT)/count.txt
+	@echo "a cell of an unknown prefix"
+	@sed 's/COMPONENTS 4 ;/COMPONENTS 5 ;\n    - mystery_buffer3 BUFx2_ASAP7_75t_R + PLACED ( 810 0 ) N ;/' $(CELLS_FAULT)/good.def > $(CELLS_FAULT)/unknown.def
+	@$(CELLS_COUNT) placement=$(CELLS_FAULT)/unknown.def > $(CELLS_FAULT)/count.txt; status=$$?; test $$status = 1 \
+	  && grep "^FAIL  placement: 1 added cells of unknown prefix 'mystery_buffer'" $(CELLS_FAULT)/count.txt
+	@echo "a missing DEF"
+	@$(CELLS_COUNT) placement=$(CELLS_FAULT)/missing.def > $(CELLS_FAULT)/count.txt; status=$$?; test $$status = 1 \
+	  && grep "^FAIL  .*missing.def: No such file" $(CELLS_FAULT)/count.txt
+	@echo "a netlist line that cannot be read"
+	@sed 's/^  wire n1;/  wire n1;\n  garbage here/' $(CELLS_FAULT)/synth.v > $(CELLS_FAULT)/broken.v
+	@python3 scripts/count_inserted.py --synth $(CELLS_FAULT)/broken.v placement=$(CELLS_FAULT)/good.def \
+	  > $(CELLS_FAULT)/count.txt; status=$$?; test $$status = 1 && grep "^FAIL  .*broken.v:5: cannot read" $(CELLS_FAULT)/count.txt
+
 # CI through detailed routing: router markers and extracted slack against the
 # pending list, then the routed netlist against the RTL
 route-ci: $(BUILD)/route/6_final.odb route-gate-fault
