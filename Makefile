@@ -172,10 +172,24 @@ signoff: gds bumps route-checks clock-check route-gate-fault
 	$(MAKE) eq eq-fault xreset xreset-fault EQ_NETLIST=$(ROUTED_NETLIST) XRESET_NETLIST=$(ROUTED_NETLIST)
 	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --out $(BUILD)/signoff/$(TOP)
 
-# Everything that CI runs: the flow through detailed routing first, since it
-# takes most of the time, then the testbench checks
-test: synth place early checks scan eq eq-fault xreset xreset-fault route-ci \
-      bench coverage mutants unit cdc-unit
+# Everything that CI runs. The flow through detailed routing takes most of
+# the time, so the testbench checks run beside it on four cores, and their
+# output follows the flow's.
+TEST_FLOW  := synth place early checks scan eq eq-fault xreset xreset-fault edit-targets-fault route-ci
+TEST_BENCH := bench coverage mutants unit cdc-unit
+
+.PHONY: test-flow test-bench
+test-flow: $(TEST_FLOW)
+test-bench: $(TEST_BENCH)
+
+test:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory test-bench SIGNOFF_JOBS=4 > $(BUILD)/test-bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory test-flow; flow=$$?; \
+	wait $$bench; bench=$$?; \
+	echo "testbench checks, run beside the flow:"; cat $(BUILD)/test-bench.log; \
+	echo "flow exit $$flow, testbench checks exit $$bench"; \
+	test $$flow = 0 && test $$bench = 0
 
 clean:
 	rm -rf $(BUILD)/*
