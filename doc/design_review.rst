@@ -11,8 +11,15 @@ specification.
 
 Tests named ``test=...`` are runs of the top-level testbench, named after
 their plusargs, and every one of them is part of the sign-off bench. The
-message model and the pipeline model, with their runs, are described in
-Protocol models. An entry marked (planned) does not exist yet.
+sign-off bench runs in ``make test``, so CI runs every such test on each
+commit, and the whole sign-off command of ``make signoff`` runs them again.
+The message model and the pipeline model, with their runs, are described in
+Protocol models. They run under ``make model``, as does the 8-lane build under
+``make lanes8``, and neither is part of ``make test`` or ``make signoff``, so
+their results are those of their last recorded run. The last layout is
+``route-07``, whose flow CI ran with ``make test`` at 706fed4. A check that
+was not run on it is marked "not run on route-07", and an entry marked
+(planned) does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +41,9 @@ Protocol models. An entry marked (planned) does not exist yet.
        queue holds 6 or more of its 8 entries. The beat at E1 waits, and the
        receive side backs up behind it.
      - ``test=bank_sorted`` and ``test=workload``, each checking every
-       result, and the pipeline model (``pipeline_burst`` fills the queue
-       from one bank, ``pipeline_burst8`` overflows it with the stall at 8)
+       result, and the pipeline model under ``make model``
+       (``pipeline_burst`` fills the queue from one bank,
+       ``pipeline_burst8`` overflows it with the stall at 8)
    * - R2
      - P = 4. Rank 0 waits in round 0 for rank 1 while rank 2 streams 256
        round-1 beats. The limit reaches the transport two cycles after the
@@ -46,10 +54,10 @@ Protocol models. An entry marked (planned) does not exist yet.
      - The limit drops to the receive code while 6 or fewer entries are
        free. The contract states the loop and that beats are never
        withdrawn.
-     - message model with the limit's delay (``messages``, and
-       ``messages_late`` deadlocks when the limit never falls), and
-       ``test=early_fill`` (rank 0 of 4 waits for rank 1 while rank 2
-       streams its 256 round-1 beats)
+     - message model with the limit's delay under ``make model``
+       (``messages``, and ``messages_late`` deadlocks when the limit never
+       falls), and ``test=early_fill`` (rank 0 of 4 waits for rank 1 while
+       rank 2 streams its 256 round-1 beats)
    * - R3
      - P = 4. Rank 0 in all-gather round 1 waits on a stalled link while
        ranks 2 and 3 finish, store, reload and begin the next collective.
@@ -79,8 +87,9 @@ Protocol models. An entry marked (planned) does not exist yet.
      - high
      - Sends go in strict round order, so one peer's beats arrive in round
        order. The contract says so.
-     - message model and ``test=slow_peers`` (a slow link to the peer of the
-       last reduce-scatter and first all-gather round)
+     - message model (``messages`` under ``make model``) and
+       ``test=slow_peers`` (a slow link to the peer of the last
+       reduce-scatter and first all-gather round)
    * - R6
      - P = 8, round 2. Index 5 arrives twice, two cycles apart. Both copies
        see its scoreboard bit clear, since the first write lands 11 cycles
@@ -91,8 +100,8 @@ Protocol models. An entry marked (planned) does not exist yet.
        write queue as well as its scoreboard bit. A match is dropped and
        counted.
      - ``test=errors`` (duplicates, stale tags, rounds past the last,
-       indices out of range) and the pipeline model (a duplicate while the
-       first copy is in flight)
+       indices out of range) and the pipeline model (``pipeline`` under
+       ``make model``, a duplicate while the first copy is in flight)
    * - R7
      - After one configuration the request toggle is 1 on both sides. A
        fabric reset mid-round returns it to 0, and the core takes this as a
@@ -105,7 +114,7 @@ Protocol models. An entry marked (planned) does not exist yet.
        captured only while idle. START and ABORT during a core reset get an
        ERROR response.
      - ``test=resets`` and ``test=reset_sweep``, and the crossing unit test
-       (``make cdc-unit``)
+       (``make cdc-unit``, part of ``make test``)
    * - R8
      - LANES = 8. With two adders per slice and no write mask on the macros,
        a row is complete one cycle later than at 16 lanes, and the two spare
@@ -118,7 +127,11 @@ Protocol models. An entry marked (planned) does not exist yet.
        none.
      - ``make lanes8``, which builds LANES = 8, runs ``test=workload``,
        ``test=fp_corners`` and ``test=sizes`` and compares LATENCY with the
-       8-lane value. ``test=workload`` reads it at 16 lanes.
+       8-lane value of 12 cycles. It is outside CI and sign-off, and its
+       last recorded run (12 cycles, at db3ac6c) predates the RTL freeze at
+       306067a, so it has not been run on the RTL of ``route-07``.
+       ``test=workload`` reads LATENCY at 16 lanes (11 cycles in
+       ``signoff-03``).
    * - R9
      - The first cell table summed to 89,300 rather than the 83,000 it
        stated, and left out the FIFOs' true size and about 3,500 SRAM hold
@@ -127,8 +140,10 @@ Protocol models. An entry marked (planned) does not exist yet.
      - medium
      - The table is corrected (about 91,000 cells at 16 lanes, 67,000 at 8)
        and S is derived from it. The lane rule itself is replaced in C5.
-     - ``make synth``. The first synthesized netlist had 87,072 cells
-       (``place-01``), under 110,000, so LANES stays at 16.
+     - ``make synth``, part of ``make test``. The netlist of ``route-07``
+       has 90,662 cells (``signoff-03``), under 110,000, so LANES stays at
+       16. No check compares the count with 110,000, which is read from the
+       synthesis report.
    * - R10
      - Slices 2 and 3 fitted along the south edge only with macros turned by
        90 degrees, which puts 2,136 M4 pins on a horizontal edge. M4 is
@@ -138,10 +153,14 @@ Protocol models. An entry marked (planned) does not exist yet.
      - Only R0, MX, MY and R180 are used. A slice is two facing pairs side by
        side (91 x 84 um), and slices 2 and 3 stand in one row at the south
        edge with their channels opening north.
-     - the floorplan check of ``make checks`` (no macro turned by 90
-       degrees, every macro's pin edge facing its channel), the global
-       route of ``place-11`` without overflow, and pin access in detailed
-       routing (planned)
+     - the floorplan check (``scripts/check_floorplan.py``: no macro turned
+       by 90 degrees, every macro's pin edge facing its channel) in
+       ``make checks`` under ``make test`` and in ``make route-checks``
+       under ``make signoff``, and the global and detailed routes of
+       ``route-07`` in CI. Pin access was last confirmed by sign-off's
+       routing check on ``route-06``, with no marker (``signoff-03``). That
+       check was not run on route-07, where none of the router's own 2,239
+       markers is at a macro pin.
    * - R11
      - With two slice columns in the west arm, slice 0's channels hold
        2,016 um2, but its channel logic and four adders need about
@@ -151,8 +170,10 @@ Protocol models. An entry marked (planned) does not exist yet.
      - Each slice is a block of four macros in a row with an open side for
        its lanes, and the early buffer moves off the lane corridors.
      - ``place-01`` to ``place-11``, the slice placement check
-       (``scripts/check_slice.py``) in ``make checks``, and a report of the
-       density of the lane regions (planned)
+       (``scripts/check_slice.py``) in ``make checks`` and
+       ``make route-checks`` (11,696 registers on their sites on
+       ``route-07``, worst 0.000 um), and a report of the density of the
+       lane regions (planned)
    * - R12
      - Each macro arm dissipates about 2.1 W/mm2 from the macros alone.
        Scaling the reference point of 2.7% at 1.6 W/mm2 with feeds 50 um
@@ -161,9 +182,11 @@ Protocol models. An entry marked (planned) does not exist yet.
      - An M9 strap over every macro column with via stacks to the macros'
        M4 supply stripes. Sign-off is fed at bump footprints on a stated
        pitch of 40 um per rail.
-     - sign-off's ir check: 35.2% on VDD on ``route-03``, whose M8 straps
-       stopped at the macros; 3.51% on ``route-04`` with M8 straps across
-       them, still over the limit
+     - sign-off's ir check, run by ``make signoff`` only: 35.2% on VDD on
+       ``route-03``, whose M8 straps stopped at the macros, 3.51% on
+       ``route-04`` with M8 straps across them, and 1.37% on VDD and 2.04%
+       on VSS on ``route-06`` (``signoff-03``), under the limit. Not run on
+       route-07.
    * - R13
      - A separate trunk with the tree built only below listed nets leaves the
        gated branches unbalanced, by far more than the 33 ps allowed at port
@@ -172,8 +195,11 @@ Protocol models. An entry marked (planned) does not exist yet.
      - The tree builder builds the whole tree from the trunk's end, port
        registers are never gated, and their skew is checked at the tree
        stage.
-     - port-register skew by interface on the first clock tree, with the
-       clock check ``scripts/check_clock_skew.tcl`` (planned)
+     - port-register skew by interface with the clock check
+       (``scripts/check_clock_skew.tcl``, ``make clock-check``), run by
+       ``make signoff`` but not by ``make test``. On ``route-07`` the port
+       registers are within 18.2 ps of their mean in both modes at SS, TT
+       and FF, against a limit of 33.4 ps.
    * - R14
      - 552 send pins at 0.18 um need 99.4 um of a 98 um edge, with no corner
        clearance, and the 1,030 DMA pins had no pitch.
@@ -181,8 +207,9 @@ Protocol models. An entry marked (planned) does not exist yet.
      - Pins at 0.192 um on each of two layers, DMA pins on M3 at 0.144 um
        plus M5 and M7, and 2 um clear at each corner. The send edge then
        needs 57 um of 101 um.
-     - the floorplan check of ``make checks`` (pin sides, layers, spacing
-       and corner clearance)
+     - the floorplan check of ``make checks`` under ``make test`` and of
+       ``make route-checks`` under ``make signoff`` (pin sides, layers,
+       spacing and corner clearance)
    * - R15
      - The storage of the plan implies about 27,000 flops, not the 20,800
        that 16 chains of 1,300 hold.
@@ -190,7 +217,10 @@ Protocol models. An entry marked (planned) does not exist yet.
      - Chains of about 1,700 flops, balanced within 1%.
      - ``make scan``: the scan check (``scripts/check_scan.py``) of chain
        count and balance, and the shift test through all 16 chains, both
-       seen to fail on a broken chain and passing on ``place-11``
+       seen to fail on a broken chain. ``make test`` runs them on the placed
+       netlist and ``make signoff`` on the routed one. On ``route-07`` all
+       16 chains, of 1,971 to 1,972 flops (31,544 flops in all), shift in
+       the routed netlist.
    * - C1
      - P = 8, N = 1,024, rank 2, with rank 3 slow in round 0. If rank 3
        delivers addresses 0 to 255 first, rank 2 completes its round-1 sends
@@ -203,8 +233,8 @@ Protocol models. An entry marked (planned) does not exist yet.
        later rounds not at all.
      - ``test=send_ahead`` (the round-0 peer of rank 2 sends at half rate
        in ascending order, and every sent beat is checked) and the pipeline
-       model (``pipeline_weak`` fails under release by scoreboard bits
-       alone)
+       model under ``make model`` (``pipeline_weak`` fails under release by
+       scoreboard bits alone)
    * - C2
      - The tag limit had no defined comparison. Under "not greater", the
        next collective's tag 0 passes a limit of 65535 early and its beats are
@@ -219,7 +249,7 @@ Protocol models. An entry marked (planned) does not exist yet.
        across aborts and resets.
      - ``test=back_to_back`` across the wrap and after an abort,
        ``test=errors`` (older and newer tags at every single-bit distance),
-       and the message model
+       and the message model (``messages`` under ``make model``)
    * - C3
      - After a core reset alone the core's copy of the request toggle is 0
        while the fabric's toggle is 1, and the core sees a start. After a
@@ -242,8 +272,9 @@ Protocol models. An entry marked (planned) does not exist yet.
        length of 8 ns.
      - ``test=reset_sweep`` (minimum-length resets across a start
        handshake), the crossing unit test (``make cdc-unit``, with a toggle
-       or readiness indication arriving late), and the sign-off crossing
-       check (planned)
+       or readiness indication arriving late), and sign-off's crossings
+       check, run by ``make signoff`` only, which passed 9 of 9 on
+       ``route-06`` (``signoff-03``). Not run on route-07.
    * - C5
      - Under the rule of the count nearest 82,000, a 4% growth of the
        16-lane design (to about 94,600) is 12,600 away against 12,300 for 8
@@ -252,5 +283,5 @@ Protocol models. An entry marked (planned) does not exist yet.
      - medium
      - LANES stays at 16 while the synthesized count is at most 110,000
        cells, and fewer lanes are considered only above that.
-     - ``make synth``. The first synthesized netlist had 87,072 cells
-       (``place-01``), under 110,000, so LANES stays at 16.
+     - ``make synth``, as in R9. The netlist of ``route-07`` has 90,662
+       cells (``signoff-03``), under 110,000, so LANES stays at 16.
