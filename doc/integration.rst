@@ -2,28 +2,349 @@
 Cassino-ARE integration notes
 =============================
 
-These notes are for the owner of the endpoint top, who places the engine four
-times, and for the owner of the transport block, which sits in the engine's
-notch and abuts both of its inner edges. The receive stream enters on the
-notch's east-facing edge and the send stream leaves on its north-facing edge,
-so the two blocks connect by abutment with no routing between them. The
-ports, registers and contract are specified in the Interface document, and
-the sizes below are derived in the Cassino-ARE specification.
+The endpoint top places the engine four times, once per 800G port, each
+beside its port's transport block. The engine's outline is an L inside a
+290 um square, and the transport block sits in the notch at its northeast
+corner and abuts both inner edges. The receive stream enters on the notch's
+east-facing edge and the send stream leaves on its north-facing edge. The
+two blocks face each other pin for pin with no channel between them. The
+ports and what is seen at them are given in the Cassino-ARE interface
+document, and the outline, pins, clocks and budgets are derived in the
+Cassino-ARE specification. These notes cover what the top and the transport
+block must do with them.
+
+
+Placement
+=========
+
+The engine routes its signals on M1 to M7 and its grid on M8 and M9, and its
+abstract obstructs the layers that it uses. The top routes no signal across
+it. The engine can be placed in any of the four orientations below. Each one
+keeps the stream pins facing the transport block, provided that the
+transport block takes the notch position of that orientation. A turn by 90
+degrees is not allowed, because the pins and the M9 straps would then lie
+across the preferred direction of their layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - notch and transport block
+     - receive edge faces
+     - send edge faces
+     - host edge
+     - DMA edge
+   * - N
+     - northeast
+     - east
+     - north
+     - west
+     - south
+   * - FN
+     - northwest
+     - west
+     - north
+     - east
+     - south
+   * - FS
+     - southeast
+     - east
+     - south
+     - west
+     - north
+   * - S
+     - southwest
+     - west
+     - south
+     - east
+     - north
+
+In all four orientations the stream pins start at the notch's inner corner.
+A mirrored engine therefore reverses their order along the top's axes and
+needs a transport block mirrored the same way. The simplest way to get this right is
+to treat the engine and its transport block as one pair and orient the pair.
+
+The pins on the notch edges stand 0.1 um inside the outline (the
+``notch_pin_inset`` of the layout settings), so that their ends keep the
+end-of-line spacing of M4 to M7 from anything that the transport block draws
+at the edge. The two blocks therefore meet with a gap, and the top's router
+closes it with a short wire on the pin's layer from each transport pin to
+the engine's. With the pin length of 0.384 um, a receive pin in the engine's
+own frame has its centre at x = 188.208 um and its outer end at 188.4 um,
+against the edge at 188.5 um, and a send pin has its centre at
+y = 173.708 um, against the edge at 174 um.
+
+As an example, four ports can be placed around a common centre (X, Y) with a
+channel of width c between the engines and their notches at the outer
+corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - orientation
+     - lower-left corner of the bounding box (um)
+     - transport block
+   * - 0
+     - N
+     - (X + c/2, Y + c/2)
+     - northeast
+   * - 1
+     - FN
+     - (X - c/2 - 290, Y + c/2)
+     - northwest
+   * - 2
+     - S
+     - (X - c/2 - 290, Y - c/2 - 290)
+     - southwest
+   * - 3
+     - FS
+     - (X + c/2, Y - c/2 - 290)
+     - southeast
+
+In the engine's own frame the host pins lie at y 2 to 112 um on the west
+edge and the DMA pins at x 2 to 102 um on the south edge, both near its
+southwest corner. In this arrangement that corner of every engine ends up at
+the centre, so the clocks, resets, register buses and DMA streams of all
+four ports come in from the middle of the group, and the four clock pins
+stand close together, which helps the top balance them.
+
+
+Pin order
+=========
+
+The floorplan step writes the pin order with the layout's outputs, from the
+same queries that place the pins. It is a table of edge, layer, x and y of
+the pin's centre in um, and port name, in the engine's own frame
+(orientation N). The receive pins start at the notch's inner corner and run
+north, and the send pins start there and run east, each group with its
+control bits first and then its buses bit by bit from bit 0. The layers and
+pitches are derived in the Cassino-ARE specification under Floorplan, Pins.
+The transport owner places its pins opposite, in the same order, and the top
+transforms the table for the orientation of each instance. A change in the
+engine's pin placement is handed over as a new generated table, not edited
+by hand.
+
+
+Power grid connection
+=====================
+
+The engine's grid ends in M9 straps that run north-south over the whole
+core, alternating VDD and VSS. The straps east of the notch's inner corner
+stop at the notch. The top feeds them from above through bumps. In the
+engine's own frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M9 strap
+     - value
+   * - width
+     - 1.6 um
+   * - pitch between straps of one net
+     - 5.4 um
+   * - offset of the first strap
+     - 1.35 um from the core edge, which is 2.16 um inside the outline
+   * - VSS strap centres
+     - x = 3.51 + 5.4 k um
+   * - VDD strap centres
+     - x = 6.21 + 5.4 k um
+
+In FN and S, x becomes 290 - x.
+
+Sign-off's drop analysis feeds the grid at bump footprints on these straps.
+The feed points are generated from the straps of the layout for the bump
+arrangement below. Each bump feeds the M9 straps of its rail that cross its
+footprint (three of them), at the footprint's centre line, and bumps that
+would land in the notch are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump centres, engine frame (um)
+     - footprint
+     - bumps
+     - feed points
+   * - VDD
+     - (20 + 40 i, 20 + 40 j)
+     - 16 um square
+     - 43
+     - 129
+   * - VSS
+     - (40 + 40 i, 40 + 40 j)
+     - 16 um square
+     - 40
+     - 120
+
+This is a 40 um pitch per rail with the VSS bumps half a pitch off the VDD
+bumps in both directions, as the specification assumes under Power. If the
+top places its bumps at another pitch or position over an engine, or feeds
+the straps from the side, the feed points must be generated again for that
+arrangement and the engine's drop analysis repeated before the views are
+accepted. Note that a mirrored engine sees the top's bump grid mirrored too.
+
+The specification holds the static drop inside the engine to 3% of the
+supply per rail, counted from the bump footprints down to the cells and
+macros. That is the engine's share. The drop in the bumps, the package and
+the top's own metal adds to it. The top must hold its part to the
+endpoint's limit less the engine's 3%, with the package carrying the current
+of all four engines. The drop that sign-off measured inside the engine, and
+the engine's power, are in the README's table of targets and results, with
+the runs that made them.
+
+
+Clocks
+======
+
+Each engine has its own ``core_clk`` and ``fabric_clk`` pins on its host
+edge. Inside, the port delays count from the mean arrival of each clock at
+the engine's port registers, not from the clock pin (the constraints take
+them ``at_mean_arrival``), and the Liberty's port arcs run from the clock pin
+through the engine's tree. The budgets in the Cassino-ARE specification
+under Port budgets hold at the top only if the registers on the other side of
+each interface are clocked at that same arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine ports
+     - clock
+     - registers that must see the engine's mean arrival
+   * - ``rx_*``, ``tx_*``
+     - core_clk
+     - the transport block's stream registers
+   * - ``dma_*``
+     - core_clk
+     - the DMA engine's stream registers
+   * - ``ahb_*``, ``irq``
+     - fabric_clk
+     - the AHB-Lite master and the interrupt input
+
+The top's clock tree should therefore treat each engine's clock pin as a
+sink whose insertion delay is the mean arrival. Any difference between the
+arrival at the top's registers and the engine's mean comes out of the top's
+side of the budget. Inside the engine the port registers stay within the
+specification's skew limit of their mean, and on route-07 the project's
+clock check read 18.2 ps, in both modes at SS, TT and FF.
+
+The mean arrival belongs to the routed layout, so it is not repeated here.
+``make handoff`` writes it into the hand-off SDC of each mode, beside the
+port delays that count from it, from the same layout as the Liberty. Take
+the figure from the views that come with the layout in use.
+
+In the functional mode the two clocks are asynchronous and the top need not
+relate them. In the shift mode both come from the tester at 100 MHz and must
+reach each engine's two clock pins in phase. The shift constraints launch
+both at the same instant at the pins and time the paths between them,
+including the lockup latch on chain 15, and the engine's fabric tree is
+delayed to match its core tree.
+
+
+Resets
+======
+
+``core_rst_n`` and ``fabric_rst_n`` are active low, asserted asynchronously
+and released through synchronizers inside the engine. The top can therefore
+assert and release them at any time and need not time them against either
+clock in the functional mode. Each engine has its own pair, and either reset
+may be asserted alone or both together. A low pulse shorter than the minimum
+length is not allowed, and the reset nets must therefore be free of
+glitches. What the
+engine does in each case is given in the Cassino-ARE interface document under
+Resets, and the top's part is this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - case
+     - the top must
+   * - every reset
+     - hold it for at least the length given in the Cassino-ARE
+       specification under Resets and crossings, Minimum reset length, with
+       both clocks running. If a clock is stopped, the length counts from
+       the time it runs again.
+   * - core reset, alone or with the fabric reset
+     - reset or flush the port's DMA engine at the same time. A load beat that
+       the DMA engine presented stays presented through the reset, and the
+       next LOAD would take it as beat 0.
+   * - fabric reset alone
+     - have the host program the engine again before the next START. The
+       running collective continues.
+   * - ``test_mode`` high
+     - drive both resets from the tester. They then reach the flops without
+       the synchronizers and are timed like the other inputs of the shift
+       mode.
+
+The transport block needs no action on a core reset. The beats that it
+presented stay presented and are drained as stale in the next collective, as
+long as the host keeps the tag sequence of the Interface document's
+Transport contract.
+
+
+Test
+====
+
+Every flop of the engine except the reset synchronizer stages is on one of
+16 scan chains, from ``scan_in[i]`` to ``scan_out[i]`` on the host edge. The
+constraints time two modes, functional and shift, as the Cassino-ARE
+specification describes under Test. No separate capture mode is timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - functional
+     - shift
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``test_mode``
+     - 0
+     - 1
+   * - ``core_clk``, ``fabric_clk``
+     - 1.5 GHz and 500 MHz, asynchronous
+     - 100 MHz each, in phase
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - from the top's reset logic
+     - from the tester
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - unused
+     - chain data
+
+``scan_en`` also opens the clock gates. Sign-off holds it constant in each
+mode and times no path from it, and the tester must let it settle at the
+flops before the next clock edge after it changes.
+
+Chains 0 to 14 hold core_clk flops only. Chain 15 holds core_clk flops, then
+the lockup latch ``scan_lockup_15``, then every fabric_clk flop, and ends on
+a fabric_clk configuration register that drives ``scan_out[15]``. The latch
+is clocked by core_clk and open while core_clk is low. The first fabric_clk
+flop behind it therefore still takes the old bit at the shared edge. Each
+chain starts on a core_clk flop near the scan pins, and all but chain 15 end
+on one. A flop passes its bit on from its inverting output, which inverts the
+shifted value at each flop. The latch and the buffers on long hops do not
+invert. On route-07 the chains hold 1,971 or 1,972 flops each, and all 16
+shift in the routed netlist (the project's scan check).
+
+``make handoff`` writes a chain description with the other views. It gives
+each chain's ports, length and clock segments, and the lockup latch on
+chain 15.
 
 
 Transport contract in practice
 ==============================
 
-The engine accepts any beat that the transport presents within its limit, at
-one beat per cycle, but it cannot refuse a beat once presented and its early
-buffer holds only 64 beats. The transport keeps one queue per peer, in the
-order that peer sent its beats, and does the following in every cycle:
+The rules that the transport must keep are those of the Cassino-ARE
+interface document under Transport contract. The transport keeps one queue
+per peer, in the order that peer sent its beats, and in practice does the
+following in every cycle:
 
 1. It samples ``rx_limit_tag`` and ``rx_limit_round``. Both are registered
    outputs of the engine.
-2. For each peer queue it looks at the head beat. The head is eligible if its
-   tag is older than ``rx_limit_tag`` (modulo 2^16, within 32767), or if its
-   tag is equal and its round code is not above ``rx_limit_round``.
+2. For each peer queue it looks at the head beat, which is eligible if the
+   limit that it sampled allows it.
 3. If no beat is presented, it may present one eligible head, chosen by any
    arbitration among peers. If none is eligible, ``rx_tvalid`` stays low.
 4. A presented beat stays on the port, unchanged, until ``rx_tready`` is high
@@ -35,38 +356,20 @@ older tag are presented, and the engine takes them at full rate during an
 exchange and discards them, which drains what an abort or a reset left
 behind.
 
-The transport may react to a new limit one cycle late. If the limit registers
-change at edge t, a beat that it first presents at or before edge t+1 may
-follow the old limit, and every later beat must follow the new one. The
-engine's margin of 6 early-buffer entries is sized to this loop, so a deeper
-choice pipeline in the transport is not allowed without a new margin.
-
-On the send side every beat carries ``tx_tdest``, the destination from the
-engine's peer map. The transport must deliver each destination's beats in
-the order in which the engine sent them. The engine sends a round only after
-all beats of the round before, so this order is also round order.
-
-The host keeps the tag sequence. Each collective takes the previous tag plus
-one, modulo 2^16, also after an abort or a reset of either domain, so that
-leftover beats always compare as older.
+The contract lets the transport act on a new limit one cycle late, and the
+engine's margin of 6 early-buffer entries is sized to that loop. A deeper
+pipeline in the transport, from sampling the limit to presenting the beat,
+is not allowed without a new margin.
 
 
 Credit pool
 ===========
 
 The engine gives no credits back. Uncontended, a beat is written into the
-segment buffer 11 cycles after the receive handshake at 16 lanes and 12
-cycles after it at 8 lanes, and the LATENCY register reads the same values.
-The extra cycle at 8 lanes comes from the adders. Each slice then adds its
-128 bits in two halves on consecutive cycles, and the macros have no write
-mask, so the row is written one cycle later, when both halves are in the
-result register. The bound is 12 cycles for both. At 16 lanes the spare
-cycle is kept for a distribution stage that the layout may need, and at 8
-lanes there is none.
-
-The transport may therefore release the beat's buffer credit 12 cycles after
-the receive handshake. To keep one beat a cycle flowing, the pool for this
-engine must then hold
+segment buffer at most 12 cycles after its receive handshake, as the
+specification gives under Pipeline and latency, so the transport may release
+the beat's buffer credit 12 cycles after the handshake. To keep one beat a
+cycle flowing, the pool for each engine must then hold
 
    C >= 12 + t
 
@@ -77,51 +380,7 @@ than enough.
 
 Under contention (a bank-sorted order, a full write queue, a full early
 buffer or a replay) the write comes later, but ``rx_tready`` is then low, so
-the transport does not have more beats accepted than the engine can hold.
-
-
-Pin order
-=========
-
-The pin order is generated by the floorplan step from the same queries that
-place the pins, and is written with the layout's outputs as a table of edge,
-layer, x and y in um, and port name. The receive pins start at the notch's
-inner corner and run north, and the send pins start there and run east,
-each group with its control bits first and then its buses bit by bit from
-bit 0. Pins sit at 0.192 um on each of two layers (M4 and M6 on the receive
-edge, M5 and M7 on the send edge), with 2 um clear at each corner. The
-transport owner places its pins opposite, in the same order. A change in the
-engine's pin placement is handed over as a new generated table, not edited
-by hand.
-
-
-Clocks and resets
-=================
-
-core_clk (0.667 ns) and fabric_clk (2.0 ns) enter on the west edge and are
-asynchronous to each other. The engine builds its clock tree from a trunk that
-ends near the centre of the L, and its port registers are held within 5% of
-the period (33 ps) of their mean arrival. The port delays of the engine count
-from that mean, so the transport's 267 ps budget is measured from the mean
-clock arrival at the engine's port registers. The top must balance the
-transport's port registers to that arrival, or the difference comes out of
-the transport's share.
-
-Both resets are active low and asserted asynchronously. Each one must be held
-for at least 8 ns with both clocks running, and either may be asserted alone:
-
-* A core reset alone ends the running collective and clears the core. The
-  engine stops taking and offering beats in the cycle it is asserted. Beats
-  that the transport or the DMA engine presented stay presented. The
-  transport's are drained as stale in the next collective. The DMA engine's
-  would be taken as the next load's first beat, so the DMA engine must be
-  reset or flushed with the core.
-* A fabric reset alone clears the host registers and leaves a running
-  collective alone. The host must program the engine again before the next
-  start.
-
-If a clock is stopped during a reset, the other domain does not see the
-reset until the clock runs, and the 8 ns count only from then.
+the transport cannot have more beats accepted than the engine can hold.
 
 
 Hand-off views
@@ -159,16 +418,28 @@ block is signed off, the views come from its best routed layout, and the
 README says which.
 
 
-IR drop between levels
-======================
+Estimates
+=========
 
-The static IR limit of 3% of the supply per rail (21 mV at 0.7 V) is the
-engine's share, counted from the bump footprints on its M9 straps down to
-the cells and macros. The engine is checked with feeds at those footprints
-on a 40 um bump pitch per rail. The drop in the bumps, the package and any
-top-level grid above the footprints belongs to the endpoint top and adds to
-the engine's, so the top must hold its share so that the sum meets the
-endpoint's budget. If the top uses another bump pitch, or feeds the engine
-from the side instead of from above, the engine's IR run must be repeated
-with those feed points before the views are accepted. The engine's IR figure
-is an estimate until that run exists (planned).
+The SRAM macros have typical views only. At SS and FF their timing arcs
+carry a 10% derate, and their power is that of the view plus the access
+power that the specification assumes under Power. Every figure that rests on
+them is an estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rests on
+   * - slack of the paths into and out of the SRAMs (address and enables,
+       write data, the read stage), in both modes at SS and FF
+     - the SRAM timing arcs
+   * - any Liberty arc that passes through an SRAM
+     - the SRAM timing arcs
+   * - the engine's power, and the SRAM share of it
+     - the SRAM power
+   * - the static drop inside the engine
+     - the engine's power
+   * - the top's bump and package drop, in so far as it uses the engine's
+       power
+     - the engine's power
