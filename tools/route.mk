@@ -146,3 +146,23 @@ edit-targets-fault:
 	grep 'g_port_reset\*copy_q\*/RESETN matches 0 pins, 4 expected' $(EDIT_DIR)/edit_targets_renamed.log
 	! $(call edit_run,edit_targets_short)
 	grep 'g_port_reset\*copy_q\*/RESETN matches 3 pins, 4 expected' $(EDIT_DIR)/edit_targets_short.log
+
+# Floorplan picture for the README: macros, units by instance name and pin
+# edges, without wires or grid. The GUI leaves out cells smaller than a pixel,
+# so the layout is drawn at 0.22 um per pixel and scaled down afterwards.
+FLOORPLAN_DEF ?= $(ROUTE_DIR)/6_final.def
+FLOORPLAN_DIR := $(BUILD)/floorplan-picture
+
+.PHONY: floorplan-picture
+
+runs/floorplan.png: $(FLOORPLAN_DEF) flow/floorplan_picture.tcl
+	@mkdir -p $(FLOORPLAN_DIR)
+	rm -f $(FLOORPLAN_DIR)/floorplan_full.png
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOORPLAN_DEF) PICTURE_FILE=$(FLOORPLAN_DIR)/floorplan_full.png \
+	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -exit flow/floorplan_picture.tcl \
+	  > $(FLOORPLAN_DIR)/picture.log 2>&1 || { tail -n 20 $(FLOORPLAN_DIR)/picture.log; exit 1; }
+	test -s $(FLOORPLAN_DIR)/floorplan_full.png
+	magick $(FLOORPLAN_DIR)/floorplan_full.png -strip -resize 1000x1000 -colors 32 PNG8:$@
+	@ls -l $@
+
+floorplan-picture: runs/floorplan.png
