@@ -87,14 +87,15 @@ set_output_delay {*}$core -min 0 $test_out
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock fabric_clk 0 [get_ports fabric_rst_n]
 # core_rst_n is asserted asynchronously. While test_mode is 0 it clears only its two-stage synchronizer and
-# the four port copies beside the stream pins. Bound the wire to those and drop the removal check, which the
-# synchronizer makes harmless.
+# the four port copies beside the stream pins, so the wire to those is bounded.
 set_max_delay -ignore_clock_latency 500 -from [get_ports core_rst_n] \
     -to [get_pins -hierarchical {u_core_reset*sync_q*/RESETN g_port_reset*copy_q*/RESETN}]
+# No removal check on core_rst_n, which its synchronizer makes harmless
 set_false_path -hold -from [get_ports core_rst_n]
-# fabric_rst_n is asserted asynchronously and clears only its own two-stage synchronizer while test_mode is 0.
-# Bound the wire to it and drop the removal check, which the synchronizer makes harmless.
+# fabric_rst_n is asserted asynchronously and clears only its own two-stage synchronizer while test_mode is 0,
+# so the wire to it is bounded.
 set_max_delay -ignore_clock_latency 500 -from [get_ports fabric_rst_n] -to [get_pins -hierarchical {u_fabric_reset*sync_q*/RESETN}]
+# No removal check on fabric_rst_n, which its synchronizer makes harmless
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # Crossings between core_clk and fabric_clk
@@ -102,14 +103,14 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 # register that a synchronized toggle qualifies, so the delay is bounded to one core_clk period, well inside
 # the four fabric_clk cycles before the toggle is seen. Hold has no meaning between unrelated edges.
 set_max_delay -ignore_clock_latency 667 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-# No hold check between asynchronous clocks, core_clk to fabric_clk
 if {!$shift_timing} {
+    # No hold check between asynchronous clocks, core_clk to fabric_clk
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 }
 # Every path from fabric_clk to core_clk ends at a synchronizer or at a configuration register that is
 # stable while the synchronized start request is high, so the delay is bounded to one core_clk period.
 set_max_delay -ignore_clock_latency 667 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
-# No hold check between asynchronous clocks, fabric_clk to core_clk
 if {!$shift_timing} {
+    # No hold check between asynchronous clocks, fabric_clk to core_clk
     set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 }
