@@ -7,7 +7,7 @@ LANES    ?= 16
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 
 .PHONY: all help model bench coverage mutants synth floorplan place early checks test signoff clean \
-        route-checks route-gate-fault route-ci bumps
+        route-checks route-gate-fault route-ci bumps handoff handoff-fault
 
 all: place
 
@@ -31,6 +31,8 @@ help:
 	@echo "make route-ci   the flow through detailed routing, its gate and equivalence (in CI)"
 	@echo "make xreset     four-state check that no control output is unknown after reset"
 	@echo "make signoff    routed layout, the whole sign-off run and the project checks (outside CI)"
+	@echo "make handoff    views for the endpoint top from the routed layout, and their checks"
+	@echo "make handoff-fault  the hand-off checks on a bad abstract, Liberty and slice placement"
 	@echo "make test       everything that CI runs"
 
 # Tool commands and stage rules
@@ -41,6 +43,7 @@ help:
 -include tools/eq.mk
 -include tools/xreset.mk
 -include tools/route.mk
+-include tools/handoff.mk
 -include tools/unit.mk
 -include tools/cdc.mk
 -include tools/core.mk
@@ -166,11 +169,13 @@ bumps: $(LAYOUT_DIR)/2_floorplan.odb
 	git diff --exit-code signoff/$(TOP).bumps.toml
 
 # Sign-off of the routed layout, outside CI: the flow from a clean build to
-# GDS, the sign-off command in full, and the project's own checks
-signoff: gds bumps route-checks clock-check route-gate-fault
+# GDS, the project's own checks, the sign-off command in full, which records
+# its figures in runs/signoff.csv, and the hand-off views with their checks
+signoff: gds bumps route-checks clock-check route-gate-fault edit-targets-fault cell-classes cells-fault
 	$(MAKE) scan SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_DEPENDS=$(BUILD)/route/6_final.odb
 	$(MAKE) eq eq-fault xreset xreset-fault EQ_NETLIST=$(ROUTED_NETLIST) XRESET_NETLIST=$(ROUTED_NETLIST)
-	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --out $(BUILD)/signoff/$(TOP)
+	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --record --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) handoff handoff-fault
 
 # Everything that CI runs. The flow through detailed routing takes most of
 # the time, so the testbench checks run beside it on four cores, and their
