@@ -386,36 +386,105 @@ the transport cannot have more beats accepted than the engine can hold.
 Hand-off views
 ==============
 
-At the block's tapeout drop the endpoint top receives:
+At the block's tapeout drop the endpoint top receives the views below.
+``make handoff`` writes them into ``build/handoff/`` from the routed layout of
+the flow, without running the flow again, and then checks the abstract and
+every Liberty file. Until the block is signed off, the views come from its
+best routed layout, and the README says which.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 35 65
 
-   * - view
+   * - file
      - contents
-   * - GDS
+   * - ``cassino_are.gds``
      - the merged layout of one engine, with the kit's cell and macro
        layouts
-   * - abstract LEF
-     - the L-shaped outline, the pins, and obstructions on every layer that
-       the engine uses
-   * - Liberty at SS and FF
-     - timing of the ports from the routed layout, in which arcs through the
-       SRAMs rest on their typical-only views and are estimates
-   * - scan-inserted netlist
-     - the final netlist with 16 chains, for top-level test and equivalence
-   * - slice script
-     - the column placement of the lane and buffer-facing registers, for
-       any rebuild at the top
-   * - pin order
-     - the generated table described above
-   * - SPEF and SDC
-     - parasitics of the routed layout and the constraints of each mode
+   * - ``cassino_are.lef``
+     - the abstract: the pins, the VDD and VSS straps on M9, and
+       obstructions on every layer that the engine uses
+   * - ``cassino_are_MODE_CORNER.lib``
+     - timing of the ports, one file for each mode (``func``, ``shift``)
+       and corner (``ss``, ``ff``)
+   * - ``cassino_are.v``
+     - the routed netlist with its 16 scan chains
+   * - ``scan_chains.txt``, ``scan_chains.tsv``
+     - each chain's ports, length, clock segments and lockup latch, and
+       every element of every chain in shift order
+   * - ``cassino_are_CORNER.spef``
+     - parasitics of the routed layout
+   * - ``cassino_are_MODE_CORNER.sdc``
+     - the constraints of each mode, standalone
+   * - ``slice_top.tcl``, ``slice_sites.txt``
+     - the slice placement of the lane and buffer-facing registers, for a
+       rebuild at the top
+   * - ``pin_order.txt``
+     - the generated table described under Pin order
+   * - ``MANIFEST.md5``
+     - checksums of the files above
 
-The make target that builds the views is part of the repository. Until the
-block is signed off, the views come from its best routed layout, and the
-README says which.
+The kit's technology LEF has no overlap layer, so the abstract states the L
+through its obstructions. ``SIZE`` gives the 290 um bounding box, and on
+every layer each obstruction covers exactly the L (two rectangles), so the
+notch is free for the transport block on all layers. The engine draws
+nothing on Pad, which therefore has no obstruction and stays free for the
+bumps on the M9 straps. A comment at the head of the file lists the corners
+of the outline.
+
+Each Liberty file is written in a session of its own corner, from the
+extracted layout and the committed constraints without their driving cells.
+The setup and hold arcs of the inputs hold the engine's 5% on-chip
+variation. The clock-to-output and input-to-output arcs do not, because the
+top's own derate applies to them. All arcs count from the clock pins and
+include the engine's clock tree, whose latency the files also give as clock
+tree paths. Arcs through the SRAMs rest on their typical-only views and are
+estimates, as the header of each file says. Two differences from the
+engine's own timing are known:
+
+* In the functional mode the arcs of ``core_rst_n`` and ``fabric_rst_n``
+  are plain recovery checks. The engine's constraints bound those wires by a
+  500 ps maximum delay instead, since both resets are asynchronous (see
+  Resets). The top should constrain them the same way.
+* In the shift mode the hold arcs of some AHB write inputs (``ahb_hwdata``
+  and ``ahb_hwrite``) are larger than the engine's own timing, by up to
+  12.5 ps at SS and 6.3 ps at FF on ``route-07``. This is on the safe side.
+
+The standalone constraints do without ``at_mean_arrival``, which comes with
+the sign-off command and which the top does not have. Each port delay is written as a number against the clock pin, and
+a comment beside it names the register that the delays count from and its
+early and late clock arrival. Since that arrival differs between corners,
+each corner has its own file. The output checks lose the clock
+reconvergence credit that the reference register gave them, so they read
+more pessimistic than with the committed constraints (on ``route-07`` at SS,
+by 19 ps at ``rx_tready`` and 36 ps at ``irq``). The input checks read the
+same.
+
+The extraction rules hold one process model, so the two SPEF files come from
+the same extraction and differ only in the numbering of some internal nodes.
+
+The slice script runs on the top's database after the engine's cells are in
+it. It finds the registers of one instance by its path and either places
+them at their sites or checks that each stands within 1 um of its site:
+
+.. code-block:: tcl
+
+   set slice_instance u_port_2/u_are
+   set slice_origin {1000.0 500.0}
+   set slice_orient S
+   set slice_action place
+   source handoff/slice_top.tcl
+
+The origin is the lower-left corner of the engine's bounding box in the top,
+and the orientation is one of those under Placement. Where the top holds the
+engine as a placed block of that path, its location and orientation are
+used and the two settings can be left out.
+
+``make handoff`` checks the abstract against the routed DEF (outline, and
+every pin with its layer and rectangle) and compares every port arc of each
+Liberty file with the engine's own timing of the same mode and corner,
+within 1% or 0.5 ps. ``make handoff-fault`` shows that both checks and the
+slice script fail on a moved pin, a missing arc and a mirrored placement.
 
 
 Estimates

@@ -92,9 +92,9 @@ if {$step eq "constraints"} {
     list [get_full_name $pin] $early $late [mean_clock_arrival $clock]
   }
 
-  # The committed file is copied command by command. Delays that take their
-  # clock from the helper become numbers against the clock port, and values
-  # that read the environment are written as they evaluate for sign-off.
+  # The committed file is copied command by command. Delays that count from
+  # at_mean_arrival become numbers against the clock port, and values that
+  # read the environment are written as they evaluate for sign-off.
   set source [open $::env(HANDOFF_SDC)]
   set lines [split [read $source] \n]
   close $source
@@ -159,7 +159,7 @@ if {$step eq "constraints"} {
       continue
     }
     if {[string match "*at_mean_arrival*" $text] || [string match "*mean_clock_arrival*" $text]} {
-      error "handoff: no rule to write the helper's result in: $text"
+      error "handoff: no rule to write the clock arrival in: $text"
     }
     lappend output $text
   }
