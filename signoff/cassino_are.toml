@@ -1,6 +1,9 @@
 include = ["signoff/cassino_are.limits.toml", "signoff/cassino_are.bumps.toml"]
 design = "design.json"
-# The constraint audit took over its 60 minutes on route-06, so every time-out is tripled
+# The constraint audit traces a search from each of the 2,264 ports, before and
+# after the exceptions, on one thread. On route-07 its session took 75 minutes
+# (9 before the passes, 32 and 30 for them) beside two layout runs, against a 60 minute
+# time-out, so every time-out is tripled.
 patience = 3
 
 [files]
