@@ -171,7 +171,10 @@ bumps: $(LAYOUT_DIR)/2_floorplan.odb
 # Sign-off of the routed layout, outside CI: the flow from a clean build to
 # GDS, the project's own checks, the sign-off command in full, which records
 # its figures in runs/signoff.csv, and the hand-off views with their checks
-signoff: gds bumps route-checks clock-check route-gate-fault edit-targets-fault cell-classes cells-fault
+# The routed clock check is named here, since clock-check looks for the routed
+# layout when make starts, and a clean build has none then
+signoff: gds bumps route-checks clock-check $(ROUTE_DIR)/6_final_clocks.txt route-gate-fault edit-targets-fault \
+         cell-classes cells-fault
 	$(MAKE) scan SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_DEPENDS=$(BUILD)/route/6_final.odb
 	$(MAKE) eq eq-fault xreset xreset-fault EQ_NETLIST=$(ROUTED_NETLIST) XRESET_NETLIST=$(ROUTED_NETLIST)
 	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --record --out $(BUILD)/signoff/$(TOP)
