@@ -990,6 +990,92 @@ cells and 31,072 registers, as the Layout runs record them. Both counts are
 well below 110,000, so LANES stays at 16.
 
 
+Cells added by the layout
+-------------------------
+
+The estimate above counts synthesized cells. The layout adds scan, port,
+repair, clock and hold cells, and the placed count is what the floorplan must
+hold. The table gives the classes of ``route-08``, the layout of the release
+flow, as ``make cell-classes`` counts them from instance names (the release
+run rebuilds the same netlist and layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - placed
+     - after the tree
+     - routed
+     - added by
+   * - synthesized cells
+     - 90,662
+     - 90,662
+     - 90,662
+     - synthesis
+   * - scan-hop buffers and the lockup latch
+     - 141
+     - 141
+     - 141
+     - scan stitching
+   * - port buffers
+     - 1,720
+     - 1,720
+     - 1,720
+     - port buffering at placement
+   * - placement and repair buffers
+     - 14,534
+     - 13,938
+     - 14,578
+     - timing-driven placement and setup repair
+   * - rebuilt and cloned logic
+     - 732
+     - 1,726
+     - 1,756
+     - setup repair
+   * - clock trunk, tree and fabric_clk delay chain
+     -
+     - 1,913
+     - 1,913
+     - clock tree stage
+   * - hold cells
+     - 54
+     - 4,042
+     - 6,775
+     - hold repair at the tree, global route and on extracted wires
+   * - slew and load repair
+     - 574
+     - 489
+     - 1,270
+     - electrical repair
+   * - reset delay cells, tie cells and routed edits
+     - 11
+     - 13
+     - 21
+     - tree and finishing stages
+   * - removed from synthesis
+     - -2,265
+     - -3,161
+     - -3,195
+     - buffers and logic that repair rebuilt
+   * - placed cells
+     - 106,163
+     - 111,483
+     - 115,641
+     -
+
+So the planned size of the engine at 16 lanes is about 116,000 placed cells,
+not 82,000: 90,700 from synthesis and about 25,000 that the layout adds. The
+largest added classes are the buffers that timing-driven placement inserts on
+its own (8,963 of the 14,534 are inverters) and the hold cells. Two trials
+show that both are larger than they need to be. With the placer's own
+buffering off, placement ended at 98,734 cells and 14 ps better setup, and
+7,431 of the 8,985 hold cells of ``route-07`` see over 20 ps of hold slack
+once the wires are extracted. Both trials then missed the 500 ps bound of
+``core_rst_n`` at the delay cells of the finishing stage (the Layout runs
+record them as ``route-09`` and ``route-10``), so the release flow keeps
+these classes. The utilization of the routed layout is 65.1% of the L-shaped
+core, within the 70% that the outline allows.
+
 Bench figures
 =============
 

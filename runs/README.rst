@@ -47,6 +47,9 @@ route-05   b859df4  routed     -16.2     -50         -9.4      n/a       2,237  
 cts-09     1dff34c  tree       +47.0     0           +3.5      n/a       n/a    n/a        n/a    n/a
 route-06   1dff34c  routed     -5.7      -10         +1.2      n/a       2,239  19,685     65.2%  117,151
 route-07   706fed4  routed     -5.5      -10         +1.2      n/a       2,239  n/a        n/a    n/a
+route-08   8cc0f37  routed     +5.7      0           +3.1      n/a       0      n/a        65.1%  115,641
+route-09   trial    routed     -86.2     -170        +3.1      n/a       0      n/a        n/a    110,458
+route-10   trial    routed     -66.2     -130        +3.1      n/a       0      n/a        n/a    112,847
 =========  =======  =========  ========  ==========  ========  ========  =====  =========  =====  =======
 
 (a) Tracks over the adjusted capacity at 10% held back, all with free raw
@@ -72,6 +75,8 @@ Records:
 * ``signoff_02_whole_run.rst``: the second whole sign-off run, on ``route-03``, and the sign-off checks run on ``route-04`` and ``route-05``.
 * ``route_06_closure.rst``: M2 rails, held port buffers, the fabric reset delay, more rounds of repair on extracted wires, the slew repair and the edits on the routed design (``route-06``, ``route-07``).
 * ``signoff_03_whole_run.rst``: the third whole sign-off run, the first to finish, on ``route-06``, and the checks run on ``route-07``.
+* ``route_08_closure.rst``: notch-edge pins inside the outline, spaced macros, rails clear of the SRAMs, SRAMs as black boxes in the GDS, the slew margin and the margin of repair on extracted wires (``route-08``), and two trials without the placer's own buffering (``route-09``, ``route-10``).
+* ``signoff_04_release.rst``: the release run, ``make signoff`` on a clean checkout, which rebuilds ``route-08``.
 * ``verification.rst``: the sign-off function checks (bench, coverage, mutants) and their survivors.
 
 Cells are counted by the placement summary, except for ``place-06``, whose figure is
@@ -85,4 +90,9 @@ scratch checkout whose tree script differed from b859df4 in comments only.
 stage; ``route-06``'s area is sign-off's cell area. ``route-07`` differs from
 ``route-06`` only by the edits of its finishing stage. ``signoff.csv`` is
 written by ``signoff run --record`` (``signoff-03``, on ``route-06``).
-``place.png`` shows ``place-12`` and ``route.png`` shows ``route-07``.
+``route-08`` to ``route-10`` give the router's extraction after the finishing
+stage. ``route-08`` was built from the synthesized netlist of the main build at
+the scripts of 8cc0f37 with the pin lookup of ab6f4a0, which adds no cell;
+``route-09`` and ``route-10`` are trials on it whose scripts were not committed
+(``route_08_closure.rst``). ``place.png`` shows ``place-12``; ``route.png`` and
+``floorplan.png`` show ``route-08`` as the release run rebuilt it.
