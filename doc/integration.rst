@@ -225,8 +225,9 @@ The top's clock tree should therefore treat each engine's clock pin as a
 sink whose insertion delay is the mean arrival. Any difference between the
 arrival at the top's registers and the engine's mean comes out of the top's
 side of the budget. Inside the engine the port registers stay within the
-specification's skew limit of their mean, and on route-07 the project's
-clock check read 18.2 ps, in both modes at SS, TT and FF.
+specification's skew limit of their mean, and on route-08, the release
+layout, the project's clock check read at most 21.6 ps at SS, 17.5 ps at TT
+and 15.6 ps at FF, in both modes.
 
 The mean arrival belongs to the routed layout, so it is not repeated here.
 ``make handoff`` writes it into the hand-off SDC of each mode, beside the
@@ -325,7 +326,7 @@ flop behind it therefore still takes the old bit at the shared edge. Each
 chain starts on a core_clk flop near the scan pins, and all but chain 15 end
 on one. A flop passes its bit on from its inverting output, which inverts the
 shifted value at each flop. The latch and the buffers on long hops do not
-invert. On route-07 the chains hold 1,971 or 1,972 flops each, and all 16
+invert. On route-08 the chains hold 1,971 or 1,972 flops each, and all 16
 shift in the routed netlist (the project's scan check).
 
 ``make handoff`` writes a chain description with the other views. It gives
@@ -399,8 +400,9 @@ best routed layout, and the README says which.
    * - file
      - contents
    * - ``cassino_are.gds``
-     - the merged layout of one engine, with the kit's cell and macro
-       layouts
+     - the merged layout of one engine, with the kit's cell layouts. The
+       SRAMs have no layout in the kit and are empty cells, to be filled
+       with the memory's own layout at the top
    * - ``cassino_are.lef``
      - the abstract: the pins, the VDD and VSS straps on M9, and
        obstructions on every layer that the engine uses
@@ -448,7 +450,9 @@ engine's own timing are known:
   Resets). The top should constrain them the same way.
 * In the shift mode the hold arcs of some AHB write inputs (``ahb_hwdata``
   and ``ahb_hwrite``) are larger than the engine's own timing, by up to
-  12.5 ps at SS and 6.3 ps at FF on ``route-07``. This is on the safe side.
+  11.9 ps at SS and 6.2 ps at FF on ``route-08`` (36 and 40 arcs of 19 and
+  22 ports). This is on the safe side, and the cause was not found. The
+  check of the views allows up to 15 ps there, in the shift mode only.
 
 The standalone constraints do without ``at_mean_arrival``, which comes with
 the sign-off command and which the top does not have. Each port delay is written as a number against the clock pin, and
