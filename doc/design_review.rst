@@ -17,9 +17,9 @@ The message model and the pipeline model, with their runs, are described in
 Protocol models. They run under ``make model``, as does the 8-lane build under
 ``make lanes8``, and neither is part of ``make test`` or ``make signoff``, so
 their results are those of their last recorded run. The last layout is
-``route-07``, whose flow CI ran with ``make test`` at 706fed4. A check that
-was not run on it is marked "not run on route-07", and an entry marked
-(planned) does not exist yet.
+``route-08``, which the release run ``signoff-04`` rebuilt with
+``make signoff`` on a clean checkout of 7b3799f, and whose flow CI ran with
+``make test``. An entry marked (planned) does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ was not run on it is marked "not run on route-07", and an entry marked
        ``test=fp_corners`` and ``test=sizes`` and compares LATENCY with the
        8-lane value of 12 cycles. It is outside CI and sign-off, and its
        last recorded run (12 cycles, at db3ac6c) predates the RTL freeze at
-       306067a, so it has not been run on the RTL of ``route-07``.
+       306067a, so it has not been run on the RTL of ``route-08``.
        ``test=workload`` reads LATENCY at 16 lanes (11 cycles in
        ``signoff-03``).
    * - R9
@@ -140,8 +140,8 @@ was not run on it is marked "not run on route-07", and an entry marked
      - medium
      - The table is corrected (about 91,000 cells at 16 lanes, 67,000 at 8)
        and S is derived from it. The lane rule itself is replaced in C5.
-     - ``make synth``, part of ``make test``. The netlist of ``route-07``
-       has 90,662 cells (``signoff-03``), under 110,000, so LANES stays at
+     - ``make synth``, part of ``make test``. The netlist of ``route-08``
+       has 90,662 cells (``signoff-04``), under 110,000, so LANES stays at
        16. No check compares the count with 110,000, which is read from the
        synthesis report.
    * - R10
@@ -157,10 +157,9 @@ was not run on it is marked "not run on route-07", and an entry marked
        by 90 degrees, every macro's pin edge facing its channel) in
        ``make checks`` under ``make test`` and in ``make route-checks``
        under ``make signoff``, and the global and detailed routes of
-       ``route-07`` in CI. Pin access was last confirmed by sign-off's
-       routing check on ``route-06``, with no marker (``signoff-03``). That
-       check was not run on route-07, where none of the router's own 2,239
-       markers is at a macro pin.
+       ``route-08`` in CI. Pin access is confirmed by sign-off's routing
+       check on ``route-08`` (``signoff-04``, 6 of 6), and the router's
+       own check counts no marker.
    * - R11
      - With two slice columns in the west arm, slice 0's channels hold
        2,016 um2, but its channel logic and four adders need about
@@ -172,7 +171,7 @@ was not run on it is marked "not run on route-07", and an entry marked
      - ``place-01`` to ``place-11``, the slice placement check
        (``scripts/check_slice.py``) in ``make checks`` and
        ``make route-checks`` (11,696 registers on their sites on
-       ``route-07``, worst 0.000 um), and a report of the density of the
+       ``route-08``, worst 0.000 um), and a report of the density of the
        lane regions (planned)
    * - R12
      - Each macro arm dissipates about 2.1 W/mm2 from the macros alone.
@@ -185,8 +184,8 @@ was not run on it is marked "not run on route-07", and an entry marked
      - sign-off's ir check, run by ``make signoff`` only: 35.2% on VDD on
        ``route-03``, whose M8 straps stopped at the macros, 3.51% on
        ``route-04`` with M8 straps across them, and 1.37% on VDD and 2.04%
-       on VSS on ``route-06`` (``signoff-03``), under the limit. Not run on
-       route-07.
+       on VSS on ``route-06`` (``signoff-03``), and 1.93% on VDD and 2.06%
+       on VSS on ``route-08`` (``signoff-04``), under the limit.
    * - R13
      - A separate trunk with the tree built only below listed nets leaves the
        gated branches unbalanced, by far more than the 33 ps allowed at port
@@ -197,9 +196,11 @@ was not run on it is marked "not run on route-07", and an entry marked
        stage.
      - port-register skew by interface with the clock check
        (``scripts/check_clock_skew.tcl``, ``make clock-check``), run by
-       ``make signoff`` but not by ``make test``. On ``route-07`` the port
-       registers are within 18.2 ps of their mean in both modes at SS, TT
-       and FF, against a limit of 33.4 ps.
+       ``make signoff`` but not by ``make test``. On ``route-08`` the port
+       registers are within 21.6 ps of their mean at SS, 17.5 ps at TT and
+       15.6 ps at FF in both modes, against a limit of 33.4 ps. In the
+       release run only the tree's check ran, and the routed check was run
+       by hand on its build (``signoff_04_release.rst``).
    * - R14
      - 552 send pins at 0.18 um need 99.4 um of a 98 um edge, with no corner
        clearance, and the 1,030 DMA pins had no pitch.
@@ -218,7 +219,7 @@ was not run on it is marked "not run on route-07", and an entry marked
      - ``make scan``: the scan check (``scripts/check_scan.py``) of chain
        count and balance, and the shift test through all 16 chains, both
        seen to fail on a broken chain. ``make test`` runs them on the placed
-       netlist and ``make signoff`` on the routed one. On ``route-07`` all
+       netlist and ``make signoff`` on the routed one. On ``route-08`` all
        16 chains, of 1,971 to 1,972 flops (31,544 flops in all), shift in
        the routed netlist.
    * - C1
@@ -274,7 +275,7 @@ was not run on it is marked "not run on route-07", and an entry marked
        handshake), the crossing unit test (``make cdc-unit``, with a toggle
        or readiness indication arriving late), and sign-off's crossings
        check, run by ``make signoff`` only, which passed 9 of 9 on
-       ``route-06`` (``signoff-03``). Not run on route-07.
+       ``route-08`` (``signoff-04``).
    * - C5
      - Under the rule of the count nearest 82,000, a 4% growth of the
        16-lane design (to about 94,600) is 12,600 away against 12,300 for 8
@@ -283,5 +284,5 @@ was not run on it is marked "not run on route-07", and an entry marked
      - medium
      - LANES stays at 16 while the synthesized count is at most 110,000
        cells, and fewer lanes are considered only above that.
-     - ``make synth``, as in R9. The netlist of ``route-07`` has 90,662
-       cells (``signoff-03``), under 110,000, so LANES stays at 16.
+     - ``make synth``, as in R9. The netlist of ``route-08`` has 90,662
+       cells (``signoff-04``), under 110,000, so LANES stays at 16.

@@ -89,7 +89,8 @@ scratch checkout whose tree script differed from b859df4 in comments only.
 ``route-06`` and ``route-07`` give the router's extraction after the finishing
 stage; ``route-06``'s area is sign-off's cell area. ``route-07`` differs from
 ``route-06`` only by the edits of its finishing stage. ``signoff.csv`` is
-written by ``signoff run --record`` (``signoff-03``, on ``route-06``).
+written by ``signoff run --record`` (``signoff-04``, the release run on
+``route-08``).
 ``route-08`` to ``route-10`` give the router's extraction after the finishing
 stage. ``route-08`` was built from the synthesized netlist of the main build at
 the scripts of 8cc0f37 with the pin lookup of ab6f4a0, which adds no cell;
