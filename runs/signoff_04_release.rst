@@ -9,8 +9,9 @@ rebuilt ``route-08``: the routed DEF is the same file as that of
 the routed layout, the whole sign-off command with ``--record``, and the
 hand-off views with their checks. It started at 17:48 and took 3 h 28 min,
 of which the sign-off command took 2 h 53 min (``-j 4``). A CI run of a clean
-checkout, the rest of ``route-08``'s checks and the helper sessions of the
-hand-off scripts ran beside it in its first hour.
+checkout, the rest of ``route-08``'s checks and trial runs of the hand-off
+scripts ran beside it in its first hour, and the hand-off views of the
+release build in its third.
 
 The verdict is::
 
