@@ -32,7 +32,7 @@ help:
 	@echo "make xreset     four-state check that no control output is unknown after reset"
 	@echo "make signoff    routed layout, the whole sign-off run and the project checks (outside CI)"
 	@echo "make handoff    views for the endpoint top from the routed layout, and their checks"
-	@echo "make handoff-fault  the hand-off checks on a bad abstract, Liberty and slice placement"
+	@echo "make handoff-fault  the hand-off checks on a bad abstract, Liberty, slice placement and standalone SDC"
 	@echo "make test       everything that CI runs"
 
 # Tool commands and stage rules

@@ -229,6 +229,15 @@ specification's skew limit of their mean, and on route-08, the release
 layout, the project's clock check read at most 21.6 ps at SS, 17.5 ps at TT
 and 15.6 ps at FF, in both modes.
 
+Inside the engine, hold at FF has +0.1 ps of slack on route-08, after the
+constraints' 8 ps hold uncertainty on each clock and their 5% on-chip
+variation. A top that times the engine flat must keep those terms and the
+clock pins' drive that the constraints assume (a BUFx4 on every input, the
+clock pins too). A larger derate or a slower clock edge at the pins can
+show hold misses inside the engine that its own timing does not have, and
+shifting the clock at the pins cannot mend them, since both ends of such a
+path move with it.
+
 The mean arrival belongs to the routed layout, so it is not repeated here.
 ``make handoff`` writes it into the hand-off SDC of each mode, beside the
 port delays that count from it, from the same layout as the Liberty. Take
@@ -451,18 +460,35 @@ engine's own timing are known:
 * In the shift mode the hold arcs of some AHB write inputs (``ahb_hwdata``
   and ``ahb_hwrite``) are larger than the engine's own timing, by up to
   11.9 ps at SS and 6.2 ps at FF on ``route-08`` (36 and 40 arcs of 19 and
-  22 ports). This is on the safe side, and the cause was not found. The
-  check of the views allows up to 15 ps there, in the shift mode only.
+  22 ports). This is on the safe side. The trigger is the case analysis of
+  ``scan_en`` at 1: a model written from the functional constraints with
+  only that value changed shows the same 11.9 ps on ``ahb_hwdata[28]`` at
+  SS, and one with ``test_mode`` at 1 shows none. The size matches the
+  library hold time of the scan flop at the end of the path (-12.4 ps at
+  SS), which the model appears to leave out while the engine's own timing
+  counts it. Why other inputs that end on scan flops keep their arcs was not
+  found. The check of the views allows up to 15 ps there, in the shift mode
+  only.
 
 The standalone constraints do without ``at_mean_arrival``, which comes with
-the sign-off command and which the top does not have. Each port delay is written as a number against the clock pin, and
-a comment beside it names the register that the delays count from and its
-early and late clock arrival. Since that arrival differs between corners,
-each corner has its own file. The output checks lose the clock
-reconvergence credit that the reference register gave them, so they read
-more pessimistic than with the committed constraints (on ``route-07`` at SS,
-by 19 ps at ``rx_tready`` and 36 ps at ``irq``). The input checks read the
-same.
+the sign-off command and which the top does not have. Each port delay is
+written as a number against the clock pin, and a comment beside it names the
+register that the delays count from and its early and late clock arrival.
+Since that arrival differs between corners, each corner has its own file.
+The file propagates both clocks through the engine's tree
+(``set_propagated_clock``), which the committed constraints leave to the
+file that provides ``at_mean_arrival``; without it the port delays, which
+hold the tree's latency, would be timed against ideal clocks and be wrong by
+about 300 ps. Against the committed constraints on ``route-08``, paths from
+the inputs read the same slack within 0.5 ps at every endpoint. The output
+checks lose the clock reconvergence credit that the reference register gave
+them, so they read up to 34.4 ps less slack at SS (``ahb_hrdata``) and
+22.2 ps at FF in the functional mode. One output reads more:
+``scan_out[15]`` in the functional mode, by 286 ps at SS and 193 ps at FF.
+It is launched by fabric_clk and bounded by the crossing's maximum delay,
+which ignores clock latency, so its committed output delay counts from the
+clock source while the standalone number holds the reference register's
+arrival. The port carries no functional data in that mode.
 
 The extraction rules hold one process model, so the two SPEF files come from
 the same extraction and differ only in the numbering of some internal nodes.
@@ -485,10 +511,17 @@ engine as a placed block of that path, its location and orientation are
 used and the two settings can be left out.
 
 ``make handoff`` checks the abstract against the routed DEF (outline, and
-every pin with its layer and rectangle) and compares every port arc of each
+every pin with its layer and rectangle), compares every port arc of each
 Liberty file with the engine's own timing of the same mode and corner,
-within 1% or 0.5 ps. ``make handoff-fault`` shows that both checks and the
-slice script fail on a moved pin, a missing arc and a mirrored placement.
+within 1% or 0.5 ps, and times every port path of the routed layout with
+each standalone file and with the committed constraints. That last check
+wants both clocks propagated, the same endpoints, the same slack from the
+inputs within 0.5 ps, and at the outputs no more slack and at most the
+reference register's spread of early and late arrival less (50.0 ps at SS
+on ``route-08``), with ``scan_out[15]`` in the functional mode named as the
+one exception. ``make handoff-fault`` shows that the checks and the slice
+script fail on a moved pin, a missing arc, a mirrored placement and a
+standalone file without its propagated clocks.
 
 
 Estimates

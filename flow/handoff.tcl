@@ -117,7 +117,11 @@ if {$step eq "constraints"} {
     set text [string trimright $command]
     set command ""
 
-    if {[regexp {^\s*source\s+\S*sdc\.tcl$} $text]} {
+    # The file that provides at_mean_arrival also propagates both clocks
+    # through the built tree, and the port delays below count from that tree
+    if {[regexp {^(\s*)source\s+\S*sdc\.tcl$} $text -> indent]} {
+      lappend output "${indent}# The clocks run through the engine's routed clock tree"
+      lappend output "${indent}set_propagated_clock \[all_clocks\]"
       continue
     }
     if {[regexp {^(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$} $text -> indent name clock]} {
