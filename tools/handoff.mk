@@ -37,9 +37,18 @@ HANDOFF_EXCEPTIONS_shift :=
 
 # In shift mode the model puts more hold on the AHB write data and write
 # inputs than the block's own timing has (route-07: up to 12.5 ps at SS and
-# 6.3 ps at FF, none less), which errs on the safe side at the top
+# 6.3 ps at FF; route-08: 11.9 and 6.2 ps; none less), which errs on the safe
+# side at the top. The case analysis of scan_en at 1 alone brings it about, by
+# about the scan flop's own hold time at D (Cassino-ARE integration notes, Hand-off views)
 HANDOFF_HOLD_PESSIMISM_func  := 0
 HANDOFF_HOLD_PESSIMISM_shift := 15
+
+# In the functional mode scan_out[15] is launched by fabric_clk and bounded by
+# the crossing's maximum delay, which ignores clock latency. The committed
+# output delay then counts from the clock source, while the standalone number
+# holds the reference register's arrival (route-08: 286 ps more slack at SS)
+HANDOFF_OPTIMISTIC_func  := scan_out[15]
+HANDOFF_OPTIMISTIC_shift :=
 
 .PHONY: handoff handoff-fault
 
@@ -111,6 +120,40 @@ $(HANDOFF_WORK)/ports.done: $(HANDOFF_WORK)/views.done scripts/port_timing.tcl
 	done; \
 	[ $$status = 0 ] && touch $@
 
+# The endpoint slack of every port path at each mode and corner, with the
+# committed constraints and with the standalone ones, four sessions at a time
+$(HANDOFF_WORK)/sdc.done: $(HANDOFF_WORK)/views.done scripts/endpoint_slack.tcl
+	@status=0; $(foreach mode,$(HANDOFF_MODES),committed_$(mode)=$(HANDOFF_SDC_$(mode));) \
+	for mode in $(HANDOFF_MODES); do \
+	  pids=""; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    for side in committed standalone; do \
+	      if [ $$side = committed ]; then eval sdc=\$$committed_$$mode; \
+	      else sdc=$(HANDOFF_DIR)/$(TOP)_$${mode}_$$corner.sdc; fi; \
+	      PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(HANDOFF_DB) CHECK_CORNER=$$corner CHECK_THREADS=$(HANDOFF_THREADS) \
+	        CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef CHECK_SDC=$$sdc \
+	        CHECK_REPORT=$(HANDOFF_WORK)/sdc_$${side}_$${mode}_$$corner.tsv \
+	        $(HANDOFF_LAYPNR) scripts/endpoint_slack.tcl > $(HANDOFF_WORK)/sdc_$${side}_$${mode}_$$corner.log 2>&1 & \
+	      pids="$$pids $$!"; \
+	    done; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    for side in committed standalone; do \
+	      grep '^endpoint slack:' $(HANDOFF_WORK)/sdc_$${side}_$${mode}_$$corner.log \
+	        || tail -n 20 $(HANDOFF_WORK)/sdc_$${side}_$${mode}_$$corner.log; \
+	    done; \
+	  done; \
+	done; \
+	[ $$status = 0 ] && touch $@
+
+define handoff_sdc_check
+	python3 scripts/check_standalone_sdc.py --committed $(HANDOFF_WORK)/sdc_committed_$(1)_$(2).tsv \
+	  --standalone $(HANDOFF_WORK)/sdc_standalone_$(1)_$(2).tsv --sdc $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc \
+	  $(addprefix --optimistic-endpoint ,$(HANDOFF_OPTIMISTIC_$(1)))
+
+endef
+
 define handoff_liberty_check
 	python3 scripts/check_liberty.py --liberty $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib \
 	  --ports $(HANDOFF_WORK)/ports_$(1)_$(2).tsv $(addprefix --exception-port ,$(HANDOFF_EXCEPTIONS_$(1))) \
@@ -120,15 +163,17 @@ endef
 
 # Views, then the abstract against the routed DEF and each Liberty against the
 # block's own timing
-handoff: $(HANDOFF_WORK)/views.done $(HANDOFF_WORK)/ports.done scripts/check_abstract.py scripts/check_liberty.py
+handoff: $(HANDOFF_WORK)/views.done $(HANDOFF_WORK)/ports.done $(HANDOFF_WORK)/sdc.done scripts/check_abstract.py \
+         scripts/check_liberty.py scripts/check_standalone_sdc.py
 	python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(TOP).lef --def $(HANDOFF_DEF) --free Pad
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty_check,$(mode),$(corner))))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_check,$(mode),$(corner))))
 	@ls -l $(HANDOFF_VIEWS)
 
 # Each check must fail on a bad view: a pin of the abstract moved by 1 um, one
-# timing group of a port taken out of a Liberty, and the slice script run with
-# the engine mirrored
-handoff-fault: $(HANDOFF_WORK)/views.done $(HANDOFF_WORK)/ports.done
+# timing group of a port taken out of a Liberty, the slice script run with
+# the engine mirrored, and standalone constraints that leave the clocks ideal
+handoff-fault: $(HANDOFF_WORK)/views.done $(HANDOFF_WORK)/ports.done $(HANDOFF_WORK)/sdc.done
 	awk '/^  PIN rx_tvalid$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 1; $$4 += 1; pin = 0 } { print }' \
 	  $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/fault.lef
 	! python3 scripts/check_abstract.py --lef $(HANDOFF_WORK)/fault.lef --def $(HANDOFF_DEF) --free Pad \
@@ -144,3 +189,13 @@ handoff-fault: $(HANDOFF_WORK)/views.done $(HANDOFF_WORK)/ports.done
 	! $(HANDOFF_ENV) HANDOFF_STEP=slice SLICE_INSTANCE= SLICE_ORIGIN="0 0" SLICE_ORIENT=FN \
 	  SLICE_SITES=$(HANDOFF_DIR)/slice_sites.txt $(HANDOFF_LAYPNR) flow/handoff.tcl > $(HANDOFF_WORK)/fault_slice.log 2>&1
 	grep -E 'registers of the engine off their sites' $(HANDOFF_WORK)/fault_slice.log
+	grep -v '^[[:space:]]*set_propagated_clock' $(HANDOFF_DIR)/$(TOP)_func_ss.sdc > $(HANDOFF_WORK)/fault.sdc
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(HANDOFF_DB) CHECK_CORNER=ss CHECK_THREADS=$(HANDOFF_THREADS) \
+	  CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_ss.spef CHECK_SDC=$(HANDOFF_WORK)/fault.sdc \
+	  CHECK_REPORT=$(HANDOFF_WORK)/fault_sdc.tsv $(HANDOFF_LAYPNR) scripts/endpoint_slack.tcl \
+	  > $(HANDOFF_WORK)/fault_sdc_timing.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/fault_sdc_timing.log; exit 1; }
+	! python3 scripts/check_standalone_sdc.py --committed $(HANDOFF_WORK)/sdc_committed_func_ss.tsv \
+	  --standalone $(HANDOFF_WORK)/fault_sdc.tsv --sdc $(HANDOFF_WORK)/fault.sdc \
+	  $(addprefix --optimistic-endpoint ,$(HANDOFF_OPTIMISTIC_func)) > $(HANDOFF_WORK)/fault_sdc.log 2>&1
+	grep -E '^FAIL  propagated clocks, standalone: 0 of 2' $(HANDOFF_WORK)/fault_sdc.log
+	grep -E '^FAIL  input setup: .* [1-9][0-9]* outside the rule' $(HANDOFF_WORK)/fault_sdc.log
