@@ -77,6 +77,7 @@ Records:
 * ``signoff_03_whole_run.rst``: the third whole sign-off run, the first to finish, on ``route-06``, and the checks run on ``route-07``.
 * ``route_08_closure.rst``: notch-edge pins inside the outline, spaced macros, rails clear of the SRAMs, SRAMs as black boxes in the GDS, the slew margin and the margin of repair on extracted wires (``route-08``), and two trials without the placer's own buffering (``route-09``, ``route-10``).
 * ``signoff_04_release.rst``: the release run, ``make signoff`` on a clean checkout, which rebuilds ``route-08``.
+* ``signoff_05_release_bars.rst``: ``signoff run --release`` on the release layout, and the hand-off's standalone constraints mended after it.
 * ``verification.rst``: the sign-off function checks (bench, coverage, mutants) and their survivors.
 
 Cells are counted by the placement summary, except for ``place-06``, whose figure is

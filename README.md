@@ -8,7 +8,7 @@ The picture shows the release layout (route-08) without its wires and grid. The 
 
 ## Targets and results
 
-The figures come from the release run, signoff-04: `make signoff` on a clean checkout of 7b3799f, which rebuilt route-08 (the same DEF, byte for byte) and ran the project's checks and the whole sign-off command (runs/signoff_04_release.rst). A row that names another run says so.
+The figures come from the release run, signoff-04: `make signoff` on a clean checkout of 7b3799f, which rebuilt route-08 (the same DEF, byte for byte) and ran the project's checks and the whole sign-off command (run record "Release run" in runs/). A row that names another run says so.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,9 +41,9 @@ The clock-pin slew is held to the sign-off command's 60 ps at the typical corner
 
 ## Status
 
-The design is signed off at its targets in this outline. The release run, signoff-04, ended SIGNOFF PASS with 27 checks passed and the project's checks passed (runs/signoff_04_release.rst). The lock check had nothing to compare in the clean checkout, which lies outside the project's folder, and passes 2 of 2 in the project.
+The design is signed off at its targets in this outline. The release run, signoff-04, ended SIGNOFF PASS with 27 checks passed and the project's checks passed (run record "Release run" in runs/). Its lock check had nothing to compare in the clean checkout, which lies outside the project's folder. `signoff run --release` on the same layout, run from the project's folder, is signoff-05: SIGNOFF PASS with 29 checks passed, the lock and the record of the release run's figures among them, and nothing open (run record "Release bars run" in runs/).
 
-These items were closed for the release, each with its record in runs/route_08_closure.rst:
+These items were closed for the release, each recorded in the run record "Router markers, DRC, slew and timing correlation" in runs/:
 - Router markers. The notch-edge pins stand 0.1 um inside the outline, back-to-back SRAMs keep 0.1 um apart, and the rails stop clear of the SRAMs. The router's own check counts no marker, against 2,239 on route-07.
 - DRC. The GDS leaves the SRAMs, which have no layout in the kit, as empty cells, so sign-off takes them as black boxes. The 584 M4.S.2 markers of route-06 were the SRAM abstract's own spacing.
 - Slew. Repair keeps 10% of the limit in hand. Sign-off's worst pin is 0.296 ns at SS, against 0.339 ns on route-07.
@@ -51,22 +51,22 @@ These items were closed for the release, each with its record in runs/route_08_c
 - The constraint audit reaches its verdict. Its measured times are beside the patience setting in signoff/cassino_are.toml.
 
 These remain open or weak:
-- Hold at FF is met by 0.1 ps on a scan path in the functional mode (sign-off).
+- Hold at FF is met by 0.1 ps on a scan path in the functional mode (sign-off), after the constraints' 8 ps of hold uncertainty. A top that times the engine flat with a larger derate or slower clock edges can read hold misses inside it (integration notes, Clocks).
 - The layout adds about 25,000 cells to the 90,662 of synthesis. Buffers that timing-driven placement inserts on its own (about 14,600) and hold cells (about 6,800) look larger than needed. Two trials without them (route-09, route-10) missed the 500 ps bound of core_rst_n at the finishing stage's reset delay cells, so the release keeps them.
-- The Liberty check of the hand-off views allows the shift-mode hold arcs of some AHB write inputs to exceed the block's own timing by up to 15 ps, on the safe side. The cause was not found.
-- `signoff run --release` has not been run: it is another whole run of about three hours.
+- The Liberty check of the hand-off views allows the shift-mode hold arcs of some AHB write inputs to exceed the block's own timing by up to 15 ps, on the safe side. Holding scan_en at 1 brings it about, by about the scan flop's own hold time at D; why other inputs that end on scan flops keep their arcs was not found.
+- The hand-off views built at 7b3799f, the release's own `make signoff`, have standalone SDC files that leave the clocks ideal, about 300 ps wrong at the ports. The file now propagates the clocks, and a check times every port path with it against the committed constraints (47ef308). Build the views with `make handoff` at that commit or later; the routed layout is the same. In the functional mode the standalone file gives scan_out[15] 286 ps more slack at SS than the committed constraints, since its bound is the crossing's maximum delay, which ignores clock latency. The check names that port.
 
 The design is one level with no partitions, so its flat timing is the level's own.
 
 ## Release
 
-Release 1.0 is commit 7b3799f on main. Its clean-checkout `make signoff` is signoff-04, recorded in runs/signoff_04_release.rst and runs/signoff.csv, and the figures above are that run's. Later commits on main add run records, documents, pictures and two make fixes that do not change the layout: the routed clock check named in `make signoff`, and the reason for the sign-off patience. `signoff run --release` has not been run on it yet. Tags do not travel with main, so this section names the version and its commit.
+Release 1.0 is commit 7b3799f on main. Its clean-checkout `make signoff` is signoff-04, recorded in the run record "Release run" and in runs/signoff.csv, and the figures above are that run's. `signoff run --release` on its layout is signoff-05, SIGNOFF PASS (run record "Release bars run" in runs/). Later commits on main add run records, documents and pictures, and fixes that change nothing in the layout: the routed clock check named in `make signoff`, the reason for the sign-off patience, and the hand-off's standalone SDC with its check. Take the hand-off views from `make handoff` at 47ef308 or later. Tags do not travel with main, so this section names the version and its commit.
 
 ## Use
 
 - `make test` runs what CI runs. The layout flow (synthesis, floorplan and placement with the scan chains, the early sign-off check, the project's floorplan, cell-count and slice placement checks, the scan check and shift test, equivalence and four-state reset checks, then the clock tree, routing and finishing stages with the gate on router markers and extracted slack against signoff/pending, and the equivalence check of the routed netlist) runs beside the sign-off command's lock, design, bench, coverage and mutation checks and the unit benches. Each project check has its failing run.
 - `make signoff` builds the layout from a clean checkout to GDS, runs the project's checks on the routed layout (`make route-checks`, `make clock-check`, `make cell-classes`, scan, equivalence and reset checks on the routed netlist), then the whole sign-off command with `--record`, and last the hand-off views with their checks. It runs outside CI and needs most of the machine for about 3.5 hours (signoff-04 took 3 h 28 min, 2 h 53 min of it in the sign-off command).
-- `make handoff` writes the views for the endpoint top into build/handoff: GDS, abstract LEF, Liberty and standalone SDC for each mode at SS and FF, SPEF at SS and FF, the scan-inserted netlist with its chain table, the slice script for the top and the pin order. doc/integration.rst describes them.
+- `make handoff` writes the views for the endpoint top into build/handoff: GDS, abstract LEF, Liberty and standalone SDC for each mode at SS and FF, SPEF at SS and FF, the scan-inserted netlist with its chain table, the slice script for the top and the pin order. It checks the abstract against the routed DEF, each Liberty against the block's own timing, and each standalone SDC against the committed constraints on the routed layout, and `make handoff-fault` shows each check fail on a bad view. The Cassino-ARE integration notes describe the views (Hand-off views).
 - `make model` runs the Murphi protocol models (outside CI; it needs the Debian package rumur).
 - `make lanes8` runs the 8-lane latency test.
 
