@@ -19,64 +19,47 @@ Placement
 
 The engine routes its signals on M1 to M7 and its grid on M8 and M9, and its
 abstract obstructs the layers that it uses. The top routes no signal across
-it. The engine can be placed in any of the four orientations below. Each one
-keeps the stream pins facing the transport block, provided that the
-transport block takes the notch position of that orientation. A turn by 90
-degrees is not allowed, because the pins and the M9 straps would then lie
-across the preferred direction of their layers.
+it. The engine is placed in the N orientation only, with its transport block
+in the notch at its northeast, its receive edge facing east and its send
+edge facing north. Its host edge then faces west and its DMA edge south.
 
-.. list-table::
-   :header-rows: 1
+Every signal pin of the engine stands on a track of its layer, as the kit's
+tracks run in the engine. A top on the same platform keeps them on its own
+tracks when the lower-left corner of the engine's bounding box lies at a
+multiple of 0.576 um in x and 0.192 um in y from the top's track origin (the
+common period of the M3, M5 and M7 tracks in x, and of the M4 and M6 tracks
+in y). ``make handoff`` writes this for each orientation into
+``pin_tracks.txt`` and fails if the N orientation has any pin off track.
 
-   * - orientation
-     - notch and transport block
-     - receive edge faces
-     - send edge faces
-     - host edge
-     - DMA edge
-   * - N
-     - northeast
-     - east
-     - north
-     - west
-     - south
-   * - FN
-     - northwest
-     - west
-     - north
-     - east
-     - south
-   * - FS
-     - southeast
-     - east
-     - south
-     - west
-     - north
-   * - S
-     - southwest
-     - west
-     - south
-     - east
-     - north
-
-In all four orientations the stream pins start at the notch's inner corner.
-A mirrored engine therefore reverses their order along the top's axes and
-needs a transport block mirrored the same way. The simplest way to get this right is
-to treat the engine and its transport block as one pair and orient the pair.
+A mirrored or turned engine cannot be used. The kit's tracks start a
+quarter pitch from the origin on every layer, and a mirror turns that into
+three quarters, which no single corner can correct on layers of different
+pitch at once. On ``route-08``'s abstract the best corner leaves, in FN, 997
+of the 1,582 pins on vertical layers (M3 and M5) 2 to 8 nm off their tracks;
+in FS, 348 of the 696 pins on horizontal layers (M4) 8 nm off; in S, both.
+A routing probe of the abstract in a small top, with a top pin on the
+nearest track facing each engine pin (``scripts/top_route_probe.tcl``, run by
+hand and not by make), found no access point for those 997 pins in FN, and
+routed all 2,278 pins in N with no marker. A turn by 90 degrees would also
+lay the pins and the M9 straps across the preferred direction of their
+layers.
 
 The pins on the notch edges stand 0.1 um inside the outline (the
 ``notch_pin_inset`` of the layout settings), so that their ends keep the
 end-of-line spacing of M4 to M7 from anything that the transport block draws
-at the edge. The two blocks therefore meet with a gap, and the top's router
-closes it with a short wire on the pin's layer from each transport pin to
-the engine's. With the pin length of 0.384 um, a receive pin in the engine's
-own frame has its centre at x = 188.208 um and its outer end at 188.4 um,
-against the edge at 188.5 um, and a send pin has its centre at
+at the edge. The abstract leaves the 0.1 um strip between those pins' ends
+and the notch edges free on their layers (M4 and M6 along the receive edge,
+M5 and M7 along the send edge), where the engine draws nothing, and its check
+confirms that no wire or via of the engine lies in a strip. The top's router
+closes the gap with a short wire on the pin's layer from each transport pin
+to the engine's. With the pin length of 0.384 um, a receive pin in the
+engine's own frame has its centre at x = 188.208 um and its outer end at
+188.4 um, against the edge at 188.5 um, and a send pin has its centre at
 y = 173.708 um, against the edge at 174 um.
 
-As an example, four ports can be placed around a common centre (X, Y) with a
-channel of width c between the engines and their notches at the outer
-corners:
+Four ports therefore stand side by side in the same orientation, for
+example in two rows of two with a channel of width c between the engines
+and their transport blocks beside each notch:
 
 .. list-table::
    :header-rows: 1
@@ -87,27 +70,28 @@ corners:
      - transport block
    * - 0
      - N
-     - (X + c/2, Y + c/2)
-     - northeast
+     - (X, Y)
+     - notch of port 0
    * - 1
-     - FN
-     - (X - c/2 - 290, Y + c/2)
-     - northwest
+     - N
+     - (X + 290 + c, Y)
+     - notch of port 1
    * - 2
-     - S
-     - (X - c/2 - 290, Y - c/2 - 290)
-     - southwest
+     - N
+     - (X, Y + 290 + c)
+     - notch of port 2
    * - 3
-     - FS
-     - (X + c/2, Y - c/2 - 290)
-     - southeast
+     - N
+     - (X + 290 + c, Y + 290 + c)
+     - notch of port 3
 
-In the engine's own frame the host pins lie at y 2 to 112 um on the west
-edge and the DMA pins at x 2 to 102 um on the south edge, both near its
-southwest corner. In this arrangement that corner of every engine ends up at
-the centre, so the clocks, resets, register buses and DMA streams of all
-four ports come in from the middle of the group, and the four clock pins
-stand close together, which helps the top balance them.
+X and Y must be multiples of 0.576 um and 0.192 um from the top's track
+origin, and the pitch 290 + c a multiple of 0.576 um (for example
+c = 10.096 um, a pitch of 300.096 um or 521 periods). In
+the engine's own frame the host pins lie at y 2 to 112 um on the west edge
+and the DMA pins at x 2 to 102 um on the south edge, both near its southwest
+corner, so each engine's clocks, resets, register bus and DMA streams come
+in from its southwest and its streams leave to the northeast.
 
 
 Pin order
@@ -121,7 +105,7 @@ north, and the send pins start there and run east, each group with its
 control bits first and then its buses bit by bit from bit 0. The layers and
 pitches are derived in the Cassino-ARE specification under Floorplan, Pins.
 The transport owner places its pins opposite, in the same order, and the top
-transforms the table for the orientation of each instance. A change in the
+shifts the table by the corner of each instance. A change in the
 engine's pin placement is handed over as a new generated table, not edited
 by hand.
 
@@ -149,8 +133,6 @@ engine's own frame:
      - x = 3.51 + 5.4 k um
    * - VDD strap centres
      - x = 6.21 + 5.4 k um
-
-In FN and S, x becomes 290 - x.
 
 Sign-off's drop analysis feeds the grid at bump footprints on these straps.
 The feed points are generated from the straps of the layout for the bump
@@ -182,7 +164,7 @@ bumps in both directions, as the specification assumes under Power. If the
 top places its bumps at another pitch or position over an engine, or feeds
 the straps from the side, the feed points must be generated again for that
 arrangement and the engine's drop analysis repeated before the views are
-accepted. Note that a mirrored engine sees the top's bump grid mirrored too.
+accepted.
 
 The specification holds the static drop inside the engine to 3% of the
 supply per rail, counted from the bump footprints down to the cells and
@@ -432,13 +414,18 @@ best routed layout, and the README says which.
        rebuild at the top
    * - ``pin_order.txt``
      - the generated table described under Pin order
+   * - ``pin_tracks.txt``
+     - for each orientation, the corner that puts the most pins on the top's
+       tracks and how far the others miss (see Placement)
    * - ``MANIFEST.md5``
      - checksums of the files above
 
 The kit's technology LEF has no overlap layer, so the abstract states the L
 through its obstructions. ``SIZE`` gives the 290 um bounding box, and on
-every layer each obstruction covers exactly the L (two rectangles), so the
-notch is free for the transport block on all layers. The engine draws
+every layer the obstruction covers exactly the L, so the notch is free for
+the transport block on all layers, less the 0.1 um strips along the notch
+edges on the layers of the notch pins (see Placement), which the file's head
+lists. The engine draws
 nothing on Pad, which therefore has no obstruction and stays free for the
 bumps on the M9 straps. A comment at the head of the file lists the corners
 of the outline.
@@ -501,17 +488,19 @@ them at their sites or checks that each stands within 1 um of its site:
 
    set slice_instance u_port_2/u_are
    set slice_origin {1000.0 500.0}
-   set slice_orient S
+   set slice_orient N
    set slice_action place
    source handoff/slice_top.tcl
 
 The origin is the lower-left corner of the engine's bounding box in the top,
-and the orientation is one of those under Placement. Where the top holds the
+and the orientation is N, the only one allowed under Placement. Where the top holds the
 engine as a placed block of that path, its location and orientation are
 used and the two settings can be left out.
 
-``make handoff`` checks the abstract against the routed DEF (outline, and
-every pin with its layer and rectangle), compares every port arc of each
+``make handoff`` checks the abstract against the routed DEF (outline, the
+strips open at the notch pins and the engine's metal kept out of them, and
+every pin with its layer and rectangle), checks that every pin is on track
+in the N orientation, compares every port arc of each
 Liberty file with the engine's own timing of the same mode and corner,
 within 1% or 0.5 ps, and times every port path of the routed layout with
 each standalone file and with the committed constraints. That last check
@@ -520,8 +509,9 @@ inputs within 0.5 ps, and at the outputs no more slack and at most the
 reference register's spread of early and late arrival less (50.0 ps at SS
 on ``route-08``), with ``scan_out[15]`` in the functional mode named as the
 one exception. ``make handoff-fault`` shows that the checks and the slice
-script fail on a moved pin, a missing arc, a mirrored placement and a
-standalone file without its propagated clocks.
+script fail on a moved pin, an obstruction closed over the notch pins, a pin
+4 nm off its track, a missing arc, a mirrored placement and a standalone
+file without its propagated clocks.
 
 
 Estimates

@@ -3,8 +3,10 @@
 
 The writer blocks each layer over the bounding box. Here each obstruction is cut
 to the die outline of the DEF, so that the area outside the outline stays free
-for the neighbour that fills it. Layers named with --free lose their
-obstruction, and the pins stay as written.
+for the neighbour that fills it. Pins that stand inside the outline get the
+strip between their outer ends and the edge that they face cut out of their
+layer's obstruction, or the top could not reach them. Layers named with --free
+lose their obstruction, and the pins stay as written.
 """
 
 import argparse
@@ -49,6 +51,87 @@ def rectangles(polygon):
     return [(x0, low, x1, high) for low, high, spans in slabs for x0, x1 in spans]
 
 
+def pin_channels(def_path, polygon):
+    """Strips between the outline and the outer ends of pins that stand inside it, by layer.
+
+    A pin that does not reach the outline faces one of its edges across a gap.
+    The strip spans that whole edge and the deepest gap of the pins on the layer
+    that face it, so that the top can reach each pin from outside.
+    """
+    with open(def_path) as handle:
+        text = handle.read()
+    dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.S | re.M)
+    if not section:
+        raise SystemExit(f"{def_path}: no PINS")
+    edges = []
+    for (x0, y0), (x1, y1) in zip(polygon, polygon[1:] + polygon[:1]):
+        edges.append((x0, y0, x1, y1))
+    strips = {}
+    for entry in section.group(1).split(";\n"):
+        if "USE POWER" in entry or "USE GROUND" in entry or "LAYER" not in entry:
+            continue
+        layer, a, b, c, d = re.search(r"LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry).groups()
+        x, y, orient = re.search(r"(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", entry).groups()
+        if orient != "N":
+            raise SystemExit(f"{def_path}: pin placed {orient}, only N is read")
+        rx0, ry0, rx1, ry1 = ((int(x) + int(a)) / dbu, (int(y) + int(b)) / dbu,
+                              (int(x) + int(c)) / dbu, (int(y) + int(d)) / dbu)
+        touching = any(
+            (ex0 == ex1 and ex0 in (rx0, rx1) and min(ey0, ey1) <= ry0 and ry1 <= max(ey0, ey1)) or
+            (ey0 == ey1 and ey0 in (ry0, ry1) and min(ex0, ex1) <= rx0 and rx1 <= max(ex0, ex1))
+            for ex0, ey0, ex1, ey1 in edges)
+        if touching:
+            continue
+        facing = []
+        for ex0, ey0, ex1, ey1 in edges:
+            if ex0 == ex1 and min(ey0, ey1) <= ry0 and ry1 <= max(ey0, ey1):
+                gap = ex0 - rx1 if ex0 >= rx1 else rx0 - ex0
+                if 0 < gap <= 0.5:
+                    facing.append((gap, (ex0, min(ey0, ey1), ex1, max(ey0, ey1)), "x"))
+            if ey0 == ey1 and min(ex0, ex1) <= rx0 and rx1 <= max(ex0, ex1):
+                gap = ey0 - ry1 if ey0 >= ry1 else ry0 - ey0
+                if 0 < gap <= 0.5:
+                    facing.append((gap, (min(ex0, ex1), ey0, max(ex0, ex1), ey1), "y"))
+        if len(facing) != 1:
+            raise SystemExit(f"{def_path}: a pin on {layer} at ({rx0}, {ry0}) faces {len(facing)} edges within 0.5 um")
+        gap, edge, axis = facing[0]
+        key = (layer, edge, axis)
+        strips[key] = max(strips.get(key, 0), round(gap, 6))
+    result = {}
+    box = (min(x for x, _ in polygon), min(y for _, y in polygon), max(x for x, _ in polygon), max(y for _, y in polygon))
+    for (layer, (ex0, ey0, ex1, ey1), axis), gap in sorted(strips.items()):
+        if axis == "x":
+            # The strip lies on the side of the edge that is inside the die
+            inner = ex0 - gap if ex0 - gap > box[0] and ex0 < box[2] else ex0 + gap
+            rect = (min(ex0, inner), ey0, max(ex0, inner), ey1)
+        else:
+            inner = ey0 - gap if ey0 - gap > box[1] and ey0 < box[3] else ey0 + gap
+            rect = (ex0, min(ey0, inner), ex1, max(ey0, inner))
+        result.setdefault(layer, []).append(tuple(round(value, 6) for value in rect))
+    return result
+
+
+def subtract(pieces, holes):
+    """Rectangles less rectangles, as rectangles."""
+    for hx0, hy0, hx1, hy1 in holes:
+        kept = []
+        for x0, y0, x1, y1 in pieces:
+            if hx1 <= x0 or hx0 >= x1 or hy1 <= y0 or hy0 >= y1:
+                kept.append((x0, y0, x1, y1))
+                continue
+            if y0 < hy0:
+                kept.append((x0, y0, x1, hy0))
+            if hy1 < y1:
+                kept.append((x0, hy1, x1, y1))
+            if x0 < hx0:
+                kept.append((x0, max(y0, hy0), hx0, min(y1, hy1)))
+            if hx1 < x1:
+                kept.append((hx1, max(y0, hy0), x1, min(y1, hy1)))
+        pieces = kept
+    return pieces
+
+
 def number(value):
     return f"{value:.3f}".rstrip("0").rstrip(".")
 
@@ -88,18 +171,28 @@ def main():
     if unknown:
         raise SystemExit(f"{args.raw}: no obstruction on {unknown} to leave out")
 
+    channels = pin_channels(args.def_file, polygon)
+    unknown = sorted(set(channels) - set(layers))
+    if unknown:
+        raise SystemExit(f"{args.raw}: pins inside the outline on {unknown}, which has no obstruction")
     lines = ["  OBS"]
     for layer in layers:
         if layer in args.free:
             continue
         lines.append(f"    LAYER {layer} ;")
-        lines += [f"     RECT  {' '.join(number(value) for value in piece)} ;" for piece in pieces]
+        lines += [f"     RECT  {' '.join(number(value) for value in piece)} ;"
+                  for piece in subtract(pieces, channels.get(layer, []))]
     lines.append("  END")
     text = text[:obstruction.start()] + "\n".join(lines) + "\n" + text[obstruction.end():]
 
     corners = " ".join(f"({number(x)}, {number(y)})" for x, y in polygon)
     note = (f"# Outline: the polygon {corners} um inside the bounding box of SIZE. The obstructions cover\n"
-            f"# exactly this polygon on every layer that they name, so the rest of the box is free.\n")
+            f"# exactly this polygon on every layer that they name, so the rest of the box is free,\n"
+            f"# less a strip along each edge that pins inside the outline face, on their layers, which\n"
+            f"# the block leaves empty so that the top can reach those pins:\n")
+    for layer, rects in sorted(channels.items()):
+        for rect in rects:
+            note += f"#   {layer} ({number(rect[0])}, {number(rect[1])}) to ({number(rect[2])}, {number(rect[3])})\n"
     if args.free:
         note += f"# {', '.join(args.free)} carries no shape of the block and has no obstruction.\n"
     macro = re.search(r"^MACRO ", text, re.M)
@@ -107,7 +200,8 @@ def main():
 
     with open(args.out, "w") as handle:
         handle.write(text)
-    print(f"abstract: {len(layers) - len(args.free)} layers obstructed over {len(pieces)} rectangles, "
+    print(f"abstract: {len(layers) - len(args.free)} layers obstructed over the {len(pieces)} rectangles of the outline, "
+          f"strips cut for inset pins on {sorted(channels)}, "
           f"{len(re.findall(r'^  PIN ', text, re.M))} pins")
     return 0
 

@@ -2,9 +2,13 @@
 """Abstract LEF of the block against its routed DEF.
 
 The obstructions must cover exactly the die outline (the L) on every layer that
-they name, and on every routing layer that the DEF wires. Every port of the DEF
-must be a pin of the LEF with the same direction, use, layers and rectangles,
-and the LEF must have no other pin. Exits 1 on any difference.
+they name, and on every routing layer that the DEF wires, except for openings at
+the outline on the layers of pins that stand inside it. Every such pin must be
+reachable through an opening from the edge that it faces, every opening must lie
+within 0.5 um of the outline, and no wire or via of the DEF may lie in one.
+Every port of the DEF must be a pin of the LEF with the same direction, use,
+layers and rectangles, and the LEF must have no other pin. Exits 1 on any
+difference.
 """
 
 import argparse
@@ -92,6 +96,7 @@ def transform(rect, x, y, orient):
 def read_def(path):
     """Die outline, ports and wired layers, in DEF units scaled to nm."""
     design, dbu, die, pins, layers = None, None, None, {}, set()
+    segments = []
     wiring = re.compile(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD \S+)\s+(\w+)|\+ (?:RECT|POLYGON) (\w+)")
     section = None
     entry = []
@@ -116,6 +121,7 @@ def read_def(path):
                 if "ROUTED" in line or "NEW" in line or "RECT" in line or "POLYGON" in line or "FIXED" in line:
                     for routed, shape in wiring.findall(line):
                         layers.add(routed or shape)
+                    segments += read_wiring(line)
                 continue
             entry.append(line)
             if line.rstrip().endswith(";"):
@@ -131,7 +137,55 @@ def read_def(path):
     die = [(round(x * scale), round(y * scale)) for x, y in die]
     for pin in pins.values():
         pin["shapes"] = sorted((layer, tuple(round(value * scale) for value in rect)) for layer, rect in pin["shapes"])
-    return design, die, pins, layers
+    segments = [(layer, width * scale, tuple(round(value * scale) for value in box)) for layer, width, box in segments]
+    return design, die, pins, layers, segments
+
+
+WIRE = re.compile(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)((?:\s+\d+)?)(?:\s+\+\s+SHAPE\s+\w+)?((?:\s*\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)|\s+[A-Za-z_][\w\[\]/.]*)+)")
+
+
+def read_wiring(line):
+    """The segments and via points of one DEF routing statement: (layer, width or 0, bounding box).
+
+    A width of 0 stands for the layer's default width. A via's point counts as
+    a square of the layer's width on the wire's layer.
+    """
+    found = []
+    for layer, width, body in WIRE.findall(line):
+        points = []
+        x = y = None
+        for item in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+-?\d+)?\s*\)|([A-Za-z_][\w\[\]/.]*)", body):
+            px, py, via = item
+            if via:
+                if x is not None:
+                    found.append((layer, int(width or 0), (x, y, x, y)))
+                continue
+            x = x if px == "*" else int(px)
+            y = y if py == "*" else int(py)
+            points.append((x, y))
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            found.append((layer, int(width or 0), (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+        if len(points) == 1:
+            found.append((layer, int(width or 0), (points[0][0], points[0][1], points[0][0], points[0][1])))
+    return found
+
+
+def read_widths(path):
+    widths = {}
+    layer = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*LAYER\s+(\S+)\s*$", line)
+            if match:
+                layer = match.group(1)
+            match = re.match(r"\s*WIDTH\s+([\d.]+)\s*;", line)
+            if match and layer and layer not in widths:
+                widths[layer] = nm(match.group(1))
+            if re.match(r"\s*END\s+\S+", line):
+                layer = None
+    if not widths:
+        raise SystemExit(f"{path}: no layer widths")
+    return widths
 
 
 def read_def_pin(text):
@@ -195,10 +249,12 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--free", action="append", default=[], help="layer that needs no obstruction")
+    parser.add_argument("--tech", required=True, help="technology LEF, for the default wire widths")
     args = parser.parse_args()
 
-    design, die, def_pins, wired = read_def(args.def_file)
+    design, die, def_pins, wired, segments = read_def(args.def_file)
     lef = read_lef(args.lef, design)
+    widths = read_widths(args.tech)
 
     # Outline
     xs = [x for x, _ in die]
@@ -209,13 +265,77 @@ def main():
            f"die box {box[0] / GRID:g} by {box[1] / GRID:g} from ({min(xs) / GRID:g}, {min(ys) / GRID:g})")
     shape = "L-shaped" if len(die) == 6 else f"{len(die)} corners"
     astray = {}
+    openings = {}
     for layer, rects in lef["obstructions"].items():
         wrong = covers_exactly(die, rects)
-        if wrong:
-            astray[layer] = wrong
+        outside = [cell for cell in wrong if cell[4] == "outside"]
+        if outside:
+            astray[layer] = outside
+        holes = [tuple(round(value * GRID) for value in cell[:4]) for cell in wrong if cell[4] == "uncovered"]
+        if holes:
+            openings[layer] = holes
     report("outline", lef["obstructions"] and not astray,
            f"die {shape} {[(x / GRID, y / GRID) for x, y in die]}, obstructions on {len(lef['obstructions'])} layers, "
-           f"{len(astray)} not exactly the die {[(layer, cells[:2]) for layer, cells in list(astray.items())[:2]]}")
+           f"{len(astray)} reaching outside the die {[(layer, cells[:2]) for layer, cells in list(astray.items())[:2]]}")
+
+    # Openings: only at the outline, reaching every pin that stands inside it, over no metal of the block
+    edges = list(zip(die, die[1:] + die[:1]))
+
+    def distance_to_outline(rect):
+        x0, y0, x1, y1 = rect
+        best = None
+        for (ax, ay), (bx, by) in edges:
+            if ax == bx:
+                gap = max(0, max(x0 - ax, ax - x1)) if min(ay, by) <= y1 and y0 <= max(ay, by) else None
+            else:
+                gap = max(0, max(y0 - ay, ay - y1)) if min(ax, bx) <= x1 and x0 <= max(ax, bx) else None
+            if gap is not None and (best is None or gap < best):
+                best = gap
+        return best if best is not None else float("inf")
+
+    deep = [(layer, rect) for layer, rects in openings.items() for rect in rects if distance_to_outline(rect) > 500]
+    inset_pins = []
+    for name, pin in def_pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, (x0, y0, x1, y1) in pin["shapes"]:
+            if distance_to_outline((x0, y0, x1, y1)) > 0:
+                inset_pins.append((name, layer, (x0, y0, x1, y1)))
+    shut = []
+    for name, layer, (x0, y0, x1, y1) in inset_pins:
+        # The channel runs from the pin's end to the nearest edge along the pin's long side
+        if x1 - x0 >= y1 - y0:
+            reach = [((min(x0, ax), y0, max(x1, ax), y1), abs(ax - (x1 if ax > x1 else x0)))
+                     for (ax, ay), (bx, by) in edges if ax == bx and min(ay, by) <= y0 and y1 <= max(ay, by)]
+        else:
+            reach = [((x0, min(y0, ay), x1, max(y1, ay)), abs(ay - (y1 if ay > y1 else y0)))
+                     for (ax, ay), (bx, by) in edges if ay == by and min(ax, bx) <= x0 and x1 <= max(ax, bx)]
+        reach = [item for item in reach if 0 < item[1] <= 500]
+        if len(reach) != 1:
+            shut.append(f"{name} ({len(reach)} edges within 0.5 um)")
+            continue
+        (cx0, cy0, cx1, cy1), _ = reach[0]
+        # The part of the channel beyond the pin
+        if x1 - x0 >= y1 - y0:
+            beyond = (x1, y0, cx1, y1) if cx1 > x1 else (cx0, y0, x0, y1)
+        else:
+            beyond = (x0, y1, x1, cy1) if cy1 > y1 else (x0, cy0, x1, y0)
+        blocked = [rect for rect in lef["obstructions"].get(layer, [])
+                   if rect[0] < beyond[2] and beyond[0] < rect[2] and rect[1] < beyond[3] and beyond[1] < rect[3]]
+        if blocked:
+            shut.append(f"{name} on {layer}")
+    exposed = []
+    for layer, width, (x0, y0, x1, y1) in segments:
+        half = (width or widths.get(layer, 0)) / 2
+        shape = (x0 - half, y0 - half, x1 + half, y1 + half)
+        for hole in openings.get(layer, []):
+            if shape[0] < hole[2] and hole[0] < shape[2] and shape[1] < hole[3] and hole[1] < shape[3]:
+                exposed.append(f"{layer} {tuple(value / GRID for value in shape)}")
+                break
+    report("openings", not deep and not shut and not exposed,
+           f"{sum(len(rects) for rects in openings.values())} cells open on {sorted(openings)}, {len(deep)} deeper than "
+           f"0.5 um {deep[:2]}; {len(inset_pins)} pins inside the outline, {len(shut)} shut in {shut[:3]}; "
+           f"{len(exposed)} wires or vias of the block in an opening {exposed[:3]}")
     bare = sorted(wired - set(lef["obstructions"]) - set(args.free))
     report("obstructed layers", not bare,
            f"wiring on {sorted(wired)} in the DEF, {len(bare)} of these layers without an obstruction {bare}")
