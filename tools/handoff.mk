@@ -11,6 +11,7 @@ HANDOFF_SDC_func  = $(ROUTE_SDC)
 HANDOFF_SDC_shift = $(SHIFT_SDC)
 HANDOFF_DB       := $(ROUTE_DIR)/6_final.odb
 HANDOFF_DEF      := $(ROUTE_DIR)/6_final.def
+HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_LAYPNR    = timeout $(HANDOFF_TIMEOUT) laypnr -exit
 HANDOFF_ENV       = PLATFORM_DIR=$(PLATFORM_DIR) ROUTED_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
                     HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_THREADS=$(HANDOFF_THREADS)
@@ -22,13 +23,14 @@ HANDOFF_ROUTED  := $(HANDOFF_DB) $(HANDOFF_DEF) $(ROUTE_DIR)/6_final.v $(ROUTE_D
                    $(LAYOUT_DIR)/pin_order.txt $(LAYOUT_DIR)/slice_sites.txt
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/slice_top.tcl flow/corners.tcl flow/settings.tcl \
                    $(HANDOFF_SDC_func) $(HANDOFF_SDC_shift) scripts/abstract_lef.py scripts/scan_chains.py \
+                   scripts/pin_tracks.py \
                    scripts/check_scan.py tools/handoff.mk
 
 HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner)))
 HANDOFF_VIEWS  := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v scan_chains.txt scan_chains.tsv \
                   $(addsuffix .lib,$(HANDOFF_TIMING)) $(addsuffix .sdc,$(HANDOFF_TIMING)) \
                   $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).spef) slice_top.tcl slice_sites.txt \
-                  pin_order.txt)
+                  pin_order.txt pin_tracks.txt)
 
 # The functional constraints time the raw resets under a path exception, which
 # a timing model leaves out
@@ -92,6 +94,8 @@ $(HANDOFF_WORK)/views.done: $(HANDOFF_WORK)/views.inputs
 	grep -E '^(handoff|slice):' $(HANDOFF_WORK)/abstract.log
 	python3 scripts/abstract_lef.py --raw $(HANDOFF_WORK)/abstract_raw.lef --def $(HANDOFF_DEF) --free Pad \
 	  --out $(HANDOFF_DIR)/$(TOP).lef
+	python3 scripts/pin_tracks.py --lef $(HANDOFF_DIR)/$(TOP).lef --def $(HANDOFF_DEF) --tech $(HANDOFF_TECH_LEF) \
+	  --out $(HANDOFF_DIR)/pin_tracks.txt
 	python3 scripts/scan_chains.py --netlist $(HANDOFF_DIR)/$(TOP).v --platform $(PLATFORM_DIR) \
 	  --table $(HANDOFF_DIR)/scan_chains.txt --elements $(HANDOFF_DIR)/scan_chains.tsv
 	$(call handoff_corners,constraints,func,1)
@@ -165,20 +169,33 @@ endef
 # block's own timing
 handoff: $(HANDOFF_WORK)/views.done $(HANDOFF_WORK)/ports.done $(HANDOFF_WORK)/sdc.done scripts/check_abstract.py \
          scripts/check_liberty.py scripts/check_standalone_sdc.py
-	python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(TOP).lef --def $(HANDOFF_DEF) --free Pad
+	python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(TOP).lef --def $(HANDOFF_DEF) --free Pad \
+	  --tech $(HANDOFF_TECH_LEF)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_liberty_check,$(mode),$(corner))))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_check,$(mode),$(corner))))
 	@ls -l $(HANDOFF_VIEWS)
 
-# Each check must fail on a bad view: a pin of the abstract moved by 1 um, one
-# timing group of a port taken out of a Liberty, the slice script run with
-# the engine mirrored, and standalone constraints that leave the clocks ideal
+# Each check must fail on a bad view: a pin of the abstract moved by 1 um, the
+# M4 obstruction closed over the notch pins, a pin 4 nm off its track, one timing group of a port taken
+# out of a Liberty, the slice script run with the engine mirrored, and
+# standalone constraints that leave the clocks ideal
 handoff-fault: $(HANDOFF_WORK)/views.done $(HANDOFF_WORK)/ports.done $(HANDOFF_WORK)/sdc.done
 	awk '/^  PIN rx_tvalid$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 1; $$4 += 1; pin = 0 } { print }' \
 	  $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/fault.lef
 	! python3 scripts/check_abstract.py --lef $(HANDOFF_WORK)/fault.lef --def $(HANDOFF_DEF) --free Pad \
-	  > $(HANDOFF_WORK)/fault_lef.log 2>&1
+	  --tech $(HANDOFF_TECH_LEF) > $(HANDOFF_WORK)/fault_lef.log 2>&1
 	grep -E '^FAIL  pin shapes: .*, 1 pins differ' $(HANDOFF_WORK)/fault_lef.log
+	awk '/^    LAYER M4 ;$$/ { m4 = 1 } m4 && /^     RECT  0 174 188.4 290 ;$$/ { $$0 = "     RECT  0 174 188.5 290 ;"; m4 = 0 } \
+	  { print }' $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/fault_shut.lef
+	! cmp -s $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/fault_shut.lef
+	! python3 scripts/check_abstract.py --lef $(HANDOFF_WORK)/fault_shut.lef --def $(HANDOFF_DEF) --free Pad \
+	  --tech $(HANDOFF_TECH_LEF) > $(HANDOFF_WORK)/fault_shut.log 2>&1
+	grep -E '^FAIL  openings: .* [1-9][0-9]* shut in' $(HANDOFF_WORK)/fault_shut.log
+	awk '/^  PIN ahb_haddr\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.004; $$5 += 0.004; pin = 0 } { print }' \
+	  $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/fault_track.lef
+	! python3 scripts/pin_tracks.py --lef $(HANDOFF_WORK)/fault_track.lef --def $(HANDOFF_DEF) --tech $(HANDOFF_TECH_LEF) \
+	  > $(HANDOFF_WORK)/fault_track.log 2>&1
+	grep -E '^FAIL  in the N orientation some pins miss the tracks' $(HANDOFF_WORK)/fault_track.log
 	awk 'index($$0, "pin(\"rx_tvalid\")") { pin = 1 } \
 	  pin && /timing\(\) \{/ { skip = 1; depth = 0; pin = 0 } \
 	  skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next } { print }' \
