@@ -112,9 +112,26 @@ The same probes found what makes the shift-mode hold arcs of the AHB write
 data larger than the engine's own timing: the case analysis of ``scan_en`` at
 1. A model of the functional constraints with only that value changed shows
 the same 11.9 ps on ``ahb_hwdata[28]`` at SS, and one with ``test_mode`` at 1
-shows none. The size matches the scan flop's own hold time at D. The views
-of the release build were made at 7b3799f, before the fix: ``make handoff``
-at 42574eb or later builds them again from the same routed layout.
+shows none. The size matches the scan flop's own hold time at D.
+
+The probes went on to the abstract LEF. A routing probe of the abstract in
+a small top (``scripts/top_route_probe.tcl``, run by hand) gives each of the
+engine's 2,278 signal pins a top pin on the nearest track of its layer on the
+die edge that it faces. With the abstract of the release build the router
+drew 1,116 shorts, one at each notch pin: the obstruction covered the whole
+L, including the 0.1 um strip between those pins' ends and the notch edges,
+so no wire could reach them. The abstract now leaves those strips open on
+the pins' layers, where the routed DEF has no wire or via (9b75b81), and the
+probe routed every pin in the N orientation with no marker. Mirrored (FN,
+corner 0.144 um off the 0.576 um period), the router found no access point
+for 997 pins. ``pin_tracks.py`` shows why: in a mirror no corner puts the
+pins of M3, M5 and M7 on their tracks at once, since the kit's tracks start
+a quarter pitch from the origin; the best leaves M3 2 nm and M5 8 nm off.
+The integration notes now place the engines in N only. ``make handoff``
+with these changes took 10 min 51 s on the release layout and passed, and
+``make handoff-fault`` failed each planted fault. The views of the release
+build were made at 7b3799f, before these fixes: ``make handoff`` at 9b75b81
+or later builds them again from the same routed layout.
 
 What was not run
 ----------------

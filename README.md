@@ -54,19 +54,20 @@ These remain open or weak:
 - Hold at FF is met by 0.1 ps on a scan path in the functional mode (sign-off), after the constraints' 8 ps of hold uncertainty. A top that times the engine flat with a larger derate or slower clock edges can read hold misses inside it (integration notes, Clocks).
 - The layout adds about 25,000 cells to the 90,662 of synthesis. Buffers that timing-driven placement inserts on its own (about 14,600) and hold cells (about 6,800) look larger than needed. Two trials without them (route-09, route-10) missed the 500 ps bound of core_rst_n at the finishing stage's reset delay cells, so the release keeps them.
 - The Liberty check of the hand-off views allows the shift-mode hold arcs of some AHB write inputs to exceed the block's own timing by up to 15 ps, on the safe side. Holding scan_en at 1 brings it about, by about the scan flop's own hold time at D; why other inputs that end on scan flops keep their arcs was not found.
-- The hand-off views built at 7b3799f, the release's own `make signoff`, have standalone SDC files that leave the clocks ideal, about 300 ps wrong at the ports. The file now propagates the clocks, and a check times every port path with it against the committed constraints (47ef308). Build the views with `make handoff` at that commit or later; the routed layout is the same. In the functional mode the standalone file gives scan_out[15] 286 ps more slack at SS than the committed constraints, since its bound is the crossing's maximum delay, which ignores clock latency. The check names that port.
+- The hand-off views built at 7b3799f, the release's own `make signoff`, have two faults that later commits mend without touching the layout. Their standalone SDC files leave the clocks ideal, about 300 ps wrong at the ports; the file now propagates the clocks, and a check times every port path with it against the committed constraints (47ef308). Their abstract LEF obstructs the 0.1 um strips between the notch pins and the notch edges, so a top cannot reach the 1,116 notch pins (a routing probe of the abstract in a small top drew 1,116 shorts there); the strips are now open on the pins' layers, where the engine draws nothing, and the abstract check holds that (9b75b81). Build the views with `make handoff` at 9b75b81 or later; the routed layout is the same.
+- The engine can be placed in the N orientation only. The kit's tracks start a quarter pitch from the origin on every layer, so a mirrored engine leaves up to 997 pins 2 to 8 nm off the top's tracks, and the router finds no access point for them. The four engines therefore stand side by side in N, with their corners on a 0.576 by 0.192 um grid (integration notes, Placement). In the functional mode the standalone file gives scan_out[15] 286 ps more slack at SS than the committed constraints, since its bound is the crossing's maximum delay, which ignores clock latency. The check names that port.
 
 The design is one level with no partitions, so its flat timing is the level's own.
 
 ## Release
 
-Release 1.0 is commit 7b3799f on main. Its clean-checkout `make signoff` is signoff-04, recorded in the run record "Release run" and in runs/signoff.csv, and the figures above are that run's. `signoff run --release` on its layout is signoff-05, SIGNOFF PASS (run record "Release bars run" in runs/). Later commits on main add run records, documents and pictures, and fixes that change nothing in the layout: the routed clock check named in `make signoff`, the reason for the sign-off patience, and the hand-off's standalone SDC with its check. Take the hand-off views from `make handoff` at 47ef308 or later. Tags do not travel with main, so this section names the version and its commit.
+Release 1.0 is commit 7b3799f on main. Its clean-checkout `make signoff` is signoff-04, recorded in the run record "Release run" and in runs/signoff.csv, and the figures above are that run's. `signoff run --release` on its layout is signoff-05, SIGNOFF PASS (run record "Release bars run" in runs/). Later commits on main add run records, documents and pictures, and fixes that change nothing in the layout: the routed clock check named in `make signoff`, the reason for the sign-off patience, and the hand-off's standalone SDC and abstract LEF with their checks. Take the hand-off views from `make handoff` at 9b75b81 or later. Tags do not travel with main, so this section names the version and its commit.
 
 ## Use
 
 - `make test` runs what CI runs. The layout flow (synthesis, floorplan and placement with the scan chains, the early sign-off check, the project's floorplan, cell-count and slice placement checks, the scan check and shift test, equivalence and four-state reset checks, then the clock tree, routing and finishing stages with the gate on router markers and extracted slack against signoff/pending, and the equivalence check of the routed netlist) runs beside the sign-off command's lock, design, bench, coverage and mutation checks and the unit benches. Each project check has its failing run.
 - `make signoff` builds the layout from a clean checkout to GDS, runs the project's checks on the routed layout (`make route-checks`, `make clock-check`, `make cell-classes`, scan, equivalence and reset checks on the routed netlist), then the whole sign-off command with `--record`, and last the hand-off views with their checks. It runs outside CI and needs most of the machine for about 3.5 hours (signoff-04 took 3 h 28 min, 2 h 53 min of it in the sign-off command).
-- `make handoff` writes the views for the endpoint top into build/handoff: GDS, abstract LEF, Liberty and standalone SDC for each mode at SS and FF, SPEF at SS and FF, the scan-inserted netlist with its chain table, the slice script for the top and the pin order. It checks the abstract against the routed DEF, each Liberty against the block's own timing, and each standalone SDC against the committed constraints on the routed layout, and `make handoff-fault` shows each check fail on a bad view. The Cassino-ARE integration notes describe the views (Hand-off views).
+- `make handoff` writes the views for the endpoint top into build/handoff: GDS, abstract LEF, Liberty and standalone SDC for each mode at SS and FF, SPEF at SS and FF, the scan-inserted netlist with its chain table, the slice script for the top and the pin order. It checks the abstract against the routed DEF, its pins against the top's tracks, each Liberty against the block's own timing, and each standalone SDC against the committed constraints on the routed layout, and `make handoff-fault` shows each check fail on a bad view. The Cassino-ARE integration notes describe the views (Hand-off views).
 - `make model` runs the Murphi protocol models (outside CI; it needs the Debian package rumur).
 - `make lanes8` runs the 8-lane latency test.
 
