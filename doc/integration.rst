@@ -38,9 +38,9 @@ pitch at once. On ``route-08``'s abstract the best corner leaves, in FN, 997
 of the 1,582 pins on vertical layers (M3 and M5) 2 to 8 nm off their tracks;
 in FS, 348 of the 696 pins on horizontal layers (M4) 8 nm off; in S, both.
 A routing probe of the abstract in a small top, with a top pin on the
-nearest track facing each engine pin (``scripts/top_route_probe.tcl``, run by
-hand and not by make), found no access point for those 997 pins in FN, and
-routed all 2,278 pins in N with no marker. A turn by 90 degrees would also
+nearest track facing each engine pin (``scripts/top_route_probe.tcl``), found
+no access point for those 997 pins in FN, and routed all 2,278 pins in N with
+no marker. ``make handoff`` runs the probe in N on each new abstract. A turn by 90 degrees would also
 lay the pins and the M9 straps across the preferred direction of their
 layers.
 
@@ -500,7 +500,8 @@ used and the two settings can be left out.
 ``make handoff`` checks the abstract against the routed DEF (outline, the
 strips open at the notch pins and the engine's metal kept out of them, and
 every pin with its layer and rectangle), checks that every pin is on track
-in the N orientation, compares every port arc of each
+in the N orientation and that the routing probe reaches every pin in N with
+no marker, compares every port arc of each
 Liberty file with the engine's own timing of the same mode and corner,
 within 1% or 0.5 ps, and times every port path of the routed layout with
 each standalone file and with the committed constraints. That last check
@@ -509,7 +510,8 @@ inputs within 0.5 ps, and at the outputs no more slack and at most the
 reference register's spread of early and late arrival less (50.0 ps at SS
 on ``route-08``), with ``scan_out[15]`` in the functional mode named as the
 one exception. ``make handoff-fault`` shows that the checks and the slice
-script fail on a moved pin, an obstruction closed over the notch pins, a pin
+script fail on a moved pin, an obstruction closed over the notch pins (the
+abstract check and the routing probe), a pin
 4 nm off its track, a missing arc, a mirrored placement and a standalone
 file without its propagated clocks.
 

@@ -115,7 +115,8 @@ the same 11.9 ps on ``ahb_hwdata[28]`` at SS, and one with ``test_mode`` at 1
 shows none. The size matches the scan flop's own hold time at D.
 
 The probes went on to the abstract LEF. A routing probe of the abstract in
-a small top (``scripts/top_route_probe.tcl``, run by hand) gives each of the
+a small top (``scripts/top_route_probe.tcl``, run by hand at first and now
+by ``make handoff`` in N) gives each of the
 engine's 2,278 signal pins a top pin on the nearest track of its layer on the
 die edge that it faces. With the abstract of the release build the router
 drew 1,116 shorts, one at each notch pin: the obstruction covered the whole

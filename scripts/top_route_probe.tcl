@@ -1,8 +1,8 @@
 # Routing probe of the abstract in a small top: one engine at ORIENT, its lower-left
 # corner at (20.16 um + CORNER_X nm, 20.16 um + CORNER_Y nm), and a top pin for each
 # signal pin on the die edge that the pin faces, on the nearest track of its layer.
-# Not run by make: run by hand with PLATFORM_DIR, ABSTRACT, ORIENT (R0, MY, MX, R180),
-# CORNER_X and CORNER_Y, it writes drc_ORIENT.rpt.
+# Run with PLATFORM_DIR, ABSTRACT, ORIENT (R0, MY, MX, R180), CORNER_X, CORNER_Y and
+# PROBE_REPORT, the router's marker report. make handoff runs it in R0 (N).
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -85,5 +85,5 @@ foreach item $nets {
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7
 global_route -congestion_iterations 30 -allow_congestion
-detailed_route -output_drc drc_$::env(ORIENT).rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-puts "top routing probe: $::env(ORIENT), [llength [[ord::get_db_block] getNets]] nets, markers in drc_$::env(ORIENT).rpt"
+detailed_route -output_drc $::env(PROBE_REPORT) -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+puts "top routing probe: $::env(ORIENT), [llength [[ord::get_db_block] getNets]] nets routed, markers in $::env(PROBE_REPORT)"
