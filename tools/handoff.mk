@@ -151,6 +151,21 @@ $(HANDOFF_WORK)/sdc.done: $(HANDOFF_WORK)/views.done scripts/endpoint_slack.tcl
 	done; \
 	[ $$status = 0 ] && touch $@
 
+# A small top with the engine in N and a top pin on the nearest track facing
+# each of its pins: the router must reach every pin and leave no marker
+HANDOFF_PROBE = PLATFORM_DIR=$(PLATFORM_DIR) ORIENT=R0 CORNER_X=0 CORNER_Y=0 $(HANDOFF_LAYPNR) scripts/top_route_probe.tcl
+
+$(HANDOFF_WORK)/probe.done: $(HANDOFF_WORK)/views.done scripts/top_route_probe.tcl
+	ABSTRACT=$(HANDOFF_DIR)/$(TOP).lef PROBE_REPORT=$(HANDOFF_WORK)/probe_R0.rpt $(HANDOFF_PROBE) \
+	  > $(HANDOFF_WORK)/probe_R0.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/probe_R0.log; exit 1; }
+	grep '^top routing probe:' $(HANDOFF_WORK)/probe_R0.log
+	pins=$$(grep -c 'USE SIGNAL' $(HANDOFF_DIR)/$(TOP).lef); \
+	  grep -q "^top routing probe: R0, $$pins nets routed" $(HANDOFF_WORK)/probe_R0.log \
+	  || { echo "top routing probe: not $$pins nets routed"; exit 1; }; \
+	markers=$$(grep -c 'violation type' $(HANDOFF_WORK)/probe_R0.rpt || true); \
+	echo "top routing probe: $$pins pins of the engine in N routed, $$markers markers"; test "$$markers" = 0
+	touch $@
+
 define handoff_sdc_check
 	python3 scripts/check_standalone_sdc.py --committed $(HANDOFF_WORK)/sdc_committed_$(1)_$(2).tsv \
 	  --standalone $(HANDOFF_WORK)/sdc_standalone_$(1)_$(2).tsv --sdc $(HANDOFF_DIR)/$(TOP)_$(1)_$(2).sdc \
@@ -167,7 +182,8 @@ endef
 
 # Views, then the abstract against the routed DEF and each Liberty against the
 # block's own timing
-handoff: $(HANDOFF_WORK)/views.done $(HANDOFF_WORK)/ports.done $(HANDOFF_WORK)/sdc.done scripts/check_abstract.py \
+handoff: $(HANDOFF_WORK)/views.done $(HANDOFF_WORK)/ports.done $(HANDOFF_WORK)/sdc.done $(HANDOFF_WORK)/probe.done \
+         scripts/check_abstract.py \
          scripts/check_liberty.py scripts/check_standalone_sdc.py
 	python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/$(TOP).lef --def $(HANDOFF_DEF) --free Pad \
 	  --tech $(HANDOFF_TECH_LEF)
@@ -176,10 +192,11 @@ handoff: $(HANDOFF_WORK)/views.done $(HANDOFF_WORK)/ports.done $(HANDOFF_WORK)/s
 	@ls -l $(HANDOFF_VIEWS)
 
 # Each check must fail on a bad view: a pin of the abstract moved by 1 um, the
-# M4 obstruction closed over the notch pins, a pin 4 nm off its track, one timing group of a port taken
+# M4 obstruction closed over the notch pins (for the abstract check and the
+# routing probe), a pin 4 nm off its track, one timing group of a port taken
 # out of a Liberty, the slice script run with the engine mirrored, and
 # standalone constraints that leave the clocks ideal
-handoff-fault: $(HANDOFF_WORK)/views.done $(HANDOFF_WORK)/ports.done $(HANDOFF_WORK)/sdc.done
+handoff-fault: $(HANDOFF_WORK)/views.done $(HANDOFF_WORK)/ports.done $(HANDOFF_WORK)/sdc.done $(HANDOFF_WORK)/probe.done
 	awk '/^  PIN rx_tvalid$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 1; $$4 += 1; pin = 0 } { print }' \
 	  $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/fault.lef
 	! python3 scripts/check_abstract.py --lef $(HANDOFF_WORK)/fault.lef --def $(HANDOFF_DEF) --free Pad \
@@ -191,6 +208,10 @@ handoff-fault: $(HANDOFF_WORK)/views.done $(HANDOFF_WORK)/ports.done $(HANDOFF_W
 	! python3 scripts/check_abstract.py --lef $(HANDOFF_WORK)/fault_shut.lef --def $(HANDOFF_DEF) --free Pad \
 	  --tech $(HANDOFF_TECH_LEF) > $(HANDOFF_WORK)/fault_shut.log 2>&1
 	grep -E '^FAIL  openings: .* [1-9][0-9]* shut in' $(HANDOFF_WORK)/fault_shut.log
+	ABSTRACT=$(HANDOFF_WORK)/fault_shut.lef PROBE_REPORT=$(HANDOFF_WORK)/fault_probe.rpt $(HANDOFF_PROBE) \
+	  > $(HANDOFF_WORK)/fault_probe.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/fault_probe.log; exit 1; }
+	markers=$$(grep -c 'violation type' $(HANDOFF_WORK)/fault_probe.rpt || true); \
+	echo "top routing probe on the closed strip: $$markers markers"; test "$$markers" -gt 0
 	awk '/^  PIN ahb_haddr\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.004; $$5 += 0.004; pin = 0 } { print }' \
 	  $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/fault_track.lef
 	! python3 scripts/pin_tracks.py --lef $(HANDOFF_WORK)/fault_track.lef --def $(HANDOFF_DEF) --tech $(HANDOFF_TECH_LEF) \
