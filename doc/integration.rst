@@ -31,18 +31,18 @@ common period of the M3, M5 and M7 tracks in x, and of the M4 and M6 tracks
 in y). ``make handoff`` writes this for each orientation into
 ``pin_tracks.txt`` and fails if the N orientation has any pin off track.
 
-A mirrored or turned engine cannot be used. The kit's tracks start a
-quarter pitch from the origin on every layer, and a mirror turns that into
-three quarters, which no single corner can correct on layers of different
-pitch at once. On ``route-08``'s abstract the best corner leaves, in FN, 997
-of the 1,582 pins on vertical layers (M3 and M5) 2 to 8 nm off their tracks;
-in FS, 348 of the 696 pins on horizontal layers (M4) 8 nm off; in S, both.
-A routing probe of the abstract in a small top, with a top pin on the
-nearest track facing each engine pin (``scripts/top_route_probe.tcl``), found
-no access point for those 997 pins in FN, and routed all 2,278 pins in N with
-no marker. ``make handoff`` runs the probe in N on each new abstract. A turn by 90 degrees would also
-lay the pins and the M9 straps across the preferred direction of their
-layers.
+A mirrored or turned engine cannot be used. The kit's tracks start a quarter
+pitch from the origin on every layer, and a mirror turns that into three
+quarters, which no single corner can correct on layers of different pitch at
+once. On ``route-08``'s abstract the best corner leaves, in FN, 997 of the
+1,582 pins on vertical layers (M3 and M5) 2 to 8 nm off their tracks; in FS,
+348 of the 696 pins on horizontal layers (M4) 8 nm off; in S, both. A
+routing probe of the abstract in a small top, with a top pin on the nearest
+track facing each engine pin (``scripts/top_route_probe.tcl``), found no
+access point for those 997 pins in FN, and routed all 2,278 pins in N with
+no marker. ``make handoff`` runs the probe in N on each new abstract. A turn
+by 90 degrees would also lay the pins and the M9 straps across the preferred
+direction of their layers.
 
 The pins on the notch edges stand 0.1 um inside the outline (the
 ``notch_pin_inset`` of the layout settings), so that their ends keep the
@@ -86,12 +86,12 @@ and their transport blocks beside each notch:
      - notch of port 3
 
 X and Y must be multiples of 0.576 um and 0.192 um from the top's track
-origin, and the pitch 290 + c a multiple of 0.576 um (for example
-c = 10.096 um, a pitch of 300.096 um or 521 periods). In
-the engine's own frame the host pins lie at y 2 to 112 um on the west edge
-and the DMA pins at x 2 to 102 um on the south edge, both near its southwest
-corner, so each engine's clocks, resets, register bus and DMA streams come
-in from its southwest and its streams leave to the northeast.
+origin, and the pitch 290 + c a multiple of 0.576 um (for example c = 10.096
+um, a pitch of 300.096 um or 521 periods). In the engine's own frame the
+host pins lie at y 2 to 112 um on the west edge and the DMA pins at x 2 to
+102 um on the south edge, both near its southwest corner, so each engine's
+clocks, resets, register bus and DMA streams come in from its southwest and
+its streams leave to the northeast.
 
 
 Pin order
