@@ -130,10 +130,43 @@ cell-classes: $(BUILD)/route/6_final.odb
 	python3 scripts/count_inserted.py --synth $(SYNTH_NETLIST) $(CELL_STAGES) \
 	  > $(ROUTE_DIR)/cell_classes.txt; status=$$?; cat $(ROUTE_DIR)/cell_classes.txt; exit $$status
 
+# Sign-off's power on the workload by class of cell, from the per-instance
+# table of its power check, and the shape of the routed clock trees
+POWER_TABLE ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+
+.PHONY: power-classes power-classes-fault clock-tree
+
+power-classes:
+	python3 scripts/power_classes.py --synth $(SYNTH_NETLIST) --instances $(POWER_TABLE) \
+	  --limits signoff/$(TOP).limits.toml > $(ROUTE_DIR)/power_classes.txt; status=$$?; \
+	  cat $(ROUTE_DIR)/power_classes.txt; exit $$status
+
+clock-tree: $(BUILD)/route/6_final.odb
+	python3 scripts/clock_tree.py --netlist $(ROUTED_NETLIST) $(if $(wildcard $(POWER_TABLE)),--power $(POWER_TABLE)) \
+	  > $(ROUTE_DIR)/clock_tree.txt; status=$$?; cat $(ROUTE_DIR)/clock_tree.txt; exit $$status
+
+# The power table of the two cells below: it must pass, then fail on a cell
+# of no known class and on a line that is not a number
+power-classes-fault: cells-fault
+	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n' > $(CELLS_FAULT)/power.tsv
+	@printf 'u_first\tINVx1_ASAP7_75t_R\t1e-6\t2e-6\t1e-9\t3.001e-6\n' >> $(CELLS_FAULT)/power.tsv
+	@printf 'rebuffer7\tBUFx2_ASAP7_75t_R\t1e-6\t2e-6\t1e-9\t3.001e-6\n' >> $(CELLS_FAULT)/power.tsv
+	$(POWER_COUNT) --instances $(CELLS_FAULT)/power.tsv > $(CELLS_FAULT)/power.txt
+	grep -q '^added: placement and repair buffers  *1 ' $(CELLS_FAULT)/power.txt
+	@echo "a cell of no known class"
+	@sed 's/^rebuffer7/mystery7/' $(CELLS_FAULT)/power.tsv > $(CELLS_FAULT)/power_unknown.tsv
+	@! $(POWER_COUNT) --instances $(CELLS_FAULT)/power_unknown.tsv > $(CELLS_FAULT)/power.txt
+	grep -q '^FAIL  mystery7 (BUFx2_ASAP7_75t_R): neither synthesized' $(CELLS_FAULT)/power.txt
+	@echo "a power value that is not a number"
+	@sed 's/^u_first\t\(.*\)\t1e-6\t/u_first\t\1\tnone\t/' $(CELLS_FAULT)/power.tsv > $(CELLS_FAULT)/power_text.tsv
+	@! $(POWER_COUNT) --instances $(CELLS_FAULT)/power_text.tsv > $(CELLS_FAULT)/power.txt
+	grep -q 'power_text.tsv:2: a power value is not a number' $(CELLS_FAULT)/power.txt
+
 # The count on two cells: it must pass as written, then fail on an added
 # cell of an unknown prefix, a missing DEF and a netlist line it cannot read
 CELLS_FAULT := $(BUILD)/cells-fault
 CELLS_COUNT := python3 scripts/count_inserted.py --synth $(CELLS_FAULT)/synth.v
+POWER_COUNT := python3 scripts/power_classes.py --synth $(CELLS_FAULT)/synth.v --limits signoff/$(TOP).limits.toml
 
 cells-fault:
 	@mkdir -p $(CELLS_FAULT)
@@ -174,10 +207,11 @@ bumps: $(LAYOUT_DIR)/2_floorplan.odb
 # The routed clock check is named here, since clock-check looks for the routed
 # layout when make starts, and a clean build has none then
 signoff: gds bumps route-checks clock-check $(ROUTE_DIR)/6_final_clocks.txt route-gate-fault edit-targets-fault \
-         cell-classes cells-fault
+         cell-classes cells-fault power-classes-fault
 	$(MAKE) scan SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_DEPENDS=$(BUILD)/route/6_final.odb
 	$(MAKE) eq eq-fault xreset xreset-fault EQ_NETLIST=$(ROUTED_NETLIST) XRESET_NETLIST=$(ROUTED_NETLIST)
 	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --record --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) power-classes clock-tree
 	$(MAKE) handoff handoff-fault
 
 # Everything that CI runs. The flow through detailed routing takes most of

@@ -90,3 +90,13 @@ reason = "lockup latch between the core_clk and fabric_clk segments of scan chai
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
 reason = "the AHB-Lite slave holds word registers only: a transfer of another size gets an error response, so the byte address bits are not read; bursts are served beat by beat, SEQ and NONSEQ alike, and protection is not checked"
+
+# Targets of release 1.1, beside the locked limits: power on the workload at
+# TT and cell area below those of release 1.0 (216.94 mW, 19,609.7 um2)
+[[goal]]
+figure = "power_mw"
+max = 210.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 19609.6
