@@ -19,11 +19,16 @@ if {[info exists ::env(PRE_GLOBAL_PLACE_TCL)] && $::env(PRE_GLOBAL_PLACE_TCL) ne
 source $flow_dir/ports.tcl
 
 # Global placement
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Timing weights the nets, but the placer keeps none of the buffers and sizes
+# of its own trial repairs. Kept, they were 13,804 cells on route-07, placed
+# for timing on rough places; without them placement ended at 98,734 cells
+# against 106,163 and setup +18.5 ps against +4.5 (route-11 against route-08).
+# Repair after placement buffers the nets that need it.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed $place_seed
 
 # Slice registers on their sites, then the rest spread again around them
 source $flow_dir/slice.tcl
-global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed $place_seed
 
 # Scan chains
 source $flow_dir/scan_stitch.tcl
