@@ -208,7 +208,8 @@ bumps: $(LAYOUT_DIR)/2_floorplan.odb
 # layout when make starts, and a clean build has none then
 signoff: gds bumps route-checks clock-check $(ROUTE_DIR)/6_final_clocks.txt route-gate-fault edit-targets-fault \
          cell-classes cells-fault power-classes-fault
-	$(MAKE) scan SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_DEPENDS=$(BUILD)/route/6_final.odb
+	$(MAKE) scan SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_CHAINS=$(ROUTE_DIR)/scan_chains.tsv \
+	  SCAN_DEPENDS=$(BUILD)/route/6_final.odb
 	$(MAKE) eq eq-fault xreset xreset-fault EQ_NETLIST=$(ROUTED_NETLIST) XRESET_NETLIST=$(ROUTED_NETLIST)
 	$(SIGNOFF) run signoff/$(TOP).toml -j 4 --record --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) power-classes clock-tree

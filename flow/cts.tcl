@@ -21,6 +21,10 @@ set fabric_delay_buffer BUFx4f_ASAP7_75t_SL
 set fabric_delay_step 10.0
 set fabric_delay_max 30
 set reset_delay_cell HB4xp67_ASAP7_75t_R
+# Scan reorder: a leaf whose clock comes later than the present one by more
+# than the step is taken next only if no other is nearer by the penalty
+set scan_skew_step 15.0
+set scan_leaf_penalty 30.0
 
 source $flow_dir/corners.tcl
 source $flow_dir/edit_targets.tcl
@@ -129,6 +133,12 @@ foreach step {1 2} {
 set_dont_touch [lmap inst $reset_delay {$inst getName}]
 detailed_placement
 puts "tree: [llength $reset_delay] delay cells before [llength $reset_loads] fabric reset synchronizer pins"
+
+# Scan chains ordered again leaf by leaf of the tree, before hold repair
+set scan_chains_in $::env(SCAN_CHAINS_IN)
+source $flow_dir/scan_reorder.tcl
+detailed_placement
+estimate_parasitics -placement
 
 # Setup and hold together, at SS and at both corners
 # The SRAM inputs need 50 ps of hold at every corner, so the delay cells, barred

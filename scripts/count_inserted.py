@@ -11,7 +11,7 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 # Classes of added cells by name, the first match counts
 CLASSES = [
-    ("scan-hop buffers", r"scan_hop_\d+_\d+", "scan stitching (placement)"),
+    ("scan-hop buffers", r"scan_(re)?hop_\d+_\d+", "scan stitching (placement), scan reorder (tree)"),
     ("scan lockup latch", r"scan_lockup_\d+", "scan stitching (placement)"),
     ("port buffers", r"(input|output)\d+", "buffer_ports (placement)"),
     ("tie cells", None, "repair_design, one tie cell per load (placement)"),
