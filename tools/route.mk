@@ -11,8 +11,8 @@ ROUTE_TRIAL     ?= 0
 PYTHON_EXE      ?= python3
 ROUTE_ENV        = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(ROUTE_DIR) SDC_FILE=$(ROUTE_SDC) LAYOUT_SHIFT_TIMING=1
 
-CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/cts.tcl \
-                $(ROUTE_AIM) flow/edit_targets.tcl
+CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains.tsv $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl \
+                flow/cts.tcl flow/scan_reorder.tcl $(ROUTE_AIM) flow/edit_targets.tcl
 ROUTE_INPUTS := $(ROUTE_DIR)/4_cts.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/route.tcl \
                 $(ROUTE_AIM) $(ROUTE_REPAIR)
 FINISH_INPUTS := $(ROUTE_DIR)/5_route.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/finish.tcl $(ROUTE_AIM) \
@@ -47,10 +47,11 @@ $(ROUTE_DIR)/6_final.inputs: $(GDS_INPUTS) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ROUTE_DIR)/4_cts.odb: $(ROUTE_DIR)/4_cts.inputs
-	$(ROUTE_ENV) PLACED_DB=$(LAYOUT_DIR)/3_place.odb PRE_CTS_TCL=$(ROUTE_AIM) CTS_ARGS="$(CTS_ARGS)" \
+	$(ROUTE_ENV) PLACED_DB=$(LAYOUT_DIR)/3_place.odb SCAN_CHAINS_IN=$(LAYOUT_DIR)/scan_chains.tsv PRE_CTS_TCL=$(ROUTE_AIM) \
+	  CTS_ARGS="$(CTS_ARGS)" \
 	  laypnr -exit flow/cts.tcl > $(ROUTE_DIR)/4_cts.log 2>&1 \
 	  || { tail -n 30 $(ROUTE_DIR)/4_cts.log; exit 1; }
-	grep -E '^(trunk|tree):|CTS-0901|RSZ-00(32|62|64|66)' $(ROUTE_DIR)/4_cts.log || true
+	grep -E '^(trunk|tree|scan reorder):|CTS-0901|RSZ-00(32|62|64|66)' $(ROUTE_DIR)/4_cts.log || true
 	cat $(ROUTE_DIR)/reports/4_cts_summary.txt
 
 # Global route must end without overflow (GRT-0116 stops the stage), unless
