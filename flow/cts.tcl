@@ -11,7 +11,9 @@ set trunk_points {{6.0 50.4} {48.0 66.0} {90.0 96.0} {129.0 130.0}}
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cluster_size 24
 set cluster_diameter 40
-set hold_margin 0
+# A hold margin just under zero ends the padding of ends that meet hold
+# narrowly; the repair on extracted wires keeps its own margin
+set hold_margin -1
 # Routing took back about 140 ps of setup on the SRAM write selects, where
 # hold cells stand on high-fanout trees. A tree met at +14 ps routed at
 # -124 ps; one repaired to +45 ps routed at -16 ps.

@@ -12,7 +12,15 @@ set timing_corners {ss ff}
 set route_adjustment 0.10
 set route_time_limit 3600
 set route_seed 1
-set hold_margin 0
+# Hold on global routes
+# Global routes read hold worse than the extracted wires do: of the 2,513
+# hold cells that the routing stage of route-08 put in, 2,238 saw 20 ps or
+# more of hold slack once extracted, and 2,399 more slack than their own
+# delay. So hold waits for the repair on extracted wires after detailed
+# routing, which aims at routed_hold_margin. Where it is repaired here, a
+# margin just under zero ends the padding of ends that meet hold narrowly.
+set global_hold_repair 0
+set hold_margin -1
 # On route-05 two rounds of repair on extracted wires took setup from -65 to
 # -16 ps and left hold at -9 ps and 177 pins over the slew limit, still
 # gaining. Each round takes one to two minutes.
@@ -70,9 +78,11 @@ report_slack global_route
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+if {$global_hold_repair} {
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_repair_congestion.rpt
 estimate_parasitics -global_routing
