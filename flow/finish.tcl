@@ -11,6 +11,10 @@ set route_seed 1
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set port_buffer_cell BUFx3_ASAP7_75t_SL
 set reset_delay_cell HB4xp67_ASAP7_75t_R
+# Removal slack that the core reset pins keep in shift, and the delay of one
+# such cell at FF
+set reset_removal_margin 10.0
+set reset_delay_ff 35.0
 set wire_buffer_cell BUFx4f_ASAP7_75t_SL
 
 source $flow_dir/corners.tcl
@@ -71,17 +75,58 @@ proc routed_edits {} {
   }
   puts "routed edits: buffers on [llength $buffered] inputs ($buffered)"
 
-  # core_rst_n held back at its synchronizer and port reset copies
+  # core_rst_n held back at its synchronizer and port reset copies, where
+  # removal asks for it
   # In shift the tester releases core_rst_n against a core register's clock
   # pin. On route-06 removal failed by 17 ps at a port reset copy and passed
-  # by 1 ps at the synchronizer. One delay cell (about 35 ps at FF) before
-  # each of these reset pins.
+  # by 1 ps at the synchronizer, and a delay cell (about 35 ps at FF) went
+  # before each of the six pins. Repair now mends most of that on its own, and
+  # on route-09 and route-10 those cells broke the 500 ps bound of the
+  # functional mode. So each pin gets as many cells as its shift-mode removal
+  # slack on the routed wires (RESET_SLACK, at SS and FF) falls short of the
+  # margin, at the cell's delay at FF a cell, and none where it does not.
+  set removal [dict create]
+  set bound [dict create]
+  foreach file [list $::env(RESET_SLACK_shift) $::env(RESET_SLACK_func)] {
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+      if {$line eq "" || [string match "#*" $line]} {
+        continue
+      }
+      lassign [split $line \t] mode corner check pin slack
+      set used [expr {($check eq "removal" && $mode eq "shift") || ($check eq "bound" && $mode eq "func")}]
+      if {$used && ![string is double -strict $slack]} {
+        error "routed edits: no $check slack at $pin ($corner) in $file"
+      }
+      if {$check eq "removal" && $mode eq "shift"} {
+        if {![dict exists $removal $pin] || $slack < [dict get $removal $pin]} {
+          dict set removal $pin $slack
+        }
+      }
+      if {$check eq "bound" && $corner eq "ss"} {
+        dict set bound $pin $slack
+      }
+    }
+    close $channel
+  }
   set delay_cells {}
   foreach pin [edit_pins $::core_reset_targets] {
-    lappend delay_cells [insert_buffer -buffer_cell $::reset_delay_cell -load_pins [list $pin] \
-      -buffer_name core_reset_delay -net_name core_reset_delay]
+    set name [get_full_name $pin]
+    if {![dict exists $removal $name] || ![dict exists $bound $name]} {
+      error "routed edits: $name has no shift removal or functional bound slack"
+    }
+    set short [expr {$::reset_removal_margin - [dict get $removal $name]}]
+    set cells [expr {$short > 0 ? int(ceil($short / $::reset_delay_ff)) : 0}]
+    puts [format "routed edits: %s removal %.1f ps, bound %.1f ps at SS, %d delay cells" \
+      $name [dict get $removal $name] [dict get $bound $name] $cells]
+    for {set i 0} {$i < $cells} {incr i} {
+      lappend delay_cells [insert_buffer -buffer_cell $::reset_delay_cell -load_pins [list $pin] \
+        -buffer_name core_reset_delay -net_name core_reset_delay]
+    }
   }
-  set_dont_touch [lmap inst $delay_cells {$inst getName}]
+  if {[llength $delay_cells]} {
+    set_dont_touch [lmap inst $delay_cells {$inst getName}]
+  }
   puts "routed edits: [llength $delay_cells] delay cells before core reset pins"
 }
 
