@@ -207,7 +207,7 @@ bumps: $(LAYOUT_DIR)/2_floorplan.odb
 # The routed clock check is named here, since clock-check looks for the routed
 # layout when make starts, and a clean build has none then
 signoff: gds bumps route-checks clock-check $(ROUTE_DIR)/6_final_clocks.txt route-gate-fault edit-targets-fault \
-         cell-classes cells-fault power-classes-fault
+         cell-classes cells-fault power-classes-fault hold-classes resets
 	$(MAKE) scan SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_CHAINS=$(ROUTE_DIR)/scan_chains.tsv \
 	  SCAN_DEPENDS=$(BUILD)/route/6_final.odb
 	$(MAKE) eq eq-fault xreset xreset-fault EQ_NETLIST=$(ROUTED_NETLIST) XRESET_NETLIST=$(ROUTED_NETLIST)

@@ -16,7 +16,8 @@ CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains.tsv $(ROUTE_
 ROUTE_INPUTS := $(ROUTE_DIR)/4_cts.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/route.tcl \
                 $(ROUTE_AIM) $(ROUTE_REPAIR)
 FINISH_INPUTS := $(ROUTE_DIR)/5_route.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/finish.tcl $(ROUTE_AIM) \
-                 $(FINISH_ECO) flow/edit_targets.tcl
+                 $(FINISH_ECO) flow/edit_targets.tcl $(ROUTE_DIR)/reports/5_route_resets.func.txt \
+                 $(ROUTE_DIR)/reports/5_route_resets.shift.txt
 GDS_INPUTS   := $(ROUTE_DIR)/6_final.def scripts/merge_gds.py
 
 # Cell views of the merge: technology LEF first, SRAMs without a layout last
@@ -64,9 +65,36 @@ $(ROUTE_DIR)/5_route.odb: $(ROUTE_DIR)/5_route.inputs
 	grep -E '^(global_route|global_repair|route):|GRT-(0018|9038)|DRT-0199|RSZ-00(32|62|64|66)' \
 	  $(ROUTE_DIR)/5_route.log | tail -n 30
 
+# core_rst_n at the finishing edits' reset pins: the functional bound, and
+# recovery and removal in shift, at SS and FF. The routed database's removal
+# slack decides the finishing stage's delay cells; the finished one's shows
+# what they left. Both modes run side by side.
+RESET_MODES := func shift
+define reset_slack
+	@mkdir -p $(ROUTE_DIR)/reports
+	@status=0; pids=""; for mode in $(RESET_MODES); do \
+	  sdc=$(ROUTE_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RESET_AIM_TCL=$(ROUTE_AIM) RESET_DB=$(1) RESET_SPEF=$(2) RESET_SDC=$$sdc RESET_MODE=$$mode RESET_THREADS=2 \
+	    RESET_REPORT=$(3).$$mode.txt laypnr -exit flow/reset_slack.tcl > $(3).$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(RESET_MODES); do cat $(3).$$mode.txt || tail -n 20 $(3).$$mode.log; done; exit $$status
+endef
+
+RESET_INPUTS := flow/reset_slack.tcl flow/edit_targets.tcl flow/corners.tcl $(ROUTE_AIM) $(ROUTE_SDC) $(SHIFT_SDC)
+
+$(ROUTE_DIR)/reports/5_route_resets.func.txt: $(ROUTE_DIR)/5_route.odb $(RESET_INPUTS)
+	$(call reset_slack,$(ROUTE_DIR)/5_route.odb,,$(ROUTE_DIR)/reports/5_route_resets)
+
+$(ROUTE_DIR)/reports/5_route_resets.shift.txt: $(ROUTE_DIR)/reports/5_route_resets.func.txt ;
+
+$(ROUTE_DIR)/reports/6_final_resets.func.txt: $(ROUTE_DIR)/6_final.odb $(RESET_INPUTS)
+	$(call reset_slack,$(ROUTE_DIR)/6_final.odb,$(ROUTE_DIR)/6_final.spef,$(ROUTE_DIR)/reports/6_final_resets)
+
 # The router once more on the routed database, then extraction and reports
 $(ROUTE_DIR)/6_final.odb: $(ROUTE_DIR)/6_finish.inputs
 	$(ROUTE_ENV) ROUTED_DB=$(ROUTE_DIR)/5_route.odb PRE_FINISH_TCL=$(ROUTE_AIM) FINISH_ECO_TCL=$(FINISH_ECO) \
+	  RESET_SLACK_func=$(ROUTE_DIR)/reports/5_route_resets.func.txt \
+	  RESET_SLACK_shift=$(ROUTE_DIR)/reports/5_route_resets.shift.txt \
 	  laypnr -exit flow/finish.tcl > $(ROUTE_DIR)/6_final.log 2>&1 \
 	  || { tail -n 30 $(ROUTE_DIR)/6_final.log; exit 1; }
 	grep -E '^(slew eco|final):|DRT-(0199|9910|9950)' $(ROUTE_DIR)/6_final.log | tail -n 16
@@ -167,3 +195,29 @@ runs/floorplan.png: $(FLOORPLAN_DEF) flow/floorplan_picture.tcl
 	@ls -l $@
 
 floorplan-picture: runs/floorplan.png
+
+# Hold cells of the routed layout by path class and stage, with their hold
+# slack on the extracted wires at SS and FF in both modes (laypnr), summed up
+# by Python
+HOLD_DIR := $(ROUTE_DIR)/hold
+HOLD_TABLES := $(foreach mode,func shift,$(foreach corner,ss ff,$(HOLD_DIR)/$(mode)_$(corner).tsv))
+
+.PHONY: hold-classes resets
+
+hold-classes: $(ROUTE_DIR)/6_final.odb
+	@mkdir -p $(HOLD_DIR)
+	@status=0; pids=""; for mode in func shift; do \
+	  sdc=$(ROUTE_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	  for corner in ss ff; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CHECK_AIM_TCL=$(ROUTE_AIM) CHECK_DB=$(ROUTE_DIR)/6_final.odb \
+	      CHECK_SPEF=$(ROUTE_DIR)/6_final.spef CHECK_SDC=$$sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_THREADS=1 \
+	      CHECK_REPORT=$(HOLD_DIR)/$${mode}_$$corner.tsv laypnr -exit scripts/hold_cells.tcl \
+	      > $(HOLD_DIR)/$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then tail -n 5 $(HOLD_DIR)/*.log; exit 1; fi
+	python3 scripts/hold_summary.py --tree-def $(ROUTE_DIR)/4_cts.def $(HOLD_TABLES) > $(HOLD_DIR)/summary.txt; \
+	  status=$$?; cat $(HOLD_DIR)/summary.txt; exit $$status
+
+# core_rst_n at the finishing edits' pins on the finished layout
+resets: $(ROUTE_DIR)/reports/6_final_resets.func.txt
