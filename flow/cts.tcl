@@ -15,9 +15,12 @@ set cluster_diameter 40
 # narrowly; the repair on extracted wires keeps its own margin
 set hold_margin -1
 # Routing took back about 140 ps of setup on the SRAM write selects, where
-# hold cells stand on high-fanout trees. A tree met at +14 ps routed at
-# -124 ps; one repaired to +45 ps routed at -16 ps.
-set tree_setup_margin 40
+# hold cells stood on high-fanout trees. A tree met at +14 ps routed at
+# -124 ps; one repaired to +45 ps routed at -16 ps (route-04, route-05). With
+# hold no longer repaired on global routes, a tree repaired to +26 ps routed
+# at +13.8 ps after the repair on extracted wires, with 1,300 cells fewer than
+# one repaired to +44 ps (route-13 against route-12).
+set tree_setup_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set fabric_delay_buffer BUFx4f_ASAP7_75t_SL
 set fabric_delay_step 10.0
