@@ -34,6 +34,12 @@ global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -dens
 source $flow_dir/scan_stitch.tcl
 
 # Electrical repair
+# Port buffering leaves out the ports whose outside the constraints give. The
+# inputs have their delay and driver, and the outputs their delay and load,
+# but no slew limit, so each output got a buffer behind its port register
+# (1,138 on route-08). The outputs take the libraries' own limit here, so
+# that repair buffers only those that need it: 214 on route-16.
+set_max_transition $output_slew_limit [all_outputs]
 estimate_parasitics -placement
 buffer_ports
 

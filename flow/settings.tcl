@@ -66,5 +66,7 @@ set macro_rail_halo 0.1
 set utilization_max 0.70
 set place_density 0.68
 set setup_margin 0
+# Slew limit of the output ports in the flow, that of the cell libraries (ps)
+set output_slew_limit 320
 set ocv_derate 0.05
 set max_signal_layer M7
