@@ -2,7 +2,9 @@
 """Placed cell count of a DEF, without fill, decap, taps and macros.
 
 Fails when a cell is unplaced, a master is unknown or the count is above
-the cell limit of the locked limits.
+the cell limit of the locked limits. With --goal, a count above the goal
+fails too, unless the project row routed_cells of the pending list states a
+count that covers it; a row with nothing left to cover fails as well.
 """
 
 import argparse
@@ -13,6 +15,22 @@ import tomllib
 from layout_files import Def, read_lef_cells
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+GOAL_ROW = "routed_cells"
+# First number of a reason, with or without thousands separators
+FIGURE = re.compile(r"(?<![\w.,-])(\d{1,3}(?:,\d{3})+|\d+)(?!\d|,\d)")
+
+
+def goal_row(path):
+    """Reason of the routed_cells row of the pending list, or None."""
+    reason = None
+    with open(path) as handle:
+        for line in handle:
+            key, _, text = line.strip().partition(" ")
+            if key == GOAL_ROW:
+                if reason is not None:
+                    sys.exit(f"{path}: {GOAL_ROW} is listed twice")
+                reason = text.strip()
+    return reason
 
 
 def main():
@@ -20,7 +38,11 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--goal", type=int, help="the project's goal for the placed cells")
+    parser.add_argument("--pending", help="pending list, for the routed_cells row")
     args = parser.parse_args()
+    if args.goal is not None and args.pending is None:
+        parser.error("--goal needs --pending")
 
     with open(args.limits, "rb") as handle:
         limit = tomllib.load(handle)["cells"]
@@ -55,6 +77,28 @@ def main():
     if placed > limit:
         print(f"FAIL  {placed} placed cells over the limit of {limit}")
         failed = True
+    if args.goal is not None:
+        reason = goal_row(args.pending)
+        covered = None
+        if reason is not None:
+            match = FIGURE.search(reason)
+            covered = int(match.group(1).replace(",", "")) if match else None
+        if placed <= args.goal:
+            print(f"PASS  {placed} placed cells within the goal of {args.goal}")
+            if reason is not None:
+                print(f"FAIL  {GOAL_ROW} has nothing left to cover: remove the row")
+                failed = True
+        elif reason is None:
+            print(f"FAIL  {placed} placed cells over the goal of {args.goal}, not in the pending list")
+            failed = True
+        elif covered is None:
+            print(f"FAIL  the {GOAL_ROW} row states no cell count")
+            failed = True
+        elif placed > covered:
+            print(f"FAIL  {placed} placed cells over the goal of {args.goal} and the {covered} of {GOAL_ROW}")
+            failed = True
+        else:
+            print(f"OPEN  {placed} placed cells over the goal of {args.goal}, within the {covered} of {GOAL_ROW}: {reason}")
     return 1 if failed else 0
 
 
