@@ -136,13 +136,24 @@ set_input_delay 0 -clock port_check_input [get_ports $timed]
 # A model's delay arcs leave the derate to the top
 unset_timing_derate
 
+# Capacitance of a port's net. A net whose pins differ in rise and fall
+# capacitance reports a range (low-high); the model's tables are read at its
+# middle.
+proc net_load {net name} {
+  with_output_to_variable text {report_net -digits 4 [$net getName]}
+  if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+    error "port timing: no load for $name\n$text"
+  }
+  if {$high eq ""} {
+    return $low
+  }
+  format %.4f [expr {($low + $high) / 2.0}]
+}
+
 set combinational {}
 foreach name $outputs {
   set net [[$block findBTerm $name] getNet]
-  with_output_to_variable text {report_net -digits 4 [$net getName]}
-  if {![regexp {Total capacitance: ([-0-9.]+)} $text -> load]} {
-    error "port timing: no load for $name\n$text"
-  }
+  set load [net_load $net $name]
   with_output_to_variable text {report_arrival -digits 4 [get_ports $name]}
   foreach {match clock clock_edge rise_early rise_late fall_early fall_late} \
       [regexp -all -inline {\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $text] {
@@ -158,8 +169,7 @@ foreach name $outputs {
 # Input to output, for the outputs that inputs reach without a register
 foreach name $combinational {
   set net [[$block findBTerm $name] getNet]
-  with_output_to_variable text {report_net -digits 4 [$net getName]}
-  regexp {Total capacitance: ([-0-9.]+)} $text -> load
+  set load [net_load $net $name]
   set sources {}
   foreach start [get_fanin -to [get_ports $name] -startpoints_only] {
     if {[get_full_name $start] in $timed} {
