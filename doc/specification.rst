@@ -995,86 +995,101 @@ Cells added by the layout
 
 The estimate above counts synthesized cells. The layout adds scan, port,
 repair, clock and hold cells, and the placed count is what the floorplan must
-hold. The table gives the classes of ``route-08``, the layout of the release
-flow, as ``make cell-classes`` counts them from instance names (the release
-run rebuilds the same netlist and layout).
+hold. The table gives the classes of ``route-08``, the layout of release 1.0,
+and of ``route-16``, the layout of release 1.1, as ``make cell-classes``
+counts them from instance names (each release's run rebuilds the same
+netlist and layout).
 
 .. list-table::
    :header-rows: 1
 
    * - class
-     - placed
-     - after the tree
-     - routed
+     - release 1.0, routed
+     - release 1.1, placed
+     - release 1.1, after the tree
+     - release 1.1, routed
      - added by
    * - synthesized cells
+     - 90,662
      - 90,662
      - 90,662
      - 90,662
      - synthesis
    * - scan-hop buffers and the lockup latch
      - 141
-     - 141
-     - 141
-     - scan stitching
+     - 240
+     - 95
+     - 95
+     - scan stitching, and the chains ordered again behind the tree
    * - port buffers
      - 1,720
-     - 1,720
-     - 1,720
+     - 797
+     - 797
+     - 797
      - port buffering at placement
    * - placement and repair buffers
-     - 14,534
-     - 13,938
      - 14,578
-     - timing-driven placement and setup repair
+     - 0
+     - 4,187
+     - 4,265
+     - timing-driven placement (release 1.0) and setup repair
    * - rebuilt and cloned logic
-     - 732
-     - 1,726
      - 1,756
+     - 1,136
+     - 1,533
+     - 1,533
      - setup repair
    * - clock trunk, tree and fabric_clk delay chain
+     - 1,913
      -
-     - 1,913
-     - 1,913
+     - 1,881
+     - 1,881
      - clock tree stage
    * - hold cells
-     - 54
-     - 4,042
      - 6,775
-     - hold repair at the tree, global route and on extracted wires
+     - 71
+     - 2,877
+     - 3,126
+     - hold repair at the tree and on extracted wires
    * - slew and load repair
-     - 574
-     - 489
      - 1,270
+     - 6,001
+     - 4,631
+     - 5,302
      - electrical repair
    * - reset delay cells, tie cells and routed edits
+     - 21
      - 11
      - 13
-     - 21
+     - 15
      - tree and finishing stages
    * - removed from synthesis
-     - -2,265
-     - -3,161
      - -3,195
+     - -1,167
+     - -1,731
+     - -1,731
      - buffers and logic that repair rebuilt
    * - placed cells
-     - 106,163
-     - 111,483
      - 115,641
+     - 97,751
+     - 104,945
+     - 105,945
      -
 
-So the planned size of the engine at 16 lanes is about 116,000 placed cells,
-not 82,000: 90,700 from synthesis and about 25,000 that the layout adds. The
-largest added classes are the buffers that timing-driven placement inserts on
-its own (8,963 of the 14,534 are inverters) and the hold cells. Two trials
-show that both are larger than they need to be. With the placer's own
-buffering off, placement ended at 98,734 cells and 14 ps better setup, and
-7,431 of the 8,985 hold cells of ``route-07`` see over 20 ps of hold slack
-once the wires are extracted. Both trials then missed the 500 ps bound of
-``core_rst_n`` at the delay cells of the finishing stage (the Layout runs
-record them as ``route-09`` and ``route-10``), so the release flow keeps
-these classes. The utilization of the routed layout is 65.1% of the L-shaped
-core, within the 70% that the outline allows.
+So the engine at 16 lanes holds about 106,000 placed cells, not 82,000:
+90,700 from synthesis and about 15,300 that the layout adds. Release 1.0
+added 25,000. The timing-driven placer kept buffers of its own trial repairs
+(14,534 cells, 8,963 of them inverters), and hold repair on global routes
+added cells that the extracted wires did not need. Release 1.1 leaves both
+out, orders the scan chains leaf by leaf of the clock tree, buffers only the
+output ports that need it, and puts a reset delay cell only where removal
+asks for one. What it adds are repairs that limits call for: slew and load
+buffers on long nets (1,043 of them the scan enable's tree), setup buffers
+once the tree's skew shows, and hold cells on the input ports and the SRAM
+inputs, whose constraints and 50 ps of hold call for them. The goal of
+105,000 routed cells is missed by 945 (the Layout runs record the attempts,
+``route-11`` to ``route-20``). The utilization of the routed layout is
+64.8% of the L-shaped core, within the 70% that the outline allows.
 
 Bench figures
 =============

@@ -50,6 +50,20 @@ route-07   706fed4  routed     -5.5      -10         +1.2      n/a       2,239  
 route-08   8cc0f37  routed     +5.7      0           +3.1      n/a       0      n/a        65.1%  115,641
 route-09   trial    routed     -86.2     -170        +3.1      n/a       0      n/a        n/a    110,458
 route-10   trial    routed     -66.2     -130        +3.1      n/a       0      n/a        n/a    112,847
+route-11   trial    routed     -62.7     -2,395      +3.1      n/a       0      n/a        n/a    110,098
+place-18   trial    placement  +15.4     0           n/a       n/a       0      18,592     63.3%  100,961
+route-12   trial    routed     +3.8      0           +1.9      n/a       0      n/a        n/a    108,300
+place-19   trial    placement  +21.0     0           n/a       n/a       0      18,854     n/a    106,082
+cts-10     trial    tree       +41.8     0           +4.7      n/a       n/a    n/a        n/a    n/a
+place-20   trial    placement  +10.8     0           n/a       n/a       0      n/a        n/a    100,326
+route-13   trial    routed     +8.2      0           +3.1      n/a       0      n/a        n/a    107,002
+route-14   trial    routed     +6.2      0           +3.2      n/a       0      n/a        n/a    105,425
+route-15   trial    detailed   -125.7    -904        -71.3     n/a       n/a    n/a        n/a    n/a
+route-16   a8025da  routed     +9.4      0           +3.1      n/a       0      n/a        64.8%  105,945
+route-17   trial    detailed   -27.4     -105        -8.9      n/a       n/a    n/a        n/a    n/a
+route-18   trial    detailed   n/a       n/a         n/a       n/a       n/a    n/a        n/a    n/a
+route-19   trial    detailed   -167.8    -2,316      -71.8     n/a       n/a    n/a        n/a    n/a
+route-20   trial    routed     -0.7      -0.7        +3.4      n/a       0      n/a        n/a    105,476
 =========  =======  =========  ========  ==========  ========  ========  =====  =========  =====  =======
 
 (a) Tracks over the adjusted capacity at 10% held back, all with free raw
@@ -78,6 +92,8 @@ Records:
 * ``route_08_closure.rst``: notch-edge pins inside the outline, spaced macros, rails clear of the SRAMs, SRAMs as black boxes in the GDS, the slew margin and the margin of repair on extracted wires (``route-08``), and two trials without the placer's own buffering (``route-09``, ``route-10``).
 * ``signoff_04_release.rst``: the release run, ``make signoff`` on a clean checkout, which rebuilds ``route-08``.
 * ``signoff_05_release_bars.rst``: ``signoff run --release`` on the release layout, and the hand-off's standalone constraints mended after it.
+* ``route_11_recovery.rst``: area and power recovery for release 1.1: the placer's own buffering left out, the scan chains ordered again behind the tree, hold repaired on extracted wires, reset delay cells by removal slack, the tree margin and the output port buffers (``route-11`` to ``route-20``).
+* ``signoff_06_release.rst``: the release 1.1 run, ``make signoff`` on a clean checkout, which rebuilds ``route-16``.
 * ``verification.rst``: the sign-off function checks (bench, coverage, mutants) and their survivors.
 
 Cells are counted by the placement summary, except for ``place-06``, whose figure is
@@ -90,11 +106,18 @@ scratch checkout whose tree script differed from b859df4 in comments only.
 ``route-06`` and ``route-07`` give the router's extraction after the finishing
 stage; ``route-06``'s area is sign-off's cell area. ``route-07`` differs from
 ``route-06`` only by the edits of its finishing stage. ``signoff.csv`` is
-written by ``signoff run --record`` (``signoff-04``, the release run on
-``route-08``).
+written by ``signoff run --record`` (``signoff-06``, the release 1.1 run on
+``route-16``; ``signoff-04`` wrote release 1.0's).
 ``route-08`` to ``route-10`` give the router's extraction after the finishing
 stage. ``route-08`` was built from the synthesized netlist of the main build at
 the scripts of 8cc0f37 with the pin lookup of ab6f4a0, which adds no cell;
 ``route-09`` and ``route-10`` are trials on it whose scripts were not committed
-(``route_08_closure.rst``). ``place.png`` shows ``place-12``; ``route.png`` and
-``floorplan.png`` show ``route-08`` as the release run rebuilt it.
+(``route_08_closure.rst``). ``route-11`` to ``route-20``, ``place-18`` to
+``place-20`` and ``cts-10`` were built from the same synthesized netlist
+(``route_11_recovery.rst``). The routed rows among them give the router's
+extraction after the finishing stage and the cell-count check; the rows
+marked detailed were stopped and give detailed routing's slack before any
+repair on extracted wires; ``route-18`` was stopped during that repair.
+``route-16``'s scripts are those of a8025da, which differ from main's only in
+comments. ``place.png`` shows ``place-12``; ``route.png`` and
+``floorplan.png`` show ``route-16`` as the release 1.1 run rebuilt it.
