@@ -40,7 +40,7 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+set_dont_use $::dont_use_cells
 if {[info exists ::env(PRE_CTS_TCL)] && $::env(PRE_CTS_TCL) ne ""} {
   source $::env(PRE_CTS_TCL)
 }

@@ -10,7 +10,7 @@ read_db $out_dir/2_floorplan.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+set_dont_use $::dont_use_cells
 if {[info exists ::env(PRE_GLOBAL_PLACE_TCL)] && $::env(PRE_GLOBAL_PLACE_TCL) ne ""} {
   source $::env(PRE_GLOBAL_PLACE_TCL)
 }

@@ -47,7 +47,7 @@ set_wire_rc -clock -layer M5
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+set_dont_use $::dont_use_cells
 if {[info exists ::env(PRE_ROUTE_TCL)] && $::env(PRE_ROUTE_TCL) ne ""} {
   source $::env(PRE_ROUTE_TCL)
 }

@@ -68,5 +68,11 @@ set place_density 0.68
 set setup_margin 0
 # Slew limit of the output ports in the flow, that of the cell libraries (ps)
 set output_slew_limit 320
+# Cells that no step may use: the smallest sizes, the flops without a scan
+# twin, and the two largest scan flops. Without the placer's buffers, repair
+# sized up the scan flops that drive long wires (948 SDFHx4 on route-16, at
+# 3.00 uW on the workload against 1.07 for an SDFHx1); barred, they get a
+# buffer instead, and route-20 drew 214.38 mW against 218.11.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDFHx3_* SDFHx4_*}
 set ocv_derate 0.05
 set max_signal_layer M7
