@@ -37,9 +37,31 @@ source $flow_dir/scan_stitch.tcl
 # Port buffering leaves out the ports whose outside the constraints give. The
 # inputs have their delay and driver, and the outputs their delay and load,
 # but no slew limit, so each output got a buffer behind its port register
-# (1,138 on route-08). The outputs take the libraries' own limit here, so
-# that repair buffers only those that need it: 214 on route-16.
-set_max_transition $output_slew_limit [all_outputs]
+# (1,138 on route-08). An output whose net meets no logic (registers' data
+# and scan inputs aside) takes the libraries' own limit here, so that repair
+# buffers it only where it needs it. An output whose driver also feeds logic
+# keeps its buffer: sign-off wants a buffer between such a port and the
+# logic, and failed route-16 on 14 ports that had none.
+set lone_outputs {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getBTerms]] != 1} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || ([$master isSequential] && [[$iterm getMTerm] getName] in {D SI})} {
+      continue
+    }
+    set logic 1
+  }
+  if {!$logic} {
+    lappend lone_outputs [get_ports [string map {[ \\[ ] \\]} [$bterm getName]]]
+  }
+}
+set_max_transition $output_slew_limit $lone_outputs
+puts "ports: [llength $lone_outputs] outputs that meet no logic take the slew limit"
 estimate_parasitics -placement
 buffer_ports
 
