@@ -25,7 +25,10 @@ set hold_margin -1
 # -16 ps and left hold at -9 ps and 177 pins over the slew limit, still
 # gaining. Each round takes one to two minutes.
 set routed_rounds 8
-set routed_hold_margin 3
+# On route-16 sign-off read hold at FF 3.7 ps below the router's extraction
+# (-0.6 against +3.1 ps, a lane stage to a slice result register), so the
+# repair aims 5 ps above zero.
+set routed_hold_margin 5
 # On route-07 the router's extraction read setup 15 ps below sign-off's
 # (-5.5 against +9.9 ps), so its repair aims 5 ps above zero.
 set routed_setup_margin 5
