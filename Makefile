@@ -68,14 +68,16 @@ mutants:
 ROUTED_DEF := $(BUILD)/route/6_final.def
 ROUTED_NETLIST := $(BUILD)/route/6_final.v
 
-# Release 1.1's goal for the routed cells, beside the locked limit
+# Release 1.1's goal for the routed cells, beside the locked limit; sign-off
+# holds the same goal on its placed_cells figure
 CELL_GOAL := 105000
 
 route-checks: $(BUILD)/route/6_final.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
 	  --def $(ROUTED_DEF) --pin-order $(LAYOUT_DIR)/pin_order.txt
 	python3 scripts/count_cells.py --platform $(PLATFORM_DIR) --def $(ROUTED_DEF) \
-	  --limits signoff/$(TOP).limits.toml --goal $(CELL_GOAL) --pending signoff/pending
+	  --limits signoff/$(TOP).limits.toml --goal $(CELL_GOAL) --pending signoff/pending \
+	  --goal-row $(TOP):goals:placed_cells
 	python3 scripts/check_slice.py --sites $(LAYOUT_DIR)/slice_sites.txt --def $(ROUTED_DEF)
 	python3 scripts/check_vt.py --top $(TOP) $(ROUTED_NETLIST)
 	python3 scripts/check_route.py --markers $(BUILD)/route/reports/6_final_check.rpt \
@@ -170,7 +172,7 @@ power-classes-fault: cells-fault
 CELLS_FAULT := $(BUILD)/cells-fault
 CELLS_COUNT := python3 scripts/count_inserted.py --synth $(CELLS_FAULT)/synth.v
 CELLS_GOAL  := python3 scripts/count_cells.py --platform $(PLATFORM_DIR) --def $(CELLS_FAULT)/goal.def \
-               --limits signoff/$(TOP).limits.toml
+               --limits signoff/$(TOP).limits.toml --goal-row top:goals:placed_cells
 POWER_COUNT := python3 scripts/power_classes.py --synth $(CELLS_FAULT)/synth.v --limits signoff/$(TOP).limits.toml
 
 cells-fault:
@@ -193,11 +195,11 @@ cells-fault:
 	@printf '' > $(CELLS_FAULT)/pending
 	@! $(CELLS_GOAL) --goal 1 --pending $(CELLS_FAULT)/pending > $(CELLS_FAULT)/goal.txt
 	grep -q '^FAIL  3 placed cells over the goal of 1, not in the pending list' $(CELLS_FAULT)/goal.txt
-	@printf 'routed_cells 3 cells, planted\n' > $(CELLS_FAULT)/pending
+	@printf 'top:goals:placed_cells 3 cells, planted\n' > $(CELLS_FAULT)/pending
 	$(CELLS_GOAL) --goal 1 --pending $(CELLS_FAULT)/pending > $(CELLS_FAULT)/goal.txt
-	grep -q '^OPEN  3 placed cells over the goal of 1, within the 3 of routed_cells' $(CELLS_FAULT)/goal.txt
+	grep -q '^OPEN  3 placed cells over the goal of 1, within the 3 of top:goals:placed_cells' $(CELLS_FAULT)/goal.txt
 	@! $(CELLS_GOAL) --goal 5 --pending $(CELLS_FAULT)/pending > $(CELLS_FAULT)/goal.txt
-	grep -q '^FAIL  routed_cells has nothing left to cover' $(CELLS_FAULT)/goal.txt
+	grep -q '^FAIL  top:goals:placed_cells has nothing left to cover' $(CELLS_FAULT)/goal.txt
 	@echo "a netlist line that cannot be read"
 	@sed 's/^  wire n1;/  wire n1;\n  garbage here/' $(CELLS_FAULT)/synth.v > $(CELLS_FAULT)/broken.v
 	@python3 scripts/count_inserted.py --synth $(CELLS_FAULT)/broken.v placement=$(CELLS_FAULT)/good.def \

@@ -3,8 +3,9 @@
 
 Fails when a cell is unplaced, a master is unknown or the count is above
 the cell limit of the locked limits. With --goal, a count above the goal
-fails too, unless the project row routed_cells of the pending list states a
-count that covers it; a row with nothing left to cover fails as well.
+fails too, unless the pending list's row for that goal (--goal-row, the
+sign-off goal on placed_cells) states a count that covers it; a row with
+nothing left to cover fails as well.
 """
 
 import argparse
@@ -15,20 +16,19 @@ import tomllib
 from layout_files import Def, read_lef_cells
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-GOAL_ROW = "routed_cells"
 # First number of a reason, with or without thousands separators
 FIGURE = re.compile(r"(?<![\w.,-])(\d{1,3}(?:,\d{3})+|\d+)(?!\d|,\d)")
 
 
-def goal_row(path):
-    """Reason of the routed_cells row of the pending list, or None."""
+def goal_row(path, row):
+    """Reason of the goal's row of the pending list, or None."""
     reason = None
     with open(path) as handle:
         for line in handle:
             key, _, text = line.strip().partition(" ")
-            if key == GOAL_ROW:
+            if key == row:
                 if reason is not None:
-                    sys.exit(f"{path}: {GOAL_ROW} is listed twice")
+                    sys.exit(f"{path}: {row} is listed twice")
                 reason = text.strip()
     return reason
 
@@ -39,10 +39,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--goal", type=int, help="the project's goal for the placed cells")
-    parser.add_argument("--pending", help="pending list, for the routed_cells row")
+    parser.add_argument("--pending", help="pending list, for the goal's row")
+    parser.add_argument("--goal-row", help="key of the goal's row in the pending list")
     args = parser.parse_args()
-    if args.goal is not None and args.pending is None:
-        parser.error("--goal needs --pending")
+    if args.goal is not None and (args.pending is None or args.goal_row is None):
+        parser.error("--goal needs --pending and --goal-row")
 
     with open(args.limits, "rb") as handle:
         limit = tomllib.load(handle)["cells"]
@@ -78,7 +79,7 @@ def main():
         print(f"FAIL  {placed} placed cells over the limit of {limit}")
         failed = True
     if args.goal is not None:
-        reason = goal_row(args.pending)
+        reason = goal_row(args.pending, args.goal_row)
         covered = None
         if reason is not None:
             match = FIGURE.search(reason)
@@ -86,19 +87,19 @@ def main():
         if placed <= args.goal:
             print(f"PASS  {placed} placed cells within the goal of {args.goal}")
             if reason is not None:
-                print(f"FAIL  {GOAL_ROW} has nothing left to cover: remove the row")
+                print(f"FAIL  {args.goal_row} has nothing left to cover: remove the row")
                 failed = True
         elif reason is None:
             print(f"FAIL  {placed} placed cells over the goal of {args.goal}, not in the pending list")
             failed = True
         elif covered is None:
-            print(f"FAIL  the {GOAL_ROW} row states no cell count")
+            print(f"FAIL  the {args.goal_row} row states no cell count")
             failed = True
         elif placed > covered:
-            print(f"FAIL  {placed} placed cells over the goal of {args.goal} and the {covered} of {GOAL_ROW}")
+            print(f"FAIL  {placed} placed cells over the goal of {args.goal} and the {covered} of {args.goal_row}")
             failed = True
         else:
-            print(f"OPEN  {placed} placed cells over the goal of {args.goal}, within the {covered} of {GOAL_ROW}: {reason}")
+            print(f"OPEN  {placed} placed cells over the goal of {args.goal}, within the {covered} of {args.goal_row}: {reason}")
     return 1 if failed else 0
 
 

@@ -92,7 +92,9 @@ names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst[0]", "ahb_
 reason = "the AHB-Lite slave holds word registers only: a transfer of another size gets an error response, so the byte address bits are not read; bursts are served beat by beat, SEQ and NONSEQ alike, and protection is not checked"
 
 # Targets of release 1.1, beside the locked limits: power on the workload at
-# TT and cell area below those of release 1.0 (216.94 mW, 19,609.7 um2)
+# TT, cell area below release 1.0's (216.94 mW, 19,609.7 um2) and at most
+# 105,000 placed cells in the routed layout (115,641), which the project's
+# cell-count check holds too
 [[goal]]
 figure = "power_mw"
 max = 210.0
@@ -100,3 +102,7 @@ max = 210.0
 [[goal]]
 figure = "cell_area_um2"
 max = 19609.6
+
+[[goal]]
+figure = "placed_cells"
+max = 105000
