@@ -996,18 +996,17 @@ Cells added by the layout
 The estimate above counts synthesized cells. The layout adds scan, port,
 repair, clock and hold cells, and the placed count is what the floorplan must
 hold. The table gives the classes of ``route-08``, the layout of release 1.0,
-and of ``route-16``, the layout of release 1.1, as ``make cell-classes``
-counts them from instance names (each release's run rebuilds the same
-netlist and layout).
+and of ``route-21``, the layout that the flow of release 1.1 builds, as
+``make cell-classes`` counts them from instance names.
 
 .. list-table::
    :header-rows: 1
 
    * - class
      - release 1.0, routed
-     - release 1.1, placed
-     - release 1.1, after the tree
-     - release 1.1, routed
+     - route-21, placed
+     - route-21, after the tree
+     - route-21, routed
      - added by
    * - synthesized cells
      - 90,662
@@ -1017,79 +1016,80 @@ netlist and layout).
      - synthesis
    * - scan-hop buffers and the lockup latch
      - 141
-     - 240
-     - 95
-     - 95
+     - 73
+     - 134
+     - 134
      - scan stitching, and the chains ordered again behind the tree
    * - port buffers
      - 1,720
-     - 797
-     - 797
-     - 797
+     - 1,681
+     - 1,681
+     - 1,681
      - port buffering at placement
    * - placement and repair buffers
      - 14,578
-     - 0
-     - 4,187
-     - 4,265
+     - 5,311
+     - 5,277
+     - 5,277
      - timing-driven placement (release 1.0) and setup repair
    * - rebuilt and cloned logic
      - 1,756
-     - 1,136
-     - 1,533
-     - 1,533
+     - 838
+     - 1,135
+     - 1,135
      - setup repair
    * - clock trunk, tree and fabric_clk delay chain
      - 1,913
      -
-     - 1,881
-     - 1,881
+     - 1,857
+     - 1,857
      - clock tree stage
    * - hold cells
      - 6,775
-     - 71
-     - 2,877
-     - 3,126
+     - 79
+     - 3,003
+     - 3,205
      - hold repair at the tree and on extracted wires
    * - slew and load repair
      - 1,270
-     - 6,001
-     - 4,631
-     - 5,302
+     - 3,879
+     - 3,806
+     - 4,217
      - electrical repair
    * - reset delay cells, tie cells and routed edits
      - 21
      - 11
      - 13
-     - 15
+     - 19
      - tree and finishing stages
    * - removed from synthesis
      - -3,195
-     - -1,167
-     - -1,731
-     - -1,731
+     - -1,292
+     - -1,582
+     - -1,582
      - buffers and logic that repair rebuilt
    * - placed cells
      - 115,641
-     - 97,751
-     - 104,945
-     - 105,945
+     - 101,242
+     - 105,986
+     - 106,605
      -
 
-So the engine at 16 lanes holds about 106,000 placed cells, not 82,000:
-90,700 from synthesis and about 15,300 that the layout adds. Release 1.0
-added 25,000. The timing-driven placer kept buffers of its own trial repairs
-(14,534 cells, 8,963 of them inverters), and hold repair on global routes
-added cells that the extracted wires did not need. Release 1.1 leaves both
-out, orders the scan chains leaf by leaf of the clock tree, buffers only the
-output ports that need it, and puts a reset delay cell only where removal
-asks for one. What it adds are repairs that limits call for: slew and load
-buffers on long nets (1,043 of them the scan enable's tree), setup buffers
-once the tree's skew shows, and hold cells on the input ports and the SRAM
-inputs, whose constraints and 50 ps of hold call for them. The goal of
-105,000 routed cells is missed by 945 (the Layout runs record the attempts,
-``route-11`` to ``route-20``). The utilization of the routed layout is
-64.8% of the L-shaped core, within the 70% that the outline allows.
+So the engine at 16 lanes holds about 107,000 placed cells, not 82,000:
+90,700 from synthesis and about 16,000 that the layout adds, where release
+1.0 added 25,000. Release 1.0's timing-driven placer kept buffers of its own
+trial repairs (14,534 cells, 8,963 of them inverters), and hold repair on
+global routes added cells that the extracted wires did not need. The flow of
+release 1.1 leaves both out, orders the scan chains leaf by leaf of the clock
+tree, puts a reset delay cell only where removal asks for one, and buffers a
+scan flop's long wire rather than sizing the flop up. What it adds are repairs
+that limits call for: slew and load buffers on long nets (1,017 of them the
+scan enable's tree), setup buffers once the tree's skew shows, a buffer on
+each port whose net meets logic, and hold cells on the input ports and the
+SRAM inputs, whose constraints and 50 ps of hold call for them. The goal of
+105,000 placed cells is missed by 1,605 (the Layout runs record the attempts,
+``route-11`` to ``route-21``). The utilization of the routed layout is 64.3%
+of the L-shaped core, within the 70% that the outline allows.
 
 Bench figures
 =============

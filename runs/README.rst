@@ -64,6 +64,7 @@ route-17   trial    detailed   -27.4     -105        -8.9      n/a       n/a    
 route-18   trial    detailed   n/a       n/a         n/a       n/a       n/a    n/a        n/a    n/a
 route-19   trial    detailed   -167.8    -2,316      -71.8     n/a       n/a    n/a        n/a    n/a
 route-20   trial    routed     -0.7      -0.7        +3.4      n/a       0      n/a        n/a    105,476
+route-21   0504eee  routed     +16.2     0           +5.1      n/a       0      n/a        64.3%  106,605
 =========  =======  =========  ========  ==========  ========  ========  =====  =========  =====  =======
 
 (a) Tracks over the adjusted capacity at 10% held back, all with free raw
@@ -92,7 +93,7 @@ Records:
 * ``route_08_closure.rst``: notch-edge pins inside the outline, spaced macros, rails clear of the SRAMs, SRAMs as black boxes in the GDS, the slew margin and the margin of repair on extracted wires (``route-08``), and two trials without the placer's own buffering (``route-09``, ``route-10``).
 * ``signoff_04_release.rst``: the release run, ``make signoff`` on a clean checkout, which rebuilds ``route-08``.
 * ``signoff_05_release_bars.rst``: ``signoff run --release`` on the release layout, and the hand-off's standalone constraints mended after it.
-* ``route_11_recovery.rst``: area and power recovery for release 1.1: the placer's own buffering left out, the scan chains ordered again behind the tree, hold repaired on extracted wires, reset delay cells by removal slack, the tree margin and the output port buffers (``route-11`` to ``route-20``).
+* ``route_11_recovery.rst``: area and power recovery for release 1.1: the placer's own buffering left out, the scan chains ordered again behind the tree, hold repaired on extracted wires, reset delay cells by removal slack, the tree margin and the output port buffers (``route-11`` to ``route-21``).
 * ``signoff_06_release.rst``: the release 1.1 run, ``make signoff`` on a clean checkout, which rebuilds ``route-16``.
 * ``verification.rst``: the sign-off function checks (bench, coverage, mutants) and their survivors.
 
@@ -112,12 +113,12 @@ written by ``signoff run --record`` (``signoff-06``, the release 1.1 run on
 stage. ``route-08`` was built from the synthesized netlist of the main build at
 the scripts of 8cc0f37 with the pin lookup of ab6f4a0, which adds no cell;
 ``route-09`` and ``route-10`` are trials on it whose scripts were not committed
-(``route_08_closure.rst``). ``route-11`` to ``route-20``, ``place-18`` to
+(``route_08_closure.rst``). ``route-11`` to ``route-21``, ``place-18`` to
 ``place-20`` and ``cts-10`` were built from the same synthesized netlist
 (``route_11_recovery.rst``). The routed rows among them give the router's
 extraction after the finishing stage and the cell-count check; the rows
 marked detailed were stopped and give detailed routing's slack before any
 repair on extracted wires; ``route-18`` was stopped during that repair.
-``route-16``'s scripts are those of a8025da, which differ from main's only in
-comments. ``place.png`` shows ``place-12``; ``route.png`` and
+``route-16``'s scripts are those of a8025da, and ``route-21``'s those of
+0504eee, which main's flow still is. ``place.png`` shows ``place-12``; ``route.png`` and
 ``floorplan.png`` show ``route-16`` as the release 1.1 run rebuilt it.
