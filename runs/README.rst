@@ -94,7 +94,7 @@ Records:
 * ``signoff_04_release.rst``: the release run, ``make signoff`` on a clean checkout, which rebuilds ``route-08``.
 * ``signoff_05_release_bars.rst``: ``signoff run --release`` on the release layout, and the hand-off's standalone constraints mended after it.
 * ``route_11_recovery.rst``: area and power recovery for release 1.1: the placer's own buffering left out, the scan chains ordered again behind the tree, hold repaired on extracted wires, reset delay cells by removal slack, the tree margin and the output port buffers (``route-11`` to ``route-21``).
-* ``signoff_06_release.rst``: the release 1.1 run, ``make signoff`` on a clean checkout, which rebuilds ``route-16``.
+* ``signoff_06_release.rst``: the release 1.1 run, ``make signoff`` on a clean checkout, which rebuilt ``route-16`` and failed sign-off, and what the flow does now.
 * ``verification.rst``: the sign-off function checks (bench, coverage, mutants) and their survivors.
 
 Cells are counted by the placement summary, except for ``place-06``, whose figure is
@@ -107,8 +107,8 @@ scratch checkout whose tree script differed from b859df4 in comments only.
 ``route-06`` and ``route-07`` give the router's extraction after the finishing
 stage; ``route-06``'s area is sign-off's cell area. ``route-07`` differs from
 ``route-06`` only by the edits of its finishing stage. ``signoff.csv`` is
-written by ``signoff run --record`` (``signoff-06``, the release 1.1 run on
-``route-16``; ``signoff-04`` wrote release 1.0's).
+written by ``signoff run --record`` (``signoff-04``, the release run on
+``route-08``); ``signoff-06`` failed and its figures were not committed.
 ``route-08`` to ``route-10`` give the router's extraction after the finishing
 stage. ``route-08`` was built from the synthesized netlist of the main build at
 the scripts of 8cc0f37 with the pin lookup of ab6f4a0, which adds no cell;
