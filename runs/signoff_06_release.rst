@@ -23,8 +23,11 @@ The run did not sign release 1.1 off. By the time this record was written, sign-
             fail hold/func/FF: -0.000634 ns (at least 0), u_slice_2.g_upper_lanes.u_lane_2.stage4_q[29]$_DFF_P_/QN to u_slice_2.result_q[93]$_DFF_P_/D; 2 of 65404 endpoints miss, by 0.000979 ns in all
             fail hold/shift/FF: -0.000634 ns (at least 0), u_slice_2.g_upper_lanes.u_lane_2.stage4_q[29]$_DFF_P_/QN to u_slice_2.result_q[93]$_DFF_P_/D; 2 of 65925 endpoints miss, by 0.000979 ns in all
 
-Its power, DRC, IR, routing, mutation, constraint audit and goals checks were
-still running when this record was written, and their results are not in it.
+Of its later checks, these had passed when this record was written (2 h 25
+min into the sign-off command): drc 3 of 3, exceptions 3 of 3, constrained
+19 of 19, clocks 16 of 16, sdc 23 of 23, macros 11 of 11, mutants 2 of 2 and
+power 4 of 4. IR, routing and goals were still running, and their results
+are not in it.
 With the failures above the verdict cannot be a pass. The power goal would
 stand open under its row (``route-16`` reads 218.11 mW by the power check
 run alone, ``route_11_recovery.rst``).

@@ -16,12 +16,12 @@ Release 1.0 (7b3799f, route-08) is the signed-off release; its figures come from
 | hold at SS and FF, both modes | >= 0 | +1.3 ps at FF (shift mode; +2.8 ps in the functional mode) by sign-off's slack check, +5.1 ps by the router | +0.1 ps at FF by sign-off, +3.1 ps by the router |
 | slew and load, port buffers | Liberty limits (320 ps); a buffer between a port and logic | slew worst 289 ps at SS, load within limits; fails on one port, tx_tvalid, whose net meets logic with no buffer between (12 of 13 items) | worst 296 ps at SS, 13 of 13 items |
 | static IR drop | at most 3% per rail | not run on route-21 | 1.93% on VDD, 2.06% on VSS |
-| DRC (kit deck) | no rule beyond a stock block's | not run on route-21 | no rule beyond a stock block's, on 169 of 841 windows |
+| DRC (kit deck) | no rule beyond a stock block's | not run on route-21; 3 of 3 items on route-16 (signoff-06) | no rule beyond a stock block's, on 169 of 841 windows |
 | LVS | clean | not run on route-21; 7 of 7 items on route-16 (signoff-06) | 7 of 7 items |
 | router markers | none | 0 by the router's own check | 0; sign-off's routing check passes |
 | clock-pin slew | 60 ps at TT (sign-off's clocks check for ASAP7) | 56.5 ps at SS, 44.1 ps at TT, 38.4 ps at FF (project's clock check, both modes) | 51.1, 41.4 and 37.6 ps at SS, TT and FF |
 | port-register skew | within 5% of the period or 30 ps of the mean (33.4 ps) | 13.2 ps at SS, 10.3 ps at TT, 9.6 ps at FF (project's clock check) | 21.6 ps at SS |
-| constraint audit | sdc, exceptions, constrained and clocks pass | not run on route-21 | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16 |
+| constraint audit | sdc, exceptions, constrained and clocks pass | not run on route-21; passed on route-16 (signoff-06): sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16 | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16 |
 | placed cells in the routed layout | at most 105,000 (release 1.1 goal) | 106,605, missed by 1,605 (pending row for goals:placed_cells) | 115,641 |
 | power on the workload at TT | at most 210 mW (release 1.1 goal) | 214.71 mW, missed (pending row for goals:power_mw) | 216.9 mW |
 | cell area | below release 1.0's (release 1.1 goal) | not measured on route-21 (sign-off reads cell area in a whole run) | 19,609.7 um2 |
@@ -35,7 +35,7 @@ Release 1.0 (7b3799f, route-08) is the signed-off release; its figures come from
 | control outputs after reset | never unknown | 10 of 10 known on route-16's routed netlist (signoff-06) | 10 of 10 known |
 | stream rate (bench) | at least 98% | 99.6% (signoff-06) | 99.6% |
 | receive-to-write latency (bench) | at most 12 cycles | 11 (signoff-06; 12 at LANES = 8) | 11 |
-| mutants | 26 of 30, 14 of 20 in control logic | not finished in signoff-06 when this was written | 27 of 30, 16 of 20 |
+| mutants | 26 of 30, 14 of 20 in control logic | 2 of 2 items in signoff-06 (route-16) | 27 of 30, 16 of 20 |
 | coverage | 90% of lines and branches | 3 of 3 items in signoff-06 | 98.7% of lines, 98.3% of branches |
 
 The clock-pin slew is held to the sign-off command's 60 ps at the typical corner, which its clocks check applies to ASAP7 blocks. The constraints set no clock slew limit, so at SS and FF the project's check reports the slew and holds it to nothing but the Liberty's 320 ps, which the electrical check applies to every pin. Release 1.1's goals for placed cells, power and cell area are the project's own, beside the locked limits: they are goals in signoff/cassino_are.toml, and the project's cell-count check holds the first too.
@@ -51,7 +51,7 @@ The work for release 1.1 took out added cells at their causes (run record "Area 
 - The finishing stage puts a core reset delay cell only where shift-mode removal asks for one (four on route-21, none on route-16), and the functional 500 ps bound keeps 244.9 ps or more at SS on route-21.
 - The tree's setup margin is 20 ps, not 40. The two largest scan flops are barred from repair, which sized them up to drive long wires and cost power. Outputs whose net meets no logic lose their port buffer (45 of 1,138).
 
-Release 1.1's run (signoff-06, route-16) failed three sign-off checks by the time this was written. The lock refused the project's own pending row for the cell goal; the goal is now a sign-off goal with a row under the design's name. 14 output ports met logic with no buffer between, after route-16 had taken the buffers off every output; outputs that meet logic now keep theirs. Hold at FF missed by 0.6 ps on two endpoints, 3.7 ps below the router's reading; the repair on extracted wires now aims at 5 ps. signoff-06's power, DRC, IR, routing, mutation, constraint audit and goals checks were still running when this was written; with the failures above its verdict cannot be a pass, and the power goal would stand open under its row.
+Release 1.1's run (signoff-06, route-16) failed three sign-off checks by the time this was written. The lock refused the project's own pending row for the cell goal; the goal is now a sign-off goal with a row under the design's name. 14 output ports met logic with no buffer between, after route-16 had taken the buffers off every output; outputs that meet logic now keep theirs. Hold at FF missed by 0.6 ps on two endpoints, 3.7 ps below the router's reading; the repair on extracted wires now aims at 5 ps. In signoff-06 the DRC, the constraint audit (sdc, exceptions, constrained, clocks), macros, mutants and power checks had passed when this was written, and IR, routing and goals were still running; with the failures above its verdict cannot be a pass, and the power goal would stand open under its row.
 
 These remain open or weak:
 - Release 1.1 needs a whole `make signoff` on a clean checkout of main and then `signoff run --release`. Neither fitted in the time that was left after signoff-06 failed.
