@@ -75,6 +75,39 @@ proc routed_edits {} {
   }
   puts "routed edits: buffers on [llength $buffered] inputs ($buffered)"
 
+  # Buffers on outputs that meet logic
+  # Sign-off wants a buffer between an output and any logic on its net, the
+  # driver included. An output driven by a register, a buffer or an inverter,
+  # whose net meets no other logic, needs none. Where repair has left logic on an
+  # output's net (tx_tvalid on route-21, driven by a gate), the port gets a
+  # net of its own behind a buffer.
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getBTerms]] != 1} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && ([$master isSequential] || [regexp {^(BUF|HB|INV)} [$master getName]])} {
+        continue
+      }
+      if {[$master isSequential] && [[$iterm getMTerm] getName] in {D SI}} {
+        continue
+      }
+      set logic 1
+    }
+    if {$logic} {
+      set port [get_ports [string map {[ \\[ ] \\]} [$bterm getName]]]
+      $net setDoNotTouch 0
+      insert_buffer -buffer_cell $::port_buffer_cell -load_pins [list $port] -buffer_name port_buffer -net_name port_buffer
+      [$bterm getNet] setDoNotTouch 1
+      lappend buffered [$bterm getName]
+    }
+  }
+  puts "routed edits: buffers on [llength $buffered] outputs ($buffered)"
+
   # core_rst_n held back at its synchronizer and port reset copies, where
   # removal asks for it
   # In shift the tester releases core_rst_n against a core register's clock

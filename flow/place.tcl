@@ -37,11 +37,12 @@ source $flow_dir/scan_stitch.tcl
 # Port buffering leaves out the ports whose outside the constraints give. The
 # inputs have their delay and driver, and the outputs their delay and load,
 # but no slew limit, so each output got a buffer behind its port register
-# (1,138 on route-08). An output whose net meets no logic (registers' data
-# and scan inputs aside) takes the libraries' own limit here, so that repair
-# buffers it only where it needs it. An output whose driver also feeds logic
-# keeps its buffer: sign-off wants a buffer between such a port and the
-# logic, and failed route-16 on 14 ports that had none.
+# (1,138 on route-08). An output that a register, buffer or inverter drives,
+# and whose net meets no logic (registers' data and scan inputs aside), takes
+# the libraries' own limit here, so that repair buffers it only where it needs
+# it. Any other output keeps its buffer: sign-off wants a buffer between a
+# port and logic, the driver included, and failed route-16 on 14 ports and
+# route-21 on one (tx_tvalid, driven by a gate) that had none.
 set lone_outputs {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
@@ -51,7 +52,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal] || ([$master isSequential] && [[$iterm getMTerm] getName] in {D SI})} {
+    if {[$iterm isOutputSignal] && ([$master isSequential] || [regexp {^(BUF|HB|INV)} [$master getName]])} {
+      continue
+    }
+    if {[$master isSequential] && [[$iterm getMTerm] getName] in {D SI}} {
       continue
     }
     set logic 1
