@@ -531,10 +531,10 @@ write reaches an address whose old value a pending send still needs.
 A duplicate beat
 ----------------
 
-Of two beats with the same tag, code and index, the first to reach E1 is
-used. The other is dropped and counted once in DUPLICATES, whether it comes
-while the first is in the pipeline, in the write queue, already written, or
-after the round has ended. Both are taken at the port.
+Of two beats with the same tag, code and in-range index, the first to reach
+E1 is used. The other is dropped and counted once in DUPLICATES, whether it
+comes while the first is in the pipeline, in the write queue, already
+written, or after the round has ended. Both are taken at the port.
 
 A beat of a later round or another collective
 ---------------------------------------------
@@ -543,9 +543,9 @@ A beat of the current tag and a later round (round below n, index in range)
 is taken and parked. It is reduced when its round comes, exactly as if it had
 arrived then. While the early buffer is full it waits at E1 and ``rx_tready``
 falls. A beat of an older tag is taken and counted in STALE. A beat of a newer
-tag, or with a round of n or more, or an index not below H, breaks the
-contract or the sideband rules. It is taken and counted in ERRORS, and the
-error interrupt is raised.
+tag, or with a round of n or more, or an index not below the H of its round,
+breaks the contract or the sideband rules. It is taken and counted in ERRORS,
+and the error interrupt is raised.
 
 Abort or start during traffic
 -----------------------------

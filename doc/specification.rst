@@ -281,7 +281,7 @@ older for 1 <= d <= 32767 and newer otherwise.
    * - equal tag, receive code, bit set or address in flight
      - dropped
      - DUPLICATES
-   * - equal tag, earlier code
+   * - equal tag, earlier code, index in range
      - dropped (that round is complete)
      - DUPLICATES
    * - equal tag, later code with round < n, index in range

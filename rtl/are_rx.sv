@@ -85,6 +85,10 @@ module are_rx
     return (&age) ? age : age + AGE_W'(1);
   endfunction
 
+  function automatic logic [2:0] split_of(input logic [CODE_W-1:0] code, input logic [2:0] rounds_log2);
+    return code[CODE_W-1] ? rounds_log2 - 3'd1 - code[2:0] : code[2:0];
+  endfunction
+
   // Receive register (E0): it takes the port in every cycle, so the inputs go straight into flops.
   // A beat that the decoder does not take at once goes into a two-entry skid queue, whose data
   // never moves; only its pointers follow the decoder.
@@ -280,7 +284,7 @@ module are_rx
       in_range[s] = ((source_index[s] & ~rx_region.index_mask) == '0);
       source_pipe[s] = tag_equal[s] && round_valid[s] && code_equal[s] && in_range[s];
       source_park[s] = tag_equal[s] && round_valid[s] && code_later[s];
-      source_bad[s] = !round_valid[s] || (code_equal[s] && !in_range[s]);
+      source_bad[s] = !round_valid[s];
       source_addr[s] = rx_region.base | (source_index[s] & rx_region.index_mask);
       source_bank[s] = BANKS'(1) << bank_of(source_addr[s]);
     end
@@ -425,6 +429,9 @@ module are_rx
   logic                             drop_tag_equal_q;
   logic                             drop_bad_q;
   logic [TAG_W-1:0]                 drop_tag_q;
+  logic [CODE_W-1:0]                drop_code_q;
+  logic [INDEX_W-1:0]               drop_index_q;
+  logic                             drop_outside;
   logic                             sort_valid_q;
   logic                             sort_tag_equal_q;
   logic                             sort_bad_q;
@@ -443,13 +450,33 @@ module are_rx
     end
   end
 
-  // A dropped replay has the current tag, so its tag is not kept
+  // Half of reduce-scatter round 0 less one (N/2 - 1), from the receive region and code. The
+  // region input means nothing once the receive side has finished, so the mask is held from then
+  // until the next start.
+  logic [ADDR_W:0]   first_half;
+  logic [ADDR_W-1:0] first_mask_q;
+
+  assign first_half = rx_region.half << split_of(rx_code, p_log2);
+
+  always_ff @(posedge clk) begin
+    if (!rx_finished) begin
+      first_mask_q <= first_half[ADDR_W-1:0] - ADDR_W'(1);
+    end
+  end
+
+  // A dropped beat's index is checked against the half of its own round here, a cycle after the
+  // decoder, to keep the shift off the decoder's path. A dropped replay has the current tag, so
+  // its tag is not kept.
+  assign drop_outside = (drop_index_q & ~(first_mask_q >> split_of(drop_code_q, p_log2_copy_q))) != '0;
+
   always_ff @(posedge clk) begin
     drop_tag_equal_q <= select_replay || head_tag_equal;
     drop_bad_q <= select_replay ? source_bad[REPLAY] : head_bad;
     drop_tag_q <= head_tag;
+    drop_code_q <= select_replay ? source_code[REPLAY] : head_code;
+    drop_index_q <= select_replay ? source_index[REPLAY] : head_index;
     sort_tag_equal_q <= drop_tag_equal_q;
-    sort_bad_q <= drop_bad_q;
+    sort_bad_q <= drop_bad_q || drop_outside;
     for (int n = 0; n < NIBBLES; n++) begin
       sort_nibble_q[n][0] <= {1'b0, tag_copy_q[4*n +: 4]} - {1'b0, drop_tag_q[4*n +: 4]};
       sort_nibble_q[n][1] <= {1'b0, tag_copy_q[4*n +: 4]} - {1'b0, drop_tag_q[4*n +: 4]} - 5'd1;

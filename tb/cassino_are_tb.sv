@@ -1879,6 +1879,126 @@ module cassino_are_tb;
       fail($sformatf("IRQ_STATUS %08h irq %0b after a load error, expected done and error", value, irq));
     end
     write_expect(REG_IRQ_STATUS, 32'h3, 0);
+
+    errors_earlier_rounds();
+    errors_receive_finished();
+  endtask
+
+  // One beat of the current tag from the rogue peer, taken before the task returns
+  task automatic present_junk(input logic [15:0] tag, input int code, input int index);
+    item_t item;
+    item.tag = tag;
+    item.code = 4'(code);
+    item.index = 10'(index);
+    item.slot = 1'b0;
+    item.junk = 1'b1;
+    peer_queue[ROGUE].push_back(item);
+    while (peer_queue[ROGUE].size() > 0 || rx_busy) @(posedge core_clk);
+  endtask
+
+  // Only the error interrupt is enabled, so irq rises with IRQ_STATUS.error alone
+  task automatic expect_error_irq(input string what);
+    logic [31:0] value;
+    int waited;
+    waited = 0;
+    while (irq !== 1'b1 && waited < 200) begin
+      @(posedge fabric_clk);
+      waited++;
+    end
+    read_register(REG_IRQ_STATUS, value);
+    if (irq !== 1'b1 || value[1:0] != 2'b10) begin
+      fail($sformatf("IRQ_STATUS %08h irq %0b after %s, expected the error alone", value, irq, what));
+    end
+  endtask
+
+  task automatic expect_done_and_error();
+    logic [31:0] value;
+    read_register(REG_IRQ_STATUS, value);
+    if (value[1:0] != 2'b11 || irq !== 1'b1) begin
+      fail($sformatf("IRQ_STATUS %08h irq %0b at the end, expected done and error", value, irq));
+    end
+    write_expect(REG_IRQ_STATUS, 32'h3, 0);
+  endtask
+
+  // Four ranks of 64 beats. The all-gather peers wait, so the receive code stays at {1, 0}
+  // (H = 16) while beats of rounds {0, 0} (H = 32) and {0, 1} (H = 16) come from the rogue
+  // peer. Each index is judged by the half of its own round.
+  task automatic errors_earlier_rounds();
+    int k;
+    int reads;
+    logic [31:0] status;
+    clear_peers();
+    load_case(1, "p4_n64_r1");
+    program_collective(1, 16'd502);
+    write_expect(REG_IRQ_ENABLE, 32'h2, 0);
+    k = arm_collective(1, 16'd502, ORDER_RANDOM);
+    for (int split = 0; split < 2; split++) begin
+      peer_hold_until[split] = 64'h7FFFFFFFFFFFFFFF;
+      peer_hold_code[split] = 9 - split;
+    end
+    write_expect(REG_CTRL, 32'h1, 0);
+    coll_start_cycle[k] = core_cycle;
+
+    reads = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      reads++;
+    end while (status[11:8] != 4'h8 && reads < 500);
+    if (status[11:8] != 4'h8) begin
+      fail($sformatf("receive code %0h with the all-gather peers held, expected 8", status[11:8]));
+    end
+
+    present_junk(16'd502, 0, 540);
+    expect_error_irq("index 540 in round {0, 0}");
+    read_expect(REG_ERRORS, 32'hFFFF, 32'd1, "ERRORS after index 540 in round {0, 0}");
+    read_expect(REG_DUPLICATES, 32'hFFFF, 32'd0, "DUPLICATES after index 540 in round {0, 0}");
+
+    present_junk(16'd502, 0, 31);
+    present_junk(16'd502, 0, 32);
+    present_junk(16'd502, 1, 16);
+    present_junk(16'd502, 1, 15);
+    wait_fabric(40);
+    read_expect(REG_ERRORS, 32'hFFFF, 32'd3, "ERRORS after indices 31 and 32 in {0, 0}, 16 and 15 in {0, 1}");
+    read_expect(REG_DUPLICATES, 32'hFFFF, 32'd2, "DUPLICATES after indices 31 and 32 in {0, 0}, 16 and 15 in {0, 1}");
+
+    peer_hold_until[0] = 0;
+    peer_hold_until[1] = 0;
+    wait_done(k, 8000);
+    check_counters(k, 2, 0, 3, 3);
+    expect_done_and_error();
+  endtask
+
+  // Two ranks of 64 beats with the send port held low after reduce-scatter, so the engine
+  // stays in ALL_GATHER with the receive side finished. H is 32 in both rounds.
+  task automatic errors_receive_finished();
+    int k;
+    clear_peers();
+    load_case(0, "p2_n64_r0");
+    program_collective(0, 16'd503);
+    write_expect(REG_IRQ_ENABLE, 32'h2, 0);
+    start_collective(0, 16'd503, ORDER_RANDOM, k);
+    while (tx_coll == k && tx_sequence < 1) @(posedge core_clk);
+    tx_ready_pct = 0;
+    while (pending_rx_items() > 0) @(posedge core_clk);
+    wait_core(40);
+    read_expect(REG_STATUS, 32'hF07, 32'h803, "STATUS with every round received and the sends held");
+
+    present_junk(16'd503, 8, 361);
+    expect_error_irq("index 361 in round {1, 0} after the last round");
+    read_expect(REG_ERRORS, 32'hFFFF, 32'd1, "ERRORS after index 361 in round {1, 0}");
+    read_expect(REG_DUPLICATES, 32'hFFFF, 32'd0, "DUPLICATES after index 361 in round {1, 0}");
+
+    present_junk(16'd503, 0, 32);
+    present_junk(16'd503, 8, 31);
+    wait_fabric(40);
+    read_expect(REG_ERRORS, 32'hFFFF, 32'd2, "ERRORS after index 32 in {0, 0} and 31 in {1, 0}");
+    read_expect(REG_DUPLICATES, 32'hFFFF, 32'd1, "DUPLICATES after index 32 in {0, 0} and 31 in {1, 0}");
+    read_expect(REG_STATUS, 32'h7, 32'h3, "STATUS phase with the sends held");
+
+    tx_ready_pct = 100;
+    wait_done(k, 8000);
+    check_counters(k, 1, 0, 2, 4);
+    expect_done_and_error();
   endtask
 
   // Each reset alone in mid-traffic, with an access in the first cycle after it

@@ -29,6 +29,7 @@ CASES = {
     "p4_n64_r1": dict(p=4, n=64, rank=1, seed=6),
     "p4_n64_r1_b": dict(p=4, n=64, rank=1, seed=7),
     "p2_n256_r1_corners": dict(p=2, n=256, rank=1, seed=8, corners=True),
+    "p2_n64_r0": dict(p=2, n=64, rank=0, seed=10),
 }
 
 
