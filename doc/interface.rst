@@ -115,7 +115,8 @@ DMA (south edge)
      - out
      - 1
      - core_clk
-     - high in LOAD only
+     - high in LOAD only, and at 8 lanes low for one cycle after each beat
+       taken
    * - ``dma_ld_tdata``
      - in
      - 512
@@ -347,7 +348,8 @@ content, but its early buffer is finite. The transport must keep these rules:
   tag is older for 1 <= d <= 32767 and newer for d >= 32768. Older tags are
   presented, and the engine takes and discards them. Newer tags are held. The
   round limit applies only to the equal tag.
-* The limit's loop is two cycles. If the limit registers change at edge t,
+* The limit's loop is two cycles. A beat is presented at each edge at which
+  ``rx_tvalid`` is high with it. If the limit registers change at edge t,
   every beat that the transport first presents after edge t+1 must lie within
   the new limit. A beat first presented at or before edge t+1 may lie within
   the old one, and the engine takes it.
@@ -365,6 +367,7 @@ the start on, and it keeps that value after the collective ends.
 entries are free. It is the receive code while 6 or fewer are free, in IDLE
 and in LOAD. The receive code is {0, 0} after a core reset and after a start,
 and it stays at the last code from the end of all-gather to the next start.
+An abort leaves it unchanged.
 
 For example, with the limit at tag 7 and code {0, 1}, the transport may
 present tag 7 beats of codes {0, 0} and {0, 1} and any beat of tags 6, 5 and
@@ -486,9 +489,9 @@ after either reset only sets the baseline. Writing 1 to a bit clears it.
 ``irq`` is registered, and high while some bit is set in both IRQ_STATUS and
 IRQ_ENABLE.
 
-DUPLICATES, STALE, ERRORS, LATENCY and CYCLES are cleared by a start and by a
-core reset. The three drop counters and CYCLES stop at their maximum.
-DONE_COUNT wraps, and only a core reset clears it.
+DUPLICATES, STALE, ERRORS, LATENCY, CYCLES and the load error are cleared by
+a start and by a core reset. The three drop counters and CYCLES stop at their
+maximum. DONE_COUNT wraps, and only a core reset clears it.
 
 The configuration is valid when log2 P is 1 to 6, log2 N is log2 P to 10,
 and the rank is below P. A read returns the value written by the transfer
@@ -497,10 +500,10 @@ just before it.
 Bus behaviour
 -------------
 
-Transfers complete with zero wait states, except a CTRL write that could be
-refused, which takes one wait state because the decision depends on the write
-data. An ERROR response takes two cycles (``ahb_hreadyout`` low with
-``ahb_hresp`` high, then both high), and the refused transfer has no effect.
+A CTRL write takes zero or one wait state, and every other transfer completes
+with zero wait states. An ERROR response takes two cycles (``ahb_hreadyout``
+low with ``ahb_hresp`` high, then both high), and the refused transfer has no
+effect.
 These transfers get an ERROR response:
 
 * any transfer whose ``ahb_hsize`` is not a word
@@ -534,7 +537,8 @@ A duplicate beat
 Of two beats with the same tag, code and in-range index, the first to reach
 E1 is used. The other is dropped and counted once in DUPLICATES, whether it
 comes while the first is in the pipeline, in the write queue, already
-written, or after the round has ended. Both are taken at the port.
+written, or after the round has ended. Both are taken at the port. If the
+first copy was parked, either copy may be used.
 
 A beat of a later round or another collective
 ---------------------------------------------
@@ -642,9 +646,10 @@ expected value is 11 at 16 lanes and 12 at 8 lanes, and the limit is 12. Reading
 therefore checks the pipeline depth without a probe inside the block.
 
 CYCLES counts core cycles from the cycle in which the start is taken to the
-last all-gather write, and holds its value until the next start. It counts
-the load too. For P = 8 and 64 KB the stream alone needs 1,024 load beats and
-1,792 received beats, so CYCLES is at least 2,816 plus the pipeline depth.
+last all-gather write, and holds its value until the next start. An abort
+stops it. It counts the load too. For P = 8 and 64 KB the stream alone needs
+1,024 load beats and 1,792 received beats, so CYCLES is at least 2,816 plus
+the pipeline depth.
 
 The workload run of the testbench reads LATENCY for the figure
 ``rx_write_latency_cycles``, and takes ``stream_rate_pct`` and
