@@ -511,6 +511,15 @@ These transfers get an ERROR response:
 
 A CTRL write with both bits set is refused if either command would be.
 
+START and ABORT act in the order in which they are written. A CTRL write with
+both bits set is an ABORT followed by a START, so the ABORT acts first and
+the START is then taken in IDLE. A START written after an ABORT stays pending
+until the core has acted on that ABORT. For example, when ABORT, ABORT and
+START are written in consecutive transfers during a collective, the
+collective ends and the START's collective then runs to the end. An ABORT
+written after a START acts after it, with the outcomes given under Abort or
+start during traffic.
+
 
 Where requests meet
 ===================

@@ -492,6 +492,14 @@ its cycles to see a core reset. The rules are:
   indication that explains it, even if its wire is one receiving period
   shorter and its synchronizer resolves one cycle earlier.
 
+Commands leave the fabric side in the order in which they were written. A
+start toggle waits until every abort written before it, or in the same write,
+has been acknowledged, so the core has acted on those aborts before it sees
+the start. An abort written while a start waits there moves one fabric_clk
+cycle after the start's toggle. The two request bits therefore never change
+in the same fabric cycle, and the fabric cycle between them (three core
+cycles) is more than the skew that their synchronizers can add.
+
 Minimum reset length
 --------------------
 

@@ -171,6 +171,10 @@ module are_cdc #(
   assign snapshot_ack_event = core_active && (snapshot_ack_sync != snapshot_ack_seen_q);
 
   // Fabric requests
+  // Commands reach the core in the order written. A start waits until every abort written before
+  // it, or with it, is acknowledged, and an abort written behind a waiting start waits in
+  // abort_behind_q until the cycle after the start's toggle. The two bits then never move in one
+  // fabric cycle, so the skew between their synchronizers cannot reorder them.
   // A command accepted during the fabric's own settle window waits here until the core can
   // see the toggle. A command that comes while the toggle is still unanswered is sent again
   // after the acknowledge. A core reset cancels whatever is still unanswered.
@@ -178,10 +182,16 @@ module are_cdc #(
   logic [1:0] request_pending_q;
   logic [1:0] request_sent_q;
   logic [1:0] request_again_q;
+  logic [1:0] request_hold;
+  logic       start_waiting;
+  logic       abort_behind_q;
   logic       cmd_lost_q;
 
+  assign start_waiting = request_pending_q[START] && !request_sent_q[START];
   assign request_cmd[START] = start_cmd;
-  assign request_cmd[ABORT] = abort_cmd;
+  assign request_cmd[ABORT] = (abort_cmd || abort_behind_q) && !start_waiting;
+  assign request_hold[START] = request_pending_q[ABORT] || request_cmd[ABORT];
+  assign request_hold[ABORT] = 1'b0;
 
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
@@ -189,9 +199,11 @@ module are_cdc #(
       request_sent_q <= '0;
       request_again_q <= '0;
       request_toggle_q <= '0;
+      abort_behind_q <= 1'b0;
       cmd_lost_q <= 1'b0;
     end else begin
-      cmd_lost_q <= core_not_ready_sync && ((|request_pending_q) || (|request_cmd));
+      cmd_lost_q <= core_not_ready_sync && ((|request_pending_q) || (|request_cmd) || abort_cmd || abort_behind_q);
+      abort_behind_q <= !core_not_ready_sync && start_waiting && (abort_cmd || abort_behind_q);
       for (int i = 0; i < 2; i++) begin
         if (core_not_ready_sync) begin
           request_pending_q[i] <= 1'b0;
@@ -207,7 +219,7 @@ module are_cdc #(
           end
         end else if (request_pending_q[i] || request_cmd[i]) begin
           request_pending_q[i] <= 1'b1;
-          if (!fabric_not_ready_q) begin
+          if (!fabric_not_ready_q && !request_hold[i]) begin
             request_toggle_q[i] <= !request_toggle_q[i];
             request_sent_q[i] <= 1'b1;
           end
@@ -217,7 +229,7 @@ module are_cdc #(
   end
 
   assign start_pending = request_pending_q[START];
-  assign abort_pending = request_pending_q[ABORT];
+  assign abort_pending = request_pending_q[ABORT] || abort_behind_q;
   assign core_not_ready = core_not_ready_sync;
   assign cmd_lost = cmd_lost_q;
 
