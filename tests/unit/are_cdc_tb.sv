@@ -191,10 +191,11 @@ module are_cdc_tb;
 
   int take_count = 0;
   int abort_count = 0;
+  int load_count = 0;
   int start_req_rises = 0;
   logic start_req_last = 1'b0;
 
-  assign start_take = start_req && (model_phase == IDLE);
+  assign start_take = start_req && (model_phase == IDLE) && !abort_req;
 
   assign status_core = {model_phase, model_timer[3:0], model_timer[7:4], model_load_error, model_done,
                         16'h0D0D, 16'h5A5A, model_errors, 8'd10, model_cycles};
@@ -246,6 +247,9 @@ module are_cdc_tb;
     end
     if (counting && abort_req) begin
       abort_count++;
+    end
+    if (counting && model_phase == LOAD) begin
+      load_count++;
     end
     if (start_req && !start_req_last) begin
       start_req_rises++;
@@ -385,6 +389,38 @@ module are_cdc_tb;
       end
     end
   end
+
+  // Skew between the two request bits: one bit reaches its synchronizer one core cycle after the
+  // other (1 the start bit, 2 the abort bit). Both are forced from samples, so neither is early
+  // against the other by the half cycle between the sample and the force.
+  logic [1:0] request_sample_late_q = 2'b00;
+  int         request_skew = 0;
+
+  always @(posedge core_clk) begin
+    request_sample_late_q <= request_sample_q;
+  end
+
+  always @(negedge core_clk) begin
+    if (request_skew != 0) begin
+      logic [1:0] skewed;
+      skewed = request_sample_q;
+      skewed[request_skew - 1] = request_sample_late_q[request_skew - 1];
+      case (skewed)
+        2'b00: force u_cdc.u_request_sync.d = 2'b00;
+        2'b01: force u_cdc.u_request_sync.d = 2'b01;
+        2'b10: force u_cdc.u_request_sync.d = 2'b10;
+        default: force u_cdc.u_request_sync.d = 2'b11;
+      endcase
+    end
+  end
+
+  task automatic skew_requests(input int skew);
+    @(posedge fabric_clk);
+    request_skew = skew;
+    if (skew == 0) begin
+      release u_cdc.u_request_sync.d;
+    end
+  endtask
 
   task automatic delay_toggles(input bit late);
     @(posedge fabric_clk);
@@ -571,6 +607,14 @@ module are_cdc_tb;
       polls++;
     end
     check(!last_rdata[5] && !last_rdata[4] && !last_rdata[3], {what, ": engine quiet"});
+  endtask
+
+  task automatic wait_taken(input int takes);
+    int cycles = 0;
+    while (take_count < takes && cycles < 2000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
   endtask
 
   task automatic wait_model_idle();
@@ -816,6 +860,65 @@ module are_cdc_tb;
     bus_pair(1'b1, CONFIG_ADDR, {12'h0, 4'd1, 5'h0, 3'd2, 2'h0, 6'd0}, 1'b1, CTRL_ADDR, START_BIT);
     check(!pair_error[0] && pair_error[1], "START right behind an invalid CONFIG write is refused");
     bus_write(CONFIG_ADDR, {12'h0, 4'd5, 5'h0, 3'd2, 2'h0, 6'd3});
+  endtask
+
+  // Command order with the request bits skewed
+  // START and ABORT in one write in IDLE, then ABORT, ABORT and START behind a running
+  // collective. In both, every ABORT acts before the START is taken and the START's run completes.
+  task automatic test_command_order(input int skew);
+    string tag = $sformatf("request skew %0d", skew);
+    int takes;
+    int aborts;
+    int done;
+    int loads;
+
+    wait_model_idle();
+    program_engine(6'd1, 3'd2, 4'd6, 16'h0900);
+    wait_quiet({tag, ", setup"});
+    skew_requests(skew);
+    model_hold = 1'b0;
+    model_run_cycles = 80;
+
+    takes = take_count;
+    aborts = abort_count;
+    done = model_done;
+    loads = load_count;
+    bus_write(CTRL_ADDR, START_BIT | ABORT_BIT);
+    check(!last_error, {tag, ": CTRL = 3 in IDLE accepted"});
+    wait_taken(takes + 1);
+    wait_model_idle();
+    check(load_count - loads == model_run_cycles / 4 + 1,
+          $sformatf("%s: CTRL = 3 gives LOAD for %0d cycles, expected %0d", tag, load_count - loads,
+                    model_run_cycles / 4 + 1));
+    check(abort_count == aborts + 1 && take_count == takes + 1 && model_done == done + 1,
+          $sformatf("%s: CTRL = 3 aborts %0d, takes %0d, done %0d, expected 1, 1, 1", tag, abort_count - aborts,
+                    take_count - takes, model_done - done));
+    wait_quiet({tag, ", after CTRL = 3"});
+
+    model_run_cycles = 300;
+    for (int gap = 0; gap < 3; gap++) begin
+      start_round_trip($sformatf("%s, gap %0d, run to abort", tag, gap));
+      repeat ($urandom_range(5, 150)) @(posedge core_clk);
+      check(model_phase != IDLE, $sformatf("%s, gap %0d: running before the aborts", tag, gap));
+      takes = take_count;
+      aborts = abort_count;
+      done = model_done;
+      bus_pair(1'b1, CTRL_ADDR, ABORT_BIT, 1'b1, CTRL_ADDR, ABORT_BIT);
+      aborts_okay += int'(!pair_error[0]) + int'(!pair_error[1]);
+      fabric_cycles(gap);
+      bus_write(CTRL_ADDR, START_BIT);
+      check(!pair_error[0] && !pair_error[1] && !last_error, $sformatf("%s, gap %0d: all three writes OKAY", tag, gap));
+      wait_taken(takes + 1);
+      fabric_cycles(20);
+      wait_model_idle();
+      check(abort_count == aborts + 2 && take_count == takes + 1 && model_done == done + 1,
+            $sformatf("%s, gap %0d: aborts %0d, takes %0d, done %0d, expected 2, 1, 1", tag, gap,
+                      abort_count - aborts, take_count - takes, model_done - done));
+      wait_quiet($sformatf("%s, gap %0d, after", tag, gap));
+    end
+
+    skew_requests(0);
+    model_run_cycles = 60;
   endtask
 
   // Case 1: own reset with the other side's toggle at 1 or 0
@@ -1180,6 +1283,9 @@ module are_cdc_tb;
     test_registers();
     test_start_done();
     test_refusals();
+    test_command_order(0);
+    test_command_order(1);
+    test_command_order(2);
     test_own_reset_toggles(1);
     test_own_reset_toggles(2);
     test_fabric_reset_snapshot(1'b1);
