@@ -933,6 +933,7 @@ module cassino_are_tb;
   int load_gap_pct = 0;
   int load_wrong_last = -1;
   bit load_busy = 0;
+  bit load_cancel = 0;
 
   always @(posedge core_clk) begin
     int slot;
@@ -953,7 +954,11 @@ module cassino_are_tb;
         load_coll++;
       end
     end
-    if (!load_busy) begin
+    if (load_cancel) begin
+      load_busy = 0;
+      dma_ld_tvalid_next <= 1'b0;
+      dma_ld_tlast_next <= 1'b0;
+    end else if (!load_busy) begin
       if (load_coll < coll_count && $urandom_range(99, 0) >= load_gap_pct) begin
         slot = coll_slot[load_coll];
         size = 1 << slot_n_log2[slot];
@@ -1185,6 +1190,57 @@ module cassino_are_tb;
       fail($sformatf("ahb: %s %03h not ready after %0d cycles", write ? "write" : "read", address, waited));
       read_data = 32'h0;
       error = 1'b0;
+    end
+  endtask
+
+  // Writes in consecutive transfers, each address phase in the data phase of the one before, with
+  // gap[i] idle cycles ahead of transfer i
+  task automatic write_train(input int count, input logic [11:0] address [3], input logic [31:0] value [3],
+                             input int gap [3], output bit error [3]);
+    int next;
+    int data;
+    int idle;
+    int waited;
+    bit ready;
+    next = 0;
+    data = -1;
+    idle = gap[0];
+    waited = 0;
+    @(posedge fabric_clk);
+    while ((next < count || data >= 0) && waited < AHB_WAIT_LIMIT) begin
+      #(DRIVE_DELAY_NS);
+      if (next < count && idle == 0) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = address[next];
+        ahb_hwrite = 1'b1;
+        ahb_hsize = 3'd2;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+      end
+      ahb_hwdata = data >= 0 ? value[data] : 32'h0;
+      @(negedge fabric_clk);
+      ready = ahb_hreadyout === 1'b1;
+      if (ready && data >= 0) begin
+        error[data] = ahb_hresp === 1'b1;
+      end
+      if (ready) begin
+        if (next < count && idle == 0) begin
+          data = next;
+          next++;
+          idle = next < count ? gap[next] : 0;
+        end else begin
+          data = -1;
+          idle = idle > 0 ? idle - 1 : 0;
+        end
+      end
+      @(posedge fabric_clk);
+      waited++;
+    end
+    if (next < count || data >= 0) begin
+      fail($sformatf("ahb: write train stuck at transfer %0d after %0d cycles", next, waited));
     end
   endtask
 
@@ -1518,7 +1574,7 @@ module cassino_are_tb;
     bit error;
     bit leftover;
     logic [31:0] status;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 60000.0;
     pick_policy = PICK_RANDOM;
     load_case(0, "p4_n64_r1");
     load_case(1, "p4_n64_r1_b");
@@ -1592,6 +1648,109 @@ module cassino_are_tb;
     wait_done(k4, 8000);
     check_counters(k4, 0, leftover ? 1 : 0, 0, 4);
     check_irq_done();
+
+    // Two ABORTs in consecutive transfers, then a START 0 to 2 cycles behind them, at a random
+    // point of the running collective's load or exchange. Both ABORTs act before the START is
+    // taken, so the next collective runs to the end.
+    for (int gap = 0; gap < 3; gap++) begin
+      abort_then_start(gap, gap == 2 ? $urandom_range(1, 0) : gap, 16'(3 + 2 * gap), 5 + gap);
+    end
+
+    // START and ABORT in one write in IDLE: the ABORT acts first, then the START is taken
+    load_case(0, "p4_n64_r1");
+    program_collective(0, 16'd9);
+    k0 = arm_collective(0, 16'd9, ORDER_RANDOM);
+    write_expect(REG_CTRL, 32'h3, 0);
+    coll_start_cycle[k0] = core_cycle;
+    wait_done(k0, 8000);
+    check_counters(k0, 0, 0, 0, 8);
+    check_irq_done();
+  endtask
+
+  // One running collective aborted twice and the next one started right behind the aborts
+  task automatic abort_then_start(input int gap, input int in_exchange, input logic [15:0] tag, input int done_count);
+    string names [3] = '{"p4_n1024_r0", "p2_n256_r1_corners", "p8_n1024_r2"};
+    int k_run;
+    int k_next;
+    int size;
+    int abort_index;
+    bit leftover;
+    logic [11:0] address [3];
+    logic [31:0] value [3];
+    int gaps [3];
+    bit errors [3];
+    string phase_name = in_exchange != 0 ? "exchange" : "load";
+
+    clear_peers();
+    load_case(1, names[gap]);
+    load_case(0, "p4_n64_r1");
+    program_collective(1, tag);
+    start_collective(1, tag, ORDER_RANDOM, k_run);
+    size = 1 << slot_n_log2[1];
+    abort_index = $urandom_range(size - 8, size / 4);
+    while (coll_first_load[k_run] < 0) @(posedge core_clk);
+    wait_core_ready(50);
+
+    // The next collective is programmed while this one runs
+    map_check = 0;
+    program_collective(0, tag + 16'd1);
+    map_check = 1;
+    k_next = arm_collective(0, tag + 16'd1, ORDER_RANDOM);
+    if (in_exchange != 0) begin
+      while (load_coll <= k_run) @(posedge core_clk);
+      wait_core($urandom_range(size / 2, 20));
+    end else begin
+      while (load_coll == k_run && load_index < abort_index) @(posedge core_clk);
+    end
+    if (coll_done[k_run] || coll_first_store[k_run] >= 0 || (in_exchange == 0 && load_coll != k_run)) begin
+      fail($sformatf("tag %0d: not in its %s when the aborts come", tag, phase_name));
+    end
+
+    // A load that the abort cuts short is cancelled at the DMA engine, and the next load
+    // is presented once dma_ld_tready has fallen
+    address = '{REG_CTRL, REG_CTRL, REG_CTRL};
+    value = '{32'h2, 32'h2, 32'h1};
+    gaps = '{0, 0, gap};
+    load_cancel = in_exchange == 0;
+    write_train(3, address, value, gaps, errors);
+    coll_start_cycle[k_next] = core_cycle;
+    if (errors[0] || errors[1] || errors[2]) begin
+      fail($sformatf("ahb: ABORT, ABORT, START answered %0b %0b %0b", errors[0], errors[1], errors[2]));
+    end
+    for (int peer = 0; peer < 8; peer++) begin
+      for (int i = peer_queue[peer].size() - 1; i >= 0; i--) begin
+        if (peer_queue[peer][i].tag == tag) begin
+          peer_queue[peer].delete(i);
+        end
+      end
+    end
+    if (load_cancel) begin
+      @(negedge core_clk);
+      while (dma_ld_tready !== 1'b0) @(negedge core_clk);
+      load_coll = k_next;
+      load_index = 0;
+      load_cancel = 0;
+    end
+
+    // The aborted collective's presented beats were taken or stay presented, so the agents
+    // move to the next collective with its first load beat
+    while (coll_first_load[k_next] < 0 && core_cycle < coll_start_cycle[k_next] + 4000) begin
+      @(posedge core_clk);
+    end
+    leftover = rx_busy && rx_item.tag == tag;
+    tx_coll = k_next;
+    tx_sequence = 0;
+    tx_round_count = 0;
+    foreach (tx_seen[i]) tx_seen[i] = 0;
+    store_coll = k_next;
+    store_index = 0;
+    wait_done(k_next, 8000);
+    check_counters(k_next, 0, leftover ? 1 : 0, 0, done_count);
+    check_irq_done();
+    if (coll_done[k_next]) begin
+      $display("tag %0d aborted in its %s, ABORT, ABORT, START %0d cycles apart: tag %0d completed", tag,
+               phase_name, gap, tag + 16'd1);
+    end
   endtask
 
   // Random backpressure on both outgoing streams
