@@ -480,11 +480,13 @@ it. Command lost is set when a core reset cancels an unanswered START or
 ABORT, and cleared by the next accepted START or ABORT.
 
 IRQ_STATUS.done is set when a snapshot shows DONE_COUNT changed from the
-previous snapshot. IRQ_STATUS.error is set when a snapshot shows ERRORS
-changed to a non-zero value or the load error rising. The first snapshot
-after either reset only sets the baseline. Writing 1 to a bit clears it.
-``irq`` is registered, and high while some bit is set in both IRQ_STATUS and
-IRQ_ENABLE.
+previous snapshot. IRQ_STATUS.error is set for every error event in the core,
+which is ERRORS changing to a non-zero value or the load error flag being set.
+The core sends each event with the next snapshot, so the bit is set even when
+a start clears ERRORS and the flag before a snapshot has shown them. The first
+snapshot after either reset only sets the baseline and raises neither bit.
+Writing 1 to a bit clears it. ``irq`` is registered, and high while some bit
+is set in both IRQ_STATUS and IRQ_ENABLE.
 
 DUPLICATES, STALE, ERRORS, LATENCY and CYCLES are cleared by a start and by a
 core reset. The three drop counters and CYCLES stop at their maximum.

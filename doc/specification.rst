@@ -467,7 +467,10 @@ Handshakes
 Configuration and commands cross from fabric_clk to core_clk, and the status
 word crosses back, by toggle handshakes in ``are_cdc``. The configuration
 itself is a qualified crossing: it is stable while a start is pending, and it
-is captured only while the sequencer is idle.
+is captured only while the sequencer is idle. Each status snapshot also holds
+a flag for the error events since the previous one. The core sets the flag on
+an event and clears it when a snapshot takes it, so no event is lost when a
+start clears the fields that show it.
 
 A reset of one domain must not be taken as a request by the other. Each
 domain therefore sends the other a not-ready indication, asserted from its

@@ -3,6 +3,7 @@
 // sends its status word back in a continuous snapshot loop, holding each snapshot until the
 // fabric acknowledges it. Each side tells the other when it is not ready (in reset or settling
 // after it), and while either side is not ready a receiver copies incoming toggles instead of acting.
+// Each snapshot also carries a flag for the error events since the one before.
 module are_cdc #(
   parameter int STATUS_W = 108
 ) (
@@ -15,6 +16,7 @@ module are_cdc #(
   output logic                core_not_ready,
   output logic                cmd_lost,
   output logic [STATUS_W-1:0] status_fabric,
+  output logic                error_fabric,
   output logic                status_valid,
   output logic                status_update,
 
@@ -23,7 +25,8 @@ module are_cdc #(
   output logic                start_req,
   input  logic                start_take,
   output logic                abort_req,
-  input  logic [STATUS_W-1:0] status_core
+  input  logic [STATUS_W-1:0] status_core,
+  input  logic                error_core
 );
 
   localparam int START = 0;
@@ -282,11 +285,25 @@ module are_cdc #(
     end
   end
 
+  // An error event waits until the next snapshot loads and then travels in it, so every event
+  // reaches the fabric once, whatever the status fields show by then.
+  logic error_pending_q;
+  logic error_hold_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || snapshot_load_q) begin
+      error_pending_q <= 1'b0;
+    end else if (error_core) begin
+      error_pending_q <= 1'b1;
+    end
+  end
+
   // The held word has no reset. A core reset that cleared it could change it under a capture
   // that is already on its way to the fabric, and every snapshot loads it as its toggle moves.
   always_ff @(posedge core_clk) begin
     if (snapshot_load_q) begin
       status_hold_q <= status_core;
+      error_hold_q <= error_pending_q || error_core;
     end
   end
 
@@ -294,12 +311,14 @@ module are_cdc #(
   // status_valid rises the cycle after the first landing, so that landing can be told apart.
   // While the core is not ready its status reads as reset values.
   logic [STATUS_W-1:0] status_fabric_q;
+  logic                error_fabric_q;
   logic                status_valid_q;
   logic                status_update_q;
 
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       status_fabric_q <= '0;
+      error_fabric_q <= 1'b0;
       status_valid_q <= 1'b0;
       status_update_q <= 1'b0;
       snapshot_ack_q <= 1'b0;
@@ -307,10 +326,12 @@ module are_cdc #(
       status_update_q <= snapshot_event;
       if (core_not_ready_sync) begin
         status_fabric_q <= '0;
+        error_fabric_q <= 1'b0;
         status_valid_q <= 1'b0;
       end else begin
         if (snapshot_event) begin
           status_fabric_q <= status_hold_q;
+          error_fabric_q <= error_hold_q;
           snapshot_ack_q <= !snapshot_ack_q;
         end
         if (status_update_q) begin
@@ -321,6 +342,7 @@ module are_cdc #(
   end
 
   assign status_fabric = status_fabric_q;
+  assign error_fabric = error_fabric_q;
   assign status_valid = status_valid_q;
   assign status_update = status_update_q;
 

@@ -2,7 +2,8 @@
 // Transfers complete with zero wait states and registered responses. The one exception is a
 // write to CTRL that could be refused (core not ready, start pending, or invalid configuration),
 // which takes one wait state because the refusal depends on the write data. The block raises the
-// done and error interrupts by comparing each status snapshot from the core with the previous one.
+// done interrupt by comparing each status snapshot from the core with the previous one, and the
+// error interrupt from the error event flag that a snapshot carries.
 module are_regs #(
   parameter int STATUS_W = 108
 ) (
@@ -36,6 +37,7 @@ module are_regs #(
   input  logic                core_not_ready,
   input  logic                cmd_lost,
   input  logic [STATUS_W-1:0] status_fabric,
+  input  logic                error_fabric,
   input  logic                status_valid,
   input  logic                status_update
 );
@@ -103,8 +105,6 @@ module are_regs #(
   logic         irq_q;
   logic         command_lost_q;
   logic [15:0]  done_base_q;
-  logic [15:0]  errors_base_q;
-  logic         load_error_base_q;
 
   // Commands
   // In a CTRL wait cycle the decision is made on the write data, which the master holds.
@@ -172,7 +172,7 @@ module are_regs #(
                           && (rank_above_p == 6'd0);
 
   // Interrupt events
-  // The first snapshot after either reset only sets the baseline.
+  // The first snapshot after either reset only sets the baseline and raises nothing.
   logic compare_snapshot;
   logic done_event;
   logic error_event;
@@ -180,9 +180,7 @@ module are_regs #(
 
   assign compare_snapshot = status_update && status_valid;
   assign done_event = compare_snapshot && (status_done_count != done_base_q);
-  assign error_event = compare_snapshot
-                    && (((status_errors != errors_base_q) && (status_errors != 16'd0))
-                     || (status_load_error && !load_error_base_q));
+  assign error_event = compare_snapshot && error_fabric;
   assign irq_clear = irq_status_write ? ahb_hwdata[1:0] : 2'b00;
   assign irq_status_next = (irq_status_q & ~irq_clear) | {error_event, done_event};
   assign command_lost_next = cmd_lost || (command_lost_q && !start_now && !abort_now);
@@ -326,12 +324,8 @@ module are_regs #(
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       done_base_q <= '0;
-      errors_base_q <= '0;
-      load_error_base_q <= 1'b0;
     end else if (status_update) begin
       done_base_q <= status_done_count;
-      errors_base_q <= status_errors;
-      load_error_base_q <= status_load_error;
     end
   end
 

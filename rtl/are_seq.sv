@@ -57,7 +57,8 @@ module are_seq
   input  logic [COUNT_W-1:0]      errors,
   input  logic                    latency_valid,
   input  logic [AGE_W-1:0]        latency_value,
-  output status_t                 status
+  output status_t                 status,
+  output logic                    error_event
 );
 
   // Configuration capture
@@ -444,5 +445,23 @@ module are_seq
   assign status.errors = errors;
   assign status.latency = latency_q;
   assign status.cycles = cycles_q;
+
+  // Error event, in the first cycle that the status word shows ERRORS changed to a non-zero value
+  // or the load error set. It crosses beside the status word, because a start clears both fields
+  // and an error right after it can set them again before the next snapshot.
+  logic [COUNT_W-1:0] errors_last_q;
+  logic               load_error_last_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      errors_last_q <= '0;
+      load_error_last_q <= 1'b0;
+    end else begin
+      errors_last_q <= errors;
+      load_error_last_q <= load_error_q;
+    end
+  end
+
+  assign error_event = ((errors != errors_last_q) && (errors != '0)) || (load_error_q && !load_error_last_q);
 
 endmodule

@@ -102,12 +102,14 @@ module cassino_are
   logic                    core_not_ready;
   logic                    cmd_lost;
   logic [STATUS_W-1:0]     status_fabric;
+  logic                    error_fabric;
   logic                    status_valid;
   logic                    status_update;
   logic                    start_req;
   logic                    start_take;
   logic                    abort_req;
   status_t                 status_core;
+  logic                    error_core;
 
   are_regs #(
     .STATUS_W(STATUS_W)
@@ -139,6 +141,7 @@ module cassino_are
     .core_not_ready(core_not_ready),
     .cmd_lost      (cmd_lost),
     .status_fabric (status_fabric),
+    .error_fabric  (error_fabric),
     .status_valid  (status_valid),
     .status_update (status_update)
   );
@@ -155,6 +158,7 @@ module cassino_are
     .core_not_ready(core_not_ready),
     .cmd_lost      (cmd_lost),
     .status_fabric (status_fabric),
+    .error_fabric  (error_fabric),
     .status_valid  (status_valid),
     .status_update (status_update),
     .core_clk      (core_clk),
@@ -162,7 +166,8 @@ module cassino_are
     .start_req     (start_req),
     .start_take    (start_take),
     .abort_req     (abort_req),
-    .status_core   (status_core)
+    .status_core   (status_core),
+    .error_core    (error_core)
   );
 
   // Round sequencer
@@ -243,7 +248,8 @@ module cassino_are
     .errors        (errors),
     .latency_valid (latency_valid),
     .latency_value (latency_value),
-    .status        (status_core)
+    .status        (status_core),
+    .error_event   (error_core)
   );
 
   // Receive port

@@ -67,8 +67,8 @@ reason = "core readiness through two stages, command acknowledge and snapshot to
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.status_hold_q"]
-reason = "the status word is held from before its snapshot toggle moves until the fabric acknowledges it, and the fabric loads it on the synchronized toggle"
+from = ["u_cdc.status_hold_q", "u_cdc.error_hold_q"]
+reason = "the status word and its error event flag are held from before their snapshot toggle moves until the fabric acknowledges them, and the fabric loads both on the synchronized toggle"
 
 [[crossing]]
 scheme = "other"

@@ -932,6 +932,7 @@ module cassino_are_tb;
   int load_index = 0;
   int load_gap_pct = 0;
   int load_wrong_last = -1;
+  int load_extra_last = -1;
   bit load_busy = 0;
 
   always @(posedge core_clk) begin
@@ -959,7 +960,8 @@ module cassino_are_tb;
         size = 1 << slot_n_log2[slot];
         dma_ld_tvalid_next <= 1'b1;
         dma_ld_tdata_next <= case_beat(slot, LOCAL_BASE + load_index);
-        dma_ld_tlast_next <= load_wrong_last >= 0 ? load_index == load_wrong_last : load_index == size - 1;
+        dma_ld_tlast_next <= load_wrong_last >= 0 ? load_index == load_wrong_last
+                                                  : load_index == size - 1 || load_index == load_extra_last;
         load_busy = 1;
       end else begin
         dma_ld_tvalid_next <= 1'b0;
@@ -1879,6 +1881,46 @@ module cassino_are_tb;
       fail($sformatf("IRQ_STATUS %08h irq %0b after a load error, expected done and error", value, irq));
     end
     write_expect(REG_IRQ_STATUS, 32'h3, 0);
+
+    // Load errors back to back, tlast on beat 0 as well as on the last. Each START follows the
+    // clearing of the error bit, so it clears the load error flag only a few cycles before the
+    // next load sets it again.
+    load_case(0, "p2_n2_r0");
+    program_collective(0, 16'd502);
+    write_expect(REG_IRQ_ENABLE, 32'h2, 0);
+    load_extra_last = 0;
+    for (int i = 0; i < 4; i++) begin
+      write_expect(REG_TAG, 32'd502 + 32'(i), 0);
+      start_collective(0, 16'd502 + 16'(i), ORDER_RANDOM, k);
+      wait_done(k, 3000);
+      check_counters(k, 0, 0, 0, 3 + i);
+      read_expect(REG_STATUS, 32'h40, 32'h40, "STATUS load error in a series");
+      read_register(REG_IRQ_STATUS, value);
+      if (!value[1] || irq !== 1'b1) begin
+        fail($sformatf("IRQ_STATUS %08h irq %0b after load error %0d of a series", value, irq, i + 1));
+      end
+      write_expect(REG_IRQ_STATUS, 32'h2, 0);
+      wait_fabric(2);
+      if (irq !== 1'b0) fail("irq high after clearing the error bit");
+    end
+    load_extra_last = -1;
+
+    // ERRORS of 1, then 0 and 1 across the next start: one newer tag in each of two collectives
+    // raises the error bit for each, and the clean collective after them raises nothing
+    for (int i = 0; i < 3; i++) begin
+      write_expect(REG_TAG, 32'd506 + 32'(i), 0);
+      if (i < 2) begin
+        queue_tag_fault(16'd506 + 16'(i) - 16'h8000);
+      end
+      start_collective(0, 16'd506 + 16'(i), ORDER_RANDOM, k);
+      wait_done(k, 3000);
+      check_counters(k, 0, 0, i < 2 ? 1 : 0, 7 + i);
+      read_register(REG_IRQ_STATUS, value);
+      if (value[1] != (i < 2) || irq !== (i < 2)) begin
+        fail($sformatf("IRQ_STATUS %08h irq %0b after collective %0d of ERRORS 1, 1, 0", value, irq, i + 1));
+      end
+      write_expect(REG_IRQ_STATUS, 32'h2, 0);
+    end
   endtask
 
   // Each reset alone in mid-traffic, with an access in the first cycle after it

@@ -117,12 +117,14 @@ module are_cdc_tb;
   logic                core_not_ready;
   logic                cmd_lost;
   logic [STATUS_W-1:0] status_fabric;
+  logic                error_fabric;
   logic                status_valid;
   logic                status_update;
   logic                start_req;
   logic                start_take;
   logic                abort_req;
   logic [STATUS_W-1:0] status_core;
+  logic                error_core;
 
   are_regs u_regs (
     .fabric_clk(fabric_clk),
@@ -152,6 +154,7 @@ module are_cdc_tb;
     .core_not_ready(core_not_ready),
     .cmd_lost(cmd_lost),
     .status_fabric(status_fabric),
+    .error_fabric(error_fabric),
     .status_valid(status_valid),
     .status_update(status_update)
   );
@@ -166,6 +169,7 @@ module are_cdc_tb;
     .core_not_ready(core_not_ready),
     .cmd_lost(cmd_lost),
     .status_fabric(status_fabric),
+    .error_fabric(error_fabric),
     .status_valid(status_valid),
     .status_update(status_update),
     .core_clk(core_clk),
@@ -173,7 +177,8 @@ module are_cdc_tb;
     .start_req(start_req),
     .start_take(start_take),
     .abort_req(abort_req),
-    .status_core(status_core)
+    .status_core(status_core),
+    .error_core(error_core)
   );
 
   // Sequencer model
@@ -187,6 +192,7 @@ module are_cdc_tb;
   logic [23:0] model_cycles;
   bit          model_hold = 1'b0;
   bit          model_make_error = 1'b0;
+  int          model_error_cycle = 8;
   int          model_run_cycles = 60;
 
   int take_count = 0;
@@ -206,9 +212,11 @@ module are_cdc_tb;
       model_done <= '0;
       model_errors <= '0;
       model_load_error <= 1'b0;
+      error_core <= 1'b0;
       model_cycles <= '0;
     end else begin
       model_cycles <= model_cycles + 24'd1;
+      error_core <= 1'b0;
       if (abort_req) begin
         model_phase <= IDLE;
       end else if (start_take) begin
@@ -218,9 +226,10 @@ module are_cdc_tb;
         model_load_error <= 1'b0;
       end else if (model_phase != IDLE) begin
         model_timer <= model_timer + 1;
-        if (model_make_error && (model_timer == 8)) begin
+        if (model_make_error && (model_timer == model_error_cycle)) begin
           model_errors <= model_errors + 16'd3;
           model_load_error <= 1'b1;
+          error_core <= 1'b1;
         end
         if (model_hold) begin
           model_phase <= REDUCE_SCATTER;
@@ -741,6 +750,40 @@ module are_cdc_tb;
     model_run_cycles = 60;
   endtask
 
+  // Errors right after each start of a series, the error bit cleared before every START, so
+  // ERRORS and the load error read 0 for a single core cycle between two runs
+  task automatic test_error_series();
+    wait_model_idle();
+    program_engine(6'd1, 3'd1, 4'd1, 16'h0900);
+    bus_write(IRQ_STATUS_ADDR, 32'h3);
+    bus_write(IRQ_ENABLE_ADDR, 32'h2);
+    model_make_error = 1'b1;
+    model_error_cycle = 0;
+    model_run_cycles = 40;
+    for (int i = 0; i < 6; i++) begin
+      start_round_trip($sformatf("error series run %0d", i + 1));
+      wait_model_idle();
+      fabric_cycles(40);
+      bus_read(IRQ_STATUS_ADDR);
+      check(last_rdata[1] && irq == 1'b1, $sformatf("error series run %0d raises the error interrupt", i + 1));
+      bus_write(IRQ_STATUS_ADDR, 32'h2);
+      fabric_cycles(2);
+      check(irq == 1'b0, $sformatf("error series run %0d: writing 2 clears the interrupt", i + 1));
+    end
+
+    // The start of a clean run clears ERRORS and the load error, which is no error
+    model_make_error = 1'b0;
+    start_round_trip("clean run after the series");
+    wait_model_idle();
+    fabric_cycles(40);
+    bus_read(IRQ_STATUS_ADDR);
+    check(!last_rdata[1] && irq == 1'b0, "clearing ERRORS and the load error raises no error interrupt");
+    model_error_cycle = 8;
+    model_run_cycles = 60;
+    bus_write(IRQ_STATUS_ADDR, 32'h3);
+    bus_write(IRQ_ENABLE_ADDR, 32'h0);
+  endtask
+
   // Refused writes
   task automatic test_refusals();
     int takes;
@@ -1179,6 +1222,7 @@ module are_cdc_tb;
 
     test_registers();
     test_start_done();
+    test_error_series();
     test_refusals();
     test_own_reset_toggles(1);
     test_own_reset_toggles(2);
