@@ -201,14 +201,28 @@ module are_regs #(
   assign address_error = (ahb_hsize != WORD_SIZE) || (ahb_hwrite && target_setup && start_busy);
   assign ctrl_check = ahb_hwrite && target_ctrl && (core_not_ready || start_busy || !config_valid_q || config_write);
 
+  // STATUS snapshot fields
+  // They are masked with core_not_ready, because the crossing clears its copy of the snapshot
+  // only an edge after core_not_ready rises, and a read in that cycle must not pair bit 5 with
+  // the old fields.
+  logic [2:0] read_phase;
+  logic       read_load_error;
+  logic [3:0] read_rx_code;
+  logic [3:0] read_tx_code;
+
+  assign read_phase = core_not_ready ? 3'd0 : status_phase;
+  assign read_load_error = status_load_error && !core_not_ready;
+  assign read_rx_code = core_not_ready ? 4'd0 : status_rx_code;
+  assign read_tx_code = core_not_ready ? 4'd0 : status_tx_code;
+
   // Read data
   logic [31:0] read_value;
 
   always_comb begin
     case (address_index)
       ID_INDEX: read_value = ID_VALUE;
-      STATUS_INDEX: read_value = {16'h0, status_tx_code, status_rx_code, command_lost_next, status_load_error,
-                                  core_not_ready, abort_busy, start_busy, status_phase};
+      STATUS_INDEX: read_value = {16'h0, read_tx_code, read_rx_code, command_lost_next, read_load_error,
+                                  core_not_ready, abort_busy, start_busy, read_phase};
       CONFIG_INDEX: read_value = {12'h0, n_log2_next, 5'h0, p_log2_next, 2'h0, rank_next};
       TAG_INDEX: read_value = {16'h0, tag_next};
       IRQ_STATUS_INDEX: read_value = {30'h0, irq_status_next};

@@ -2081,6 +2081,73 @@ module cassino_are_tb;
     check_counters(k, 0, carried, 0, 1);
     check_irq_done();
     test_mode = 1'b0;
+
+    // Core resets at random moments of the load, the exchange and the store, with STATUS read
+    // in every fabric cycle
+    for (int i = 0; i < 3; i++) begin
+      program_collective(0, 16'd47 + 16'(i));
+      start_collective(0, 16'd47 + 16'(i), ORDER_RANDOM, k);
+      wait_core(100);
+      if (i == 1) begin
+        while (coll_last_receive[k] < 0) @(posedge core_clk);
+      end else if (i == 2) begin
+        while (coll_first_store[k] < 0) @(posedge core_clk);
+      end
+      wait_core($urandom_range(600, 0));
+      fork
+        watch_status(40);
+        begin
+          wait_fabric($urandom_range(16, 4));
+          #(0.01 * real'($urandom_range(199, 0))) core_rst_n = 1'b0;
+        end
+      join
+      core_rst_n = 1'b1;
+      wait_core_ready(100);
+    end
+  endtask
+
+  // STATUS read in every fabric cycle, back to back. The core must be seen running and then in
+  // reset, and no read with bit 5 set may carry a phase, a load error or a round code.
+  task automatic watch_status(input int cycles);
+    logic [31:0] value;
+    logic [31:0] running;
+    int in_reset;
+    running = 32'h0;
+    in_reset = 0;
+    @(posedge fabric_clk);
+    #(DRIVE_DELAY_NS);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_STATUS;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge fabric_clk);
+      if (i == cycles - 1) begin
+        #(DRIVE_DELAY_NS);
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      @(negedge fabric_clk);
+      value = ahb_hrdata;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("ahb: STATUS read %0d of a stream not answered OKAY at once", i));
+      end else if (value[5]) begin
+        if (in_reset == 0 && running[2:0] == 3'(PHASE_IDLE)) begin
+          fail($sformatf("bench: STATUS %08h before the core reset shows no collective running", running));
+        end
+        if ((value & 32'hFF47) != 32'h0) begin
+          fail($sformatf("STATUS %08h in core reset, read %0d of the reset", value, in_reset + 1));
+        end
+        in_reset++;
+      end else if (in_reset == 0) begin
+        running = value;
+      end
+    end
+    @(posedge fabric_clk);
+    if (in_reset == 0) begin
+      fail($sformatf("STATUS never showed the core in reset in %0d reads", cycles));
+    end
   endtask
 
   // Core reset while a stream port is open. It is asserted early in the cycle, so

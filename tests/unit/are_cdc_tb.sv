@@ -1031,6 +1031,61 @@ module are_cdc_tb;
     wait_model_idle();
   endtask
 
+  // STATUS read in every fabric cycle across a core reset: a read that shows the core in reset
+  // carries no phase, load error or round code
+  task automatic test_status_stream_reset();
+    logic [31:0] running;
+    bit          ready;
+    int          in_reset;
+    int          reads = 40;
+
+    wait_model_idle();
+    program_engine(6'd1, 3'd2, 4'd3, 16'h0A00);
+    wait_quiet("before the STATUS stream");
+    model_hold = 1'b1;
+    model_make_error = 1'b1;
+    start_round_trip("run under the STATUS stream");
+    fabric_cycles(30);
+    running = '0;
+    in_reset = 0;
+    bus_address(1'b0, STATUS_ADDR, WORD);
+    bus_wait_ready();
+    fork
+      for (int i = 0; i < reads; i++) begin
+        if (i == reads - 1) begin
+          bus_idle();
+        end
+        @(negedge fabric_clk);
+        ready = ahb_hreadyout;
+        last_rdata = ahb_hrdata;
+        @(posedge fabric_clk);
+        #100;
+        check(ready && !ahb_hresp, $sformatf("STATUS read %0d of the stream has no wait state", i));
+        if (last_rdata[5]) begin
+          if (in_reset == 0) begin
+            check(running[2:0] == REDUCE_SCATTER && running[6] && running[15:8] != 8'h0,
+                  $sformatf("STATUS %08h before the core reset shows the run", running));
+          end
+          check((last_rdata & 32'hFF47) == 32'h0,
+                $sformatf("STATUS %08h, read %0d in core reset, has no snapshot field", last_rdata, in_reset + 1));
+          in_reset++;
+        end else if (in_reset == 0) begin
+          running = last_rdata;
+        end
+      end
+      begin
+        fabric_cycles($urandom_range(4, 14));
+        #($urandom_range(0, 1999));
+        core_rst_raw_n = 1'b0;
+      end
+    join
+    check(in_reset > 0, "the STATUS stream sees the core reset");
+    core_rst_raw_n = 1'b1;
+    model_hold = 1'b0;
+    model_make_error = 1'b0;
+    wait_quiet("after the STATUS stream");
+  endtask
+
   // Case 4: an access waiting through a fabric reset
   task automatic test_access_after_reset();
     wait_model_idle();
@@ -1232,6 +1287,7 @@ module are_cdc_tb;
     test_abort_toggle_reset(1);
     test_abort_toggle_reset(2);
     test_core_reset_commands();
+    test_status_stream_reset();
     test_access_after_reset();
     test_fabric_reset_waiting_start();
     for (int kind = 0; kind < 3; kind++) begin
