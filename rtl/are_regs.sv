@@ -2,7 +2,8 @@
 // Transfers complete with zero wait states and registered responses. The one exception is a
 // write to CTRL that could be refused (core not ready, start pending, or invalid configuration),
 // which takes one wait state because the refusal depends on the write data. The block raises the
-// done and error interrupts by comparing each status snapshot from the core with the previous one.
+// done interrupt by comparing each status snapshot from the core with the previous one, and the
+// error interrupt from the error event flag that a snapshot carries.
 module are_regs #(
   parameter int STATUS_W = 108
 ) (
@@ -36,6 +37,7 @@ module are_regs #(
   input  logic                core_not_ready,
   input  logic                cmd_lost,
   input  logic [STATUS_W-1:0] status_fabric,
+  input  logic                error_fabric,
   input  logic                status_valid,
   input  logic                status_update
 );
@@ -103,8 +105,6 @@ module are_regs #(
   logic         irq_q;
   logic         command_lost_q;
   logic [15:0]  done_base_q;
-  logic [15:0]  errors_base_q;
-  logic         load_error_base_q;
 
   // Commands
   // In a CTRL wait cycle the decision is made on the write data, which the master holds.
@@ -172,7 +172,7 @@ module are_regs #(
                           && (rank_above_p == 6'd0);
 
   // Interrupt events
-  // The first snapshot after either reset only sets the baseline.
+  // The first snapshot after either reset only sets the baseline and raises nothing.
   logic compare_snapshot;
   logic done_event;
   logic error_event;
@@ -180,9 +180,7 @@ module are_regs #(
 
   assign compare_snapshot = status_update && status_valid;
   assign done_event = compare_snapshot && (status_done_count != done_base_q);
-  assign error_event = compare_snapshot
-                    && (((status_errors != errors_base_q) && (status_errors != 16'd0))
-                     || (status_load_error && !load_error_base_q));
+  assign error_event = compare_snapshot && error_fabric;
   assign irq_clear = irq_status_write ? ahb_hwdata[1:0] : 2'b00;
   assign irq_status_next = (irq_status_q & ~irq_clear) | {error_event, done_event};
   assign command_lost_next = cmd_lost || (command_lost_q && !start_now && !abort_now);
@@ -203,14 +201,28 @@ module are_regs #(
   assign address_error = (ahb_hsize != WORD_SIZE) || (ahb_hwrite && target_setup && start_busy);
   assign ctrl_check = ahb_hwrite && target_ctrl && (core_not_ready || start_busy || !config_valid_q || config_write);
 
+  // STATUS snapshot fields
+  // They are masked with core_not_ready, because the crossing clears its copy of the snapshot
+  // only an edge after core_not_ready rises, and a read in that cycle must not pair bit 5 with
+  // the old fields.
+  logic [2:0] read_phase;
+  logic       read_load_error;
+  logic [3:0] read_rx_code;
+  logic [3:0] read_tx_code;
+
+  assign read_phase = core_not_ready ? 3'd0 : status_phase;
+  assign read_load_error = status_load_error && !core_not_ready;
+  assign read_rx_code = core_not_ready ? 4'd0 : status_rx_code;
+  assign read_tx_code = core_not_ready ? 4'd0 : status_tx_code;
+
   // Read data
   logic [31:0] read_value;
 
   always_comb begin
     case (address_index)
       ID_INDEX: read_value = ID_VALUE;
-      STATUS_INDEX: read_value = {16'h0, status_tx_code, status_rx_code, command_lost_next, status_load_error,
-                                  core_not_ready, abort_busy, start_busy, status_phase};
+      STATUS_INDEX: read_value = {16'h0, read_tx_code, read_rx_code, command_lost_next, read_load_error,
+                                  core_not_ready, abort_busy, start_busy, read_phase};
       CONFIG_INDEX: read_value = {12'h0, n_log2_next, 5'h0, p_log2_next, 2'h0, rank_next};
       TAG_INDEX: read_value = {16'h0, tag_next};
       IRQ_STATUS_INDEX: read_value = {30'h0, irq_status_next};
@@ -326,12 +338,8 @@ module are_regs #(
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_n) begin
       done_base_q <= '0;
-      errors_base_q <= '0;
-      load_error_base_q <= 1'b0;
     end else if (status_update) begin
       done_base_q <= status_done_count;
-      errors_base_q <= status_errors;
-      load_error_base_q <= status_load_error;
     end
   end
 

@@ -932,6 +932,7 @@ module cassino_are_tb;
   int load_index = 0;
   int load_gap_pct = 0;
   int load_wrong_last = -1;
+  int load_extra_last = -1;
   bit load_busy = 0;
   bit load_cancel = 0;
 
@@ -964,7 +965,8 @@ module cassino_are_tb;
         size = 1 << slot_n_log2[slot];
         dma_ld_tvalid_next <= 1'b1;
         dma_ld_tdata_next <= case_beat(slot, LOCAL_BASE + load_index);
-        dma_ld_tlast_next <= load_wrong_last >= 0 ? load_index == load_wrong_last : load_index == size - 1;
+        dma_ld_tlast_next <= load_wrong_last >= 0 ? load_index == load_wrong_last
+                                                  : load_index == size - 1 || load_index == load_extra_last;
         load_busy = 1;
       end else begin
         dma_ld_tvalid_next <= 1'b0;
@@ -2041,6 +2043,46 @@ module cassino_are_tb;
 
     errors_earlier_rounds();
     errors_receive_finished();
+
+    // Load errors back to back, tlast on beat 0 as well as on the last. Each START follows the
+    // clearing of the error bit, so it clears the load error flag only a few cycles before the
+    // next load sets it again.
+    load_case(0, "p2_n2_r0");
+    program_collective(0, 16'd522);
+    write_expect(REG_IRQ_ENABLE, 32'h2, 0);
+    load_extra_last = 0;
+    for (int i = 0; i < 4; i++) begin
+      write_expect(REG_TAG, 32'd522 + 32'(i), 0);
+      start_collective(0, 16'd522 + 16'(i), ORDER_RANDOM, k);
+      wait_done(k, 3000);
+      check_counters(k, 0, 0, 0, 5 + i);
+      read_expect(REG_STATUS, 32'h40, 32'h40, "STATUS load error in a series");
+      read_register(REG_IRQ_STATUS, value);
+      if (!value[1] || irq !== 1'b1) begin
+        fail($sformatf("IRQ_STATUS %08h irq %0b after load error %0d of a series", value, irq, i + 1));
+      end
+      write_expect(REG_IRQ_STATUS, 32'h2, 0);
+      wait_fabric(2);
+      if (irq !== 1'b0) fail("irq high after clearing the error bit");
+    end
+    load_extra_last = -1;
+
+    // ERRORS of 1, then 0 and 1 across the next start: one newer tag in each of two collectives
+    // raises the error bit for each, and the clean collective after them raises nothing
+    for (int i = 0; i < 3; i++) begin
+      write_expect(REG_TAG, 32'd526 + 32'(i), 0);
+      if (i < 2) begin
+        queue_tag_fault(16'd526 + 16'(i) - 16'h8000);
+      end
+      start_collective(0, 16'd526 + 16'(i), ORDER_RANDOM, k);
+      wait_done(k, 3000);
+      check_counters(k, 0, 0, i < 2 ? 1 : 0, 9 + i);
+      read_register(REG_IRQ_STATUS, value);
+      if (value[1] != (i < 2) || irq !== (i < 2)) begin
+        fail($sformatf("IRQ_STATUS %08h irq %0b after collective %0d of ERRORS 1, 1, 0", value, irq, i + 1));
+      end
+      write_expect(REG_IRQ_STATUS, 32'h2, 0);
+    end
   endtask
 
   // One beat of the current tag from the rogue peer, taken before the task returns
@@ -2318,6 +2360,73 @@ module cassino_are_tb;
     check_counters(k, 0, carried, 0, 1);
     check_irq_done();
     test_mode = 1'b0;
+
+    // Core resets at random moments of the load, the exchange and the store, with STATUS read
+    // in every fabric cycle
+    for (int i = 0; i < 3; i++) begin
+      program_collective(0, 16'd47 + 16'(i));
+      start_collective(0, 16'd47 + 16'(i), ORDER_RANDOM, k);
+      wait_core(100);
+      if (i == 1) begin
+        while (coll_last_receive[k] < 0) @(posedge core_clk);
+      end else if (i == 2) begin
+        while (coll_first_store[k] < 0) @(posedge core_clk);
+      end
+      wait_core($urandom_range(600, 0));
+      fork
+        watch_status(40);
+        begin
+          wait_fabric($urandom_range(16, 4));
+          #(0.01 * real'($urandom_range(199, 0))) core_rst_n = 1'b0;
+        end
+      join
+      core_rst_n = 1'b1;
+      wait_core_ready(100);
+    end
+  endtask
+
+  // STATUS read in every fabric cycle, back to back. The core must be seen running and then in
+  // reset, and no read with bit 5 set may carry a phase, a load error or a round code.
+  task automatic watch_status(input int cycles);
+    logic [31:0] value;
+    logic [31:0] running;
+    int in_reset;
+    running = 32'h0;
+    in_reset = 0;
+    @(posedge fabric_clk);
+    #(DRIVE_DELAY_NS);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_STATUS;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge fabric_clk);
+      if (i == cycles - 1) begin
+        #(DRIVE_DELAY_NS);
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      @(negedge fabric_clk);
+      value = ahb_hrdata;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("ahb: STATUS read %0d of a stream not answered OKAY at once", i));
+      end else if (value[5]) begin
+        if (in_reset == 0 && running[2:0] == 3'(PHASE_IDLE)) begin
+          fail($sformatf("bench: STATUS %08h before the core reset shows no collective running", running));
+        end
+        if ((value & 32'hFF47) != 32'h0) begin
+          fail($sformatf("STATUS %08h in core reset, read %0d of the reset", value, in_reset + 1));
+        end
+        in_reset++;
+      end else if (in_reset == 0) begin
+        running = value;
+      end
+    end
+    @(posedge fabric_clk);
+    if (in_reset == 0) begin
+      fail($sformatf("STATUS never showed the core in reset in %0d reads", cycles));
+    end
   endtask
 
   // Core reset while a stream port is open. It is asserted early in the cycle, so

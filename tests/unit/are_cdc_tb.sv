@@ -117,12 +117,14 @@ module are_cdc_tb;
   logic                core_not_ready;
   logic                cmd_lost;
   logic [STATUS_W-1:0] status_fabric;
+  logic                error_fabric;
   logic                status_valid;
   logic                status_update;
   logic                start_req;
   logic                start_take;
   logic                abort_req;
   logic [STATUS_W-1:0] status_core;
+  logic                error_core;
 
   are_regs u_regs (
     .fabric_clk(fabric_clk),
@@ -152,6 +154,7 @@ module are_cdc_tb;
     .core_not_ready(core_not_ready),
     .cmd_lost(cmd_lost),
     .status_fabric(status_fabric),
+    .error_fabric(error_fabric),
     .status_valid(status_valid),
     .status_update(status_update)
   );
@@ -166,6 +169,7 @@ module are_cdc_tb;
     .core_not_ready(core_not_ready),
     .cmd_lost(cmd_lost),
     .status_fabric(status_fabric),
+    .error_fabric(error_fabric),
     .status_valid(status_valid),
     .status_update(status_update),
     .core_clk(core_clk),
@@ -173,7 +177,8 @@ module are_cdc_tb;
     .start_req(start_req),
     .start_take(start_take),
     .abort_req(abort_req),
-    .status_core(status_core)
+    .status_core(status_core),
+    .error_core(error_core)
   );
 
   // Sequencer model
@@ -187,6 +192,7 @@ module are_cdc_tb;
   logic [23:0] model_cycles;
   bit          model_hold = 1'b0;
   bit          model_make_error = 1'b0;
+  int          model_error_cycle = 8;
   int          model_run_cycles = 60;
 
   int take_count = 0;
@@ -207,9 +213,11 @@ module are_cdc_tb;
       model_done <= '0;
       model_errors <= '0;
       model_load_error <= 1'b0;
+      error_core <= 1'b0;
       model_cycles <= '0;
     end else begin
       model_cycles <= model_cycles + 24'd1;
+      error_core <= 1'b0;
       if (abort_req) begin
         model_phase <= IDLE;
       end else if (start_take) begin
@@ -219,9 +227,10 @@ module are_cdc_tb;
         model_load_error <= 1'b0;
       end else if (model_phase != IDLE) begin
         model_timer <= model_timer + 1;
-        if (model_make_error && (model_timer == 8)) begin
+        if (model_make_error && (model_timer == model_error_cycle)) begin
           model_errors <= model_errors + 16'd3;
           model_load_error <= 1'b1;
+          error_core <= 1'b1;
         end
         if (model_hold) begin
           model_phase <= REDUCE_SCATTER;
@@ -785,6 +794,40 @@ module are_cdc_tb;
     model_run_cycles = 60;
   endtask
 
+  // Errors right after each start of a series, the error bit cleared before every START, so
+  // ERRORS and the load error read 0 for a single core cycle between two runs
+  task automatic test_error_series();
+    wait_model_idle();
+    program_engine(6'd1, 3'd1, 4'd1, 16'h0900);
+    bus_write(IRQ_STATUS_ADDR, 32'h3);
+    bus_write(IRQ_ENABLE_ADDR, 32'h2);
+    model_make_error = 1'b1;
+    model_error_cycle = 0;
+    model_run_cycles = 40;
+    for (int i = 0; i < 6; i++) begin
+      start_round_trip($sformatf("error series run %0d", i + 1));
+      wait_model_idle();
+      fabric_cycles(40);
+      bus_read(IRQ_STATUS_ADDR);
+      check(last_rdata[1] && irq == 1'b1, $sformatf("error series run %0d raises the error interrupt", i + 1));
+      bus_write(IRQ_STATUS_ADDR, 32'h2);
+      fabric_cycles(2);
+      check(irq == 1'b0, $sformatf("error series run %0d: writing 2 clears the interrupt", i + 1));
+    end
+
+    // The start of a clean run clears ERRORS and the load error, which is no error
+    model_make_error = 1'b0;
+    start_round_trip("clean run after the series");
+    wait_model_idle();
+    fabric_cycles(40);
+    bus_read(IRQ_STATUS_ADDR);
+    check(!last_rdata[1] && irq == 1'b0, "clearing ERRORS and the load error raises no error interrupt");
+    model_error_cycle = 8;
+    model_run_cycles = 60;
+    bus_write(IRQ_STATUS_ADDR, 32'h3);
+    bus_write(IRQ_ENABLE_ADDR, 32'h0);
+  endtask
+
   // Refused writes
   task automatic test_refusals();
     int takes;
@@ -1091,6 +1134,61 @@ module are_cdc_tb;
     wait_model_idle();
   endtask
 
+  // STATUS read in every fabric cycle across a core reset: a read that shows the core in reset
+  // carries no phase, load error or round code
+  task automatic test_status_stream_reset();
+    logic [31:0] running;
+    bit          ready;
+    int          in_reset;
+    int          reads = 40;
+
+    wait_model_idle();
+    program_engine(6'd1, 3'd2, 4'd3, 16'h0A00);
+    wait_quiet("before the STATUS stream");
+    model_hold = 1'b1;
+    model_make_error = 1'b1;
+    start_round_trip("run under the STATUS stream");
+    fabric_cycles(30);
+    running = '0;
+    in_reset = 0;
+    bus_address(1'b0, STATUS_ADDR, WORD);
+    bus_wait_ready();
+    fork
+      for (int i = 0; i < reads; i++) begin
+        if (i == reads - 1) begin
+          bus_idle();
+        end
+        @(negedge fabric_clk);
+        ready = ahb_hreadyout;
+        last_rdata = ahb_hrdata;
+        @(posedge fabric_clk);
+        #100;
+        check(ready && !ahb_hresp, $sformatf("STATUS read %0d of the stream has no wait state", i));
+        if (last_rdata[5]) begin
+          if (in_reset == 0) begin
+            check(running[2:0] == REDUCE_SCATTER && running[6] && running[15:8] != 8'h0,
+                  $sformatf("STATUS %08h before the core reset shows the run", running));
+          end
+          check((last_rdata & 32'hFF47) == 32'h0,
+                $sformatf("STATUS %08h, read %0d in core reset, has no snapshot field", last_rdata, in_reset + 1));
+          in_reset++;
+        end else if (in_reset == 0) begin
+          running = last_rdata;
+        end
+      end
+      begin
+        fabric_cycles($urandom_range(4, 14));
+        #($urandom_range(0, 1999));
+        core_rst_raw_n = 1'b0;
+      end
+    join
+    check(in_reset > 0, "the STATUS stream sees the core reset");
+    core_rst_raw_n = 1'b1;
+    model_hold = 1'b0;
+    model_make_error = 1'b0;
+    wait_quiet("after the STATUS stream");
+  endtask
+
   // Case 4: an access waiting through a fabric reset
   task automatic test_access_after_reset();
     wait_model_idle();
@@ -1282,6 +1380,7 @@ module are_cdc_tb;
 
     test_registers();
     test_start_done();
+    test_error_series();
     test_refusals();
     test_command_order(0);
     test_command_order(1);
@@ -1294,6 +1393,7 @@ module are_cdc_tb;
     test_abort_toggle_reset(1);
     test_abort_toggle_reset(2);
     test_core_reset_commands();
+    test_status_stream_reset();
     test_access_after_reset();
     test_fabric_reset_waiting_start();
     for (int kind = 0; kind < 3; kind++) begin
