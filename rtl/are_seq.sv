@@ -252,7 +252,6 @@ module are_seq
     if (!rst_n || start_take) begin
       tx_seq_q <= '0;
       tx_code_q <= '0;
-      tx_peer_q <= cfg_rank ^ RANK_W'(1);
       tx_finished_q <= 1'b0;
     end else begin
       if (tx_advance) begin
@@ -261,9 +260,19 @@ module are_seq
           tx_finished_q <= 1'b1;
         end else begin
           tx_code_q <= tx_code_ahead_q;
-          tx_peer_q <= tx_peer_ahead_q;
         end
       end
+    end
+  end
+
+  // The rank comes from the fabric domain, so it is sampled only on start_take, never in reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_peer_q <= '0;
+    end else if (start_take) begin
+      tx_peer_q <= cfg_rank ^ RANK_W'(1);
+    end else if (tx_advance && !tx_last_ahead_q) begin
+      tx_peer_q <= tx_peer_ahead_q;
     end
   end
 
