@@ -329,7 +329,10 @@ In LOAD the engine takes exactly N beats and writes them to addresses 0 to
 N-1 in order. ``dma_ld_tlast`` is expected with beat N-1 and only then. A
 ``tlast`` on another beat, or none on beat N-1, sets the load error flag, and
 the load still takes N beats. In STORE the engine presents N beats from
-addresses 0 to N-1 in order, with ``dma_st_tlast`` on the last.
+addresses 0 to N-1 in order, with ``dma_st_tlast`` on the last. The
+collective is complete when that beat and every send beat of the collective
+have been taken. Only then does STATUS show IDLE, DONE_COUNT increment and the
+done interrupt rise.
 
 
 Transport contract

@@ -387,8 +387,9 @@ receive side reaches round 1.
 A send region that is behind the receive round is released in full, so a send
 stalled by ``tx_tready`` is not stranded when the scoreboard is cleared.
 The send FIFO (8 entries) issues a read only when it has room for every read
-in flight. The engine leaves all-gather, and the store begins, only when the
-last send has been issued and the last write has retired.
+in flight. The engine leaves all-gather, and the store begins, when the last
+send has been issued and the last write has retired. Sends that are still in
+the send FIFO or on the port then drain during the store.
 
 
 Phases and commands
@@ -427,8 +428,10 @@ start.
 LOAD takes exactly N beats. ``dma_ld_tlast`` must come with beat N-1 and only
 then, otherwise the load error flag is set and the collective goes on. The
 phase field shows the receive side during the exchange, and ALL_GATHER lasts
-until the last send is issued and the last write retired. At the end of STORE
-the engine returns to IDLE and DONE_COUNT increments.
+until the last send is issued and the last write retired. STORE ends when its
+last beat and the last send of the collective have both been taken at the
+ports, so a send held by ``tx_tready`` keeps the engine in STORE. The engine
+then returns to IDLE and DONE_COUNT increments.
 
 An abort moves the engine from any phase to IDLE at once and flushes all
 internal state. A beat already presented on ``tx`` or ``dma_st`` stays

@@ -52,6 +52,7 @@ module are_seq
   input  logic                    tx_round_done,
   input  logic                    load_error,
   input  logic                    store_done,
+  input  logic                    send_empty,
   input  logic [COUNT_W-1:0]      duplicates,
   input  logic [COUNT_W-1:0]      stale,
   input  logic [COUNT_W-1:0]      errors,
@@ -280,6 +281,8 @@ module are_seq
   // out to many places. LOAD has two more copies for the region and target selects.
   phase_t phase_next;
   logic   tx_finished_next;
+  logic   store_finished_q;
+  logic   collective_done;
   logic   rx_enable_q;
   logic   limit_current_q;
   logic   load_active_q;
@@ -312,7 +315,7 @@ module are_seq
           end
         end
         PHASE_STORE: begin
-          if (store_done) begin
+          if (collective_done) begin
             phase_next = PHASE_IDLE;
           end
         end
@@ -324,6 +327,19 @@ module are_seq
   end
 
   assign tx_finished_next = !start_take && (tx_finished_q || (tx_advance && tx_last_ahead_q));
+
+  // STORE ends when its last beat and the last send have both been taken. The store reads follow
+  // the last send read through the same return pipeline, so once the store is done no send is in
+  // flight and an empty send port means every send has left.
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_take || abort_req) begin
+      store_finished_q <= 1'b0;
+    end else if (phase_q == PHASE_STORE && store_done) begin
+      store_finished_q <= 1'b1;
+    end
+  end
+
+  assign collective_done = (store_done || store_finished_q) && send_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -416,7 +432,7 @@ module are_seq
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_count_q <= '0;
-    end else if (phase_q == PHASE_STORE && store_done && !abort_req) begin
+    end else if (phase_q == PHASE_STORE && collective_done && !abort_req) begin
       done_count_q <= done_count_q + COUNT_W'(1);
     end
   end

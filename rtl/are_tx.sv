@@ -16,6 +16,7 @@ module are_tx
   input  logic [DEST_W-1:0] push_dest,
   input  logic [BEAT_W-1:0] read_data,
   output logic              credit_return,
+  output logic              empty,
 
   output logic              tx_tvalid,
   input  logic              tx_tready,
@@ -62,8 +63,10 @@ module are_tx
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= 1'b0;
+      empty <= 1'b1;
     end else begin
       credit_return <= pop;
+      empty <= !push_valid && (count_q == 4'd0) && !port_valid_q;
     end
   end
 

@@ -193,6 +193,7 @@ module cassino_are
   logic                tx_round_done;
   logic                load_error;
   logic                store_done;
+  logic                send_empty;
   logic [COUNT_W-1:0]  duplicates;
   logic [COUNT_W-1:0]  stale;
   logic [COUNT_W-1:0]  errors;
@@ -238,6 +239,7 @@ module cassino_are
     .tx_round_done (tx_round_done),
     .load_error    (load_error),
     .store_done    (store_done),
+    .send_empty    (send_empty),
     .duplicates    (duplicates),
     .stale         (stale),
     .errors        (errors),
@@ -521,6 +523,7 @@ module cassino_are
     .push_dest    (tx_push_dest),
     .read_data    (read_data),
     .credit_return(tx_credit_return),
+    .empty        (send_empty),
     .tx_tvalid    (tx_tvalid),
     .tx_tready    (tx_tready),
     .tx_tdata     (tx_tdata),

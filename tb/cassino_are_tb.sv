@@ -808,6 +808,7 @@ module cassino_are_tb;
   logic [29:0] tx_held_user;
   logic [7:0] tx_held_dest;
   bit tx_quiet = 0;
+  longint tx_stop_at = -1;
 
   always @(posedge core_clk) begin
     int slot;
@@ -918,7 +919,9 @@ module cassino_are_tb;
     tx_held_user = tx_tuser;
     tx_held_dest = tx_tdest;
 
-    if (tx_slow_peer >= 0 && tx_tvalid && tx_tdest == peer_id(tx_slow_peer, map_seed)) begin
+    if (tx_stop_at >= 0 && tx_accepted >= tx_stop_at) begin
+      tx_tready_next <= 1'b0;
+    end else if (tx_slow_peer >= 0 && tx_tvalid && tx_tdest == peer_id(tx_slow_peer, map_seed)) begin
       tx_tready_next <= $urandom_range(99, 0) < tx_slow_pct;
     end else begin
       tx_tready_next <= $urandom_range(99, 0) < tx_ready_pct;
@@ -1515,8 +1518,10 @@ module cassino_are_tb;
     int k2;
     int k3;
     int k4;
+    int done_count;
     bit error;
     bit leftover;
+    logic [15:0] tag;
     logic [31:0] status;
     watchdog_ns = 30000.0;
     pick_policy = PICK_RANDOM;
@@ -1592,10 +1597,158 @@ module cassino_are_tb;
     wait_done(k4, 8000);
     check_counters(k4, 0, leftover ? 1 : 0, 0, 4);
     check_irq_done();
+
+    // Sends held in the engine past the end of the store, with each command that can follow
+    watchdog_ns = 80000.0;
+    tag = 16'd3;
+    done_count = 4;
+    for (int variant = 0; variant < 4; variant++) begin
+      sends_held_at_end(variant, tag, done_count);
+    end
+    run_one("p2_n2_r0", 0, tag, ORDER_RANDOM, done_count + 1);
+  endtask
+
+  // The last six all-gather sends of a collective are held by tx_tready while its store ends.
+  // Variant 0 writes the next START once the store ends, 1 writes it during the exchange, 2 writes
+  // an ABORT once STATUS shows IDLE, and 3 writes the next START and aborts it in LOAD. Each time
+  // every send must be taken before the collective is reported done or another one begins.
+  localparam int SENDS_HELD = 6;
+
+  task automatic sends_held_at_end(input int variant, inout logic [15:0] tag, inout int done_count);
+    int k;
+    int next;
+    int sends;
+    int reads;
+    int waited;
+    longint first;
+    bit idle_seen;
+    logic [31:0] status;
+    logic [31:0] count;
+    clear_peers();
+    load_case(0, variant == 1 ? "p2_n1024_r1" : "p2_n256_r1_corners");
+    load_case(1, "p2_n2_r0");
+    sends = 2 * ((1 << slot_n_log2[0]) - (1 << (slot_n_log2[0] - slot_p_log2[0])));
+    program_collective(0, tag);
+    first = tx_accepted;
+    tx_stop_at = first + sends - SENDS_HELD;
+    start_collective(0, tag, ORDER_RANDOM, k);
+    wait_core_ready(100);
+    program_collective(1, tag + 16'd1);
+    if (variant == 1) begin
+      next = arm_collective(1, tag + 16'd1, ORDER_RANDOM);
+      write_expect(REG_CTRL, 32'h1, 0);
+      coll_start_cycle[next] = core_cycle;
+    end
+    wait_done(k, 20000);
+
+    // The command, written as soon as the host may
+    idle_seen = 0;
+    if (variant == 0 || variant == 3) begin
+      next = arm_collective(1, tag + 16'd1, ORDER_RANDOM);
+      if (variant == 3) begin
+        load_gap_pct = 100;
+        for (int peer = 0; peer < 8; peer++) begin
+          peer_queue[peer].delete();
+        end
+      end
+      write_expect(REG_CTRL, 32'h1, 0);
+      coll_start_cycle[next] = core_cycle;
+    end else if (variant == 2) begin
+      reads = 0;
+      do begin
+        read_register(REG_STATUS, status);
+        reads++;
+      end while (status[2:0] != PHASE_IDLE && reads < 30);
+      idle_seen = status[2:0] == PHASE_IDLE;
+      if (idle_seen) begin
+        write_expect(REG_CTRL, 32'h2, 0);
+      end
+    end
+
+    // Not done while sends are held
+    wait_fabric(40);
+    read_register(REG_DONE_COUNT, count);
+    read_register(REG_STATUS, status);
+    if (tx_coll <= k && (count[15:0] != 16'(done_count) || status[2:0] != PHASE_STORE || irq !== 1'b0)) begin
+      fail($sformatf("tag %0d: DONE_COUNT %0d, STATUS %08h and irq %0b with %0d of its %0d sends not yet taken",
+                     tag, count[15:0], status, irq, sends - (tx_accepted - first), sends));
+    end
+    tx_stop_at = -1;
+    waited = 0;
+    while (tx_coll <= k && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (tx_coll <= k) begin
+      fail($sformatf("tag %0d: %0d of its %0d sends taken (variant %0d)", tag, tx_accepted - first, sends, variant));
+    end
+
+    case (variant)
+      0, 1: begin
+        wait_done(next, 20000);
+        check_counters(next, 0, 0, 0, done_count + 2);
+        check_irq_done();
+        done_count += 2;
+        tag += 16'd2;
+      end
+      2: begin
+        if (!idle_seen) begin
+          reads = 0;
+          do begin
+            read_register(REG_STATUS, status);
+            reads++;
+          end while (status[2:0] != PHASE_IDLE && reads < 30);
+          write_expect(REG_CTRL, 32'h2, 0);
+        end
+        tx_quiet = 1;
+        wait_core(200);
+        tx_quiet = 0;
+        check_counters(k, 0, 0, 0, done_count + 1);
+        check_irq_done();
+        done_count += 1;
+        tag += 16'd1;
+      end
+      default: begin
+        waited = 0;
+        while (dma_ld_tready !== 1'b1 && waited < 2000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (dma_ld_tready !== 1'b1) begin
+          fail($sformatf("tag %0d: no LOAD after the finished collective", tag + 16'd1));
+        end
+        write_expect(REG_CTRL, 32'h2, 0);
+        reads = 0;
+        do begin
+          read_register(REG_STATUS, status);
+          reads++;
+        end while ((status[2:0] != PHASE_IDLE || status[4]) && reads < 30);
+        tx_quiet = 1;
+        wait_core(200);
+        tx_quiet = 0;
+        load_gap_pct = 0;
+        tx_coll = coll_count;
+        tx_sequence = 0;
+        tx_round_count = 0;
+        foreach (tx_seen[i]) tx_seen[i] = 0;
+        store_coll = coll_count;
+        store_index = 0;
+        load_coll = coll_count;
+        load_index = 0;
+        check_counters(k, 0, 0, 0, done_count + 1);
+        check_irq_done();
+        done_count += 1;
+        tag += 16'd2;
+      end
+    endcase
   endtask
 
   // Random backpressure on both outgoing streams
   task automatic test_backpressure();
+    int k;
+    int reads;
+    int waited;
+    logic [31:0] status;
     watchdog_ns = 60000.0;
     pick_policy = PICK_RANDOM;
     tx_ready_pct = 55;
