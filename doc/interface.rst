@@ -557,11 +557,14 @@ An ABORT moves the engine to IDLE a few cycles after the write completes (the
 crossing delay). Beats taken before then are processed or dropped, and from
 then on ``rx_tready`` and ``dma_ld_tready`` stay low. A beat already
 presented on ``tx`` or ``dma_st`` stays presented until it is taken, and
-nothing follows it. Beats that the transport still holds for the aborted tag
-are drained as stale in the next collective, whose tag is one more. A load
-beat that the DMA engine presented stays presented, and the next LOAD would
-take it as beat 0, so the host must cancel its DMA transfer before the next
-START. DONE_COUNT does not change.
+nothing follows it. A store beat held this way belongs to the aborted
+collective, and the DMA engine must take it and discard it. It comes ahead of
+the next collective's store, which still presents its own N beats with
+``dma_st_tlast`` on beat N-1. Beats that the transport still holds for the
+aborted tag are drained as stale in the next collective, whose tag is one
+more. A load beat that the DMA engine presented stays presented, and the next
+LOAD would take it as beat 0, so the host must cancel its DMA transfer before
+the next START. DONE_COUNT does not change.
 
 A START during a collective is accepted and stays pending (STATUS.start
 pending high). The engine takes it when it returns to IDLE, after its STORE

@@ -435,7 +435,8 @@ then returns to IDLE and DONE_COUNT increments.
 
 An abort moves the engine from any phase to IDLE at once and flushes all
 internal state. A beat already presented on ``tx`` or ``dma_st`` stays
-presented until it is taken, and nothing follows it. A start that is pending
+presented until it is taken, and nothing follows it. Taking a store beat held
+this way does not end the next collective's store. A start that is pending
 when the abort arrives is taken in IDLE afterwards.
 
 

@@ -102,6 +102,7 @@ module are_dma
   logic                  pop;
   logic                  port_valid_q;
   logic                  port_last_q;
+  logic                  port_end_q;
   logic                  port_load;
 
   logic [3:0]            count_pushed;
@@ -134,7 +135,7 @@ module are_dma
       store_done <= 1'b0;
     end else begin
       credit_return <= pop;
-      store_done <= port_valid_q && dma_st_tready && port_last_q;
+      store_done <= port_valid_q && dma_st_tready && port_end_q;
     end
   end
 
@@ -166,7 +167,8 @@ module are_dma
     end
   end
 
-  // Store port register, never gated
+  // Store port register, never gated. A flush keeps a presented beat with its tlast, but that beat
+  // belongs to the aborted collective, so port_end_q drops and taking it does not end the next store.
   logic [BEAT_W-1:0] port_data_q;
 
   always_ff @(posedge clk) begin
@@ -176,6 +178,14 @@ module are_dma
     end else if (port_load) begin
       port_valid_q <= pop;
       port_last_q <= pop && head[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      port_end_q <= 1'b0;
+    end else if (port_load) begin
+      port_end_q <= pop && head[0];
     end
   end
 

@@ -1008,6 +1008,9 @@ module cassino_are_tb;
   int store_coll = 0;
   int store_index = 0;
   int store_ready_pct = 100;
+  int store_stop_at = -1;
+  bit store_carried = 0;
+  logic [511:0] store_carried_data;
   bit store_held = 0;
   logic [511:0] store_held_data;
   logic store_held_last;
@@ -1029,7 +1032,12 @@ module cassino_are_tb;
       coll_store_offered[store_coll] = core_cycle;
     end
     if (dma_st_tvalid && dma_st_tready && core_rst_n) begin
-      if (store_coll >= coll_count) begin
+      if (store_carried) begin
+        if (dma_st_tdata !== store_carried_data || dma_st_tlast !== 1'b1) begin
+          fail("dma_st: the beat taken first after the abort is not the one held across it");
+        end
+        store_carried = 0;
+      end else if (store_coll >= coll_count) begin
         fail("dma_st: beat with no collective running");
       end else begin
         slot = coll_slot[store_coll];
@@ -1059,7 +1067,11 @@ module cassino_are_tb;
     store_held = dma_st_tvalid && !dma_st_tready && core_rst_n;
     store_held_data = dma_st_tdata;
     store_held_last = dma_st_tlast;
-    dma_st_tready_next <= $urandom_range(99, 0) < store_ready_pct;
+    if (store_stop_at >= 0 && store_index >= store_stop_at) begin
+      dma_st_tready_next <= 1'b0;
+    end else begin
+      dma_st_tready_next <= $urandom_range(99, 0) < store_ready_pct;
+    end
   end
 
   // Ports in reset, release cycles included. They are judged at the falling
@@ -1758,6 +1770,63 @@ module cassino_are_tb;
     tx_ready_pct = 70;
     store_ready_pct = 35;
     run_one("p8_n1024_r2", 1, 16'd21, ORDER_RANDOM, 2);
+
+    // The last store beat is held across an ABORT. It stays presented, is taken ahead of the next
+    // collective's store, and that store still presents all of its own beats.
+    clear_peers();
+    tx_ready_pct = 100;
+    store_ready_pct = 100;
+    load_gap_pct = 0;
+    load_case(0, "p2_n2_r0");
+    load_case(1, "p2_n256_r1_corners");
+    program_collective(0, 16'd22);
+    store_stop_at = (1 << slot_n_log2[0]) - 1;
+    start_collective(0, 16'd22, ORDER_RANDOM, k);
+    waited = 0;
+    while (!(store_index == store_stop_at && dma_st_tvalid === 1'b1) && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    store_ready_pct = 0;
+    store_stop_at = -1;
+    if (dma_st_tvalid !== 1'b1 || dma_st_tlast !== 1'b1) begin
+      fail("bench: the last store beat of tag 22 was never held");
+    end
+    wait_core(20);
+    write_expect(REG_CTRL, 32'h2, 0);
+    reads = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      reads++;
+    end while ((status[2:0] != PHASE_IDLE || status[4]) && reads < 30);
+    read_expect(REG_DONE_COUNT, 32'hFFFF, 32'd2, "DONE_COUNT after an abort in STORE");
+    store_carried = 1;
+    store_carried_data = case_beat(0, RESULT_BASE + (1 << slot_n_log2[0]) - 1);
+    store_coll = coll_count;
+    store_index = 0;
+    tx_coll = coll_count;
+    tx_sequence = 0;
+    tx_round_count = 0;
+    foreach (tx_seen[i]) tx_seen[i] = 0;
+
+    program_collective(1, 16'd23);
+    start_collective(1, 16'd23, ORDER_RANDOM, k);
+    reads = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      reads++;
+    end while (status[2:0] != PHASE_STORE && reads < 2000);
+    if (status[2:0] != PHASE_STORE) begin
+      fail($sformatf("tag 23: STATUS %08h, never in STORE", status));
+    end
+    wait_core(200);
+    store_ready_pct = 100;
+    wait_done(k, 20000);
+    if (store_carried) begin
+      fail("dma_st: the beat held across the abort was never taken");
+    end
+    check_counters(k, 0, 0, 0, 3);
+    check_irq_done();
   endtask
 
   // A slow link on the last reduce-scatter peer, which is also the first all-gather peer
