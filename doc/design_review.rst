@@ -126,8 +126,8 @@ their results are those of their last recorded run. The last layout is
        cycles at 16 lanes with one spare stage left, and 12 at 8 lanes with
        none.
      - ``make lanes8``, which builds LANES = 8, runs ``test=workload``,
-       ``test=fp_corners`` and ``test=sizes`` and compares LATENCY with the
-       8-lane value of 12 cycles. It is outside CI and sign-off, and its
+       ``test=fp_corners``, ``test=sizes`` and ``test=back_to_back`` and
+       compares LATENCY with the 8-lane value of 12 cycles. It is outside CI and sign-off, and its
        last recorded run (12 cycles, at db3ac6c) predates the RTL freeze at
        306067a, so it has not been run on the RTL of ``route-08``.
        ``test=workload`` reads LATENCY at 16 lanes (11 cycles in

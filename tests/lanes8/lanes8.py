@@ -16,7 +16,7 @@ TOP = "cassino_are_tb"
 EXPECTED_LATENCY = 12
 LATENCY_LIMIT = 12
 
-RUNS = ["+test=workload", "+test=fp_corners", "+test=sizes"]
+RUNS = ["+test=workload", "+test=fp_corners", "+test=sizes", "+test=back_to_back"]
 
 
 def bench_source(build):
