@@ -39,8 +39,8 @@ bench-poppy:
 	  grep -q 'BENCH PASS' $(BENCH_BUILD)/poppy_$$test.log || exit 1; \
 	done
 
-# The testbench's workload, FP corners and sizes on the design built with LANES = 8, and the
-# LATENCY register against the specification's 8-lane value
+# The testbench's workload, FP corners, sizes and back-to-back runs on the design built with
+# LANES = 8, and the LATENCY register against the specification's 8-lane value
 LANES8_BUILD ?= $(BUILD)/lanes8
 LANES8_JOBS  ?= 4
 
