@@ -106,3 +106,9 @@ max = 19609.6
 [[goal]]
 figure = "placed_cells"
 max = 105000
+
+# Power is read over the first collective of the workload run, not over the
+# round-0 orders that follow it
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

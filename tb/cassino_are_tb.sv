@@ -342,6 +342,7 @@ module cassino_are_tb;
   longint rx_last_round0 = -1;
   longint rx_count_at_first = 0;
   longint rx_count_at_last = 0;
+  int rx_round0_beats = 0;
   int rx_measure_coll = -1;
   int rx_stalled_cycles = 0;
 
@@ -631,6 +632,7 @@ module cassino_are_tb;
         end
         rx_last_round0 = core_cycle;
         rx_count_at_last = rx_accepted;
+        rx_round0_beats++;
       end
       if (paced(rx_item)) begin
         plan_operand[(core_cycle + OPERAND_EDGE) % PLAN_SPAN] = paced_bank(rx_item);
@@ -800,6 +802,7 @@ module cassino_are_tb;
   longint tx_last_round0 = -1;
   longint tx_count_at_first = 0;
   longint tx_count_at_last = 0;
+  int tx_round0_beats = 0;
   int tx_ready_pct = 100;
   int tx_slow_peer = -1;
   int tx_slow_pct = 100;
@@ -895,6 +898,7 @@ module cassino_are_tb;
             end
             tx_last_round0 = core_cycle;
             tx_count_at_last = tx_accepted;
+            tx_round0_beats++;
           end
           tx_round_count++;
           if (tx_round_count == size) begin
@@ -1375,29 +1379,117 @@ module cassino_are_tb;
   endtask
 
   // Tests
+  // The workload's figures come from its first collective, except stream_rate_pct, the lowest over
+  // that and the orders after it
+  int workload_orders = 48;
+  real power_from_ns = 0.0;
+  real power_to_ns = 0.0;
+
+  function automatic void measure_round0(input int k);
+    rx_measure_coll = k;
+    rx_first_round0 = -1;
+    tx_first_round0 = -1;
+    rx_round0_beats = 0;
+    tx_round0_beats = 0;
+  endfunction
+
+  function automatic real round0_rate();
+    real rx_rate;
+    real tx_rate;
+    rx_rate = 100.0 * real'(rx_count_at_last - rx_count_at_first) / real'(rx_last_round0 - rx_first_round0 + 1);
+    tx_rate = 100.0 * real'(tx_count_at_last - tx_count_at_first) / real'(tx_last_round0 - tx_first_round0 + 1);
+    $display("round 0 of tag %0d: rx %0d beats in %0d cycles, tx %0d beats in %0d cycles", coll_tag[rx_measure_coll],
+             rx_count_at_last - rx_count_at_first, rx_last_round0 - rx_first_round0 + 1,
+             tx_count_at_last - tx_count_at_first, tx_last_round0 - tx_first_round0 + 1);
+    return rx_rate < tx_rate ? rx_rate : tx_rate;
+  endfunction
+
+  // Round 0 of one more order. Only round 0 is measured, so the collective is aborted once all of
+  // its round-0 beats have been received and sent, and the transport drops what it still holds.
+  task automatic round0_then_abort(input logic [15:0] tag, input int stale, output real rate, output bit leftover);
+    int k;
+    int size;
+    int waited;
+    logic [31:0] status;
+    size = half_size(0, slot_p_log2[0], slot_n_log2[0]);
+    write_expect(REG_TAG, 32'(tag), 0);
+    measure_round0(coll_count);
+    start_collective(0, tag, ORDER_RANDOM, k);
+    waited = 0;
+    while ((rx_round0_beats < size || tx_round0_beats < size) && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (rx_round0_beats < size || tx_round0_beats < size) begin
+      fail($sformatf("tag %0d: round 0 not done after %0d cycles, %0d received, %0d sent", tag, waited,
+                     rx_round0_beats, tx_round0_beats));
+    end
+    rate = round0_rate();
+
+    write_expect(REG_CTRL, 32'h2, 0);
+    waited = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      waited++;
+    end while ((status[2:0] != PHASE_IDLE || status[4]) && waited < 100);
+    if (status[2:0] != PHASE_IDLE || status[4]) begin
+      fail($sformatf("tag %0d: STATUS %08h after the abort", tag, status));
+    end
+
+    // A beat still presented stays presented, and the next collective takes it as stale
+    wait_core(30);
+    for (int peer = 0; peer < 8; peer++) begin
+      peer_queue[peer].delete();
+    end
+    leftover = rx_busy;
+    tx_quiet = 1;
+    wait_core(50);
+    tx_quiet = 0;
+    if (dma_st_tvalid) begin
+      fail($sformatf("tag %0d: dma_st_tvalid after an abort in reduce-scatter", tag));
+    end
+    tx_coll = coll_count;
+    tx_sequence = 0;
+    tx_round_count = 0;
+    foreach (tx_seen[i]) tx_seen[i] = 0;
+    store_coll = coll_count;
+    store_index = 0;
+    if (load_coll != coll_count) begin
+      fail($sformatf("tag %0d: load incomplete at the abort, %0d beats", tag, load_index));
+    end
+
+    read_expect(REG_DONE_COUNT, 32'hFFFF, 32'd1, "DONE_COUNT");
+    read_expect(REG_DUPLICATES, 32'hFFFF, 32'd0, "DUPLICATES");
+    read_expect(REG_STALE, 32'hFFFF, 32'(stale), "STALE");
+    read_expect(REG_ERRORS, 32'hFFFF, 32'd0, "ERRORS");
+  endtask
+
   task automatic test_workload();
     int k;
     logic [31:0] latency;
     logic [31:0] cycles;
-    real rx_rate;
-    real tx_rate;
+    real rate;
+    real lowest;
+    int lowest_tag;
+    int below;
+    bit leftover;
     longint lower;
     longint upper;
-    watchdog_ns = 20000.0;
+    if (!$value$plusargs("orders=%d", workload_orders)) begin
+      workload_orders = 48;
+    end
+    watchdog_ns = 20000.0 + 2000.0 * workload_orders;
     load_case(0, "p8_n1024_r2");
     program_collective(0, 16'd1);
-    rx_measure_coll = coll_count;
+    measure_round0(coll_count);
     start_collective(0, 16'd1, ORDER_RANDOM, k);
+    power_from_ns = $realtime;
     wait_done(k, 20000);
+    power_to_ns = $realtime;
     check_counters(k, 0, 0, 0, 1);
     check_irq_done();
-
-    rx_rate = 100.0 * real'(rx_count_at_last - rx_count_at_first) / real'(rx_last_round0 - rx_first_round0 + 1);
-    tx_rate = 100.0 * real'(tx_count_at_last - tx_count_at_first) / real'(tx_last_round0 - tx_first_round0 + 1);
-    $display("round 0: rx %0d beats in %0d cycles, tx %0d beats in %0d cycles",
-             rx_count_at_last - rx_count_at_first, rx_last_round0 - rx_first_round0 + 1,
-             tx_count_at_last - tx_count_at_first, tx_last_round0 - tx_first_round0 + 1);
-    $display("FIGURE stream_rate_pct %0.1f", rx_rate < tx_rate ? rx_rate : tx_rate);
+    lowest = round0_rate();
+    lowest_tag = 1;
 
     read_register(REG_LATENCY, latency);
     $display("FIGURE rx_write_latency_cycles %0d", latency[7:0]);
@@ -1417,6 +1509,28 @@ module cassino_are_tb;
     if (longint'(cycles[23:0]) < lower || longint'(cycles[23:0]) > upper) begin
       fail($sformatf("CYCLES %0d outside the port bounds %0d to %0d", cycles[23:0], lower, upper));
     end
+
+    // Power is read over the first collective alone
+    $display("FIGURE power_from_ns %0.1f", power_from_ns);
+    $display("FIGURE power_to_ns %0.1f", power_to_ns);
+
+    // Further orders, alternately with the peers interleaved and with round 0 first
+    below = lowest < 98.0 ? 1 : 0;
+    leftover = 0;
+    for (int order = 1; order < workload_orders; order++) begin
+      pick_policy = (order % 2 == 1) ? PICK_RANDOM : PICK_LOWEST;
+      round0_then_abort(16'(order + 1), leftover ? 1 : 0, rate, leftover);
+      if (rate < 98.0) begin
+        below++;
+      end
+      if (rate < lowest) begin
+        lowest = rate;
+        lowest_tag = order + 1;
+      end
+    end
+    $display("round 0 over %0d orders: lowest %0.1f%% (tag %0d), %0d below 98%%", workload_orders, lowest,
+             lowest_tag, below);
+    $display("FIGURE stream_rate_pct %0.1f", lowest);
   endtask
 
   task automatic test_sizes();
