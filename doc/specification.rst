@@ -1094,8 +1094,13 @@ of the L-shaped core, within the 70% that the outline allows.
 Bench figures
 =============
 
-The workload run (8 ranks, 64 KB, peers played by the model, beats of each
-round in random order, no backpressure) prints three figures:
+The workload run (8 ranks, 64 KB, peers played by the model, no
+backpressure) runs one whole collective and then round 0 of 47 more. The
+beats of each round come in random order. The first collective and every
+second one after it have round 0 first, and the others interleave the peers'
+queues at random. A collective after the first is ended by an ABORT as soon
+as its 512 round-0 beats have been received and sent, which keeps the run
+short. The run prints these figures:
 
 .. list-table::
    :header-rows: 1
@@ -1106,17 +1111,21 @@ round in random order, no backpressure) prints three figures:
    * - ``stream_rate_pct``
      - the lower of the receive and send rates over reduce-scatter round 0,
        each as beats moved at that port over the cycles from its first to its
-       last round-0 beat (at least 98)
+       last round-0 beat, and the lowest of that over the 48 orders (at least
+       98)
    * - ``rx_write_latency_cycles``
-     - the LATENCY register after the run, the largest
+     - the LATENCY register after the first collective, the largest
        receive-register-to-write latency of a beat that was not held,
        queued or replayed (at most 12)
    * - ``allreduce_cycles``
-     - cycles from the start to the last all-gather write
+     - cycles of the first collective from the start to the last all-gather
+       write
+   * - ``power_from_ns``, ``power_to_ns``
+     - the times of the first collective's START write and last store beat,
+       between which the power analysis reads the activity
 
-The sign-off bench measured them as follows. Its seed is fixed. With the
-simulator's default seed the testbench reads a stream rate of 97.9%, below
-the floor, as the run record Function checks notes.
+The testbench measured them in Verilator at its default seed as follows.
+Five of the 48 orders read below 98%, and of 200 orders 18 do, down to 95.2%.
 
 .. list-table::
    :header-rows: 1
@@ -1125,14 +1134,17 @@ the floor, as the run record Function checks notes.
      - result
      - commit
    * - ``stream_rate_pct``
-     - 99.6
-     - 78002e8
+     - 96.4
+     - 65efe35
    * - ``rx_write_latency_cycles``
      - 11 (12 at 8 lanes)
-     - 78002e8 (8 lanes: db3ac6c)
+     - 65efe35 (8 lanes: db3ac6c)
    * - ``allreduce_cycles``
      - 2,906
-     - 78002e8
+     - 65efe35
+   * - ``power_from_ns``, ``power_to_ns``
+     - 356.3, 2,977.8
+     - 65efe35
 
 
 Protocol models
