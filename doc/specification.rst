@@ -231,8 +231,22 @@ one entry of the write queue (the oldest whose bank is free), then S. A W
 that finds its bank taken by an O enters the 8-entry write queue. Queued
 writes go ahead of sends because a write that waits also holds back the
 round barrier. S takes one free bank whose send pointer holds a released
-beat. Load writes and store reads are single streams in LOAD and STORE,
-and all-gather has no operand read (the received value is written as it is).
+beat, the one furthest behind if there are several. Load writes and store
+reads are single streams in LOAD and STORE, and all-gather has no operand
+read (the received value is written as it is).
+
+The tail of a send round is the exception. O, W and a queued write take at
+most three banks, so S always finds a free bank while three or four pointers
+hold a released beat. The last rows of a round, however, lie in one or two
+banks, and the receive stream's O and W can keep exactly those banks busy for
+ten cycles or more. So when two banks or fewer hold a released beat, we
+register the one furthest behind as the send-first bank, and in the next
+cycle, if the write queue holds 3 entries or fewer, its S goes ahead of W and
+of the write queue. Only an O still comes
+first. A W that loses its bank to the send-first S enters the write queue,
+as it does after an O. The send-first bank comes from four flops, like the W
+bank, so the grant adds one input to its busy and queue terms and a select
+in the send pick, and no compare.
 
 While the write queue holds 6 or more entries, no O is granted. A
 reduce-scatter beat at E1 then stays there, the beats behind it back up from
@@ -242,9 +256,10 @@ place at E1. From E2 on the pipeline keeps moving, and an empty slot
 enters E2 in each cycle of the hold. No write enters the queue then, and one
 queued write retires in each cycle in which its bank is free of the
 pipeline's W. The hold is registered from the count that the queue will have
-after the cycle's grants, and a W is queued in the same cycle as the O that
-takes its bank, so the queue never holds more than 6 entries and the two
-above the threshold are spare. An all-gather beat makes no O and is never
+after the cycle's grants, and a W is queued in the same cycle as the O or
+send-first S that takes its bank. A send-first S needs a queue of 3 or
+fewer, so the queue never holds more than 6 entries and the two above the threshold
+are spare. An all-gather beat makes no O and is never
 held.
 
 A random arrival order should not stall the stream. The worst legal order is
@@ -1125,7 +1140,7 @@ short. The run prints these figures:
        between which the power analysis reads the activity
 
 The testbench measured them in Verilator at its default seed as follows.
-Five of the 48 orders read below 98%, and of 200 orders 18 do, down to 95.2%.
+No order of the 48 reads below 98%, and over 200 orders the lowest is 98.3%.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,12 @@
 // Bank scheduler: decides every cycle which access each bank makes on the access edge two cycles
 // later, and keeps the control side of the beats from E2 to their write. The grant order per bank
 // is the operand read of the beat leaving E1, the result write of the beat at the write stage, the
-// oldest queued write whose bank is still free, and a send or store read on a remaining bank. A
-// result that loses its bank to an operand read goes into the 8-entry write queue, and while the
-// queue holds 6 or more the receive side makes no operand read. The decision is registered here at
-// the hub and again in each slice beside the macros.
+// oldest queued write whose bank is still free, and a send or store read on a remaining bank. At
+// the tail of a send round, when two banks or fewer have a send ready and the write queue holds 3
+// or fewer, the send on the bank furthest behind goes ahead of the writes. A result that loses its
+// bank to an operand read or to such a send goes into the 8-entry write queue, and while the queue
+// holds 6 or more the receive side makes no operand read. The decision is registered here at the hub and again in each slice
+// beside the macros.
 module are_bank_sched
   import are_pkg::*;
 #(
@@ -276,6 +278,40 @@ module are_bank_sched
   assign send_wanted = send_active ? send_ready & {BANKS{tx_credit_ok}} : '0;
   assign store_wanted = (!send_active && store_pending) ? store_bank_q : '0;
 
+  // Send that goes ahead of the writes. With four banks and at most three other accesses a cycle,
+  // a send finds a free bank while three or four banks have one ready. At the end of a round the
+  // last rows lie in one or two banks, which the receive stream's writes would otherwise keep
+  // busy. The bank furthest behind is registered from the pointers a cycle old, so the grant reads
+  // a flop. It is used only while the queue holds 3 entries or fewer, so a write that it displaces
+  // leaves the queue two entries below the hold level.
+  logic [BANKS-1:0] send_lagging;
+  logic [BANKS-1:0] send_first_q;
+  logic [BANKS-1:0] send_first;
+  logic [2:0]       send_banks;
+  logic             send_tail;
+
+  always_comb begin
+    send_lagging = send_wanted;
+    send_banks = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (|(send_wanted & ahead[b])) begin
+        send_lagging[b] = 1'b0;
+      end
+      send_banks = send_banks + 3'(send_wanted[b]);
+    end
+  end
+
+  assign send_tail = (send_wanted != '0) && (send_banks <= 3'd2);
+  assign send_first = send_first_q & send_wanted & {BANKS{queue_count_q < 4'd4}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      send_first_q <= '0;
+    end else begin
+      send_first_q <= send_tail ? send_lagging : '0;
+    end
+  end
+
   // Grants. The operand read of the beat at E1 is known late, so the whole grant is worked out
   // twice, without it (plan 0) and with it (plan 1), and e1_operand picks one at the end. It leaves
   // out the flush, which clears the command and the queue anyway.
@@ -293,14 +329,16 @@ module are_bank_sched
   for (genvar g = 0; g < 2; g++) begin : g_plan
     logic [BANKS-1:0] busy;
     logic [BANKS-1:0] bank_ready;
+    logic [BANKS-1:0] first;
     logic [BANKS-1:0] send_candidate;
     logic [BANKS-1:0] send_pick;
     logic             direct;
 
     assign plan_operand[g] = (g == 1) ? e1_bank : '0;
-    assign plan_write_queued[g] = |(write_bank & plan_operand[g]);
+    assign first = send_first & ~plan_operand[g];
+    assign plan_write_queued[g] = |(write_bank & (plan_operand[g] | send_first));
     assign direct = write_valid && !plan_write_queued[g];
-    assign busy = plan_operand[g] | write_bank;
+    assign busy = plan_operand[g] | write_bank | send_first;
     assign bank_ready = head_valid_q & ~busy;
     assign plan_retire[g] = |bank_ready;
     assign plan_count[g] = queue_count_q + {3'd0, plan_write_queued[g]} - {3'd0, plan_retire[g]};
@@ -316,10 +354,10 @@ module are_bank_sched
           end
         end
       end
-      send_candidate = send_wanted & ~busy & ~plan_queue_bank[g];
+      send_candidate = first | (send_wanted & ~busy & ~plan_queue_bank[g]);
       send_pick = send_candidate;
       for (int b = 0; b < BANKS; b++) begin
-        if (|(send_candidate & ahead[b])) begin
+        if ((first != '0) ? !first[b] : |(send_candidate & ahead[b])) begin
           send_pick[b] = 1'b0;
         end
       end
@@ -336,7 +374,7 @@ module are_bank_sched
       for (int b = 0; b < BANKS; b++) begin
         if (plan_operand[g][b]) begin
           plan_command[g].row[b] = e1_addr[ADDR_W-1:2];
-        end else if (write_bank[b]) begin
+        end else if (write_bank[b] && !send_first[b]) begin
           plan_command[g].row[b] = write_beat.addr[ADDR_W-1:2];
         end else if (plan_queue_bank[g][b]) begin
           plan_command[g].row[b] = head_addr[b][ADDR_W-1:2];
