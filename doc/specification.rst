@@ -1149,17 +1149,17 @@ No order of the 48 reads below 98%, and over 200 orders the lowest is 98.3%.
      - result
      - commit
    * - ``stream_rate_pct``
-     - 96.4
-     - 65efe35
+     - 98.8
+     - 3e600b5
    * - ``rx_write_latency_cycles``
      - 11 (12 at 8 lanes)
-     - 65efe35 (8 lanes: db3ac6c)
+     - 3e600b5 (8 lanes: db3ac6c)
    * - ``allreduce_cycles``
-     - 2,906
-     - 65efe35
+     - 2,909
+     - 3e600b5
    * - ``power_from_ns``, ``power_to_ns``
-     - 356.3, 2,977.8
-     - 65efe35
+     - 356.3, 2,979.8
+     - 3e600b5
 
 
 Protocol models
