@@ -524,7 +524,8 @@ Operand read, queued write and send read on one bank
 The bank grants the operand read, then the pipeline's write, then one queued
 write, then the send read. At the tail of a send round (two banks or fewer
 with a send ready) the send read of the bank furthest behind goes ahead of
-both writes while the write queue holds 3 entries or fewer. At the ports this shows only as timing. No result
+both writes while the write queue holds 3 entries or fewer. At the ports this
+shows only as timing. No result
 is lost or written twice, the order of beats within a send round is free, and
 ``rx_tready`` falls while the write queue holds 6 or more entries. A send of
 round r+1 reads an address only after its round-r write has retired, and no

@@ -241,12 +241,12 @@ hold a released beat. The last rows of a round, however, lie in one or two
 banks, and the receive stream's O and W can keep exactly those banks busy for
 ten cycles or more. So when two banks or fewer hold a released beat, we
 register the one furthest behind as the send-first bank, and in the next
-cycle, if the write queue holds 3 entries or fewer, its S goes ahead of W and
-of the write queue. Only an O still comes
-first. A W that loses its bank to the send-first S enters the write queue,
-as it does after an O. The send-first bank comes from four flops, like the W
-bank, so the grant adds one input to its busy and queue terms and a select
-in the send pick, and no compare.
+cycle, if the write queue holds 3 entries or fewer, its S goes ahead of W
+and of the write queue. Only an O still comes first. A W that loses its bank
+to the send-first S enters the write queue, as it does after an O. The
+send-first bank comes from four flops, like the W bank, and the queue test
+reads the top two bits of the registered count, so the grant adds one input
+to its busy and queue terms and a select in the send pick.
 
 While the write queue holds 6 or more entries, no O is granted. A
 reduce-scatter beat at E1 then stays there, the beats behind it back up from
@@ -258,8 +258,8 @@ queued write retires in each cycle in which its bank is free of the
 pipeline's W. The hold is registered from the count that the queue will have
 after the cycle's grants, and a W is queued in the same cycle as the O or
 send-first S that takes its bank. A send-first S needs a queue of 3 or
-fewer, so the queue never holds more than 6 entries and the two above the threshold
-are spare. An all-gather beat makes no O and is never
+fewer, so the queue never holds more than 6 entries and the two above the
+threshold are spare. An all-gather beat makes no O and is never
 held.
 
 A random arrival order should not stall the stream. The worst legal order is
