@@ -231,8 +231,22 @@ one entry of the write queue (the oldest whose bank is free), then S. A W
 that finds its bank taken by an O enters the 8-entry write queue. Queued
 writes go ahead of sends because a write that waits also holds back the
 round barrier. S takes one free bank whose send pointer holds a released
-beat. Load writes and store reads are single streams in LOAD and STORE,
-and all-gather has no operand read (the received value is written as it is).
+beat, the one furthest behind if there are several. Load writes and store
+reads are single streams in LOAD and STORE, and all-gather has no operand
+read (the received value is written as it is).
+
+The tail of a send round is the exception. O, W and a queued write take at
+most three banks, so S always finds a free bank while three or four pointers
+hold a released beat. The last rows of a round, however, lie in one or two
+banks, and the receive stream's O and W can keep exactly those banks busy for
+ten cycles or more. So when two banks or fewer hold a released beat, we
+register the one furthest behind as the send-first bank, and in the next
+cycle, if the write queue holds 3 entries or fewer, its S goes ahead of W
+and of the write queue. Only an O still comes first. A W that loses its bank
+to the send-first S enters the write queue, as it does after an O. The
+send-first bank comes from four flops, like the W bank, and the queue test
+reads the top two bits of the registered count, so the grant adds one input
+to its busy and queue terms and a select in the send pick.
 
 While the write queue holds 6 or more entries, no O is granted. A
 reduce-scatter beat at E1 then stays there, the beats behind it back up from
@@ -242,9 +256,10 @@ place at E1. From E2 on the pipeline keeps moving, and an empty slot
 enters E2 in each cycle of the hold. No write enters the queue then, and one
 queued write retires in each cycle in which its bank is free of the
 pipeline's W. The hold is registered from the count that the queue will have
-after the cycle's grants, and a W is queued in the same cycle as the O that
-takes its bank, so the queue never holds more than 6 entries and the two
-above the threshold are spare. An all-gather beat makes no O and is never
+after the cycle's grants, and a W is queued in the same cycle as the O or
+send-first S that takes its bank. A send-first S needs a queue of 3 or
+fewer, so the queue never holds more than 6 entries and the two above the
+threshold are spare. An all-gather beat makes no O and is never
 held.
 
 A random arrival order should not stall the stream. The worst legal order is
@@ -1109,8 +1124,13 @@ of the L-shaped core, within the 70% that the outline allows.
 Bench figures
 =============
 
-The workload run (8 ranks, 64 KB, peers played by the model, beats of each
-round in random order, no backpressure) prints three figures:
+The workload run (8 ranks, 64 KB, peers played by the model, no
+backpressure) runs one whole collective and then round 0 of 47 more. The
+beats of each round come in random order. The first collective and every
+second one after it have round 0 first, and the others interleave the peers'
+queues at random. A collective after the first is ended by an ABORT as soon
+as its 512 round-0 beats have been received and sent, which keeps the run
+short. The run prints these figures:
 
 .. list-table::
    :header-rows: 1
@@ -1121,17 +1141,21 @@ round in random order, no backpressure) prints three figures:
    * - ``stream_rate_pct``
      - the lower of the receive and send rates over reduce-scatter round 0,
        each as beats moved at that port over the cycles from its first to its
-       last round-0 beat (at least 98)
+       last round-0 beat, and the lowest of that over the 48 orders (at least
+       98)
    * - ``rx_write_latency_cycles``
-     - the LATENCY register after the run, the largest
+     - the LATENCY register after the first collective, the largest
        receive-register-to-write latency of a beat that was not held,
        queued or replayed (at most 12)
    * - ``allreduce_cycles``
-     - cycles from the start to the last all-gather write
+     - cycles of the first collective from the start to the last all-gather
+       write
+   * - ``power_from_ns``, ``power_to_ns``
+     - the times of the first collective's START write and last store beat,
+       between which the power analysis reads the activity
 
-The sign-off bench measured them as follows. Its seed is fixed. With the
-simulator's default seed the testbench reads a stream rate of 97.9%, below
-the floor, as the run record Function checks notes.
+The testbench measured them in Verilator at its default seed as follows.
+No order of the 48 reads below 98%, and over 200 orders the lowest is 98.3%.
 
 .. list-table::
    :header-rows: 1
@@ -1140,14 +1164,17 @@ the floor, as the run record Function checks notes.
      - result
      - commit
    * - ``stream_rate_pct``
-     - 99.6
-     - 78002e8
+     - 98.8
+     - 3e600b5
    * - ``rx_write_latency_cycles``
      - 11 (12 at 8 lanes)
-     - 78002e8 (8 lanes: db3ac6c)
+     - 3e600b5 (8 lanes: db3ac6c)
    * - ``allreduce_cycles``
-     - 2,906
-     - 78002e8
+     - 2,909
+     - 3e600b5
+   * - ``power_from_ns``, ``power_to_ns``
+     - 356.3, 2,979.8
+     - 3e600b5
 
 
 Protocol models
