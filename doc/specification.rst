@@ -1026,100 +1026,101 @@ Cells added by the layout
 The estimate above counts synthesized cells. The layout adds scan, port,
 repair, clock and hold cells, and the placed count is what the floorplan must
 hold. The table gives the classes of ``route-08``, the layout of release 1.0,
-and of ``route-21``, the layout that the flow of release 1.1 builds, as
-``make cell-classes`` counts them from instance names.
+and of ``route-23``, the layout that main's flow builds from the repaired RTL,
+as ``make cell-classes`` counts them from instance names.
 
 .. list-table::
    :header-rows: 1
 
    * - class
      - release 1.0, routed
-     - route-21, placed
-     - route-21, after the tree
-     - route-21, routed
+     - route-23, placed
+     - route-23, after the tree
+     - route-23, routed
      - added by
    * - synthesized cells
      - 90,662
-     - 90,662
-     - 90,662
-     - 90,662
+     - 90,935
+     - 90,935
+     - 90,935
      - synthesis
    * - scan-hop buffers and the lockup latch
      - 141
-     - 73
-     - 134
-     - 134
+     - 78
+     - 126
+     - 126
      - scan stitching, and the chains ordered again behind the tree
    * - port buffers
      - 1,720
-     - 1,681
-     - 1,681
-     - 1,681
+     - 1,647
+     - 1,647
+     - 1,647
      - port buffering at placement
    * - placement and repair buffers
      - 14,578
-     - 5,311
-     - 5,277
-     - 5,277
+     - 3,489
+     - 3,434
+     - 3,443
      - timing-driven placement (release 1.0) and setup repair
    * - rebuilt and cloned logic
      - 1,756
-     - 838
-     - 1,135
-     - 1,135
+     - 716
+     - 1,893
+     - 1,893
      - setup repair
    * - clock trunk, tree and fabric_clk delay chain
      - 1,913
      -
-     - 1,857
-     - 1,857
+     - 1,846
+     - 1,846
      - clock tree stage
    * - hold cells
      - 6,775
-     - 79
-     - 3,003
-     - 3,205
+     - 15
+     - 3,022
+     - 3,657
      - hold repair at the tree and on extracted wires
    * - slew and load repair
      - 1,270
-     - 3,879
-     - 3,806
-     - 4,217
+     - 5,185
+     - 5,158
+     - 5,858
      - electrical repair
    * - reset delay cells, tie cells and routed edits
      - 21
      - 11
      - 13
-     - 19
+     - 18
      - tree and finishing stages
    * - removed from synthesis
      - -3,195
-     - -1,292
-     - -1,582
-     - -1,582
+     - -986
+     - -1,907
+     - -1,907
      - buffers and logic that repair rebuilt
    * - placed cells
      - 115,641
-     - 101,242
-     - 105,986
-     - 106,605
+     - 101,090
+     - 106,167
+     - 107,516
      -
 
-So the engine at 16 lanes holds about 107,000 placed cells, not 82,000:
-90,700 from synthesis and about 16,000 that the layout adds, where release
+So the engine at 16 lanes holds about 107,500 placed cells, not 82,000:
+90,900 from synthesis and about 16,600 that the layout adds, where release
 1.0 added 25,000. Release 1.0's timing-driven placer kept buffers of its own
 trial repairs (14,534 cells, 8,963 of them inverters), and hold repair on
 global routes added cells that the extracted wires did not need. The flow of
 release 1.1 leaves both out, orders the scan chains leaf by leaf of the clock
 tree, puts a reset delay cell only where removal asks for one, and buffers a
 scan flop's long wire rather than sizing the flop up. What it adds are repairs
-that limits call for: slew and load buffers on long nets (1,017 of them the
-scan enable's tree), setup buffers once the tree's skew shows, a buffer on
-each port whose net meets logic, and hold cells on the input ports and the
-SRAM inputs, whose constraints and 50 ps of hold call for them. The goal of
-105,000 placed cells is missed by 1,605 (the Layout runs record the attempts,
-``route-11`` to ``route-21``). The utilization of the routed layout is 64.3%
-of the L-shaped core, within the 70% that the outline allows.
+that limits call for: slew and load buffers on long nets (the scan enable's
+tree among them), setup buffers once the tree's skew shows, a buffer on each
+port whose net meets logic or whose driver is a gate, and hold cells on the
+input ports and the SRAM inputs, whose constraints and 50 ps of hold call for
+them. The goal of 105,000 placed cells is missed by 2,516 (the Layout runs
+record the attempts, ``route-11`` to ``route-21``, and the repaired RTL,
+``route-23``). The utilization of the routed layout is 64.6% of the L-shaped
+core, within the 70% that the outline allows.
 
 Bench figures
 =============
@@ -1154,8 +1155,9 @@ short. The run prints these figures:
      - the times of the first collective's START write and last store beat,
        between which the power analysis reads the activity
 
-The testbench measured them in Verilator at its default seed as follows.
-No order of the 48 reads below 98%, and over 200 orders the lowest is 98.3%.
+The sign-off bench measured them at a5c60cf as follows, and no order of the
+48 read below 98%. A run of 200 orders on a build of the same scheduler with
+a trace added read 98.3% at its lowest.
 
 .. list-table::
    :header-rows: 1
@@ -1164,17 +1166,17 @@ No order of the 48 reads below 98%, and over 200 orders the lowest is 98.3%.
      - result
      - commit
    * - ``stream_rate_pct``
-     - 98.8
-     - 3e600b5
+     - 99.0
+     - a5c60cf
    * - ``rx_write_latency_cycles``
      - 11 (12 at 8 lanes)
-     - 3e600b5 (8 lanes: db3ac6c)
+     - a5c60cf (8 lanes: LANES8_COMMIT)
    * - ``allreduce_cycles``
-     - 2,909
-     - 3e600b5
+     - 2,906
+     - a5c60cf
    * - ``power_from_ns``, ``power_to_ns``
-     - 356.3, 2,979.8
-     - 3e600b5
+     - 356.3, 2,977.8
+     - a5c60cf
 
 
 Protocol models

@@ -65,6 +65,8 @@ route-18   trial    detailed   n/a       n/a         n/a       n/a       n/a    
 route-19   trial    detailed   -167.8    -2,316      -71.8     n/a       n/a    n/a        n/a    n/a
 route-20   trial    routed     -0.7      -0.7        +3.4      n/a       0      n/a        n/a    105,476
 route-21   0504eee  routed     +16.2     0           +5.1      n/a       0      n/a        64.3%  106,605
+route-22   trial    routed     +6.5      0           +5.1      n/a       0      n/a        n/a    n/a
+route-23   a5c60cf  routed     +0.6      0           +5.1      n/a       0      19,242     64.6%  107,516
 =========  =======  =========  ========  ==========  ========  ========  =====  =========  =====  =======
 
 (a) Tracks over the adjusted capacity at 10% held back, all with free raw
@@ -95,6 +97,7 @@ Records:
 * ``signoff_05_release_bars.rst``: ``signoff run --release`` on the release layout, and the hand-off's standalone constraints mended after it.
 * ``route_11_recovery.rst``: area and power recovery for release 1.1: the placer's own buffering left out, the scan chains ordered again behind the tree, hold repaired on extracted wires, reset delay cells by removal slack, the tree margin and the output port buffers (``route-11`` to ``route-21``).
 * ``signoff_06_release.rst``: the release 1.1 run, ``make signoff`` on a clean checkout, which rebuilt ``route-16`` and failed sign-off, and what the flow does now.
+* ``route_23_repairs.rst``: the output port rule mended on ``route-21``, and the repaired RTL laid out (``route-22``, ``route-23``).
 * ``verification.rst``: the sign-off function checks (bench, coverage, mutants) and their survivors.
 
 Cells are counted by the placement summary, except for ``place-06``, whose figure is
@@ -120,5 +123,8 @@ extraction after the finishing stage and the cell-count check; the rows
 marked detailed were stopped and give detailed routing's slack before any
 repair on extracted wires; ``route-18`` was stopped during that repair.
 ``route-16``'s scripts are those of a8025da, and ``route-21``'s those of
-0504eee, which main's flow still is. ``place.png`` shows ``place-12``; ``route.png`` and
+0504eee. ``route-22`` and ``route-23`` were built from their own synthesis of
+the repaired RTL, ``route-22`` at ea0b388 without the send-first rule, and
+give the router's extraction after the finishing stage; ``route-23``'s area is
+the sum of its cells' outlines, fill and taps left out. ``place.png`` shows ``place-12``; ``route.png`` and
 ``floorplan.png`` show ``route-16`` as the release 1.1 run rebuilt it.

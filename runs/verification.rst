@@ -7,20 +7,72 @@ commit it was measured on.
 ======================  ==========================  ===============================
 Check                   Result                      Commit
 ======================  ==========================  ===============================
-design, bench           14 of 14, 16 of 16 items    bd2d511
-stream rate (workload)  99.6%                       bd2d511
-receive latency         11 cycles (12 at 8 lanes)   bd2d511 (8 lanes: db3ac6c)
-allreduce cycles        2,906                       bd2d511
-coverage                lines 98.7%, branches       bd2d511
-                        98.3%, no exclusions
-mutants, all modules    27 of 30 (26 needed)        bd2d511
-mutants, control        16 of 20 (14 needed)        bd2d511
+design, bench           14 of 14, 16 of 16 items    a5c60cf
+stream rate (workload)  99.0%, lowest of 48 orders  a5c60cf
+receive latency         11 cycles (12 at 8 lanes)   a5c60cf (8 lanes: db3ac6c)
+allreduce cycles        2,906                       a5c60cf
+coverage                lines 98.9%, branches       a5c60cf
+                        98.4%, no exclusions
+mutants, all modules    27 of 30 (26 needed)        a5c60cf
+mutants, control        18 of 20 (14 needed)        a5c60cf
 ======================  ==========================  ===============================
+
+RTL repairs
+-----------
+
+Each repair below came with a test that fails on the RTL before it and passes
+after it. The tests run inside the existing runs, since the sign-off bench
+allows twelve. The failing lines were read on e4d21b2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - defect
+     - test
+     - line on the RTL before the repair
+   * - a finished collective's last sends lost at the next START or ABORT
+     - ``back_to_back``: the last six sends held past the store, then each of
+       the four commands that can follow (also at 8 lanes)
+     - ``tag 3: DONE_COUNT 5, STATUS 00008803 and irq 1 with 6 of its 256
+       sends not yet taken``
+   * - a store beat held across an ABORT ends the next STORE
+     - ``backpressure``: the last beat of a two-beat store held across an
+       ABORT, the next store held for 200 cycles
+     - ``tag 23 not stored after 20000 cycles``
+   * - ABORT, ABORT, START acted on out of order
+     - ``back_to_back``: two ABORTs in consecutive transfers and a START 0 to
+       2 fabric cycles later, at a random point of a load or exchange
+     - ``tag 4 not stored after 8000 cycles``
+   * - CTRL = 3 depends on the skew between the two request bits
+     - crossing unit bench, both request bits delayed by one core cycle in
+       turn
+     - ``request skew 2: CTRL = 3 gives LOAD for 1 cycles, expected 21``
+   * - an out-of-range index of an earlier round counted as a duplicate
+     - ``errors``: indices 540, 31 and 32 of round {0, 0} and 15 and 16 of
+       {0, 1} at P = 4, and 361 of {1, 0} with the receive side finished
+     - ``IRQ_STATUS 00000000 irq 0 after index 540 in round {0, 0}, expected
+       the error alone``
+   * - the error interrupt misses a load error right after one
+     - ``errors``: four load errors in back-to-back collectives, the error
+       bit cleared before each START
+     - ``IRQ_STATUS 00000001 irq 0 after load error 1 of a series``
+   * - STATUS shows old fields in the first read of a core reset
+     - ``resets``: STATUS read in every fabric cycle across core resets in
+       the load, the exchange and the store
+     - ``STATUS 0000aa24 in core reset, read 1 of the reset``
+
+The CTRL = 3 step of ``back_to_back`` passes on the old RTL as well, since a
+testbench at the ports cannot skew the two request bits; the crossing unit
+bench shows that case. The send peer register now resets to a constant and
+loads the rank only when a start is taken. Nothing at the ports depends on it,
+so no test shows the change.
+
 
 Mutants
 -------
 
-Both bars pass at bd2d511. At 78002e8 the all-modules draw had 24 of 30, and
+Both bars pass at bd2d511 and at a5c60cf. At 78002e8 the all-modules draw had 24 of 30, and
 four of its survivors broke the age order of the write queue in
 ``are_bank_sched``, either in the order of a bank's own writes or in the age of
 a bank's next write against the oldest writes of the other banks. Such an
@@ -55,17 +107,20 @@ model at 5. The former 29, a lost head in the search of a bank's next write,
 is no longer drawn. A hand-made copy of it fails the same run with wrong send
 and store data.
 
-============  ========  ========
-Draw          78002e8   bd2d511
-============  ========  ========
-all modules   24 of 30  27 of 30
-control       16 of 20  16 of 20
-============  ========  ========
+============  ========  ========  ========
+Draw          78002e8   bd2d511   a5c60cf
+============  ========  ========  ========
+all modules   24 of 30  27 of 30  27 of 30
+control       16 of 20  16 of 20  18 of 20
+============  ========  ========  ========
 
 The ``bank_sorted`` run now takes about 2 s and all twelve runs 7.1 s, inside the
 40 s that the sign-off bench allows.
 
-The survivors at bd2d511:
+The RTL repairs moved the control draw again. At a5c60cf it sets aside one
+mutant (105, a slice's stage-9 valid held at 1, set aside by the check and
+not proved), and its survivors are 11, 14 and 20 of the first draw and
+98 and 108 of the second, the same places as 97 and 107 at bd2d511:
 
 =======  ==================================================  ==========================================
 Mutant   Place                                               Why no run catches it
@@ -83,28 +138,29 @@ Mutant   Place                                               Why no run catches 
                                                              write of another bank in two particular
                                                              queue entries, a placement that the paced
                                                              orders reach only by chance
-93       ``are_cdc``, snapshot acknowledge copy inverted     snapshots come more often and still whole
-                                                             in a zero-delay simulation
-97       ``are_early``, refill forced valid                  the buffer never fills under the
+98       ``are_early``, refill forced valid                  the buffer never fills under the
                                                              transport's contract
-99       ``are_scoreboard``, retire forwarding at a load     needs a retire in bank 1 in exactly that
-                                                             cycle
-107      ``are_slice``, return register gate enable          extra loads that nothing reads
+108      ``are_slice``, return register gate enable          extra loads that nothing reads
 =======  ==================================================  ==========================================
 
 Weaknesses
 ----------
 
-* The stream rate depends on the beat order that the simulator's seed draws in
-  the testbench. The workload reads 97.9% with the default seed, under the 98%
-  floor, and 99.6% with seed 1, which the sign-off bench sets. Over seeds 1 to
-  100 it ranged from 97.7% (seed 98, the only one under the floor) to 100.0%,
-  with a mean of 99.4%. The receive side took its 512 round-0 beats in 512
-  cycles in all but one run, so the figure is the send side's. Send reads have
-  the lowest bank priority, so one bank falls behind the others, and at the end
-  of round 0 every receive access to that bank costs a send cycle (11 cycles
-  with the default seed and 2 with seed 1, counted with a probe that was not
-  kept, at 08e2a2e).
+* The stream rate is read over 48 round-0 orders of the workload, half with
+  round 0 first and half with the peers' queues interleaved. Before the
+  send-first rule the lowest was 96.4% (5 orders below 98%, 95.2% over 200
+  orders). With it the sign-off bench reads 99.0% at a5c60cf, and a 200-order
+  run of the same rule read 98.3% at its lowest, which leaves little margin.
+* The paced orders of ``bank_sorted`` model the write queue without the
+  send-first rule. The rule fires in those rounds (22 to 25 times, pushing a
+  write into the queue once or twice, traced on trial builds with a tighter
+  queue test), so there the model is not exact. The run still passes.
+* The ``back_to_back`` step that writes CTRL = 3 in IDLE also passes on the
+  RTL before the crossing repair, since the ports cannot skew the two request
+  bits. The crossing unit bench covers that case.
+* An ABORT written after the store ends but before the last held sends leave
+  still drops them. The collective is not done at that point, so the abort
+  rule applies.
 * The uncovered lines are the early buffer running completely full, counter
   saturation, and a duplicate that meets its own queued write in the cycle that
   write retires.
