@@ -1170,7 +1170,7 @@ a trace added read 98.3% at its lowest.
      - a5c60cf
    * - ``rx_write_latency_cycles``
      - 11 (12 at 8 lanes)
-     - a5c60cf (8 lanes: LANES8_COMMIT)
+     - a5c60cf (8 lanes too)
    * - ``allreduce_cycles``
      - 2,906
      - a5c60cf

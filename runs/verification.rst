@@ -9,7 +9,7 @@ Check                   Result                      Commit
 ======================  ==========================  ===============================
 design, bench           14 of 14, 16 of 16 items    a5c60cf
 stream rate (workload)  99.0%, lowest of 48 orders  a5c60cf
-receive latency         11 cycles (12 at 8 lanes)   a5c60cf (8 lanes: db3ac6c)
+receive latency         11 cycles (12 at 8 lanes)   a5c60cf (8 lanes too)
 allreduce cycles        2,906                       a5c60cf
 coverage                lines 98.9%, branches       a5c60cf
                         98.4%, no exclusions
