@@ -378,17 +378,6 @@ module are_cdc_tb;
     snapshot_sample_q <= u_cdc.snapshot_toggle_q;
   end
 
-  always @(negedge core_clk) begin
-    if (toggles_late) begin
-      case (request_sample_q)
-        2'b00: force u_cdc.u_request_sync.d = 2'b00;
-        2'b01: force u_cdc.u_request_sync.d = 2'b01;
-        2'b10: force u_cdc.u_request_sync.d = 2'b10;
-        default: force u_cdc.u_request_sync.d = 2'b11;
-      endcase
-    end
-  end
-
   always @(negedge fabric_clk) begin
     if (toggles_late) begin
       if (snapshot_sample_q) begin
@@ -409,12 +398,16 @@ module are_cdc_tb;
     request_sample_late_q <= request_sample_q;
   end
 
+  // One block forces the request synchronizer for both late toggles and skew. With a force in
+  // each of two blocks, Verilator drove the second block's value while only the first was on.
   always @(negedge core_clk) begin
+    logic [1:0] forced;
+    forced = request_sample_q;
     if (request_skew != 0) begin
-      logic [1:0] skewed;
-      skewed = request_sample_q;
-      skewed[request_skew - 1] = request_sample_late_q[request_skew - 1];
-      case (skewed)
+      forced[request_skew - 1] = request_sample_late_q[request_skew - 1];
+    end
+    if (toggles_late || request_skew != 0) begin
+      case (forced)
         2'b00: force u_cdc.u_request_sync.d = 2'b00;
         2'b01: force u_cdc.u_request_sync.d = 2'b01;
         2'b10: force u_cdc.u_request_sync.d = 2'b10;
