@@ -209,10 +209,11 @@ arrival at the top's registers and the engine's mean comes out of the top's
 side of the budget. Inside the engine the port registers stay within the
 specification's skew limit of their mean. On route-08, release 1.0's
 layout, the project's clock check read at most 21.6 ps at SS, 17.5 ps at TT
-and 15.6 ps at FF, in both modes; on route-16, the layout of release 1.1's
-run, 17.1, 14.1 and 12.5 ps.
+and 15.6 ps at FF, in both modes; on route-23, the layout of main, 14.8,
+15.5 and 16.1 ps.
 
-Inside the engine, hold at FF has +0.1 ps of slack on route-08, after the
+Inside the engine, hold at FF has +0.1 ps of slack on route-08 (+2.1 ps on
+route-23), after the
 constraints' 8 ps hold uncertainty on each clock and their 5% on-chip
 variation. A top that times the engine flat must keep those terms and the
 clock pins' drive that the constraints assume (a BUFx4 on every input, the
@@ -323,9 +324,9 @@ release 1.1's flow on, the clock tree stage orders each chain's flops again,
 leaf by leaf of the tree, so that a hop seldom crosses between leaves whose
 clocks arrive apart; release 1.0's chains keep the order of placement. The
 order of the flops along a chain is that of the routed netlist and of the
-chain description below. On route-08 (release 1.0) and route-16 (release
-1.1's run) the chains hold 1,971 or 1,972 flops each, and all 16 shift in
-the routed netlist (the project's scan check).
+chain description below. On route-08 (release 1.0) the chains hold 1,971 or
+1,972 flops each and on route-23 1,973 or 1,974, and all 16 shift in the
+routed netlist (the project's scan check).
 
 ``make handoff`` writes a chain description with the other views. It gives
 each chain's ports, length and clock segments, and the lockup latch on
@@ -453,8 +454,9 @@ engine's own timing are known:
   Resets). The top should constrain them the same way.
 * In the shift mode the hold arcs of some AHB write inputs (``ahb_hwdata``
   and ``ahb_hwrite``) are larger than the engine's own timing, by up to
-  11.7 ps at SS and 6.1 ps at FF on ``route-16`` (34 and 37 arcs of 18
-  and 20 ports; 11.9 and 6.2 ps on ``route-08``). This is on the safe side.
+  5.2 ps at SS and 2.3 ps at FF on ``route-23`` (one arc of
+  ``ahb_hwrite``; 11.9 and 6.2 ps over 18 and 20 ports on ``route-08``).
+  This is on the safe side.
   The trigger is the case analysis of ``scan_en`` at 1: on ``route-08`` a
   model written from the functional constraints with only that value
   changed shows the same 11.9 ps on ``ahb_hwdata[28]`` at SS, and one with
@@ -464,15 +466,6 @@ engine's own timing are known:
   counts it. Why other inputs that end on scan flops keep their arcs was not
   found. The check of the views allows up to 15 ps there, in the shift mode
   only.
-* On ``route-16`` the setup arcs of three inputs are larger than the
-  engine's own timing, and the check of the views fails on them:
-  ``rx_tvalid`` by up to 19.6 ps at SS and 7.7 ps at FF, ``tx_tready`` by
-  up to 2.7 ps, in both modes, and the recovery arcs of ``core_rst_n`` in
-  the shift mode by up to 215 ps at SS and 92 ps at FF. The model asks more
-  of the top than the engine needs, which is on the safe side, but the
-  cause was not found: the engine's own timing reaches two registers from
-  ``rx_tvalid``, both of whose paths it reports, and ``route-08``'s models
-  matched these ports within 0.5 ps.
 
 The standalone constraints do without ``at_mean_arrival``, which comes with
 the sign-off command and which the top does not have. Each port delay is
@@ -483,13 +476,13 @@ The file propagates both clocks through the engine's tree
 (``set_propagated_clock``), which the committed constraints leave to the
 file that provides ``at_mean_arrival``; without it the port delays, which
 hold the tree's latency, would be timed against ideal clocks and be wrong by
-about 300 ps. Against the committed constraints on ``route-16`` (release 1.1's run), paths from
+about 300 ps. Against the committed constraints on ``route-23``, paths from
 the inputs read the same slack within 0.5 ps at every endpoint. The output
 checks lose the clock reconvergence credit that the reference register gave
-them, so they read up to 41.1 ps less slack at SS (``ahb_hreadyout``) and
-24.8 ps at FF in the functional mode (34.4 and 22.2 ps on ``route-08``). One
-output reads more: ``scan_out[15]`` in the functional mode, by 275 ps at SS
-and 185 ps at FF (286 and 193 ps on ``route-08``).
+them, so they read up to 35.9 ps less slack at SS (``ahb_hrdata[11]``) and
+20.4 ps at FF in the functional mode (34.4 and 22.2 ps on ``route-08``). One
+output reads more: ``scan_out[15]`` in the functional mode, by 286 ps at SS
+and 193 ps at FF, as on ``route-08``.
 It is launched by fabric_clk and bounded by the crossing's maximum delay,
 which ignores clock latency, so its committed output delay counts from the
 clock source while the standalone number holds the reference register's
@@ -525,8 +518,8 @@ within 1% or 0.5 ps, and times every port path of the routed layout with
 each standalone file and with the committed constraints. That last check
 wants both clocks propagated, the same endpoints, the same slack from the
 inputs within 0.5 ps, and at the outputs no more slack and at most the
-reference register's spread of early and late arrival less (42.3 ps at SS
-on ``route-16``, 50.0 ps on ``route-08``), with ``scan_out[15]`` in the functional mode named as the
+reference register's spread of early and late arrival less (44.9 ps at SS
+on ``route-23``, 50.0 ps on ``route-08``), with ``scan_out[15]`` in the functional mode named as the
 one exception. ``make handoff-fault`` shows that the checks and the slice
 script fail on a moved pin, an obstruction closed over the notch pins (the
 abstract check and the routing probe), a pin

@@ -98,6 +98,7 @@ Records:
 * ``route_11_recovery.rst``: area and power recovery for release 1.1: the placer's own buffering left out, the scan chains ordered again behind the tree, hold repaired on extracted wires, reset delay cells by removal slack, the tree margin and the output port buffers (``route-11`` to ``route-21``).
 * ``signoff_06_release.rst``: the release 1.1 run, ``make signoff`` on a clean checkout, which rebuilt ``route-16`` and failed sign-off, and what the flow does now.
 * ``route_23_repairs.rst``: the output port rule mended on ``route-21``, and the repaired RTL laid out (``route-22``, ``route-23``).
+* ``signoff_07_repairs.rst``: ``make signoff`` on a clean checkout of the repaired RTL, which rebuilt ``route-23`` and gave SIGNOFF OPEN on two goals.
 * ``verification.rst``: the sign-off function checks (bench, coverage, mutants) and their survivors.
 
 Cells are counted by the placement summary, except for ``place-06``, whose figure is
@@ -110,8 +111,10 @@ scratch checkout whose tree script differed from b859df4 in comments only.
 ``route-06`` and ``route-07`` give the router's extraction after the finishing
 stage; ``route-06``'s area is sign-off's cell area. ``route-07`` differs from
 ``route-06`` only by the edits of its finishing stage. ``signoff.csv`` is
-written by ``signoff run --record`` (``signoff-04``, the release run on
-``route-08``); ``signoff-06`` failed and its figures were not committed.
+written by ``signoff run --record``; it holds the figures of ``signoff-07``,
+the run on ``route-23``, and those of ``signoff-04``, the release run on
+``route-08``, are in its history. ``signoff-06`` failed and its figures were
+not committed.
 ``route-08`` to ``route-10`` give the router's extraction after the finishing
 stage. ``route-08`` was built from the synthesized netlist of the main build at
 the scripts of 8cc0f37 with the pin lookup of ab6f4a0, which adds no cell;
@@ -127,4 +130,4 @@ repair on extracted wires; ``route-18`` was stopped during that repair.
 the repaired RTL, ``route-22`` at ea0b388 without the send-first rule, and
 give the router's extraction after the finishing stage; ``route-23``'s area is
 the sum of its cells' outlines, fill and taps left out. ``place.png`` shows ``place-12``; ``route.png`` and
-``floorplan.png`` show ``route-16`` as the release 1.1 run rebuilt it.
+``floorplan.png`` show ``route-23``.
