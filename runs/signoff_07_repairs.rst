@@ -58,7 +58,10 @@ Power is now read between the first collective's START write and its last
 store beat (356.3 to 2,977.8 ns), which the workload run prints, since the
 run goes on with round 0 of 47 more orders. Release 1.0's figure was read
 over its whole run, which idles before the start. The two figures are not
-comparable, and the power goal of 210 mW was set against the second.
+comparable, and the power goal of 210 mW was set against the second. A
+power check run alone on ``route-23``, with the window from the start of the
+run to the last store beat, read 217.75 mW, against 214.71 mW on
+``route-21`` and 216.94 mW on ``route-08``.
 
 The project's checks on the routed layout passed: floorplan, cell count
 within the pending row, slice registers (worst 0.000 um), SLVT share (9.4%),
