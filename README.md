@@ -29,7 +29,7 @@ Release 1.0 (7b3799f, route-08) is the signed-off release; its figures come from
 | utilization over the L-shaped core | 62% at RTL freeze, at most 70% | 63.2% placed, 64.6% routed | 63.8% placed, 65.1% routed |
 | die area | at most 84,100 um2 | 84,100 um2 (290 um square around the L) | the same |
 | SLVT share | at most 28% | 9.4% routed | 10.4% routed |
-| scan chains | 16, balanced within 1% | 1,973 to 1,974 flops by the scan check; all 16 shift on the routed netlist | the same, all shift |
+| scan chains | 16, balanced within 1% | 1,973 to 1,974 flops by the scan check; all 16 shift on the routed netlist | 1,971 to 1,972 flops, all shift |
 | slice registers on their sites | within 1 um | 11,696 registers, worst 0.000 um | the same |
 | equivalence with the RTL | proved | routed netlist equivalent (project check and sign-off's equiv, 6 of 6) | equivalent (routed netlist) |
 | control outputs after reset | never unknown | 10 of 10 known on the routed netlist | 10 of 10 known |
