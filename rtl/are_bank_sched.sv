@@ -2,11 +2,12 @@
 // later, and keeps the control side of the beats from E2 to their write. The grant order per bank
 // is the operand read of the beat leaving E1, the result write of the beat at the write stage, the
 // oldest queued write whose bank is still free, and a send or store read on a remaining bank. At
-// the tail of a send round, when two banks or fewer have a send ready and the write queue holds 3
-// or fewer, the send on the bank furthest behind goes ahead of the writes. A result that loses its
-// bank to an operand read or to such a send goes into the 8-entry write queue, and while the queue
-// holds 6 or more the receive side makes no operand read. The decision is registered here at the hub and again in each slice
-// beside the macros.
+// the tail of a send round, when two banks or fewer still hold a send of the round, the send on
+// the bank furthest behind goes ahead of the queued writes, and ahead of the result write too while
+// the write queue holds 4 or fewer, or 7 or fewer once that send has been refused its bank in four
+// cycles in a row. A result that loses its bank to an operand read or to such a send goes into the
+// 8-entry write queue, and while the queue holds 6 or more the receive side makes no operand read.
+// The decision is registered here at the hub and again in each slice beside the macros.
 module are_bank_sched
   import are_pkg::*;
 #(
@@ -40,6 +41,7 @@ module are_bank_sched
   output logic [1:0]                  retire_valid,
   output logic [1:0][ADDR_W-1:0]      retire_addr,
   input  logic [BANKS-1:0]            send_ready,
+  input  logic [BANKS-1:0]            send_left,
   input  logic [BANKS-1:0][ROW_W-1:0] send_row,
   output logic [BANKS-1:0]            send_grant,
 
@@ -279,16 +281,28 @@ module are_bank_sched
   assign store_wanted = (!send_active && store_pending) ? store_bank_q : '0;
 
   // Send that goes ahead of the writes. With four banks and at most three other accesses a cycle,
-  // a send finds a free bank while three or four banks have one ready. At the end of a round the
-  // last rows lie in one or two banks, which the receive stream's writes would otherwise keep
-  // busy. The bank furthest behind is registered from the pointers a cycle old, so the grant reads
-  // a flop. It is used only while the queue holds 3 entries or fewer, so a write that it displaces
-  // leaves the queue two entries below the hold level.
+  // a send finds a free bank while three or four banks hold a send of the round. At the end of a
+  // round the last rows lie in one or two banks, which the receive stream's operand reads and
+  // writes would otherwise keep busy. The tail is told by the banks that still hold a send of the
+  // round, released or not, so a bank that only waits for its release does not start it. The bank
+  // furthest behind is registered from the pointers a cycle old, so the grant reads a flop.
+  //
+  // The send goes ahead of the queued writes at any queue level, which adds no entry. It goes
+  // ahead of the result write, which then enters the queue, while the queue holds 4 or fewer, so
+  // that write leaves the queue below the hold level; and, once it has been refused its bank in
+  // four cycles in a row, while the queue holds 7 or fewer, so the queue never exceeds its 8
+  // entries. Only an operand read can then refuse it. An operand read on its bank brings a write
+  // on it 7 cycles later, which the send displaces, and while the send waits no queued write of
+  // its bank retires, so a run of such reads fills the queue to the hold level and stops them: the
+  // wait is bounded at any queue level.
   logic [BANKS-1:0] send_lagging;
   logic [BANKS-1:0] send_first_q;
   logic [BANKS-1:0] send_first;
+  logic [BANKS-1:0] send_first_write;
   logic [2:0]       send_banks;
   logic             send_tail;
+  logic [2:0]       first_wait_q;
+  logic             first_refused;
 
   always_comb begin
     send_lagging = send_wanted;
@@ -297,18 +311,33 @@ module are_bank_sched
       if (|(send_wanted & ahead[b])) begin
         send_lagging[b] = 1'b0;
       end
-      send_banks = send_banks + 3'(send_wanted[b]);
+      send_banks = send_banks + 3'(send_left[b]);
     end
   end
 
   assign send_tail = (send_wanted != '0) && (send_banks <= 3'd2);
-  assign send_first = send_first_q & send_wanted & {BANKS{queue_count_q < 4'd4}};
+  assign send_first = send_first_q & send_wanted;
+  assign send_first_write = send_first & {BANKS{(queue_count_q <= 4'd4) ||
+                                                (queue_count_q <= 4'd7 && first_wait_q == 3'd4)}};
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       send_first_q <= '0;
     end else begin
       send_first_q <= send_tail ? send_lagging : '0;
+    end
+  end
+
+  // Cycles in a row in which the send that goes first was refused its bank, up to 4
+  assign first_refused = (send_first != '0) && ((send_first & read_pick) == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      first_wait_q <= '0;
+    end else if (!first_refused) begin
+      first_wait_q <= '0;
+    end else if (first_wait_q != 3'd4) begin
+      first_wait_q <= first_wait_q + 3'd1;
     end
   end
 
@@ -335,10 +364,10 @@ module are_bank_sched
     logic             direct;
 
     assign plan_operand[g] = (g == 1) ? e1_bank : '0;
-    assign first = send_first & ~plan_operand[g];
-    assign plan_write_queued[g] = |(write_bank & (plan_operand[g] | send_first));
+    assign first = send_first & ~plan_operand[g] & ~(write_bank & ~send_first_write);
+    assign plan_write_queued[g] = |(write_bank & (plan_operand[g] | send_first_write));
     assign direct = write_valid && !plan_write_queued[g];
-    assign busy = plan_operand[g] | write_bank | send_first;
+    assign busy = plan_operand[g] | write_bank | first;
     assign bank_ready = head_valid_q & ~busy;
     assign plan_retire[g] = |bank_ready;
     assign plan_count[g] = queue_count_q + {3'd0, plan_write_queued[g]} - {3'd0, plan_retire[g]};
@@ -374,7 +403,7 @@ module are_bank_sched
       for (int b = 0; b < BANKS; b++) begin
         if (plan_operand[g][b]) begin
           plan_command[g].row[b] = e1_addr[ADDR_W-1:2];
-        end else if (write_bank[b] && !send_first[b]) begin
+        end else if (write_bank[b] && !send_first_write[b]) begin
           plan_command[g].row[b] = write_beat.addr[ADDR_W-1:2];
         end else if (plan_queue_bank[g][b]) begin
           plan_command[g].row[b] = head_addr[b][ADDR_W-1:2];

@@ -31,6 +31,7 @@ module are_scoreboard
   input  logic                        release_next,
   input  logic [BANKS-1:0]            send_grant,
   output logic [BANKS-1:0]            send_ready,
+  output logic [BANKS-1:0]            send_left,
   output logic [BANKS-1:0][ROW_W-1:0] send_row,
   output logic                        tx_round_done
 );
@@ -302,5 +303,7 @@ module are_scoreboard
 
   assign send_ready = head_valid_q & head_ready_q & {BANKS{send_active}};
   assign send_row = pointer_q;
+  // Banks that still hold a send of the round, released or not, for the tail of a send round
+  assign send_left = head_valid_q & {BANKS{send_active}};
 
 endmodule

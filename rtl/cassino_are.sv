@@ -367,6 +367,7 @@ module cassino_are
   logic [1:0][ADDR_W-1:0]      retire_addr;
   logic                        lookup_hit;
   logic [BANKS-1:0]            send_ready;
+  logic [BANKS-1:0]            send_left;
   logic [BANKS-1:0][ROW_W-1:0] send_row;
   logic [BANKS-1:0]            send_grant;
 
@@ -389,6 +390,7 @@ module cassino_are
     .release_next  (release_next),
     .send_grant    (send_grant),
     .send_ready    (send_ready),
+    .send_left     (send_left),
     .send_row      (send_row),
     .tx_round_done (tx_round_done)
   );
@@ -429,6 +431,7 @@ module cassino_are
     .retire_valid       (retire_valid),
     .retire_addr        (retire_addr),
     .send_ready         (send_ready),
+    .send_left          (send_left),
     .send_row           (send_row),
     .send_grant         (send_grant),
     .command            (command),

@@ -411,7 +411,9 @@ module cassino_are_tb;
   // t + 4 and its result write at t + 11. A write that meets an operand read of its bank is
   // queued, and each edge the oldest queued write whose bank is free retires. The round-0 peer
   // sends its beats by bank in an order from tests/cases/paced_orders.hex, which keeps the model
-  // below the stall threshold, so rx_tready must stay high for the whole round.
+  // below the stall threshold, so rx_tready must stay high for the whole round up to the tail of
+  // the send round. The model has no send reads. From the tail on, the send that goes first takes
+  // its bank from queued writes and result writes, so the queue may reach the threshold there.
   localparam int OPERAND_EDGE = 4;
   localparam int WRITE_EDGE = 11;
   localparam int QUEUE_STALL = 6;
@@ -444,6 +446,17 @@ module cassino_are_tb;
   int pace_full = 0;
   int pace_contested = 0;
   int pace_exposed = 0;
+
+  // The tail of the send round, seen at the send port when two banks or fewer still hold a
+  // round-0 send. The scheduler saw it up to PACE_TAIL_LAG cycles earlier (the push stages, the
+  // send FIFO and the port register), so a low rx_tready is judged that many cycles later, and
+  // fails unless the tail was seen by then.
+  localparam int PACE_TAIL_LAG = 16;
+  int pace_bank_left [4];
+  longint pace_tail = -1;
+  longint pace_low [$];
+  int pace_low_model [$];
+  int pace_tail_low = 0;
 
   // One access edge of a queue. retire_bank names the bank whose write retires, -1 the oldest free.
   function automatic bank_queue_t queue_edge(input bank_queue_t queue, input int operand, input int write,
@@ -483,6 +496,15 @@ module cassino_are_tb;
     foreach (deviation_live[i]) deviation_live[i] = 0;
     pace_position = order * ORDER_SPAN;
     pace_total = total;
+    pace_tail = -1;
+    pace_low.delete();
+    pace_low_model.delete();
+    pace_tail_low = 0;
+    foreach (pace_bank_left[b]) pace_bank_left[b] = 0;
+    for (int index = 0; index < total; index++) begin
+      pace_bank_left[bank_of(receive_address(slot_rank[1], 0, index, slot_p_log2[1], slot_n_log2[1])
+                             ^ (1 << (slot_n_log2[1] - 1)))]++;
+    end
     pace_beats = 0;
     pace_first = -1;
     pace_last = -1;
@@ -606,7 +628,20 @@ module cassino_are_tb;
     if (pace_coll >= 0) begin
       model_edge(core_cycle);
       if (pace_first >= 0 && pace_beats < pace_total && rx_tready !== 1'b1) begin
-        fail($sformatf("rx_tready low in a paced round 0, with the write queue model at %0d", model_queue.size()));
+        pace_low.push_back(core_cycle);
+        pace_low_model.push_back(model_queue.size());
+      end
+      while (pace_low.size() > 0) begin
+        if (pace_tail >= 0 && pace_tail <= pace_low[0] + PACE_TAIL_LAG) begin
+          pace_tail_low++;
+        end else if (core_cycle >= pace_low[0] + PACE_TAIL_LAG) begin
+          fail($sformatf("rx_tready low in a paced round 0 at cycle %0d, %0d cycles or more before the send tail, with the write queue model at %0d",
+                         pace_low[0], PACE_TAIL_LAG, pace_low_model[0]));
+        end else begin
+          break;
+        end
+        void'(pace_low.pop_front());
+        void'(pace_low_model.pop_front());
       end
     end
 
@@ -891,6 +926,15 @@ module cassino_are_tb;
           if (tx_tdata !== expected) begin
             fail($sformatf("tx: code %0h index %0d data expected %0128h seen %0128h", code, index, expected,
                            tx_tdata));
+          end
+          if (tx_coll == pace_coll && code == 0) begin
+            int left_banks;
+            pace_bank_left[bank_of(receive_address(rank, code, index, p_log2, n_log2) ^ (1 << (n_log2 - 1)))]--;
+            left_banks = 0;
+            foreach (pace_bank_left[b]) left_banks += (pace_bank_left[b] > 0) ? 1 : 0;
+            if (pace_tail < 0 && left_banks <= 2) begin
+              pace_tail = core_cycle;
+            end
           end
           if (tx_coll == rx_measure_coll && code == 0) begin
             if (tx_first_round0 < 0) begin
@@ -1651,9 +1695,9 @@ module cassino_are_tb;
       pace_coll = -1;
       check_counters(k, 0, 0, 0, 3 + order);
       check_irq_done();
-      $display("paced order %0d: %0d beats in %0d cycles, queue model at %0d in %0d, %0d of %0d contested edges %s",
+      $display("paced order %0d: %0d beats in %0d cycles, queue model at %0d in %0d, %0d of %0d contested edges %s, rx_tready low in %0d cycles of the send tail",
                order, pace_beats, pace_last - pace_first + 1, QUEUE_STALL - 1, pace_full, pace_exposed, pace_contested,
-               "taken to the threshold");
+               "taken to the threshold", pace_tail_low);
       if (pace_beats != pace_total || pace_full == 0 || pace_exposed == 0) begin
         fail($sformatf("paced order %0d: %0d of %0d beats, queue model at %0d in %0d cycles, %0d deviations exposed",
                        order, pace_beats, pace_total, QUEUE_STALL - 1, pace_full, pace_exposed));
