@@ -46,3 +46,21 @@ LANES8_JOBS  ?= 4
 
 lanes8:
 	python3 tests/lanes8/lanes8.py --build $(LANES8_BUILD) --jobs $(LANES8_JOBS)
+
+# Stream rate over many round-0 orders: the workload run in Poppy at STREAM_SEEDS seeds of
+# STREAM_ORDERS orders each, and the lowest rate over all orders against the 98% floor
+STREAM_BUILD      ?= $(BUILD)/stream_rate
+STREAM_SEEDS      ?= 16
+STREAM_FIRST_SEED ?= 1
+STREAM_ORDERS     ?= 128
+STREAM_JOBS       ?= 4
+
+.PHONY: stream-rate
+stream-rate:
+	@mkdir -p $(STREAM_BUILD)
+	@rm -f $(STREAM_BUILD)/seed_*.log
+	@seq $(STREAM_FIRST_SEED) $$(( $(STREAM_FIRST_SEED) + $(STREAM_SEEDS) - 1 )) | xargs -P $(STREAM_JOBS) -I{} \
+	  sh -c 'poppy sim --threads 1 --timescale 1ns/1ps --top $(BENCH_TOP) $(BENCH_FILES) +test=workload \
+	    +orders=$(STREAM_ORDERS) $(BENCH_PERIOD) --seed {} > $(STREAM_BUILD)/seed_{}.log 2>&1 || true'
+	python3 tests/stream_rate/summary.py $(STREAM_BUILD) --seeds $(STREAM_SEEDS) --first-seed $(STREAM_FIRST_SEED) \
+	  --orders $(STREAM_ORDERS)
