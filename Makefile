@@ -30,6 +30,7 @@ help:
 	@echo "make eq         equivalence of the routed (else placed) netlist with the RTL"
 	@echo "make route-ci   the flow through detailed routing, its gate and equivalence (in CI)"
 	@echo "make xreset     four-state check that no control output is unknown after reset"
+	@echo "make stream-rate  lowest stream rate over 2,048 random round-0 orders against the 98% floor"
 	@echo "make signoff    routed layout, the whole sign-off run and the project checks (outside CI)"
 	@echo "make handoff    views for the endpoint top from the routed layout, and their checks"
 	@echo "make handoff-fault  the hand-off checks on a bad abstract, Liberty, slice placement and standalone SDC"
@@ -236,7 +237,7 @@ signoff: gds bumps route-checks clock-check $(ROUTE_DIR)/6_final_clocks.txt rout
 # the time, so the testbench checks run beside it on four cores, and their
 # output follows the flow's.
 TEST_FLOW  := synth place early checks scan eq eq-fault xreset xreset-fault edit-targets-fault route-ci
-TEST_BENCH := bench coverage mutants unit cdc-unit
+TEST_BENCH := bench coverage mutants unit cdc-unit stream-rate
 
 .PHONY: test-flow test-bench
 test-flow: $(TEST_FLOW)
