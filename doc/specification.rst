@@ -236,31 +236,47 @@ reads are single streams in LOAD and STORE, and all-gather has no operand
 read (the received value is written as it is).
 
 The tail of a send round is the exception. O, W and a queued write take at
-most three banks, so S always finds a free bank while three or four pointers
-hold a released beat. The last rows of a round, however, lie in one or two
-banks, and the receive stream's O and W can keep exactly those banks busy for
-ten cycles or more. So when two banks or fewer hold a released beat, we
-register the one furthest behind as the send-first bank, and in the next
-cycle, if the write queue holds 3 entries or fewer, its S goes ahead of W
-and of the write queue. Only an O still comes first. A W that loses its bank
-to the send-first S enters the write queue, as it does after an O. The
-send-first bank comes from four flops, like the W bank, and the queue test
-reads the top two bits of the registered count, so the grant adds one input
-to its busy and queue terms and a select in the send pick.
+most three banks, so S always finds a free bank while three or four banks
+still hold a send of the round. The last rows of a round, however, lie in one
+or two banks, and the receive stream's O and W can keep exactly those banks
+busy for ten cycles or more. So when two banks or fewer still hold a send of
+the round, released or not, we register the one furthest behind as the
+send-first bank. In the next cycle its S goes ahead of the write queue at any
+queue level, which adds no entry. It goes ahead of W too while the queue
+holds 4 entries or fewer, and, once the send-first S has been refused its
+bank in four cycles in a row, while the queue holds 7 or fewer. A W that
+loses its bank to the send-first S enters the write queue, as it does after
+an O. Only an O still comes first.
+
+The tail is told by the banks that still hold a send, not by those with a
+released one: in a later round a bank whose rows wait for their release
+would otherwise start a tail in the middle of the round, and its S would keep
+the bank from the queued writes until the receive side is held. The
+send-first bank comes from four flops, like the W bank, the queue tests read
+the registered count, and a 3-bit count of refused cycles sits beside them,
+so the grant adds one input to its busy and queue terms and a select in the
+send pick.
+
+The wait of the send-first S is bounded at any queue level. After four
+refused cycles only an O can refuse it. An O on its bank brings a W on it
+seven cycles later, which the S displaces into the queue, and while the S
+waits no queued write of its bank retires. A run of such O fills the queue to
+the hold level, and the hold stops them.
 
 While the write queue holds 6 or more entries, no O is granted. A
 reduce-scatter beat at E1 then stays there, the beats behind it back up from
 the receive register into its two-entry skid queue, and ``rx_tready`` falls.
 A beat that is to be dropped or parked still leaves, because it needs no
 place at E1. From E2 on the pipeline keeps moving, and an empty slot
-enters E2 in each cycle of the hold. No write enters the queue then, and one
-queued write retires in each cycle in which its bank is free of the
-pipeline's W. The hold is registered from the count that the queue will have
-after the cycle's grants, and a W is queued in the same cycle as the O or
-send-first S that takes its bank. A send-first S needs a queue of 3 or
-fewer, so the queue never holds more than 6 entries and the two above the
-threshold are spare. An all-gather beat makes no O and is never
-held.
+enters E2 in each cycle of the hold. No write enters the queue then, except
+one that the send-first S displaces, and one queued write retires in each
+cycle in which its bank is free of the pipeline's W and of the send-first S.
+The hold is registered from the count that the queue will have after the
+cycle's grants, and a W is queued in the same cycle as the O or send-first S
+that takes its bank. An O is granted only below 6 entries, so it takes the
+queue to 6 at most, and the send-first S displaces a W only at 7 entries or
+fewer, so the queue never holds more than its 8 entries. An all-gather beat
+makes no O and is never held.
 
 A random arrival order should not stall the stream. The worst legal order is
 bank-sorted, in which a run of beats all map to one bank. Each beat then needs
@@ -1155,9 +1171,39 @@ short. The run prints these figures:
      - the times of the first collective's START write and last store beat,
        between which the power analysis reads the activity
 
-The sign-off bench measured them at a5c60cf as follows, and no order of the
-48 read below 98%. A run of 200 orders on a build of the same scheduler with
-a trace added read 98.3% at its lowest.
+Forty-eight orders show a miss that comes once in a hundred orders only
+about two times in five, so the stream-rate check (``make stream-rate``) runs
+the same workload at 16 seeds of 128 orders each: 2,048 round-0 orders, half
+with the peers interleaved and half with round 0 first. It reports the lowest
+rate and fails on any order below 98%. The figure that stands against the
+goal is the lowest over the largest such run, 160 seeds or 20,480 orders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measurement
+     - lowest
+     - orders below 98%
+     - commit
+   * - workload run of the sign-off bench, 48 orders
+     - 99.0%
+     - 0
+     - 85a5b4a
+   * - ``make stream-rate``, 2,048 orders
+     - 98.1%
+     - 0
+     - 85a5b4a
+   * - ``make stream-rate STREAM_SEEDS=160``, 20,480 orders
+     - 96.8%
+     - 9
+     - 85a5b4a
+
+So the goal of at least 98% is missed for random orders. Each of the nine
+orders has one bank taking most of the receive stream's beats near the end of
+round 0: that bank then needs more accesses than the cycles left, and the
+send-first rule only decides whether the receive or the send side waits.
+
+The sign-off bench measured the other figures at 85a5b4a as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1165,18 +1211,15 @@ a trace added read 98.3% at its lowest.
    * - figure
      - result
      - commit
-   * - ``stream_rate_pct``
-     - 99.0
-     - a5c60cf
    * - ``rx_write_latency_cycles``
      - 11 (12 at 8 lanes)
-     - a5c60cf (8 lanes too)
+     - 85a5b4a (8 lanes: a5c60cf)
    * - ``allreduce_cycles``
      - 2,906
-     - a5c60cf
+     - 85a5b4a
    * - ``power_from_ns``, ``power_to_ns``
      - 356.3, 2,977.8
-     - a5c60cf
+     - 85a5b4a
 
 
 Protocol models
