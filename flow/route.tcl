@@ -101,10 +101,21 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer $max_signal_layer -or
   -droute_time_limit $route_time_limit -output_drc $report_dir/5_route_drc.rpt -verbose 1
 write_db $out_dir/5_detail.odb
 
-# Repair on extracted wires, and hold at both corners once more
+# Repair on extracted wires, and hold at both corners once more.
+# On route-24 sign-off read hold at FF on dma_ld_tdata 11 ps below the
+# router (-4.2 against +7.0 ps): its mean-arrival reference register is
+# clocked 6.5 ps earlier at FF than the one that this session picks, and the
+# capture register 3.3 ps later. So during the repair the data inputs of the
+# core clock arrive input_hold_lead earlier than the constraints say, and
+# their hold is padded by that much more than routed_hold_margin.
+set input_hold_lead 12
+set early_inputs [get_ports -filter "direction == input" {rx_* tx_* dma_*}]
+set early_reference [at_mean_arrival core_clk]
+set_input_delay {*}$early_reference -min -$input_hold_lead $early_inputs
 if {[info exists ::env(POST_DETAIL_ROUTE_TCL)] && $::env(POST_DETAIL_ROUTE_TCL) ne ""} {
   source $::env(POST_DETAIL_ROUTE_TCL)
 }
+set_input_delay {*}$early_reference -min 0 $early_inputs
 
 # Fill, after routing so that no filler stands in a wire's way
 filler_placement $filler_cells
