@@ -67,6 +67,8 @@ route-20   trial    routed     -0.7      -0.7        +3.4      n/a       0      
 route-21   0504eee  routed     +16.2     0           +5.1      n/a       0      n/a        64.3%  106,605
 route-22   trial    routed     +6.5      0           +5.1      n/a       0      n/a        n/a    n/a
 route-23   a5c60cf  routed     +0.6      0           +5.1      n/a       0      19,242     64.6%  107,516
+route-24   600ede7  routed     +8.8      0           +5.2      n/a       0      n/a        n/a    108,147
+route-25   166ded7  routed     +6.5      0           +5.2      n/a       0      19,223     64.6%  108,395
 =========  =======  =========  ========  ==========  ========  ========  =====  =========  =====  =======
 
 (a) Tracks over the adjusted capacity at 10% held back, all with free raw
@@ -99,6 +101,7 @@ Records:
 * ``signoff_06_release.rst``: the release 1.1 run, ``make signoff`` on a clean checkout, which rebuilt ``route-16`` and failed sign-off, and what the flow does now.
 * ``route_23_repairs.rst``: the output port rule mended on ``route-21``, and the repaired RTL laid out (``route-22``, ``route-23``).
 * ``signoff_07_repairs.rst``: ``make signoff`` on a clean checkout of the repaired RTL, which rebuilt ``route-23`` and gave SIGNOFF OPEN on two goals.
+* ``route_24_send_first.rst``: the send-first rule mended, the stream rate over 2,048 and 20,480 random orders, the rules tried, and the layout (``route-24``); ``signoff-08`` on it, whose hold miss at FF on input ports led to ``route-25``, and ``signoff-09``, the clean-checkout run of ``route-25``.
 * ``verification.rst``: the sign-off function checks (bench, coverage, mutants) and their survivors.
 
 Cells are counted by the placement summary, except for ``place-06``, whose figure is
@@ -111,9 +114,10 @@ scratch checkout whose tree script differed from b859df4 in comments only.
 ``route-06`` and ``route-07`` give the router's extraction after the finishing
 stage; ``route-06``'s area is sign-off's cell area. ``route-07`` differs from
 ``route-06`` only by the edits of its finishing stage. ``signoff.csv`` is
-written by ``signoff run --record``; it holds the figures of ``signoff-07``,
-the run on ``route-23``, and those of ``signoff-04``, the release run on
-``route-08``, are in its history. ``signoff-06`` failed and its figures were
+written by ``signoff run --record``; it holds the figures of ``signoff-09``,
+the run on ``route-25``; those of ``signoff-07`` (``route-23``) and of
+``signoff-04``, the release run on ``route-08``, are in its history.
+``route-25``'s area is sign-off's cell area. ``signoff-06`` failed and its figures were
 not committed.
 ``route-08`` to ``route-10`` give the router's extraction after the finishing
 stage. ``route-08`` was built from the synthesized netlist of the main build at
@@ -128,6 +132,7 @@ repair on extracted wires; ``route-18`` was stopped during that repair.
 ``route-16``'s scripts are those of a8025da, and ``route-21``'s those of
 0504eee. ``route-22`` and ``route-23`` were built from their own synthesis of
 the repaired RTL, ``route-22`` at ea0b388 without the send-first rule, and
-give the router's extraction after the finishing stage; ``route-23``'s area is
+give the router's extraction after the finishing stage, as do ``route-24``
+and ``route-25``, each built from its own synthesis; ``route-23``'s area is
 the sum of its cells' outlines, fill and taps left out. ``place.png`` shows ``place-12``; ``route.png`` and
-``floorplan.png`` show ``route-23``.
+``floorplan.png`` show ``route-25``.

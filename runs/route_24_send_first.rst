@@ -132,9 +132,12 @@ the others; bank 0 then needs its 8 sends, the writes that the burst put into
 the queue and the burst's own operand reads and writes, more accesses than the
 cycles left. Whichever stream waits, the receive side lost 17 cycles and the
 send side 4. The rules above only move that loss between the two streams. The
-goal of at least 98% therefore stands as missed for random orders (pending
-list), while the 2,048 orders of ``make stream-rate`` and the 48 of the
-sign-off bench meet it.
+goal of at least 98% therefore stands as missed for random orders, while
+the 2,048 orders of ``make stream-rate`` and the 48 of the sign-off bench meet
+it. The miss is listed in the README and the specification (Bench figures),
+not in signoff/pending: sign-off's own goal item passes on its 48 orders, a
+pending row under which nothing fails must be removed, and a row under a key
+of the project's own failed sign-off's lock check in signoff-09 (below).
 
 ``bank_sorted``
 ---------------
@@ -175,3 +178,78 @@ worst setup paths of route-24 at SS:
 
 The grant's new terms do not appear among them. The cell-count goal's pending
 row now states route-24's 108,147 cells.
+
+signoff-08 and route-25
+-----------------------
+
+signoff-08 is ``make signoff`` on a clean checkout of 600ede7, which rebuilt
+route-24 exactly (the same DEF). Every project check on the routed layout
+passed, and the sign-off command passed every check but slack, which failed on
+hold at FF in both modes:
+
+::
+
+    fail hold/func/FF: -0.004192 ns (at least 0), dma_ld_tdata[278] to u_dma.load_data[278]$_DFF_P_/D; 6 of 65480 endpoints miss, by 0.01318 ns in all
+
+All six are dma_ld_tdata inputs. The router read the worst of them at
++7.0 ps. The two readings differ in the input's reference: the constraints
+count input delays from the mean clock arrival, and sign-off picks a register
+clocked at 193.9 ps at FF where the routing session picks one at 200.4 ps;
+the capture register is clocked 3.3 ps later by sign-off's extraction, and
+the cell delays read 3 ps shorter.
+
+The routing stage now lets the core clock's data inputs arrive 12 ps earlier
+than the constraints say while it repairs on extracted wires, and sets the
+minimum input delay back afterwards (166ded7). That put 340 hold buffers on
+inputs:
+
+=========  ========  ========  =======  ========
+Run        Setup     Hold      Cells    Markers
+=========  ========  ========  =======  ========
+route-24   +8.8 ps   +5.2 ps   108,147  0
+route-25   +6.5 ps   +5.2 ps   108,395  0
+=========  ========  ========  =======  ========
+
+Sign-off's slack check run alone on route-25 passed 45 of 45 items, with
+setup +8.7 ps and hold +0.45 ps. The worst hold is in shift mode on the
+fabric-to-core copy of the peer map; the inputs at FF read +4.8 ps or more.
+The rest of signoff-08 passed on route-24: power 4 of 4 (223.51 mW), IR 2
+of 2, DRC 3 of 3, routing 6 of 6, gate-level simulation 24 of 24,
+electrical 13 of 13, LVS 7 of 7; the goals for power and placed cells stayed
+open.
+
+signoff-09
+----------
+
+signoff-09 is ``make signoff`` on a clean checkout of 166ded7, which rebuilt
+route-25 (2 h 5 min to the end of the sign-off command). Every project check on
+the routed layout passed, and every check of the sign-off command but one
+passed, with the goals for power (223.52 mW) and placed cells (108,395) open
+on the pending list:
+
+::
+
+    FAIL  lock         2 of 3 items passed, 0 s
+            fail pending: 1 pending rows are not on the locked list: stream_rate:goals:bench_stream_rate_pct
+    SIGNOFF FAIL cassino_are (not signed off): 26 passed; failed: lock; open: goals
+
+The locked list allows pending rows of this design only, and those must name
+one of its checks. The row for the stream rate over random orders was taken
+off the pending list; with that list the lock check passes 3 of 3 on main.
+The sign-off command was not run again on the whole. make stopped at that
+failure, so its last steps (the power and clock-tree reports and the hand-off
+views with their checks) were run afterwards on signoff-09's build.
+
+=============================  ==========================================
+Check                          signoff-09 (route-25)
+=============================  ==========================================
+setup at SS                    +8.7 ps (u_dma.port_data_q[354] to
+                               dma_st_tdata[354])
+hold                           +0.4 ps at FF in shift (fabric-to-core peer
+                               map), +3.4 ps at FF in the functional mode
+IR drop                        1.46% on VDD, 2.07% on VSS
+power at TT                    223.52 mW over the first collective
+cell area                      19,223 um2
+coverage                       lines 98.9%, branches 98.6%
+mutants                        27 of 30, 17 of 20
+=============================  ==========================================

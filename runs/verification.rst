@@ -7,14 +7,15 @@ commit it was measured on.
 ======================  ==========================  ===============================
 Check                   Result                      Commit
 ======================  ==========================  ===============================
-design, bench           14 of 14, 16 of 16 items    a5c60cf
-stream rate (workload)  99.0%, lowest of 48 orders  a5c60cf
-receive latency         11 cycles (12 at 8 lanes)   a5c60cf (8 lanes too)
-allreduce cycles        2,906                       a5c60cf
-coverage                lines 98.9%, branches       a5c60cf
-                        98.4%, no exclusions
-mutants, all modules    27 of 30 (26 needed)        a5c60cf
-mutants, control        18 of 20 (14 needed)        a5c60cf
+design, bench           14 of 14, 16 of 16 items    166ded7 (signoff-09)
+stream rate (workload)  99.0%, lowest of 48 orders  166ded7 (signoff-09)
+stream rate (check)     98.1%, lowest of 2,048      85a5b4a
+receive latency         11 cycles (12 at 8 lanes)   166ded7 (8 lanes: 85a5b4a)
+allreduce cycles        2,906                       166ded7 (signoff-09)
+coverage                lines 98.9%, branches       166ded7 (signoff-09)
+                        98.6%, no exclusions
+mutants, all modules    27 of 30 (26 needed)        166ded7 (signoff-09)
+mutants, control        17 of 20 (14 needed)        166ded7 (signoff-09)
 ======================  ==========================  ===============================
 
 RTL repairs
@@ -62,6 +63,19 @@ allows twelve. The failing lines were read on e4d21b2.
        the load, the exchange and the store
      - ``STATUS 0000aa24 in core reset, read 1 of the reset``
 
+The send-first rule at the tail of a send round was mended once more at
+85a5b4a. Its test is the stream-rate check, which runs outside the sign-off
+bench since it takes 2,048 orders (``make stream-rate``, in CI): on the RTL of
+15c1e08 it fails with 13 orders below 98%, the first line of its list being
+
+::
+
+    FAIL seed 1 tag 108: 97.0% is below 98% (rx 100.0, tx 97.0)
+
+and on 85a5b4a it passes with 98.1% at its lowest. The run record
+"Send-first rule mended and laid out" gives the measurements and the rules
+tried.
+
 The CTRL = 3 step of ``back_to_back`` passes on the old RTL as well, since a
 testbench at the ports cannot skew the two request bits; the crossing unit
 bench shows that case. The send peer register now resets to a constant and
@@ -107,12 +121,12 @@ model at 5. The former 29, a lost head in the search of a bank's next write,
 is no longer drawn. A hand-made copy of it fails the same run with wrong send
 and store data.
 
-============  ========  ========  ========
-Draw          78002e8   bd2d511   a5c60cf
-============  ========  ========  ========
-all modules   24 of 30  27 of 30  27 of 30
-control       16 of 20  16 of 20  18 of 20
-============  ========  ========  ========
+============  ========  ========  ========  ========
+Draw          78002e8   bd2d511   a5c60cf   166ded7
+============  ========  ========  ========  ========
+all modules   24 of 30  27 of 30  27 of 30  27 of 30
+control       16 of 20  16 of 20  18 of 20  17 of 20
+============  ========  ========  ========  ========
 
 The ``bank_sorted`` run now takes about 2 s and all twelve runs 7.1 s, inside the
 40 s that the sign-off bench allows.
@@ -143,18 +157,33 @@ Mutant   Place                                               Why no run catches 
 108      ``are_slice``, return register gate enable          extra loads that nothing reads
 =======  ==================================================  ==========================================
 
+The scoreboard's new output moved its part of the control draw at 85a5b4a,
+which drew a new mutant, 100: the row compare of a retiring write inverted
+in the released bit of the second row of bank 1's next send region, as the
+pointers load for a new round. It survives in signoff-08 and signoff-09, and
+no better test was written for it, which is listed as a weakness. It changes
+that bit only when a write of bank 1 retires in the cycle before the
+pointers load and that row is not yet written; the runs reach the end of a
+send round ahead of the receive side only in ``send_ahead``, whose ascending
+order has written the row by then.
+
 Weaknesses
 ----------
 
-* The stream rate is read over 48 round-0 orders of the workload, half with
-  round 0 first and half with the peers' queues interleaved. Before the
-  send-first rule the lowest was 96.4% (5 orders below 98%, 95.2% over 200
-  orders). With it the sign-off bench reads 99.0% at a5c60cf, and a 200-order
-  run of the same rule read 98.3% at its lowest, which leaves little margin.
-* The paced orders of ``bank_sorted`` model the write queue without the
-  send-first rule. The rule fires in those rounds (22 to 25 times, pushing a
-  write into the queue once or twice, traced on trial builds with a tighter
-  queue test), so there the model is not exact. The run still passes.
+* The sign-off bench reads the stream rate over the workload's 48 round-0
+  orders, and the stream-rate check over 2,048. Over 20,480 orders (160 seeds)
+  9 read below 98% at 85a5b4a, the lowest 96.8%, so the goal is missed for
+  random orders (README, and the specification's Bench figures; the pending
+  list can hold no row for it, since sign-off's own item passes). Each of them has one bank
+  taking most of the receive stream's beats near the end of round 0.
+* The paced orders of ``bank_sorted`` model the write queue without send
+  reads, and the send-first rule takes the tail bank from queued writes, so
+  their ``rx_tready`` check ends at the tail of the send round, seen at the
+  send port and judged 16 cycles late. The queue rule in the tail itself is
+  checked by no model; the paced orders drop ``rx_tready`` in 0 to 34 cycles
+  of that tail.
+* Control mutant 100 survives (above) with no better test; a round whose
+  sends end while a random-order receive still writes bank 1 would be needed.
 * The ``back_to_back`` step that writes CTRL = 3 in IDLE also passes on the
   RTL before the crossing repair, since the ports cannot skew the two request
   bits. The crossing unit bench covers that case.
