@@ -238,7 +238,18 @@ one of its checks. The row for the stream rate over random orders was taken
 off the pending list; with that list the lock check passes 3 of 3 on main.
 The sign-off command was not run again on the whole. make stopped at that
 failure, so its last steps (the power and clock-tree reports and the hand-off
-views with their checks) were run afterwards on signoff-09's build.
+views with their checks) were run afterwards on signoff-09's build. The
+abstract, routing-probe and standalone-constraint checks passed, and so did the
+Liberty checks of the functional mode. Both shift-mode Liberty views failed
+on one arc, the setup of tx_tready falling, where the Liberty asks for more
+than the block (on the safe side):
+
+::
+
+    FAIL  setup arcs: 2252 compared, 1 differ by more than 1% or 0.5 ps ['tx_tready fall 3.12 for -2.79'], largest difference +5.91 ps (tx_tready fall)
+    FAIL  setup arcs: 2252 compared, 1 differ by more than 1% or 0.5 ps ['tx_tready fall -32.93 for -36.53'], largest difference +3.60 ps (tx_tready fall)
+
+The first line is SS, the second FF. Their cause was not looked for.
 
 =============================  ==========================================
 Check                          signoff-09 (route-25)
