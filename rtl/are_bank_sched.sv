@@ -2,11 +2,12 @@
 // later, and keeps the control side of the beats from E2 to their write. The grant order per bank
 // is the operand read of the beat leaving E1, the result write of the beat at the write stage, the
 // oldest queued write whose bank is still free, and a send or store read on a remaining bank. At
-// the tail of a send round, when two banks or fewer still hold a send of the round, the send on
-// the bank furthest behind goes ahead of the queued writes, and ahead of the result write too while
-// the write queue holds 4 or fewer, or 7 or fewer once that send has been refused its bank in four
-// cycles in a row. A result that loses its bank to an operand read or to such a send goes into the
-// 8-entry write queue, and while the queue holds 6 or more the receive side makes no operand read.
+// the tail of a send round, when two banks or fewer still hold a send of the round and 16 sends or
+// fewer are left, the send on the bank furthest behind goes ahead of the queued writes, and ahead
+// of the result write too while the write queue holds 4 or fewer, or 7 or fewer once that send has
+// been refused its bank in four cycles in a row. A result that loses its bank to an operand read or
+// to such a send goes into the 8-entry write queue, and while the queue holds 6 or more the receive
+// side makes no operand read.
 // The decision is registered here at the hub and again in each slice beside the macros.
 module are_bank_sched
   import are_pkg::*;
@@ -42,6 +43,7 @@ module are_bank_sched
   output logic [1:0][ADDR_W-1:0]      retire_addr,
   input  logic [BANKS-1:0]            send_ready,
   input  logic [BANKS-1:0]            send_left,
+  input  logic                        send_ending,
   input  logic [BANKS-1:0][ROW_W-1:0] send_row,
   output logic [BANKS-1:0]            send_grant,
 
@@ -287,6 +289,11 @@ module are_bank_sched
   // round, released or not, so a bank that only waits for its release does not start it. The bank
   // furthest behind is registered from the pointers a cycle old, so the grant reads a flop.
   //
+  // The tail also waits for the last 16 sends of the round, so the send-first rule takes 16
+  // accesses at most from the receive side in a round. A receive stream that keeps one bank busy
+  // in every cycle, as a bank-sorted order does, would otherwise lose an access to each send left
+  // on that bank, and those sends can go once the stream has moved on to another bank.
+  //
   // The send goes ahead of the queued writes at any queue level, which adds no entry. It goes
   // ahead of the result write, which then enters the queue, while the queue holds 4 or fewer, so
   // that write leaves the queue below the hold level; and, once it has been refused its bank in
@@ -315,7 +322,7 @@ module are_bank_sched
     end
   end
 
-  assign send_tail = (send_wanted != '0) && (send_banks <= 3'd2);
+  assign send_tail = (send_wanted != '0) && (send_banks <= 3'd2) && send_ending;
   assign send_first = send_first_q & send_wanted;
   assign send_first_write = send_first & {BANKS{(queue_count_q <= 4'd4) ||
                                                 (queue_count_q <= 4'd7 && first_wait_q == 3'd4)}};

@@ -22,6 +22,7 @@ package are_pkg;
   // Queues and buffers
   localparam int WQ_DEPTH = 8;
   localparam int WQ_STALL = 6;
+  localparam int SEND_FIRST_LEFT = 16;
   localparam int EARLY_DEPTH = 64;
   localparam int EARLY_LOW = 6;
   localparam int FIFO_DEPTH = 8;

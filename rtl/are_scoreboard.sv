@@ -32,6 +32,7 @@ module are_scoreboard
   input  logic [BANKS-1:0]            send_grant,
   output logic [BANKS-1:0]            send_ready,
   output logic [BANKS-1:0]            send_left,
+  output logic                        send_ending,
   output logic [BANKS-1:0][ROW_W-1:0] send_row,
   output logic                        tx_round_done
 );
@@ -305,5 +306,14 @@ module are_scoreboard
   assign send_row = pointer_q;
   // Banks that still hold a send of the round, released or not, for the tail of a send round
   assign send_left = head_valid_q & {BANKS{send_active}};
+
+  // Last sends of the round
+  logic send_ending_q;
+
+  always_ff @(posedge clk) begin
+    send_ending_q <= (sends_left_q <= (ADDR_W + 1)'(SEND_FIRST_LEFT));
+  end
+
+  assign send_ending = send_ending_q;
 
 endmodule

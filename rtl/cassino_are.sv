@@ -368,6 +368,7 @@ module cassino_are
   logic                        lookup_hit;
   logic [BANKS-1:0]            send_ready;
   logic [BANKS-1:0]            send_left;
+  logic                        send_ending;
   logic [BANKS-1:0][ROW_W-1:0] send_row;
   logic [BANKS-1:0]            send_grant;
 
@@ -391,6 +392,7 @@ module cassino_are
     .send_grant    (send_grant),
     .send_ready    (send_ready),
     .send_left     (send_left),
+    .send_ending   (send_ending),
     .send_row      (send_row),
     .tx_round_done (tx_round_done)
   );
@@ -432,6 +434,7 @@ module cassino_are
     .retire_addr        (retire_addr),
     .send_ready         (send_ready),
     .send_left          (send_left),
+    .send_ending        (send_ending),
     .send_row           (send_row),
     .send_grant         (send_grant),
     .command            (command),

@@ -1666,15 +1666,33 @@ module cassino_are_tb;
     run_one("p2_n2_r0", 1, 16'd701, ORDER_ASCENDING, 2);
   endtask
 
+  // Bank-sorted collective and its receive rate over round 0, which the specification puts at half
+  // a beat per cycle
+  task automatic run_bank_sorted(input string name, input int slot, input logic [15:0] tag, input int done_count);
+    real rate;
+    int size;
+    measure_round0(coll_count);
+    run_one(name, slot, tag, ORDER_BANK, done_count);
+    size = half_size(0, slot_p_log2[slot], slot_n_log2[slot]);
+    rate = real'(rx_count_at_last - rx_count_at_first) / real'(rx_last_round0 - rx_first_round0 + 1);
+    $display("bank-sorted %s: round 0 received in %0d cycles, %0.3f beats a cycle, and sent in %0d cycles", name,
+             rx_last_round0 - rx_first_round0 + 1, rate, tx_last_round0 - tx_first_round0 + 1);
+    if (rx_round0_beats != size || rate < 0.5) begin
+      fail($sformatf("bank-sorted %s: %0d round-0 beats received at %0.3f beats a cycle, expected %0d at 0.5 or more",
+                     name, rx_round0_beats, rate, size));
+    end
+  endtask
+
   // Every beat of a run on one bank, then runs of twelve beats a bank, then a two-rank round 0
   // whose peer sends in the paced orders, each with its bank names turned, so that the write
-  // queue holds the writes of one bank behind those of another near the stall threshold
+  // queue holds the writes of one bank behind those of another near the stall threshold, and last
+  // bank-sorted collectives of two and four ranks
   task automatic test_bank_sorted();
     int k;
     logic [15:0] tag;
     watchdog_ns = 50000.0;
     pick_policy = PICK_LOWEST;
-    run_one("p8_n1024_r2", 0, 16'd2, ORDER_BANK, 1);
+    run_bank_sorted("p8_n1024_r2", 0, 16'd2, 1);
     run_one("p8_n1024_r2", 0, 16'd3, ORDER_BANK_RUNS, 2);
 
     foreach (pace_order[i]) pace_order[i] = ORDER_END;
@@ -1703,6 +1721,8 @@ module cassino_are_tb;
                        order, pace_beats, pace_total, QUEUE_STALL - 1, pace_full, pace_exposed));
       end
     end
+    run_bank_sorted("p2_n1024_r1", 1, 16'(4 + ORDERS), 3 + ORDERS);
+    run_bank_sorted("p4_n1024_r0", 0, 16'(5 + ORDERS), 4 + ORDERS);
   endtask
 
   // A peer of a later round fills the early buffer while round 0 waits
