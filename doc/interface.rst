@@ -540,12 +540,12 @@ Operand read, queued write and send read on one bank
 
 The bank grants the operand read, then the pipeline's write, then one queued
 write, then the send read. At the tail of a send round (two banks or fewer
-still hold a send of the round) the send read of the bank furthest behind
-goes ahead of the queued writes at any queue level, and ahead of the
-pipeline's write while the write queue holds 4 entries or fewer, or 7 or
-fewer once that send has been refused its bank in four cycles in a row. Only
-the operand read then comes first. At the ports this shows only as timing.
-No result is lost or written twice, the order of beats within a send round is
+still hold a send of the round, and 16 sends or fewer are left) the send read
+of the bank furthest behind goes ahead of the queued writes at any queue
+level, and ahead of the pipeline's write while the write queue holds 4
+entries or fewer, or 7 or fewer once that send has been refused its bank in
+four cycles in a row. Only the operand read then comes first. At the ports
+this shows only as timing. No result is lost or written twice, the order of beats within a send round is
 free, and ``rx_tready`` falls while the write queue holds 6 or more entries. A send of
 round r+1 reads an address only after its round-r write has retired, and no
 write reaches an address whose old value a pending send still needs.

@@ -240,13 +240,13 @@ most three banks, so S always finds a free bank while three or four banks
 still hold a send of the round. The last rows of a round, however, lie in one
 or two banks, and the receive stream's O and W can keep exactly those banks
 busy for ten cycles or more. So when two banks or fewer still hold a send of
-the round, released or not, we register the one furthest behind as the
-send-first bank. In the next cycle its S goes ahead of the write queue at any
-queue level, which adds no entry. It goes ahead of W too while the queue
-holds 4 entries or fewer, and, once the send-first S has been refused its
-bank in four cycles in a row, while the queue holds 7 or fewer. A W that
-loses its bank to the send-first S enters the write queue, as it does after
-an O. Only an O still comes first.
+the round, released or not, and the round has 16 sends or fewer left, we
+register the one furthest behind as the send-first bank. In the next cycle
+its S goes ahead of the write queue at any queue level, which adds no entry.
+It goes ahead of W too while the queue holds 4 entries or fewer, and, once
+the send-first S has been refused its bank in four cycles in a row, while the
+queue holds 7 or fewer. A W that loses its bank to the send-first S enters
+the write queue, as it does after an O. Only an O still comes first.
 
 The tail is told by the banks that still hold a send, not by those with a
 released one: in a later round a bank whose rows wait for their release
@@ -256,6 +256,15 @@ send-first bank comes from four flops, like the W bank, the queue tests read
 the registered count, and a 3-bit count of refused cycles sits beside them,
 so the grant adds one input to its busy and queue terms and a select in the
 send pick.
+
+The tail waits for the last 16 sends because a send-first S costs the receive
+side an access on its bank. A receive stream that keeps one bank busy in
+every cycle, as the bank-sorted order below does, can leave 40 or more sends
+of the round on that bank. Taken first, they would hold the receive side for
+as many cycles and bring its rate below half, while they cost nothing once
+the stream has moved on to the next bank. So the rule takes at most 16
+accesses from the receive side in a round. The stream-rate figures of random
+orders (Bench figures) are the same with and without this limit.
 
 The wait of the send-first S is bounded at any queue level. After four
 refused cycles only an O can refuse it. An O on its bank brings a W on it
@@ -1188,22 +1197,22 @@ goal is the lowest over the largest such run, 160 seeds or 20,480 orders:
    * - workload run of the sign-off bench, 48 orders
      - 99.0%
      - 0
-     - 85a5b4a
+     - b396dc0
    * - ``make stream-rate``, 2,048 orders
      - 98.1%
      - 0
-     - 85a5b4a
+     - b396dc0
    * - ``make stream-rate STREAM_SEEDS=160``, 20,480 orders
      - 96.8%
      - 9
-     - 85a5b4a
+     - b396dc0
 
 So the goal of at least 98% is missed for random orders. Each of the nine
 orders has one bank taking most of the receive stream's beats near the end of
 round 0: that bank then needs more accesses than the cycles left, and the
 send-first rule only decides whether the receive or the send side waits.
 
-The sign-off bench measured the other figures at 85a5b4a as follows.
+The sign-off bench measured the other figures at b396dc0 as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1213,13 +1222,13 @@ The sign-off bench measured the other figures at 85a5b4a as follows.
      - commit
    * - ``rx_write_latency_cycles``
      - 11 (12 at 8 lanes)
-     - 85a5b4a (8 lanes: a5c60cf)
+     - b396dc0 (8 lanes: a5c60cf)
    * - ``allreduce_cycles``
      - 2,906
-     - 85a5b4a
+     - b396dc0
    * - ``power_from_ns``, ``power_to_ns``
      - 356.3, 2,977.8
-     - 85a5b4a
+     - b396dc0
 
 
 Protocol models
