@@ -15,7 +15,13 @@ set route_threads 10
 set place_seed 1
 
 # Slice blocks
-set slice_channel 12.0
+# Each channel between facing banks holds about 10 um of register columns and
+# the wires from them to the lanes. At 12 um the global routes in slice 2's
+# channels reached 122% (route-25) and 124% (route-26) of what detailed
+# routing can fill, and route-26 ended 243 ps short of setup at the queue
+# heads above the inner channel. At 14 um route-27 routes with setup met on
+# the netlist of route-26.
+set slice_channel 14.0
 set macro_halo 0.54
 # Back-to-back banks keep apart by more than the 72 nm that wide M4 needs,
 # since their M1 to M4 obstructions would otherwise space against each other.
