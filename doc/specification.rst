@@ -725,8 +725,8 @@ access and only R0, MX, MY and R180 are used. Within a slice only R0 and MY
 are used, so bit i sits at the same height in all four macros.
 
 A slice is a block of four standing macros, two facing pairs side by side,
-each pair's pin edges facing a 12 um channel. It measures
-4 x 16.72 + 2 x 12 = 91 um by 84 um. The channels hold the registers that
+each pair's pin edges facing a 14 um channel. It measures
+4 x 16.72 + 2 x 14 = 95 um by 84 um. The channels hold the registers that
 face the macro pins (address and enables, read mux and operand register,
 result register and write data). The adders sit on the slice's open side.
 
@@ -747,11 +747,11 @@ result register and write data). The adders sit on the slice's open side.
     84 |             +---------------------+---------------+
        |             |      slice 2        |    slice 3    |
      0 +--dma--dma---+---------------------+---------------+
-       0            106                   197             290  x
+       0             98                   193             290  x
 
-Slices 2 and 3 stand in one row along the south edge at its east end (x 106 to
+Slices 2 and 3 stand in one row along the south edge at its east end (x 98 to
 290, y 0 to 84), with their channels opening north onto their lanes.
-Slices 0 and 1 are stacked along the west edge (x 0 to 91, y 116 to 284,
+Slices 0 and 1 are stacked along the west edge (x 0 to 97, y 116 to 284,
 slice 0 below) with their lanes to the east, and the outer pair's wires reach
 the lanes on M6 over the inner pair. The receive port, the sequencer and the
 scoreboard sit at the notch's inner corner. The two early-buffer macros stand
