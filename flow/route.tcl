@@ -112,9 +112,19 @@ set input_hold_lead 12
 set early_inputs [get_ports -filter "direction == input" {rx_* tx_* dma_*}]
 set early_reference [at_mean_arrival core_clk]
 set_input_delay {*}$early_reference -min -$input_hold_lead $early_inputs
+# The copies from fabric_clk to core_clk registers are timed for hold only in
+# shift mode, where sign-off read them 6.9 ps below this session on route-27
+# (-1.7 against +5.2 ps at FF, u_regs.peer_map_q to u_seq.peer_map_q) and
+# failed 44 of them. Their hold uncertainty is raised by crossing_hold_lead
+# during the repair, as the constraints' 8 ps are for the clocks' own paths.
+set crossing_hold_lead 8
+set crossing_hold_uncertainty 8
+set_clock_uncertainty -hold [expr {$crossing_hold_uncertainty + $crossing_hold_lead}] \
+  -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 if {[info exists ::env(POST_DETAIL_ROUTE_TCL)] && $::env(POST_DETAIL_ROUTE_TCL) ne ""} {
   source $::env(POST_DETAIL_ROUTE_TCL)
 }
+set_clock_uncertainty -hold $crossing_hold_uncertainty -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_input_delay {*}$early_reference -min 0 $early_inputs
 
 # Fill, after routing so that no filler stands in a wire's way
