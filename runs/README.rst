@@ -69,6 +69,9 @@ route-22   trial    routed     +6.5      0           +5.1      n/a       0      
 route-23   a5c60cf  routed     +0.6      0           +5.1      n/a       0      19,242     64.6%  107,516
 route-24   600ede7  routed     +8.8      0           +5.2      n/a       0      n/a        n/a    108,147
 route-25   166ded7  routed     +6.5      0           +5.2      n/a       0      19,223     64.6%  108,395
+route-26   febfb3f  routed     -242.7    -16,106     +4.9      n/a       2,297  n/a        n/a    n/a
+route-27   d7d43f1  routed     +9.5      0           +5.2      n/a       0      n/a        64.9%  110,068
+route-28   6aae888  routed     +8.1      0           +5.4      n/a       0      n/a        64.9%  110,243
 =========  =======  =========  ========  ==========  ========  ========  =====  =========  =====  =======
 
 (a) Tracks over the adjusted capacity at 10% held back, all with free raw
@@ -102,6 +105,7 @@ Records:
 * ``route_23_repairs.rst``: the output port rule mended on ``route-21``, and the repaired RTL laid out (``route-22``, ``route-23``).
 * ``signoff_07_repairs.rst``: ``make signoff`` on a clean checkout of the repaired RTL, which rebuilt ``route-23`` and gave SIGNOFF OPEN on two goals.
 * ``route_24_send_first.rst``: the send-first rule mended, the stream rate over 2,048 and 20,480 random orders, the rules tried, and the layout (``route-24``); ``signoff-08`` on it, whose hold miss at FF on input ports led to ``route-25``, and ``signoff-09``, the clean-checkout run of ``route-25``.
+* ``route_27_bank_sorted.rst``: the send-first tail held to the last 16 sends for bank-sorted rounds, the receive-rate check of ``bank_sorted``, the layout that did not close on 12 um slice channels (``route-26``) and the one on 14 um channels (``route-27``), ``signoff-10`` on it, and ``route-28`` with the hold lead on the fabric-to-core copies.
 * ``verification.rst``: the sign-off function checks (bench, coverage, mutants) and their survivors.
 
 Cells are counted by the placement summary, except for ``place-06``, whose figure is
@@ -134,5 +138,13 @@ repair on extracted wires; ``route-18`` was stopped during that repair.
 the repaired RTL, ``route-22`` at ea0b388 without the send-first rule, and
 give the router's extraction after the finishing stage, as do ``route-24``
 and ``route-25``, each built from its own synthesis; ``route-23``'s area is
-the sum of its cells' outlines, fill and taps left out. ``place.png`` shows ``place-12``; ``route.png`` and
-``floorplan.png`` show ``route-25``.
+the sum of its cells' outlines, fill and taps left out. ``route-26`` is main's
+flow on a clean checkout of febfb3f, and ``route-27`` was built from
+``route-26``'s synthesized netlist on a scratch branch whose scripts differ
+from d7d43f1 in a comment only; both give the router's extraction after the
+finishing stage, ``route-26``'s markers those of its DRC report, and
+``route-27``'s utilization that of the floorplan check on the routed layout.
+``route-28`` is main's flow at 6aae888 from ``route-27``'s synthesis,
+placement and tree; its figures are read as ``route-27``'s are.
+``place.png`` shows ``place-12``; ``route.png`` and ``floorplan.png`` show
+``route-28``.

@@ -141,3 +141,39 @@ route-checks``): floorplan, slice sites (worst distance 0.000 um), threshold
 voltages (SLVT 11.0%), router markers, setup and hold. The cell count,
 110,068, is 1,673 above route-25's and 5,068 above the goal, which stays open
 on the pending list with that figure.
+
+signoff-10 and route-28
+-----------------------
+
+signoff-10 is ``make signoff`` on a clean checkout of 8a7136e, which rebuilt
+route-27 exactly (setup +9.5 ps, hold +5.2 ps, 110,068 cells). Every project
+check on the routed layout passed, and the sign-off command failed on slack
+alone among the checks it finished:
+
+::
+
+    FAIL  slack        44 of 45 items passed, 2884 s
+            fail hold/shift/FF: -0.001745 ns (at least 0), u_regs.peer_map_q[39]$_DFFE_PP_/QN to u_seq.peer_map_q[39]$_DFF_P_/D; 44 of 66003 endpoints miss, by 0.03023 ns in all
+
+The 44 ends are copies from fabric_clk to core_clk registers, which are timed
+for hold only in shift mode. The routing session read them at +5.2 ps, 6.9 ps
+above sign-off. signoff-09 had read the same family at +0.4 ps on route-25.
+lock, size, design, structure, placement, bench, crossings, coverage, LVS,
+equiv, rtl, grid, macros, electrical, parasitics, corners, power and gatesim
+had passed when the run was stopped to start the next one, so DRC, IR drop,
+routing, mutants and the goals were not read on route-27.
+
+Routing now raises the hold uncertainty from fabric_clk to core_clk by 8 ps
+while it repairs on extracted wires, and sets it back afterwards (6aae888).
+route-28 is main's flow at that commit, from route-27's synthesis, placement
+and tree, whose inputs had not changed:
+
+=========  ========  ========  ========  =======
+Run        Setup     Hold      Markers   Cells
+=========  ========  ========  ========  =======
+route-27   +9.5 ps   +5.2 ps   0         110,068
+route-28   +8.1 ps   +5.4 ps   0         110,243
+=========  ========  ========  ========  =======
+
+The lead put 175 more cells in. The pending row of the cell-count goal states
+route-28's figure.
