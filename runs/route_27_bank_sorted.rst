@@ -177,3 +177,39 @@ route-28   +8.1 ps   +5.4 ps   0         110,243
 
 The lead put 175 more cells in. The pending row of the cell-count goal states
 route-28's figure.
+
+signoff-11
+----------
+
+signoff-11 is ``make signoff`` on a clean checkout of e095420. Its build
+took the synthesis, placement and clock tree of signoff-10's build, whose
+inputs are the same, and make started from routing, which had changed. It
+took 1 h 56 min, 1 h 43 min of it in the sign-off command, beside a CI run.
+Every project check on the routed layout passed, and the sign-off command
+passed every check but the goals for placed cells and power, which the
+pending list holds:
+
+::
+
+    PASS  slack        45 of 45 items passed, 2637 s
+    PASS  routing      6 of 6 items passed, 6166 s
+    OPEN  goals        4 of 6 items passed, 0 s
+    SIGNOFF OPEN cassino_are (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================  ==========================================
+Check                          signoff-11 (route-28)
+=============================  ==========================================
+setup at SS                    +23.0 ps (dma_st_tready to
+                               u_dma.port_data_q[65])
+hold                           +0.45 ps at FF in both modes
+                               (u_slice_0.rx_delay_q1[19] to valid3_q)
+IR drop                        2.19% on VDD, 2.06% on VSS
+power at TT                    225.06 mW over the first collective
+cell area                      19,458 um2
+coverage                       lines 98.9%, branches 98.6%
+mutants                        27 of 30, 17 of 20
+=============================  ==========================================
+
+The fabric-to-core copies no longer appear among the worst hold paths. Hold
+at FF is still met by less than a picosecond, now on a slice's own path.
+``runs/signoff.csv`` holds the figures that ``--record`` wrote.
