@@ -213,3 +213,17 @@ mutants                        27 of 30, 17 of 20
 The fabric-to-core copies no longer appear among the worst hold paths. Hold
 at FF is still met by less than a picosecond, now on a slice's own path.
 ``runs/signoff.csv`` holds the figures that ``--record`` wrote.
+
+After the sign-off command, make went on to the hand-off views. The views
+were built, and the routing probe of the abstract in a small top routed all
+2,278 pins with no markers, but the abstract check failed on one item and
+make stopped there:
+
+::
+
+    FAIL  openings: 4 cells open on ['M4', 'M5', 'M6', 'M7'], 0 deeper than 0.5 um []; 1116 pins inside the outline, 0 shut in []; 1 wires or vias of the block in an opening ['M4 (187.233, 185.136, 188.409, 185.16)']
+
+An M4 wire of the block lies in an opening that the abstract leaves at the
+notch pins of the receive edge. Its cause was not looked for, and the
+Liberty and standalone-constraint checks of the hand-off were not run on
+route-28.

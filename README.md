@@ -65,6 +65,7 @@ The output ports got a rule of their own: an output keeps its port buffer unless
 
 These remain open or weak:
 - `signoff run --release` was not run on route-28, since the goals for placed cells and power are open and a release lists nothing open.
+- The hand-off abstract of route-28 fails the project's abstract check on one wire: an M4 wire of the block at (187.233, 185.136) to (188.409, 185.16) um lies in one of the openings that the abstract leaves at the notch pins, where the top's router may come in. Every other item of that check passed, and `make signoff` stopped there, so the Liberty and standalone-constraint checks of the hand-off were not run on route-28 and the shift-mode Liberty arc below was not read again. The cause was not looked for.
 - The stream-rate goal is missed for random orders: 9 of 20,480 orders read below 98%, the lowest 96.8% (15c1e08: 167, 94.1%). In each of them one bank takes most of the receive stream's beats near the end of round 0 and then needs more accesses than the cycles left; the send-first rule only decides whether the receive or the send side waits. Over a dozen other rules were measured, none below 6 misses in 20,480 orders (run record "Send-first rule mended and laid out").
 - The paced rounds of the bank_sorted run check `rx_tready` only up to the tail of the send round, since their queue model has no send reads; the queue in the tail is checked by no model. Those adversarial orders now drop `rx_tready` in up to 34 cycles of the tail.
 - Control mutant 100, drawn anew when the scoreboard got its new output, survives with no better test (run record "Function checks").
@@ -81,7 +82,7 @@ The design is one level with no partitions, so its flat timing is the level's ow
 
 Release 1.0 is commit 7b3799f on main. Its clean-checkout `make signoff` is signoff-04 (run record "Release run") and `signoff run --release` on its layout is signoff-05, SIGNOFF PASS with nothing open (run record "Release bars run"). Take its hand-off views from `make handoff` at 9b75b81 or later on its layout; the views that its own run built have the two faults that 47ef308 and 9b75b81 mend (the standalone SDC left the clocks ideal, and the abstract shut the 0.1 um strips at the 1,116 notch pins). A checkout of 7b3799f builds with its own scripts and the same installed tools; it was not rebuilt since. Release 1.0 has the RTL defects that main repairs.
 
-Release 1.1 has no commit. Its first candidate run, signoff-06 at 54556ab, failed sign-off, and signoff-07 (a5c60cf, route-23) gave SIGNOFF OPEN on the goals before the send-first rule was mended. Main at e095420 is the candidate now (the commits after it change documents and run records): signoff-11 is its sign-off run (SIGNOFF OPEN on the goals), and `signoff run --release` was not run, since goals stay open. The hand-off views of route-28 were still being built by that `make signoff` when this was written, so their checks are not recorded here, and the shift-mode Liberty arc that failed on route-25 (Status) was not read again. Tags do not travel with main, so this section names the versions and their commits.
+Release 1.1 has no commit. Its first candidate run, signoff-06 at 54556ab, failed sign-off, and signoff-07 (a5c60cf, route-23) gave SIGNOFF OPEN on the goals before the send-first rule was mended. Main at e095420 is the candidate now (the commits after it change documents and run records): signoff-11 is its sign-off run (SIGNOFF OPEN on the goals), and `signoff run --release` was not run, since goals stay open. That `make signoff` built the hand-off views of route-28 and then stopped at the abstract check (Status); the routing probe of the abstract in a small top passed with no markers, and the Liberty and standalone-constraint checks did not run. Tags do not travel with main, so this section names the versions and their commits.
 
 ## Use
 
