@@ -1207,7 +1207,8 @@ goal is the lowest over the largest such run, 160 seeds or 20,480 orders:
      - 9
      - b396dc0
 
-So the goal of at least 98% is missed for random orders. Each of the nine
+So the goal of at least 98% is missed for random orders, and the miss
+stands on the pending list. Each of the nine
 orders has one bank taking most of the receive stream's beats near the end of
 round 0: that bank then needs more accesses than the cycles left, and the
 send-first rule only decides whether the receive or the send side waits.

@@ -172,10 +172,10 @@ Weaknesses
 
 * The sign-off bench reads the stream rate over the workload's 48 round-0
   orders, and the stream-rate check over 2,048. Over 20,480 orders (160 seeds)
-  9 read below 98% at 85a5b4a, the lowest 96.8%, so the goal is missed for
-  random orders (README, and the specification's Bench figures; the pending
-  list can hold no row for it, since sign-off's own item passes). Each of them has one bank
-  taking most of the receive stream's beats near the end of round 0.
+  9 read below 98% at b396dc0, the lowest 96.8%, so the goal is missed for
+  random orders (README, the specification's Bench figures, and the pending
+  list's row ``stream_rate``). Each of them has one bank taking most of the
+  receive stream's beats near the end of round 0.
 * The paced orders of ``bank_sorted`` model the write queue without send
   reads, and the send-first rule takes the tail bank from queued writes, so
   their ``rx_tready`` check ends at the tail of the send round, seen at the

@@ -33,12 +33,12 @@ Release 1.0 (7b3799f, route-08) is the signed-off release; its figures come from
 | slice registers on their sites | within 1 um | 11,696 registers, worst 0.000 um | the same |
 | equivalence with the RTL | proved | routed netlist equivalent (project check and sign-off's equiv, 6 of 6) | equivalent (routed netlist) |
 | control outputs after reset | never unknown | 10 of 10 known on the routed netlist | 10 of 10 known |
-| stream rate (bench) | at least 98% | missed for random orders: 96.8%, the lowest of 20,480 round-0 orders, 9 below 98% (`make stream-rate STREAM_SEEDS=160` at b396dc0); 98.1% over the 2,048 orders of `make stream-rate`, and 99.0% over the sign-off bench's 48 | 99.6%, one order |
+| stream rate (bench) | at least 98% | missed for random orders: 96.8%, the lowest of 20,480 round-0 orders, 9 below 98% (`make stream-rate STREAM_SEEDS=160` at b396dc0; pending row for stream_rate); 98.1% over the 2,048 orders of `make stream-rate`, and 99.0% over the sign-off bench's 48 | 99.6%, one order |
 | receive-to-write latency (bench) | at most 12 cycles | 11 (12 at LANES = 8) | 11 |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | 27 of 30, 16 of 20 |
 | coverage | 90% of lines and branches | 98.9% of lines, 98.6% of branches | 98.7% of lines, 98.3% of branches |
 
-The stream rate is the lower of the receive and send rates over reduce-scatter round 0, each as beats moved over the cycles from the first to the last round-0 beat at its port. The workload run measures it on its first collective and on round 0 of 47 more, each with its own random order (half with round 0 first, half with the peers' queues interleaved), and reports the lowest; that is the figure that sign-off reads. A miss that comes once in a hundred orders shows in 48 orders only about two times in five, so `make stream-rate` runs the workload at 16 seeds of 128 orders (2,048) and fails on any order below 98%, and the same target at 160 seeds (20,480 orders) gives the figure that stands against the goal. That figure, 96.8%, misses it. The goal cannot stand on the pending list, since sign-off's own item passes on its 48 orders and the locked list takes no row of the project's own, so it is listed here and in the specification (Bench figures). Power is read over the first collective alone, from its START write to its last store beat.
+The stream rate is the lower of the receive and send rates over reduce-scatter round 0, each as beats moved over the cycles from the first to the last round-0 beat at its port. The workload run measures it on its first collective and on round 0 of 47 more, each with its own random order (half with round 0 first, half with the peers' queues interleaved), and reports the lowest; that is the figure that sign-off reads. A miss that comes once in a hundred orders shows in 48 orders only about two times in five, so `make stream-rate` runs the workload at 16 seeds of 128 orders (2,048) and fails on any order below 98%, and the same target at 160 seeds (20,480 orders) gives the figure that stands against the goal. That figure, 96.8%, misses it. Sign-off's own item passes on its 48 orders, so the miss stands on the pending list under `stream_rate`, with its figure and cause. Power is read over the first collective alone, from its START write to its last store beat.
 
 The clock-pin slew is held to the sign-off command's 60 ps at the typical corner, which its clocks check applies to ASAP7 blocks. The constraints set no clock slew limit, so at SS and FF the project's check reports the slew and holds it to nothing but the Liberty's 320 ps, which the electrical check applies to every pin. Release 1.1's goals for placed cells, power and cell area are the project's own, beside the locked limits: they are goals in signoff/cassino_are.toml, and the project's cell-count check holds the first too.
 
