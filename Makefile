@@ -208,7 +208,7 @@ cells-fault:
 
 # CI through detailed routing: router markers and extracted slack against the
 # pending list, then the routed netlist against the RTL
-route-ci: $(BUILD)/route/6_final.odb route-gate-fault
+route-ci: $(BUILD)/route/6_final.odb route-gate-fault strips-fault
 	python3 scripts/check_route.py --markers $(BUILD)/route/reports/6_final_check.rpt \
 	  --summary $(BUILD)/route/reports/6_final_summary.txt --pending signoff/pending --top $(TOP)
 	$(MAKE) eq EQ_NETLIST=$(ROUTED_NETLIST)
@@ -224,7 +224,7 @@ bumps: $(LAYOUT_DIR)/2_floorplan.odb
 # its figures in runs/signoff.csv, and the hand-off views with their checks
 # The routed clock check is named here, since clock-check looks for the routed
 # layout when make starts, and a clean build has none then
-signoff: gds bumps route-checks clock-check $(ROUTE_DIR)/6_final_clocks.txt route-gate-fault edit-targets-fault \
+signoff: gds bumps route-checks clock-check $(ROUTE_DIR)/6_final_clocks.txt route-gate-fault edit-targets-fault strips-fault \
          cell-classes cells-fault power-classes-fault hold-classes resets
 	$(MAKE) scan SCAN_NETLIST=$(ROUTED_NETLIST) SCAN_CHAINS=$(ROUTE_DIR)/scan_chains.tsv \
 	  SCAN_DEPENDS=$(BUILD)/route/6_final.odb

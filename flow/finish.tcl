@@ -167,11 +167,18 @@ if {[info exists ::env(FINISH_ECO_TCL)] && $::env(FINISH_ECO_TCL) ne ""} {
   source $::env(FINISH_ECO_TCL)
 }
 
+# Notch strips, closed to the router while it finishes
+source $flow_dir/notch_strips.tcl
+lassign [notch_strips] strips strip_obstructions
+
 # The router goes on from the routed wires and clears what the repair rounds
-# left. The ports on the notch's edges stay marked: the router counts the
-# notch as an obstruction that touches them.
+# left, with the strips closed.
 detailed_route -bottom_routing_layer M2 -top_routing_layer $max_signal_layer -or_seed $route_seed \
   -droute_time_limit $finish_time_limit -output_drc $report_dir/6_final_drc.rpt -verbose 1
+check_strip_markers $report_dir/6_final_drc.rpt $strips
+foreach obstruction $strip_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Fill again, since the slew repair takes the fillers out to move cells
 filler_placement $filler_cells
