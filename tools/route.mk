@@ -15,7 +15,8 @@ CTS_INPUTS   := $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/scan_chains.tsv $(ROUTE_
                 flow/cts.tcl flow/scan_reorder.tcl $(ROUTE_AIM) flow/edit_targets.tcl
 ROUTE_INPUTS := $(ROUTE_DIR)/4_cts.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/route.tcl \
                 $(ROUTE_AIM) $(ROUTE_REPAIR)
-FINISH_INPUTS := $(ROUTE_DIR)/5_route.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/finish.tcl $(ROUTE_AIM) \
+FINISH_INPUTS := $(ROUTE_DIR)/5_route.odb $(ROUTE_SDC) flow/settings.tcl flow/corners.tcl flow/finish.tcl \
+                 flow/notch_strips.tcl $(ROUTE_AIM) \
                  $(FINISH_ECO) flow/edit_targets.tcl $(ROUTE_DIR)/reports/5_route_resets.func.txt \
                  $(ROUTE_DIR)/reports/5_route_resets.shift.txt
 GDS_INPUTS   := $(ROUTE_DIR)/6_final.def scripts/merge_gds.py
@@ -175,6 +176,20 @@ edit-targets-fault:
 	grep 'g_port_reset\*copy_q\*/RESETN matches 0 pins, 4 expected' $(EDIT_DIR)/edit_targets_renamed.log
 	! $(call edit_run,edit_targets_short)
 	grep 'g_port_reset\*copy_q\*/RESETN matches 3 pins, 4 expected' $(EDIT_DIR)/edit_targets_short.log
+
+# The finishing stage's check of router markers at the notch strips, on
+# reports planted beside the routed database: a marker at a pin's end alone
+# passes, and one more at a wire in the strip must stop it
+STRIP_DIR := $(BUILD)/strips-fault
+
+.PHONY: strips-fault
+
+strips-fault: $(ROUTE_DIR)/6_final.odb
+	@mkdir -p $(STRIP_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) STRIP_DB=$(ROUTE_DIR)/6_final.odb STRIP_WORK=$(STRIP_DIR) \
+	  timeout 300 $(LAYPNR) -no_init -threads 1 -exit tests/cases/notch_strips.tcl > $(STRIP_DIR)/check.log 2>&1 \
+	  || { tail -n 5 $(STRIP_DIR)/check.log; exit 1; }
+	grep "^strip markers fault: a wire's marker in the strip stops the check" $(STRIP_DIR)/check.log
 
 # Floorplan picture for the README: macros, units by instance name and pin
 # edges, without wires or grid. The GUI leaves out cells smaller than a pixel,
