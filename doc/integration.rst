@@ -49,8 +49,10 @@ The pins on the notch edges stand 0.1 um inside the outline (the
 end-of-line spacing of M4 to M7 from anything that the transport block draws
 at the edge. The abstract leaves the 0.1 um strip between those pins' ends
 and the notch edges free on their layers (M4 and M6 along the receive edge,
-M5 and M7 along the send edge), where the engine draws nothing, and its check
-confirms that no wire or via of the engine lies in a strip. The top's router
+M5 and M7 along the send edge), where the engine draws nothing. The layout's
+finishing stage closes the strips to the router by routing obstructions
+before its last detailed route, and the abstract check confirms that no wire
+or via of the engine lies in a strip. The top's router
 closes the gap with a short wire on the pin's layer from each transport pin
 to the engine's. With the pin length of 0.384 um, a receive pin in the
 engine's own frame has its centre at x = 188.208 um and its outer end at
