@@ -72,6 +72,7 @@ route-25   166ded7  routed     +6.5      0           +5.2      n/a       0      
 route-26   febfb3f  routed     -242.7    -16,106     +4.9      n/a       2,297  n/a        n/a    n/a
 route-27   d7d43f1  routed     +9.5      0           +5.2      n/a       0      n/a        64.9%  110,068
 route-28   6aae888  routed     +8.1      0           +5.4      n/a       0      n/a        64.9%  110,243
+route-29   1445a84  routed     +7.6      0           +5.4      n/a       0      n/a        64.9%  110,243
 =========  =======  =========  ========  ==========  ========  ========  =====  =========  =====  =======
 
 (a) Tracks over the adjusted capacity at 10% held back, all with free raw
@@ -106,6 +107,7 @@ Records:
 * ``signoff_07_repairs.rst``: ``make signoff`` on a clean checkout of the repaired RTL, which rebuilt ``route-23`` and gave SIGNOFF OPEN on two goals.
 * ``route_24_send_first.rst``: the send-first rule mended, the stream rate over 2,048 and 20,480 random orders, the rules tried, and the layout (``route-24``); ``signoff-08`` on it, whose hold miss at FF on input ports led to ``route-25``, and ``signoff-09``, the clean-checkout run of ``route-25``.
 * ``route_27_bank_sorted.rst``: the send-first tail held to the last 16 sends for bank-sorted rounds, the receive-rate check of ``bank_sorted``, the layout that did not close on 12 um slice channels (``route-26``) and the one on 14 um channels (``route-27``), ``signoff-10`` on it, and ``route-28`` with the hold lead on the fabric-to-core copies.
+* ``route_29_notch_strips.rst``: the notch strips closed to the router in the finishing stage, after an M4 wire of ``route-28`` failed the hand-off abstract check; ``route-29`` and ``signoff-12`` on it.
 * ``verification.rst``: the sign-off function checks (bench, coverage, mutants) and their survivors.
 
 Cells are counted by the placement summary, except for ``place-06``, whose figure is
@@ -118,8 +120,9 @@ scratch checkout whose tree script differed from b859df4 in comments only.
 ``route-06`` and ``route-07`` give the router's extraction after the finishing
 stage; ``route-06``'s area is sign-off's cell area. ``route-07`` differs from
 ``route-06`` only by the edits of its finishing stage. ``signoff.csv`` is
-written by ``signoff run --record``; it holds the figures of ``signoff-09``,
-the run on ``route-25``; those of ``signoff-07`` (``route-23``) and of
+written by ``signoff run --record``; it holds the figures of ``signoff-12``,
+the run on ``route-29``; those of ``signoff-11`` (``route-28``),
+``signoff-09`` (``route-25``), ``signoff-07`` (``route-23``) and
 ``signoff-04``, the release run on ``route-08``, are in its history.
 ``route-25``'s area is sign-off's cell area. ``signoff-06`` failed and its figures were
 not committed.
@@ -146,5 +149,8 @@ finishing stage, ``route-26``'s markers those of its DRC report, and
 ``route-27``'s utilization that of the floorplan check on the routed layout.
 ``route-28`` is main's flow at 6aae888 from ``route-27``'s synthesis,
 placement and tree; its figures are read as ``route-27``'s are.
+``route-29`` is main's flow at 1445a84 from ``route-28``'s synthesis,
+placement, tree and routing stage, whose inputs are the same; only its
+finishing stage ran again, and its figures are read as ``route-27``'s are.
 ``place.png`` shows ``place-12``; ``route.png`` and ``floorplan.png`` show
-``route-28``.
+``route-29``.

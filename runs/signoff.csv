@@ -12,8 +12,8 @@ cassino_are,exceptions,12
 cassino_are,hold_slack_ns,0.000452
 cassino_are,max_delays_ns,1.167
 cassino_are,period_ns,0.667
-cassino_are,power_mw,225.059
-cassino_are,setup_slack_ns,0.022978
+cassino_are,power_mw,225.063
+cassino_are,setup_slack_ns,0.023698
 cassino_are,synth_cells,92779
 cassino_are,timed_endpoints,134298
 cassino_are,wire_length_um,1.6522e+06

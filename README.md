@@ -2,17 +2,17 @@
 
 Cassino-ARE is an FP32 halving-doubling allreduce engine for one 800G port of a scale-out training endpoint. It is hardened in ASAP7 at 1.5 GHz (core_clk) with a 500 MHz AHB-Lite register clock. The engine holds a 64 KB segment in sixteen 256x128 SRAMs, reduces received beats with 16 FP32 adders, and parks beats from peers that are rounds ahead in two 64x256 SRAMs. The outline is L-shaped, and the datapath registers are placed in bit columns by the slice script.
 
-![Floorplan of route-28](runs/floorplan.png)
+![Floorplan of route-29](runs/floorplan.png)
 
-The picture shows route-28, the layout of main, without its wires and grid. The SRAMs are light green, the register columns at their pins yellow and the adder stage columns red. The units are coloured by their registers: receive port cyan, early buffer purple, send port blue, DMA magenta, sequencer and scoreboard green, host registers and crossings dark green. Grey cells have no unit name (logic, repair and hold buffers), and the dark boxes are the port register strips. The pins stand on the west edge (host, clocks, resets, test), the south edge (DMA) and the two notch edges (receive and send), where the transport block abuts.
+The picture shows route-29, the layout of main, without its wires and grid. The SRAMs are light green, the register columns at their pins yellow and the adder stage columns red. The units are coloured by their registers: receive port cyan, early buffer purple, send port blue, DMA magenta, sequencer and scoreboard green, host registers and crossings dark green. Grey cells have no unit name (logic, repair and hold buffers), and the dark boxes are the port register strips. The pins stand on the west edge (host, clocks, resets, test), the south edge (DMA) and the two notch edges (receive and send), where the transport block abuts.
 
 ## Targets and results
 
-Release 1.0 (7b3799f, route-08) is the signed-off release; its figures come from signoff-04, `make signoff` on a clean checkout (run record "Release run" in runs/). Since then the RTL has been repaired at nine defects that the testbench now shows (Status, below), and the slice channels have been widened from 12 to 14 um, since the repaired RTL did not route on 12 um (route-26). Main's flow lays it out as route-28. Its sign-off run is signoff-11 (run record "Send-first tail held to the last 16 sends, and wider slice channels"), which gave SIGNOFF OPEN: 27 checks passed, and the goals for placed cells and power, which are on the pending list, stay open. A row that names another run says so.
+Release 1.0 (7b3799f, route-08) is the signed-off release; its figures come from signoff-04, `make signoff` on a clean checkout (run record "Release run" in runs/). Since then the RTL has been repaired at nine defects that the testbench now shows (Status, below), and the slice channels have been widened from 12 to 14 um, since the repaired RTL did not route on 12 um (route-26). Main's flow lays it out as route-29, which is route-28 with the notch strips closed to the router in the finishing stage. Its sign-off run is signoff-12 (run record "Notch strips closed to the router"), which gave SIGNOFF OPEN: 27 checks passed, and the goals for placed cells and power, which are on the pending list, stay open; every hand-off check passed. A row that names another run says so.
 
-| target | limit | route-28 (signoff-11) | release 1.0 (route-08) |
+| target | limit | route-29 (signoff-12) | release 1.0 (route-08) |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV | WNS >= 0 | +23.0 ps by sign-off's slack check (worst path in its reports, dma_st_tready to u_dma.port_data_q[65]), +8.1 ps by the router's extraction | +13.0 ps by sign-off, +5.7 ps by the router |
+| core_clk setup at SS, 5% OCV | WNS >= 0 | +23.7 ps by sign-off's slack check (worst path in its reports, u_scoreboard.load_plus_q[4] to g_pointer[3].look_bit_q), +7.6 ps by the router's extraction | +13.0 ps by sign-off, +5.7 ps by the router |
 | hold at SS and FF, both modes | >= 0 | +0.45 ps at FF in both modes (u_slice_0.rx_delay_q1 to valid3_q) by sign-off; +5.4 ps by the router | +0.1 ps at FF by sign-off, +3.1 ps by the router |
 | slew and load, port buffers | Liberty limits (320 ps); a buffer between a port and logic | 13 of 13 items of sign-off's electrical check | 13 of 13 items |
 | static IR drop | at most 3% per rail | 2.19% on VDD, 2.06% on VSS | 1.93% on VDD, 2.06% on VSS |
@@ -20,7 +20,7 @@ Release 1.0 (7b3799f, route-08) is the signed-off release; its figures come from
 | LVS | clean | 7 of 7 items | 7 of 7 items |
 | router markers | none | 0 by the router's own check; sign-off's routing check passes (6 of 6 items) | 0; sign-off's routing check passes |
 | clock-pin slew | 60 ps at TT (sign-off's clocks check for ASAP7) | sign-off's clocks check passes (16 of 16 items); 57.1 ps at SS, 43.1 ps at TT, 36.3 ps at FF by the project's clock check, both modes | 51.1, 41.4 and 37.6 ps at SS, TT and FF |
-| port-register skew | within 5% of the period or 30 ps of the mean (33.4 ps) | within 14.2 ps of the mean by the project's clock check, which passes at SS, TT and FF | 21.6 ps at SS |
+| port-register skew | within 5% of the period or 30 ps of the mean (33.4 ps) | within 16.0 ps of the mean (send port registers at SS) by the project's clock check, which passes at SS, TT and FF | 21.6 ps at SS |
 | constraint audit | sdc, exceptions, constrained and clocks pass | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16 | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16 |
 | placed cells in the routed layout | at most 105,000 (release 1.1 goal) | 110,243, missed by 5,243 (pending row for goals:placed_cells) | 115,641 |
 | power on the workload at TT | at most 210 mW (release 1.1 goal) | 225.06 mW over the first collective, missed (pending row for goals:power_mw) | 216.9 mW |
@@ -44,7 +44,7 @@ The clock-pin slew is held to the sign-off command's 60 ps at the typical corner
 
 ## Status
 
-Release 1.0 is signed off at its targets in this outline. Main is not signed off. signoff-11 gave SIGNOFF OPEN on the goals for placed cells and power, which the pending list holds; every other check passed. It is `make signoff` on a clean checkout of e095420, whose synthesis, placement and clock tree were taken from the build of signoff-10 (a clean checkout of 8a7136e), since their inputs are the same; signoff-10 had failed hold in shift mode at FF, which the routing stage now repairs. The repaired RTL meets every locked limit on route-28, with setup at SS met by 23.0 ps and hold at FF by 0.45 ps by sign-off's reading, so there is little hold margin left.
+Release 1.0 is signed off at its targets in this outline. Main is not signed off. signoff-12 gave SIGNOFF OPEN on the goals for placed cells and power, which the pending list holds; every other check passed, and so did every hand-off check. It is `make signoff` on a clean checkout of 1445a84, whose synthesis, placement, clock tree and routing stage were taken from the build of signoff-11 (a clean checkout of e095420), since their inputs are the same; make ran the finishing stage and everything after it. The repaired RTL meets every locked limit on route-29, with setup at SS met by 23.7 ps and hold at FF by 0.45 ps by sign-off's reading, so there is little hold margin left.
 
 The RTL repairs after the freeze, each with a test that fails before it (run record "Function checks", RTL repairs):
 - A collective ends only when its last send has been taken, so the next START or an ABORT no longer drops sends of a collective that was reported done.
@@ -57,21 +57,20 @@ The RTL repairs after the freeze, each with a test that fails before it (run rec
 - At the tail of a send round, told by the banks that still hold a send, the send read of the bank furthest behind goes ahead of the queued writes at any queue level, and ahead of the pipeline's write while the queue holds 4 entries or fewer, or 7 or fewer once it has been refused its bank in four cycles in a row, so its wait is bounded. Its test is `make stream-rate`: on the RTL before, 13 of 2,048 random orders read below 98% (97.0% at the lowest); now none does (98.1%).
 - That tail waits for the last 16 sends of the round. In a bank-sorted order the receive stream keeps one bank busy in every cycle, and the tail had begun with 44 to 46 sends left on that bank, which then held the receive side: round 0 was received at 0.483 to 0.497 beats a cycle, below the specification's half rate, and CYCLES rose by up to 140. Now those sends wait until the stream moves on, round 0 is received at 0.520, as before the first mend, and the random orders read as before. Its test is the receive-rate check of the bank_sorted run, which fails on 6da75c0 at 0.495, 0.485 and 0.484.
 
-The slice channels are 14 um wide, and each slice 95 um. On the netlist of the last RTL repair the 12 um channels of slice 2 took the global routes to 124% of what detailed routing can fill, and route-26 missed setup by 242.7 ps at the queue heads, with 2,297 router markers. At 14 um route-27 and route-28 route with setup met and no markers, in the same outline.
+The slice channels are 14 um wide, and each slice 95 um. On the netlist of the last RTL repair the 12 um channels of slice 2 took the global routes to 124% of what detailed routing can fill, and route-26 missed setup by 242.7 ps at the queue heads, with 2,297 router markers. At 14 um route-27 to route-29 route with setup met and no markers, in the same outline.
 
 Routing now repairs the hold of the core clock's data inputs 12 ps beyond its margin: sign-off counts input delays from another mean-arrival register than the routing session does, and signoff-08, on route-24, failed hold at FF on six dma_ld_tdata inputs by up to 4.2 ps. It also times the copies from fabric_clk to core_clk registers with 8 ps more hold uncertainty while it repairs: sign-off times them for hold in shift mode only and reads them 6.9 ps lower than the routing session, and signoff-10, on route-27, failed 44 of them at FF by up to 1.7 ps. route-28 has 175 more cells for that, and sign-off's slack check passes on it.
 
 The output ports got a rule of their own: an output keeps its port buffer unless a register, buffer or inverter drives it and its net meets no other logic, and the finishing stage buffers any output that logic still meets. Sign-off's electrical check failed route-21 on tx_tvalid, which a gate drove directly, and passes route-23.
 
 These remain open or weak:
-- `signoff run --release` was not run on route-28, since the goals for placed cells and power are open and a release lists nothing open.
-- The hand-off abstract of route-28 fails the project's abstract check on one wire: an M4 wire of the block at (187.233, 185.136) to (188.409, 185.16) um lies in one of the openings that the abstract leaves at the notch pins, where the top's router may come in. Every other item of that check passed, and `make signoff` stopped there, so the Liberty and standalone-constraint checks of the hand-off were not run on route-28 and the shift-mode Liberty arc below was not read again. The cause was not looked for.
+- `signoff run --release` was not run on route-29, since the goals for placed cells and power are open and a release lists nothing open.
 - The stream-rate goal is missed for random orders: 9 of 20,480 orders read below 98%, the lowest 96.8% (15c1e08: 167, 94.1%). In each of them one bank takes most of the receive stream's beats near the end of round 0 and then needs more accesses than the cycles left; the send-first rule only decides whether the receive or the send side waits. Over a dozen other rules were measured, none below 6 misses in 20,480 orders (run record "Send-first rule mended and laid out").
 - The paced rounds of the bank_sorted run check `rx_tready` only up to the tail of the send round, since their queue model has no send reads; the queue in the tail is checked by no model. Those adversarial orders now drop `rx_tready` in up to 34 cycles of the tail.
 - Control mutant 100, drawn anew when the scoreboard got its new output, survives with no better test (run record "Function checks").
-- The hand-off Liberty of the shift mode failed the project's Liberty check on one arc of route-25: the setup arc of tx_tready falling reads 3.12 ps in the Liberty against the block's -2.79 ps at SS, and -32.93 against -36.53 ps at FF. The Liberty asks for more setup than the block, on the safe side, but the check allows no such difference for setup, and the cause was not looked for. Every other arc of the four views is within 1% or 0.5 ps, and the functional-mode views pass.
-- The goal of 105,000 placed cells is missed on route-28 by 5,243. Synthesis of the last RTL repair gave 92,779 cells, 1,446 more than route-25's netlist from a different optimization of the same modules, and route-27 placed 110,068 on it; the hold lead on the fabric-to-core copies added 175. On route-28 `make cell-classes` counts 3,985 hold cells, 4,500 slew and load buffers, 5,829 placement and repair buffers, 890 cells of rebuilt logic, 1,695 port buffers and 1,869 cells of the clock tree, which limits call for (specification, Cells added by the layout).
-- The goal of 210 mW is missed. signoff-11 reads 225.06 mW over the first collective alone (signoff-09 read 223.52 mW on route-25), from its START write to its last store beat, since the workload run goes on with round 0 of 47 more orders. Read from the start of the run, as release 1.0's 216.94 mW and route-21's 214.71 mW were, route-23 gave 217.75 mW (sign-off's power check run alone with that window). The SRAM models draw 76.95 mW on route-25, 72.82 mW of it at their clock pins, clocked every cycle. With the specification's 68 mW of SRAM access and the registers' 39.4 mW, about 184 mW follows the RTL's clocking, which the layout does not change (`make power-classes` on signoff-07).
+- The hand-off Liberty of the shift mode failed the project's Liberty check on one arc of route-25: the setup arc of tx_tready falling read 3.12 ps in the Liberty against the block's -2.79 ps at SS. On route-29 that arc and every other arc of the four views are within the check's bound, but the cause on route-25 was not looked for.
+- The goal of 105,000 placed cells is missed on route-29 by 5,243, as on route-28. Synthesis of the last RTL repair gave 92,779 cells, 1,446 more than route-25's netlist from a different optimization of the same modules, and route-27 placed 110,068 on it; the hold lead on the fabric-to-core copies added 175. On route-28 `make cell-classes` counts 3,985 hold cells, 4,500 slew and load buffers, 5,829 placement and repair buffers, 890 cells of rebuilt logic, 1,695 port buffers and 1,869 cells of the clock tree, which limits call for (specification, Cells added by the layout).
+- The goal of 210 mW is missed. signoff-12 reads 225.06 mW over the first collective alone, as signoff-11 did on route-28 (signoff-09 read 223.52 mW on route-25), from its START write to its last store beat, since the workload run goes on with round 0 of 47 more orders. Read from the start of the run, as release 1.0's 216.94 mW and route-21's 214.71 mW were, route-23 gave 217.75 mW (sign-off's power check run alone with that window). The SRAM models draw 76.95 mW on route-25, 72.82 mW of it at their clock pins, clocked every cycle. With the specification's 68 mW of SRAM access and the registers' 39.4 mW, about 184 mW follows the RTL's clocking, which the layout does not change (`make power-classes` on signoff-07).
 - Hold at FF on release 1.0 is met by 0.1 ps on a scan path in the functional mode, after the constraints' 8 ps of hold uncertainty. A top that times the engine flat with a larger derate or slower clock edges can read hold misses inside it (integration notes, Clocks).
 - The Liberty check allows the shift-mode hold arcs of some AHB write inputs to exceed the block's own timing by up to 15 ps, on the safe side. Holding scan_en at 1 brings it about, by about the scan flop's own hold time at D; why other inputs that end on scan flops keep their arcs was not found.
 - The engine can be placed in the N orientation only. The kit's tracks start a quarter pitch from the origin on every layer, so a mirrored engine leaves up to 997 pins 2 to 8 nm off the top's tracks (route-08's abstract), and the router finds no access point for them. The four engines therefore stand side by side in N, with their corners on a 0.576 by 0.192 um grid (integration notes, Placement). In the functional mode the standalone file gives scan_out[15] about 280 ps more slack at SS than the committed constraints, since its bound is the crossing's maximum delay, which ignores clock latency. The check names that port.
