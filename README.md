@@ -85,7 +85,7 @@ Release 1.1 has no commit. Its first candidate run, signoff-06 at 54556ab, faile
 
 ## Use
 
-- `make test` runs what CI runs. The layout flow (synthesis, floorplan and placement with the scan chains, the early sign-off check, the project's floorplan, cell-count and slice placement checks, the scan check and shift test, equivalence and four-state reset checks, then the clock tree, routing and finishing stages with the gate on router markers and extracted slack against signoff/pending, and the equivalence check of the routed netlist) runs beside the sign-off command's lock, design, bench, coverage and mutation checks, the unit benches and the stream-rate check. Each project check has its failing run.
+- `make test` runs what CI runs. The layout flow (synthesis, floorplan and placement with the scan chains, the early sign-off check, the project's floorplan, cell-count and slice placement checks, the scan check and shift test, equivalence and four-state reset checks, then the clock tree, routing and finishing stages with the gate on router markers and extracted slack against signoff/pending, the finishing stage's check of router markers at the notch strips on a planted report, and the equivalence check of the routed netlist) runs beside the sign-off command's lock, design, bench, coverage and mutation checks, the unit benches and the stream-rate check. Each project check has its failing run.
 - `make signoff` builds the layout from a clean checkout to GDS, runs the project's checks on the routed layout (`make route-checks` with the goal of 105,000 routed cells, `make clock-check`, `make cell-classes`, `make hold-classes`, `make resets`, scan, equivalence and reset checks on the routed netlist), then the whole sign-off command with `--record`, the power and clock-tree reports (`make power-classes`, `make clock-tree`), and last the hand-off views with their checks. It runs outside CI and needs most of the machine for two to three and a half hours (signoff-11 took 1 h 56 min, 1 h 43 min of it in the sign-off command, beside a CI run; signoff-09 took 2 h 5 min to the end of the sign-off command; signoff-04 took 3 h 28 min).
 - `make handoff` writes the views for the endpoint top into build/handoff: GDS, abstract LEF, Liberty and standalone SDC for each mode at SS and FF, SPEF at SS and FF, the scan-inserted netlist with its chain table, the slice script for the top and the pin order. It checks the abstract against the routed DEF, its pins against the top's tracks, a routing probe of it in a small top, each Liberty against the block's own timing, and each standalone SDC against the committed constraints on the routed layout, and `make handoff-fault` shows each check fail on a bad view. The Cassino-ARE integration notes describe the views (Hand-off views).
 - `make model` runs the Murphi protocol models (outside CI; it needs the Debian package rumur).
